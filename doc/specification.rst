@@ -1,0 +1,276 @@
+Lock coordinator specification
+==============================
+
+The lock coordinator is the two-phase-locking engine of one pipeline of the offload switch. It keeps 2,048 lock rows on chip in four identical slices, grants or queues each lock request, forwards what it does not hold to the host lock server, and returns one response per header to the deparser. It runs at 850 MHz on ASAP7. What is seen at the ports and registers, with every format and ordering rule, is in the Lock coordinator interface. This note covers the inside of the block, its floorplan and clocking, and the derivation of its sizes and margins.
+
+Names
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - name
+   * - top level
+     - ``lock_coordinator``
+   * - partition, hardened once and placed four times
+     - ``lock_slice``, instances ``u_slice0`` to ``u_slice3``
+   * - modes
+     - ``func``, ``shift``
+   * - clocks
+     - ``clk`` (1176 ps), ``ts_clk`` (6400 ps), both 10 ns in ``shift``
+   * - SRAM wrapper
+     - ``lock_sram_128x64`` around ``fakeregfile_128x64`` (1R1W, 128 x 64)
+   * - clock gate, synchronizer
+     - ``lock_clock_gate``, ``lock_sync``
+   * - sizing parameter
+     - ``GRANT_QUEUE_DEPTH``, 8 to 24
+
+Rates and latency
+-----------------
+
+Two 400GbE ports carry at most 676 M lock frames per second at the 128-byte minimum. At 850 MHz that is 0.795 headers per cycle, so the workload bound is 796 headers per 1000 cycles. The remaining quarter of the cycles covers the fan-out of commits into releases.
+
+A header taken at edge 0 is answered at edge 10 without contention, which is the limit of 10 cycles. There is no spare cycle, so every FIFO in the path is bypassed when empty and the two corridor crossings are wire only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+     - unit
+   * - 0
+     - header transfer into the port register
+     - ingress
+   * - 1
+     - decode, hash of up to 8 keys, context allocation, write into the lane queues
+     - ingress
+   * - 2
+     - lane register to the slice input FIFO across the corridor
+     - steering
+   * - 3
+     - row SRAM read, address from the FIFO head
+     - slice
+   * - 4
+     - row word and its precomputed flags into the read register
+     - slice
+   * - 5
+     - bypass against the two rows in flight, decision, row write
+     - slice
+   * - 6
+     - grant queue (bypassed when empty) into the slice output register
+     - slice
+   * - 7
+     - grant lane across the corridor into the merge input FIFO
+     - merge
+   * - 8
+     - arbitration, context SRAM read
+     - merge
+   * - 9
+     - response built with the context and the timestamp, into the response register
+     - merge
+
+The response register drives ``rsp_valid`` from edge 9, so the deparser takes the response at edge 10.
+
+Hash
+----
+
+Each 24-bit key ``k`` is folded into 11 bits::
+
+    h = k[10:0] ^ k[21:11] ^ {9'b0, k[23:22]}
+
+The slice is ``h[1:0]`` and the row within the slice is ``h[10:2]``. Row ``r`` lives in row bank ``r[1:0]`` at address ``r[8:2]``. Different keys can share a row, so every row holds the full key as its tag.
+
+Ingress
+-------
+
+The header port register is a two-entry skid buffer, so ``hdr_ready`` is a flip-flop. It is ANDed with the core domain's synchronized reset and with an init-done flag that rises when all four slices have returned their first credits.
+
+In cycle 1 ingress decodes the header and decides one of three paths:
+
+- ACQUIRE and slice configuration operations take a context and send one request to their slice's lane queue.
+- COMMIT takes a context and a commit-table entry and writes one RELEASE for each listed key into the lane queues, up to eight in one cycle, each with its position in the commit.
+- Top-register operations, ERROR, and ACQUIRE without a context are answered at once on the fifth lane, which carries the full ids and needs no context.
+
+A lane queue has 16 entries and takes up to eight writes in one cycle. Each lane sends at most one request per cycle to its slice, in order, while it holds a credit. A header waits in the skid buffer (``hdr_ready`` falls) when its entries do not fit, when a COMMIT or slice operation finds no context or no commit-table entry, or when the fifth lane has no credit.
+
+Contexts are allocated from any of the four context banks that has one free. A bank is a 128-bit free map, and one context is found per cycle. A context's ids (txn, client, seq) are written into its context SRAM word in cycle 1. An ACQUIRE is answered BUSY once 16 or fewer contexts are free. The last 16 are kept for commits and slice operations, so a commit can always start, and a commit that finds none waits, since every earlier commit finishes and frees its context.
+
+Context store
+-------------
+
+Four ``lock_sram_128x64`` hold 512 contexts of 64 bits. Context ``c`` lives in bank ``c[8:7]`` at address ``c[6:0]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``[23:0]``
+     - txn
+   * - ``[39:24]``
+     - client
+   * - ``[55:40]``
+     - seq
+   * - ``[56]``
+     - mode of the acquire
+   * - ``[63:57]``
+     - 0
+
+The merge reads the context in cycle 8 and frees it when the response is loaded into the response register. A context is never read and written in the same cycle, because it is written only at allocation.
+
+Slice
+-----
+
+A slice holds 512 rows in four row SRAMs and 256 waiter entries in two waiter SRAMs, and handles one operation per cycle. The row word is given in the interface. A waiter entry is a 64-bit word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``[8:0]``
+     - context
+   * - ``[9]``
+     - mode, 1 exclusive
+   * - ``[17:10]``
+     - next entry id
+   * - ``[63:18]``
+     - 0
+
+Entry id ``e`` lives in waiter bank ``e[7]`` at address ``e[6:0]``. The next field of the tail entry is don't-care, since the row's length tells where the queue ends.
+
+Row pipeline
+~~~~~~~~~~~~
+
+In cycle 3 the issue stage takes the head of the input FIFO (or a dequeue, which has priority) and reads the row. The decided row is written at the end of cycle 5, and a read at that same edge returns the old word. So the decision in cycle 5 depends on the rows decided in the two cycles before it. The bypass compares the row index with exactly those two and takes the newer match. A third write in flight cannot occur.
+
+Work that needs only the SRAM word is done in cycle 4, ahead of the read register: the tag compare, the holder count plus and minus one, and the queue flags. The compares against the rows in flight are made a cycle early as well. The decide stage (cycle 5) then selects between the read word and the two bypassed words and applies the rules below.
+
+No operation ever waits between its row read and its decision. The issue stage stops unless the grant queue has room for every operation in flight (cycles 3 to 6), and it holds a RELEASE while the freed-row FIFO is full.
+
+Decision rules
+~~~~~~~~~~~~~~
+
+- ACQUIRE with a tag miss: FORWARD.
+- ACQUIRE with a tag hit and an empty queue: GRANT if the row has no holder, or if both are shared and the count is below 511. The count goes up by one and the mode is set.
+- Any other ACQUIRE with a tag hit: a waiter entry is taken from the bank other than the tail's (from bank 0 if it has one free and the queue is empty, else bank 1). The new entry and the old tail's next field are written at the same edge, the next field through the write mask. With no entry free there, BUSY with status 2.
+- RELEASE with a tag miss: RELEASE_MISS. With a tag hit and a count of 0: RELEASE_NO_HOLDER, and the row is unchanged. Otherwise the count goes down by one. When it reaches 0 with a queue behind it, the row is pushed into the freed-row FIFO.
+- INSTALL, REMOVE and READ_ROW as in the interface. READ_STAT returns a counter.
+
+Dequeue engine
+~~~~~~~~~~~~~~
+
+The freed-row FIFO holds 8 rows. The dequeue engine takes one row at a time and grants its waiters strictly in queue order, one per cycle. A dequeue takes the pipeline slot of one operation, reads the row like any operation and writes it through the same path, so the row bypass covers it. It reads the head entry in the waiter SRAM, grants it (GRANT with the waiter's context and mode, and the row's tag), frees the entry and moves the head to the next entry. The engine stops after an exclusive waiter, when the queue is empty, or when the next waiter is exclusive behind shared ones. A row taken from the freed-row FIFO whose holder count is no longer 0 when its first dequeue is decided (a release can meet a dequeue run of the same row) is dropped, and its waiters wait for the next release that frees the row.
+
+The next pointer read from one waiter bank addresses the other bank in the following cycle. A waiter SRAM read at the edge that writes the same word returns the old word, so the engine's next pointer is bypassed against the tail links written at the same edge and at the two edges before it, the newest winning. A dequeue read ahead behind a waiter that turns out to be incompatible is cancelled, and the row stays as decided.
+
+Grant queue and lanes
+~~~~~~~~~~~~~~~~~~~~~
+
+Results leave through the grant queue of ``GRANT_QUEUE_DEPTH`` entries into the slice output register, under credits from the merge. The queue is bypassed when empty. The input FIFO has 4 entries, is bypassed when empty, and returns a credit for each request that leaves it.
+
+Clearing and statistics
+~~~~~~~~~~~~~~~~~~~~~~~
+
+After reset the slice writes zeros to all 512 rows (four banks in parallel, 128 cycles), fills both free lists, and only then returns its first credit. It keeps the ten 32-bit statistics of the interface.
+
+Merge
+-----
+
+The merge has five input FIFOs of 4 entries (four grant lanes and the fifth lane), each bypassed when empty, and a commit table of 16 entries.
+
+- Release results update the commit table at lane rate and take no response slot. Each entry records, per key position, whether the result is back and whether it missed, with the missed key, and one no-holder flag. Results for different positions never collide, so up to four land in one cycle.
+- A commit entry whose results are all back becomes ready, and the ready entries form a sixth source for the arbiter.
+- The arbiter picks one source per cycle in round-robin order among the sources with something to send, and only when the response register is free or being emptied.
+- In cycle 8 the context SRAM is read for results that carry a context. In cycle 9 the response is built (ids from the context, or from the fifth lane) and stamped with the timestamp copy if it is a GRANT, and loaded into the response register, which has a skid entry behind it.
+
+Timestamp unit
+--------------
+
+The timestamp domain samples ``ts_value`` into a held register with a valid bit, and passes it to the core by a toggle handshake:
+
+- On a ``ts_clk`` edge at which the request toggle equals the synchronized acknowledge, the held register takes ``ts_value``, its valid bit is set, and the request toggle flips. The timestamp reset clears only the valid bit and the toggle, never the held data.
+- The core synchronizes the request toggle. When it changes, the core captures the held data and the valid bit into a staging register.
+- The captured valid bit goes through a synchronizer before it enables the load of the visible copy, so the 64 load enables see one settled value. The held data cannot change until the core acknowledges.
+- After the load decision, the core flips its acknowledge toggle.
+
+A timestamp reset in any cycle of a transfer therefore leaves either the old copy or the new sample, never a mixture, and never zero. The round trip is about 3 ``ts_clk`` cycles and 7 ``clk`` cycles (about 28 ns), so the copy is at most two round trips old, within the 64 ns of the interface.
+
+Resets
+------
+
+Each domain has a reset synchronizer of two plain flip-flops, which synchronizes both assertion and release. Its output drives the port gating of ``hdr_ready`` and ``rsp_valid`` and the synchronous resets of that domain. Every other flip-flop has a synchronous reset or none, since ASAP7's scan flip-flops have no reset pin. The core reset reaches each slice as a registered ``rst_n``.
+
+The minimum lengths of the interface cover the two synchronizer stages, the slice's registered reset and one clearing edge, with margin. A reset of one domain alone leaves the other running. A core reset alone discards headers and responses in flight. The slices' clearing then takes 128 cycles, so ``hdr_ready`` rises about 135 cycles after ``rst_n``.
+
+Test
+----
+
+Every flip-flop but the synchronizers is a scan flip-flop (SDFH, QN only, so chains invert). Each slice has 8 chains, which the top threads into its 8 core chains, and the timestamp domain has a chain of its own. Clock gates are ICG cells behind ``lock_clock_gate``, with their test enable on ``scan_en``. The scan ports are declared in the RTL at both levels, so the slice's abstract and its RTL agree.
+
+Clocking
+--------
+
+The top's clock trunk runs from ``clk`` at the middle of the south edge along the south corridor to the four slice clock pins (each at the middle of its slice's south edge) and to both zones. Insertion delay is at most 350 ps inside a slice and at most 595 ps from ``clk`` to any flip-flop or SRAM, so the top's part up to a slice pin is at most 245 ps. The top's registers are balanced to the slices' registers, because every lane runs between them. SRAM clock pins are on the register tree.
+
+Floorplan
+---------
+
+Each slice has its six SRAMs in two columns of three along its west and east edges, pins facing the logic between them (the west column mirrored). The row pipeline sits between the read-data pins, and the request, grant and clock pins are on the south edge.
+
+The top is a rectangle of about 2.5:1 with the four slices in a row and plain channels of at most 12 um between them. The ingress zone is at the west end, where the headers enter. The merge zone with the four context SRAMs is at the east end, where the responses leave. A corridor of about 10 um along the south edge carries the four request lanes, the grant lanes and the clock trunk to the slice pins. The timestamp enters on the north edge at the east end. Top signals may cross the slices on M6 and M7. Slices route on M1 to M5 with supply pins on M5, and the top uses M1 to M7 for signals and M8 and M9 for its power mesh.
+
+Sizes and margins
+-----------------
+
+Decide stage
+~~~~~~~~~~~~
+
+The decide path ends at the row SRAM's write pins. From the 1176 ps period we take 35 ps of uncertainty, 25 ps of OCV, 71 ps of clock to output, 55 ps of SRAM setup and 30 ps of wire, which leaves 960 ps, about 914 ps of logic at the slow corner. Hold padding on the SRAM pins (about 73 ps at the fast corner) sits on the short branches ahead of the final write mux, not on the decide path. The SLVT share is capped at 25% of cells.
+
+Slice outline
+~~~~~~~~~~~~~
+
+A slice synthesizes to about 24,000 cells of about 0.1 um2 (2,400 um2). Scan, the tree and repair add 8 to 24%. The 864 SRAM inputs need three to five hold buffers each (about 220 um2), and the six SRAMs take 1,685 um2. At 53% utilization that gives an outline of about 8,800 um2, for example 66 x 134 um. The outline is set from the first synthesis and placement, and fixed at RTL freeze.
+
+Top outline
+~~~~~~~~~~~
+
+Four slices of 66 um with three channels of at most 12 um, an ingress zone and a merge zone give a width of about 366 um, and the slice height with the corridor about 150 um, close to 2.5:1.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+Of the 595 ps from ``clk`` to any sink, 350 ps are spent inside a slice, which leaves 245 ps for the trunk to each slice pin.
+
+IR drop
+~~~~~~~
+
+The 2% per rail is shared as 0.5% inside a slice and 1.5% at the top. The 28 SRAMs at 4 mW each give about 3 W/mm2 over the slice row, so the top's M8 and M9 pitch, widths and feed points are chosen from that density at the first grid run.
+
+Grant queue depth
+~~~~~~~~~~~~~~~~~
+
+``GRANT_QUEUE_DEPTH`` is the parameter that moves the slice's area most. It is planned at 16, and 8 to 24 are accepted. Below 16, release bursts stall the slice. The depth is set at the first synthesis to bring the slice nearest its estimate of 24,000 cells.
+
+Verification
+------------
+
+The reference model in the testbench applies the rules of the interface at transaction level. The slice and the top each have a self-checking testbench written from this specification and the interface.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run
+     - bound
+   * - ``same_row_ops_per_kcycle``
+     - slice: acquires of both modes and releases on one row, back to back for at least 2,000 cycles, waiters forming and leaving, grant side always ready. Pipeline slots used (offered operations plus dequeues) per 1000 cycles, counted while the input is never empty
+     - at least 1000
+   * - ``peak_ops_per_kcycle``
+     - top: acquires of both modes and one-key commits back to back, several on one row and on one slice, response side always ready. Headers taken per 1000 cycles
+     - at least 1000
+   * - ``ops_per_kcycle``
+     - top workload: transactions of 1 to 8 keys (60% shared, 10% of keys from 16 hot rows, keys taken one at a time in ascending order, then a commit), 1% configuration reads, a header offered every cycle, response side always ready, 20,000 cycles after warm-up. Headers taken per 1000 cycles
+     - at least 796
