@@ -256,7 +256,7 @@ Configuration requests use the address field. Row operations go through the key'
      - read
      - statistic i of slice s (s from 0 to 3, i from 0 to 9), 32 bits, wraps
 
-Any other combination of address and opcode, a write to a read-only address included, is answered CFG_DATA with status BAD_ADDRESS and data 0. A successful write is answered CFG_DATA with status 0 and data 0. Counters read from the same header count that header.
+Any other combination of address and opcode, a write to a read-only address and a statistic index above 9 included, is answered CFG_DATA with status BAD_ADDRESS and data 0, by ingress in header order. A successful write is answered CFG_DATA with status 0 and data 0. A top counter is read in the cycle after its header is taken. HEADERS then counts that header, and RESPONSES counts the responses transferred up to the cycle before.
 
 INSTALL succeeds (status 0) only on a row that holds no key. The row then holds the key with no holder and no waiter. REMOVE succeeds only when the row holds the key with no holder and no waiter, and leaves it holding no key. READ_ROW returns the row word whatever key it holds.
 
@@ -284,7 +284,7 @@ The row word:
    * - ``[63:60]``
      - 0
 
-Head and tail are meaningful only while the length is above 0, and their values depend on the order in which entries were freed.
+Head and tail are meaningful only while the length is above 0, and their values depend on the order in which entries were freed. The mode is meaningful only while the count is above 0. A row that holds no key reads 0.
 
 Slice statistics, counted by each slice:
 
@@ -322,7 +322,7 @@ A key is held either on chip or at the host, never in both. The block cannot see
 Contexts
 ~~~~~~~~
 
-The block holds 512 contexts. An ACQUIRE, a COMMIT and a row or statistic operation each hold one from the cycle after their header is taken until their response is sent. An ACQUIRE that finds 16 or fewer contexts free is answered BUSY with status 1. A COMMIT or a slice operation may use the last 16, and when none is free the block lowers ``hdr_ready`` until one is freed. Responses BUSY, ERROR and those of top registers hold no context. Because every commit finishes, the block cannot run out of contexts for good.
+The block holds 512 contexts. An ACQUIRE, a COMMIT and a row or statistic operation each hold one from the cycle after their header is taken until their response is loaded into the response port, which is at most two cycles before its transfer while ``rsp_ready`` is 1. The free count seen by ingress lags a release by at most 3 cycles. An ACQUIRE that finds 16 or fewer contexts free is answered BUSY with status 1. A COMMIT or a slice operation may use the last 16, and when none is free the block lowers ``hdr_ready`` until one is freed. Responses BUSY, ERROR and those of top registers hold no context. Because every commit finishes, the block cannot run out of contexts for good.
 
 Timing
 ------
@@ -335,7 +335,7 @@ Order
 -----
 
 - Requests to one slice are applied in the order of their headers. In particular, requests to one row, row operations included, take effect in header order, and each sees the effect of every request ahead of it.
-- Dequeue grants take effect before any later request to the row, so the outcome of a sequence of acquires and releases on one row is that of applying them one by one in header order, with each release that frees the row granting its waiters at once.
+- A release that frees a row with waiters hands the row to the dequeue engine, which grants the head waiter a few cycles later. Until then the row reads as free with its waiters still queued: an ACQUIRE is queued behind them (counted as queued), a RELEASE finds no holder, and READ_ROW shows a count of 0. For clients that release only what they hold, the grants that follow are those of applying the requests one by one in header order, with each freeing release granting its waiters at once. Only their timing and the statistics differ: a shared acquire that arrives in that window is granted by the dequeue run that grants the shared waiters ahead of it.
 - Responses of different headers may leave in any order. Responses from one slice leave in the order in which the slice decided them. BUSY for want of a context, ERROR and top-register responses leave in header order.
 - Whether an acquire that meets a dequeue in the same bank finds a free waiter entry depends on timing, so the outcome is then either BUSY with status 2 or a later GRANT.
 - A statistic read counts every request ahead of it on that slice. Dequeue grants are counted when they happen, so they are exact only once the slice is idle.
@@ -344,7 +344,7 @@ Order
 Timestamp
 ---------
 
-``ts_value`` is sampled on ``ts_clk`` and passed to the core clock domain. A GRANT carries a value that ``ts_value`` held no more than 64 ns before ``rsp_valid`` rose with that response, once the timestamp domain has run for 64 ns out of reset. While ``ts_value`` does not decrease, grants in response order carry timestamps that never decrease. Until the first sample has reached the core after a core reset, grants carry 0. A timestamp reset alone does not change the copy held by the core: grants keep the last sample taken before it.
+``ts_value`` is sampled on ``ts_clk`` and passed to the core clock domain. A GRANT carries a value that ``ts_value`` held no more than 64 ns before the response's transfer, provided ``rsp_ready`` was 1 in the 20 cycles before the transfer and the timestamp domain has run for 64 ns out of reset. While ``ts_value`` does not decrease, grants in response order carry timestamps that never decrease. Until the first sample has reached the core after a core reset, grants carry 0. A timestamp reset alone does not change the copy held by the core: grants keep the last sample that reached the core before it.
 
 Resets
 ------
@@ -372,7 +372,7 @@ After a reset has been held for its minimum length, its release may come at any 
 Scan
 ----
 
-In scan shift ``scan_en`` and ``test_mode`` are 1 and both clocks run at 100 MHz. Chains 0 to 7 hold the core flip-flops of the top and the four slices, and chain 8 the timestamp domain's. Every flip-flop except the reset and crossing synchronizers is on a chain. The scan flip-flops have only an inverted output, so the data at ``scan_out`` is inverted once for each cell on an odd position of the chain. In functional mode ``scan_en`` and ``test_mode`` must be 0.
+In scan shift ``scan_en`` and ``test_mode`` are 1 and both clocks run at 100 MHz. Chains 0 to 7 hold the core flip-flops of the top and the four slices, and chain 8 the timestamp domain's. Every flip-flop except the reset and crossing synchronizers is on a chain. The scan flip-flops have only an inverted output, so a bit is inverted once for each cell that it passes, and a chain with an odd number of cells inverts its data. In functional mode ``scan_en`` and ``test_mode`` must be 0.
 
 Slice ports
 -----------

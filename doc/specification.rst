@@ -94,7 +94,7 @@ In cycle 1 ingress decodes the header and decides one of three paths:
 
 A lane queue has 16 entries and takes up to eight writes in one cycle. Each lane sends at most one request per cycle to its slice, in order, while it holds a credit. A header waits in the skid buffer (``hdr_ready`` falls) when its entries do not fit, when a COMMIT or slice operation finds no context or no commit-table entry, or when the fifth lane has no credit.
 
-Contexts are allocated from any of the four context banks that has one free. A bank is a 128-bit free map, and one context is found per cycle. A context's ids (txn, client, seq) are written into its context SRAM word in cycle 1. An ACQUIRE is answered BUSY once 16 or fewer contexts are free. The last 16 are kept for commits and slice operations, so a commit can always start, and a commit that finds none waits, since every earlier commit finishes and frees its context.
+Contexts are allocated from any of the four context banks that has one free. A bank is a 128-bit free map, and one context is found per cycle. A context's ids (txn, client, seq) are registered in cycle 1 and written into the context SRAM word at the east end one or two cycles later, after crossing the block. The context is read no earlier than cycle 8. An ACQUIRE is answered BUSY once 16 or fewer contexts are free. The last 16 are kept for commits and slice operations, so a commit can always start, and a commit that finds none waits, since every earlier commit finishes and frees its context.
 
 Context store
 -------------
@@ -163,7 +163,7 @@ Dequeue engine
 
 The freed-row FIFO holds 8 rows. The dequeue engine takes one row at a time and grants its waiters strictly in queue order, one per cycle. A dequeue takes the pipeline slot of one operation, reads the row like any operation and writes it through the same path, so the row bypass covers it. It reads the head entry in the waiter SRAM, grants it (GRANT with the waiter's context and mode, and the row's tag), frees the entry and moves the head to the next entry. The engine stops after an exclusive waiter, when the queue is empty, or when the next waiter is exclusive behind shared ones. A row taken from the freed-row FIFO whose holder count is no longer 0 when its first dequeue is decided (a release can meet a dequeue run of the same row) is dropped, and its waiters wait for the next release that frees the row.
 
-The next pointer read from one waiter bank addresses the other bank in the following cycle. A waiter SRAM read at the edge that writes the same word returns the old word, so the engine's next pointer is bypassed against the tail links written at the same edge and at the two edges before it, the newest winning. A dequeue read ahead behind a waiter that turns out to be incompatible is cancelled, and the row stays as decided.
+Each freed-row FIFO entry carries the row's head entry id, and the engine reads every waiter entry before it issues that waiter's dequeue, so a pipeline slot is used only for a waiter that is granted. The next pointer read from one waiter bank addresses the other bank in the following cycle. A waiter SRAM read at the edge that writes the same word returns the old word, so the engine's next pointer is bypassed against the tail links written at the same edge and at the two edges before it, the newest winning. The read-ahead of the waiter after the last one granted is cancelled when that waiter turns out to be incompatible, and it takes no pipeline slot.
 
 Grant queue and lanes
 ~~~~~~~~~~~~~~~~~~~~~
@@ -219,7 +219,7 @@ Floorplan
 
 Each slice has its six SRAMs in two columns of three along its west and east edges, pins facing the logic between them (the west column mirrored). The row pipeline sits between the read-data pins, and the request, grant and clock pins are on the south edge.
 
-The top is a rectangle of about 2.5:1 with the four slices in a row and plain channels of at most 12 um between them. The ingress zone is at the west end, where the headers enter. The merge zone with the four context SRAMs is at the east end, where the responses leave. A corridor of about 10 um along the south edge carries the four request lanes, the grant lanes and the clock trunk to the slice pins. The timestamp enters on the north edge at the east end. Top signals may cross the slices on M6 and M7. Slices route on M1 to M5 with supply pins on M5, and the top uses M1 to M7 for signals and M8 and M9 for its power mesh.
+The top is a rectangle of about 2.5:1 with the four slices in a row and plain channels of at most 12 um between them. The ingress zone is at the west end, where the headers enter. The merge zone with the four context SRAMs is at the east end, where the responses leave. A corridor of about 10 um along the south edge carries the clock trunk, the lane registers' repeaters and the wires into the slice pins. A 10 um corridor has only about 360 tracks on M4 and M6, against about 700 wires of lanes running east and west, so the long buses (grant lanes, fifth lane, context writes) run on M6 and M7 over the slices, which use only M1 to M5. The timestamp enters on the north edge at the east end. Top signals may cross the slices on M6 and M7. Slices route on M1 to M5 with supply pins on M5, and the top uses M1 to M7 for signals and M8 and M9 for its power mesh.
 
 Sizes and margins
 -----------------
@@ -239,6 +239,11 @@ Top outline
 
 Four slices of 66 um with three channels of at most 12 um, an ingress zone and a merge zone give a width of about 366 um, and the slice height with the corridor about 150 um, close to 2.5:1.
 
+Port budgets
+~~~~~~~~~~~~
+
+The header input delay of 530 ps and the response output delay of 470 ps count from the mean clock arrival at the port registers, because the parser and deparser are clocked with the same insertion delay as the block (the 595 ps below). A port register therefore has 1176 - 530 - 35 = 611 ps for its input path and 1176 - 470 - 35 = 671 ps for its output path, less clock to output and OCV. Only a register, and on ``hdr_ready`` and ``rsp_valid`` the reset gating, may sit between a stream port and its register.
+
 Clock insertion
 ~~~~~~~~~~~~~~~
 
@@ -247,7 +252,7 @@ Of the 595 ps from ``clk`` to any sink, 350 ps are spent inside a slice, which l
 IR drop
 ~~~~~~~
 
-The 2% per rail is shared as 0.5% inside a slice and 1.5% at the top. The 28 SRAMs at 4 mW each give about 3 W/mm2 over the slice row, so the top's M8 and M9 pitch, widths and feed points are chosen from that density at the first grid run.
+The 2% per rail is shared as 0.5% inside a slice and 1.5% at the top. The 24 slice SRAMs at 4 mW each give about 2.7 W/mm2 over the slice row, and the merge zone with its four context SRAMs about 3.6 W/mm2 before logic power, so the top's M8 and M9 pitch, widths and feed points are chosen from that density at the first grid run.
 
 Grant queue depth
 ~~~~~~~~~~~~~~~~~
@@ -266,7 +271,7 @@ The reference model in the testbench applies the rules of the interface at trans
      - run
      - bound
    * - ``same_row_ops_per_kcycle``
-     - slice: acquires of both modes and releases on one row, back to back for at least 2,000 cycles, waiters forming and leaving, grant side always ready. Pipeline slots used (offered operations plus dequeues) per 1000 cycles, counted while the input is never empty
+     - slice: acquires of both modes and releases on one row, back to back for at least 2,000 cycles, waiters forming and leaving, grant side always ready. Pipeline slots that apply an offered operation or grant a waiter, per 1000 cycles, counted while the input is never empty
      - at least 1000
    * - ``peak_ops_per_kcycle``
      - top: acquires of both modes and one-key commits back to back, several on one row and on one slice, response side always ready. Headers taken per 1000 cycles

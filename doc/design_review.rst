@@ -1,0 +1,140 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it and worked from the requirements and the plan alone. They worked concrete cases through it and recomputed its budgets. Each finding below has its failing case, its severity, the fix now in the specification (or the reason for none) and the test or run that covers it. A second reading of the plan brought the cases C1 to C6, and a review of the revised specification the cases under the last heading.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Row R is held exclusive with one waiter W1. A release frees R and W1 goes to the dequeue engine. A shared acquire two slots later appends W2 and writes W1's next field at the edge at which the engine reads W1, which returns the old word. W1 is granted, the head becomes null with W2 as tail, and W2 is never granted.
+     - serious
+     - The engine's next pointer is bypassed against the tail links written at the same edge and the two before it, newest first. A read-ahead behind an incompatible waiter is cancelled.
+     - slice bench ``test=hazards`` (release then append at 1, 2 and 3 slots, and at the end of a long queue), pipeline model
+   * - R2
+     - With one receive register per lane, a send at edge 0 lands at 1, frees at 2, the credit is back at 3 and the next send goes at 4: 250 operations per 1000 cycles.
+     - serious
+     - Every lane receiver is a FIFO of 4 entries, bypassed when empty, with the credit counter starting at its depth.
+     - top bench ``test=peak``, slice bench ``test=same_row``
+   * - R3
+     - A commit of K1 (on chip) and K2 (at the host) acknowledged at ingress leaves before the slice finds the miss on K2, so K2 stays locked at the host or the header gets two responses.
+     - serious
+     - A commit takes a context and a commit-table entry, and one response leaves when every release is back: COMMIT_ACK, or COMMIT_FWD with the missed keys (see C3).
+     - top bench ``test=commits``
+   * - R4
+     - Holding ingress for the busiest slice of a commit costs 1 to 3.5 cycles, about 813 headers per 1000 cycles on the workload against 796.
+     - serious
+     - Ingress takes a commit in one cycle into lane queues that accept up to eight entries a cycle.
+     - top bench ``test=workload`` and its figure
+   * - R5
+     - One commit frees R1 (12 shared waiters) and then R2 (one exclusive waiter). The engine is busy with R1 and R2's hand-over is lost.
+     - serious
+     - A freed-row FIFO of 8 in front of the engine, with releases held at issue when it is full.
+     - slice bench ``test=hazards``, pipeline model
+   * - R6
+     - A full grant queue holds a decision past its bypass window, so it decides on a stale row and can grant a second exclusive lock.
+     - serious
+     - No operation waits between its row read and its decision. Issue stops unless the grant queue has room for every operation in flight.
+     - slice bench ``test=backpressure``, pipeline model
+   * - R7
+     - A release at holder count 0 wraps the count and jams the row. A key listed twice takes a count of 2 to 0.
+     - serious
+     - A release with no holder is dropped, counted and flagged. The second case is no longer a fault, because a key is now listed once per grant (see C4).
+     - slice bench ``test=directed``, top bench ``test=commits``
+   * - R8
+     - The host removes K one cycle after an exclusive acquire of K. Ingress acknowledges at once, and the host takes K while it is held on chip.
+     - serious
+     - Install, remove and row reads return their outcome from the slice's decision through its grant lane.
+     - slice bench ``test=directed`` (remove racing an acquire at 0 to 3 cycles), top bench ``test=config``
+   * - R9
+     - A timestamp reset clears the held value and toggles, and the core loads 0.
+     - serious
+     - A valid bit in the held word, set only by a sample taken outside reset. The core loads only a valid word (see C6).
+     - top bench ``test=ts_reset``
+   * - R10
+     - ``rst_n`` falls just after an edge with valid and ready high, and the header is counted as sent while ingress resets.
+     - serious
+     - ``hdr_ready`` and ``rsp_valid`` are a flop ANDed with the synchronized reset (see C5).
+     - top bench ``test=reset``
+   * - R11
+     - The decide stage has about 914 ps of logic to the SRAM's write pins, less any hold padding.
+     - serious
+     - The budget is stated to the SRAM pins, the SRAM-only work moves into cycle 4, and hold padding sits on the short branches.
+     - placed timing of lock_slice at SS
+   * - R12
+     - SRAM hold buffers and repair put the placed slice at 56 to 64% on a 7,700 um2 outline.
+     - serious
+     - The outline is sized on the expected placed area, about 8,800 um2.
+     - utilization of the placed slice
+   * - R13
+     - With contexts taken per slice, the 129th waiter of one slice is answered busy with 128 of its 256 waiter entries free.
+     - serious
+     - A context is taken from any bank with one free.
+     - slice bench ``test=many_waiters``
+   * - R14
+     - The SRAMs alone give about 3 W/mm2 over the slice row, which scales to 1.9 to 2.5% of drop against the top's share of 1.5%.
+     - serious, open
+     - The top's M8 and M9 pitch, widths and feed points are chosen from this density at the first grid run.
+     - first power-grid run at both levels (not yet run)
+   * - R15
+     - Alternating acquire and release on one row with a waiter uses three slots per pair, so offered operations reach only 667 per 1000 cycles.
+     - minor
+     - The same-row figure counts pipeline slots used, offered operations plus dequeues.
+     - slice bench ``test=same_row``
+   * - R16
+     - Handshake at cycle 0 and response register loaded at the end of cycle 9 give exactly 10 cycles, the limit.
+     - minor
+     - Latency is defined handshake to handshake, and every FIFO is bypassed when empty.
+     - latency assertion in the top bench
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - 256 acquires queue on each of two rows with exclusive holders, and all 512 contexts are in use. The holder's commit needs a context too, so it stalls or is answered busy for good.
+     - serious
+     - The last 16 contexts are kept for commits and slice operations. An acquire is answered busy once only those are left, and a commit that finds none waits.
+     - top bench ``test=contexts``
+   * - C2
+     - A forward of K is on its way to the host when the host installs K. A second acquire is granted on chip and the host then grants the forward, so two transactions hold K exclusively.
+     - serious
+     - The interface states the host rule: install only a key with no holder or waiter at the host, stop granting it first, and send later forwards of it back as new acquires.
+     - interface, host rule. The block cannot see the host, so no block test shows it. Top bench ``test=config`` runs the rule's sequence.
+   * - C3
+     - A commit forward carries a mask of missed positions, but the host never saw the commit's keys.
+     - serious
+     - The commit forward carries the missed keys, packed in commit order, with a count.
+     - top bench ``test=commits``
+   * - C4
+     - Two shared grants of K to one transaction, and a commit listing K twice that ingress merges into one release, leave a holder count that never reaches 0.
+     - serious
+     - Keys are not merged. A commit lists a key once for each grant, and each listing is released.
+     - top bench ``test=commits``
+   * - C5
+     - An asynchronously asserted reset reaches ``hdr_ready`` and ``rsp_valid`` untimed and can split the parser's or deparser's view of one edge.
+     - serious
+     - Both assertion and release of each reset are synchronized by plain flops, and the port gating uses that clocked output.
+     - top bench ``test=reset``, timing of the port paths
+   * - C6
+     - A timestamp reset during a transfer changes the held valid bit inside the setup window of the 64 load enables, and the core copy becomes a mixture of two samples.
+     - serious
+     - The core captures data and valid bit in a staging register on the toggle, and the captured valid bit passes a synchronizer before it loads the copy. The timestamp reset clears only the valid bit.
+     - top bench ``test=ts_reset`` (RTL simulation resolves each edge, so the structure itself is held by the crossing check)
