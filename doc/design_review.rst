@@ -138,3 +138,73 @@ Second reading
      - serious
      - The core captures data and valid bit in a staging register on the toggle, and the captured valid bit passes a synchronizer before it loads the copy. The timestamp reset clears only the valid bit.
      - top bench ``test=ts_reset`` (RTL simulation resolves each edge, so the structure itself is held by the crossing check)
+
+Review of the revised specification
+-----------------------------------
+
+The specification was reviewed again, by a reader who saw only the requirements and the specification, after the changes above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - D1
+     - Row K is held exclusive with one waiter. The release that frees it is decided in cycle 5, and the first dequeue is decided three cycles later. Requests decided in between see the row free with its waiter still queued, so a READ_ROW, a wrong release and a shared acquire get outcomes that differ from applying requests one by one.
+     - serious
+     - The interface now states the window and its outcomes. For clients that release only what they hold, the grants are unchanged and only their timing and statistics differ.
+     - slice bench ``test=hazards``, reference model
+   * - D2
+     - Top registers balanced to 595 ps of insertion leave -25 ps on the response outputs.
+     - none
+     - The port budgets count from the mean clock arrival at the port registers, as the specification now derives, so insertion does not enter them.
+     - sign-off ``sdc`` and ``slack`` on the port paths
+   * - D3
+     - A 10 um corridor has about 360 tracks on M4 and M6, against about 700 wires of lanes.
+     - serious
+     - The long buses run on M6 and M7 over the slices, and the corridor holds the trunk and the wires into the slice pins.
+     - top global route overflow (not yet run)
+   * - D4
+     - A dequeue issued blind behind an exclusive waiter is cancelled and wastes a slot, so the same-row figure either fails or counts wasted slots.
+     - serious
+     - Waiter entries are read before their dequeue is issued, and the figure counts only slots that apply an offered operation or grant a waiter.
+     - slice bench ``test=same_row``
+   * - D5
+     - The dequeue path reads the waiter word in cycle 5 (218 ps clock to output), which leaves about 767 ps of decide logic.
+     - minor
+     - Removed by the fix of D4, since the waiter word is read before issue.
+     - placed timing of lock_slice at SS
+   * - D6
+     - The interface freed contexts at the transfer and the specification at the response register, so the busy threshold differed by two.
+     - minor
+     - The interface now frees a context when its response is loaded into the port and states the lag.
+     - top bench ``test=contexts``
+   * - D7
+     - RESPONSES could not count the header that reads it.
+     - minor
+     - The interface defines the value at the read.
+     - top bench ``test=config``
+   * - D8
+     - A grant held in the port's skid entry while ``rsp_ready`` is 0 carries a timestamp older than 64 ns.
+     - minor
+     - The bound is stated for responses with ``rsp_ready`` at 1 in the 20 cycles before the transfer.
+     - top bench ``test=ts_reset``
+   * - D9
+     - The top's flip-flops (about 10,600 in lane queues, commit table, FIFOs and port registers) need about 3,900 um2, more than the zones of the first floorplan allow.
+     - minor
+     - The zones are sized from the first synthesis of the top, and the outline is fixed at RTL freeze.
+     - placed utilization of lock_coordinator
+   * - D10
+     - The dropped-row rule of the dequeue engine is reachable only with a release by a non-holder during a dequeue run. The SRAM power is densest in the merge zone, not over the slices.
+     - minor
+     - The rule stays, since such a release is possible. The IR derivation now names the merge zone.
+     - slice bench ``test=hazards``, first power-grid run
+   * - D11
+     - READ_ROW's mode after the count returns to 0, the row word after a remove, scan inversion, and where a bad statistic index is answered were undefined.
+     - minor
+     - The interface now defines each.
+     - top bench ``test=config``, scan shift simulation (not yet run)
