@@ -1,0 +1,71 @@
+// Identification, scratch and event counters of the top level.
+module lock_top_registers (
+    input         clk,
+    input         reset_n,
+    input         count_header,
+    input         count_busy,
+    input         count_error,
+    input         count_response,
+    input         scratch_write,
+    input  [63:0] scratch_data,
+    input  [9:0]  contexts_free,
+    input  [2:0]  select,
+    output [63:0] read_data
+);
+
+    localparam [63:0] IDENTITY = 64'h4C4F434B_00000001;
+
+    reg [63:0] scratch;
+    reg [31:0] headers;
+    reg [31:0] responses;
+    reg [31:0] busy_contexts;
+    reg [31:0] errors;
+    reg [63:0] selected;
+
+    // The header that reads HEADERS is taken in the same cycle and counts itself.
+    wire [31:0] headers_next = headers + 32'd1;
+
+    // REGISTERS
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            scratch <= 64'd0;
+            headers <= 32'd0;
+            responses <= 32'd0;
+            busy_contexts <= 32'd0;
+            errors <= 32'd0;
+        end else begin
+            if (scratch_write) begin
+                scratch <= scratch_data;
+            end
+            if (count_header) begin
+                headers <= headers_next;
+            end
+            if (count_response) begin
+                responses <= responses + 32'd1;
+            end
+            if (count_busy) begin
+                busy_contexts <= busy_contexts + 32'd1;
+            end
+            if (count_error) begin
+                errors <= errors + 32'd1;
+            end
+        end
+    end
+
+    // READ
+    always @(*) begin
+        case (select)
+            3'd0: selected = IDENTITY;
+            3'd1: selected = scratch;
+            3'd2: selected = {32'd0, headers_next};
+            3'd3: selected = {32'd0, responses};
+            3'd4: selected = {32'd0, busy_contexts};
+            3'd5: selected = {54'd0, contexts_free};
+            3'd6: selected = {32'd0, errors};
+            default: selected = 64'd0;
+        endcase
+    end
+
+    assign read_data = selected;
+
+endmodule
