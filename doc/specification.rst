@@ -156,14 +156,15 @@ Decision rules
 - ACQUIRE with a tag hit and an empty queue: GRANT if the row has no holder, or if both are shared and the count is below 511. The count goes up by one and the mode is set.
 - Any other ACQUIRE with a tag hit: a waiter entry is taken from the bank other than the tail's (from bank 0 if it has one free and the queue is empty, else bank 1). The new entry and the old tail's next field are written at the same edge, the next field through the write mask. With no entry free there, BUSY with status 2.
 - RELEASE with a tag miss: RELEASE_MISS. With a tag hit and a count of 0: RELEASE_NO_HOLDER, and the row is unchanged. Otherwise the count goes down by one. When it reaches 0 with a queue behind it, the row is pushed into the freed-row FIFO.
-- INSTALL, REMOVE and READ_ROW as in the interface. READ_STAT returns a counter.
+- INSTALL, REMOVE and READ_ROW as in the interface. REMOVE writes a row word of 0. READ_STAT returns a counter.
+- The holders' mode is left as it was when the count falls to 0.
 
 Dequeue engine
 ~~~~~~~~~~~~~~
 
-The freed-row FIFO holds 8 rows. The dequeue engine takes one row at a time and grants its waiters strictly in queue order, one per cycle. A dequeue takes the pipeline slot of one operation, reads the row like any operation and writes it through the same path, so the row bypass covers it. It reads the head entry in the waiter SRAM, grants it (GRANT with the waiter's context and mode, and the row's tag), frees the entry and moves the head to the next entry. The engine stops after an exclusive waiter, when the queue is empty, or when the next waiter is exclusive behind shared ones. A row taken from the freed-row FIFO whose holder count is no longer 0 when its first dequeue is decided (a release can meet a dequeue run of the same row) is dropped, and its waiters wait for the next release that frees the row.
+The freed-row FIFO holds 8 rows. The dequeue engine takes one row at a time and grants its waiters strictly in queue order, one per cycle. A dequeue takes the pipeline slot of one operation, reads the row like any operation and writes it through the same path, so the row bypass covers it. It reads the head entry in the waiter SRAM, grants it (GRANT with the waiter's context and mode, and the row's tag), frees the entry and moves the head to the next entry. The engine stops after an exclusive waiter, when the queue is empty, or when the next waiter is exclusive behind shared ones. A row taken from the freed-row FIFO whose holder count is no longer 0, or whose queue is empty, when its first dequeue is decided (a release by a non-holder can meet a dequeue run of the same row) is dropped, and its waiters wait for the next release that frees the row.
 
-Each freed-row FIFO entry carries the row's head entry id, and the engine reads every waiter entry before it issues that waiter's dequeue, so a pipeline slot is used only for a waiter that is granted. The next pointer read from one waiter bank addresses the other bank in the following cycle. A waiter SRAM read at the edge that writes the same word returns the old word, so the engine's next pointer is bypassed against the tail links written at the same edge and at the two edges before it, the newest winning. The read-ahead of the waiter after the last one granted is cancelled when that waiter turns out to be incompatible, and it takes no pipeline slot.
+When the engine is idle and no row is waiting, it takes the freed row straight from the release's decision and reads the head waiter at that edge, so its grants follow one per cycle. A row freed while a run is going waits in the freed-row FIFO and reads its head from the row word when its turn comes, which leaves a gap of two slots after its first grant that other requests may fill. The engine reads every waiter entry before it issues that waiter's dequeue, so a pipeline slot is used only for a waiter that is granted. The next pointer read from one waiter bank addresses the other bank in the following cycle. A waiter SRAM read at the edge that writes the same word returns the old word, so the engine's next pointer is bypassed against the tail links written at the same edge and at the two edges before it, the newest winning. The read-ahead of the waiter after the last one granted is cancelled when that waiter turns out to be incompatible, and it takes no pipeline slot.
 
 Grant queue and lanes
 ~~~~~~~~~~~~~~~~~~~~~

@@ -44,7 +44,7 @@ module lock_grant_queue #(
     genvar slot;
     generate
         for (slot = 0; slot < GRANT_QUEUE_DEPTH; slot = slot + 1) begin : g_entry
-            wire    entry_clk;
+            wire        entry_clk;
             reg [111:0] entry;
 
             lock_clock_gate u_entry_gate (

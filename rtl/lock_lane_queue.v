@@ -39,25 +39,36 @@ module lock_lane_queue (
     reg [23:0] rank;
     reg [3:0]  preceding;
     reg [3:0]  commit_total;
-    reg [3:0]  fit_total;
     integer i;
     always @(*) begin
         preceding = 4'd0;
-        fit_total = 4'd0;
         for (i = 0; i < 8; i = i + 1) begin
             rank[3*i +: 3] = preceding[2:0];
             preceding = preceding + {3'd0, rank_select[i]};
-            fit_total = fit_total + {3'd0, fit_select[i]};
         end
         commit_total = preceding;
     end
 
+    // ROOM
+    // The room check decides whether a header waits and sits on the longest
+    // path. It counts a commit's keys before the opcode is known, and in
+    // unary form (bit k set for more than k keys), which compares with the
+    // free count in two gates.
     wire [4:0] free = 5'd16 - count;
 
-    // The room check counts the keys of a commit before the opcode is known,
-    // since it decides the wait of a header and so sits on the longest path.
+    reg [7:0] keys_above;
+    reg [7:0] room_above;
+    integer j;
+    always @(*) begin
+        keys_above = 8'd0;
+        for (j = 0; j < 8; j = j + 1) begin
+            keys_above = keys_above | ({keys_above[6:0], 1'b1} & {8{fit_select[j]}});
+            room_above[j] = (free > j[4:0]);
+        end
+    end
+
     assign open = (count != 5'd16);
-    assign commit_fits = ({1'b0, fit_total} <= free);
+    assign commit_fits = ((keys_above & ~room_above) == 8'd0);
 
     // SLOT WRITES
     // The slots from the tail on are written while the header waits, but

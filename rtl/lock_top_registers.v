@@ -18,6 +18,7 @@ module lock_top_registers (
     reg [63:0] scratch;
     reg [31:0] headers;
     reg [31:0] responses;
+    reg        response_pending;
     reg [31:0] busy_contexts;
     reg [31:0] errors;
     reg [63:0] selected;
@@ -25,12 +26,17 @@ module lock_top_registers (
     // The header that reads HEADERS is taken in the same cycle and counts itself.
     wire [31:0] headers_next = headers + 32'd1;
 
+    // A response is counted one cycle after it leaves, which keeps rsp_ready
+    // away from the counter, and a read adds the one still pending.
+    wire [31:0] responses_now = responses + {31'd0, response_pending};
+
     // REGISTERS
     always @(posedge clk) begin
         if (!reset_n) begin
             scratch <= 64'd0;
             headers <= 32'd0;
             responses <= 32'd0;
+            response_pending <= 1'b0;
             busy_contexts <= 32'd0;
             errors <= 32'd0;
         end else begin
@@ -40,9 +46,8 @@ module lock_top_registers (
             if (count_header) begin
                 headers <= headers_next;
             end
-            if (count_response) begin
-                responses <= responses + 32'd1;
-            end
+            response_pending <= count_response;
+            responses <= responses_now;
             if (count_busy) begin
                 busy_contexts <= busy_contexts + 32'd1;
             end
@@ -58,7 +63,7 @@ module lock_top_registers (
             3'd0: selected = IDENTITY;
             3'd1: selected = scratch;
             3'd2: selected = {32'd0, headers_next};
-            3'd3: selected = {32'd0, responses};
+            3'd3: selected = {32'd0, responses_now};
             3'd4: selected = {32'd0, busy_contexts};
             3'd5: selected = {54'd0, contexts_free};
             3'd6: selected = {32'd0, errors};
