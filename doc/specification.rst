@@ -258,7 +258,25 @@ The 2% per rail is shared as 0.5% inside a slice and 1.5% at the top. The 24 sli
 Grant queue depth
 ~~~~~~~~~~~~~~~~~
 
-``GRANT_QUEUE_DEPTH`` is the parameter that moves the slice's area most. It is planned at 16, and 8 to 24 are accepted. Below 16, release bursts stall the slice. The depth is set at the first synthesis to bring the slice nearest its estimate of 24,000 cells.
+``GRANT_QUEUE_DEPTH`` is the parameter that moves the slice's area most. It is planned at 16, and 8 to 24 are accepted. Below 16, release bursts stall the slice. The depth is set at the first synthesis to bring the slice nearest its estimate of 24,000 cells. The first syntheses of the slice (commit b01dc6e with the free-entry change, SS corner, scan not yet inserted) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``GRANT_QUEUE_DEPTH``
+     - cells
+     - area (um2, with 1,685 of SRAM)
+   * - 8
+     - 8,764
+     - 2,976
+   * - 16
+     - 10,384
+     - 3,314
+   * - 24
+     - 11,468
+     - 3,630
+
+We set the depth to 24, the nearest to the estimate. The slice is still less than half of the estimate of 24,000 cells with every function of this specification in place. The estimate assumed more logic per row operation than the pipeline needs, and we neither pad the slice nor cut function to reach it. The outline is sized on the placed area instead (see Slice outline).
 
 Verification
 ------------

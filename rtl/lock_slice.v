@@ -1,6 +1,6 @@
 // Lock slice with 512 rows and 256 waiter entries, taking one operation per cycle.
 module lock_slice #(
-    parameter GRANT_QUEUE_DEPTH = 16
+    parameter GRANT_QUEUE_DEPTH = 24
 ) (
     input          clk,
     input          rst_n,
