@@ -181,7 +181,7 @@ The specification was reviewed again, by a reader who saw only the requirements 
    * - D6
      - The interface freed contexts at the transfer and the specification at the response register, so the busy threshold differed by two.
      - minor
-     - The interface now frees a context when its response is loaded into the port and states the lag.
+     - The specification and the interface now agree: a context is freed in the cycle after its response's transfer, and ingress sees it one cycle later.
      - top bench ``test=contexts``
    * - D7
      - RESPONSES could not count the header that reads it.

@@ -322,7 +322,7 @@ A key is held either on chip or at the host, never in both. The block cannot see
 Contexts
 ~~~~~~~~
 
-The block holds 512 contexts. An ACQUIRE, a COMMIT and a row or statistic operation each hold one from the cycle after their header is taken until their response is loaded into the response port, which is at most two cycles before its transfer while ``rsp_ready`` is 1. The free count seen by ingress lags a release by at most 3 cycles. An ACQUIRE that finds 16 or fewer contexts free is answered BUSY with status 1. A COMMIT or a slice operation may use the last 16, and when none is free the block lowers ``hdr_ready`` until one is freed. Responses BUSY, ERROR and those of top registers hold no context. Because every commit finishes, the block cannot run out of contexts for good.
+The block holds 512 contexts. An ACQUIRE, a COMMIT and a row or statistic operation each hold one from the cycle after their header is taken until the cycle after their response's transfer. The free count seen by ingress lags that by one more cycle. An ACQUIRE that finds 16 or fewer contexts free is answered BUSY with status 1. A COMMIT or a slice operation may use the last 16, and when none is free the block lowers ``hdr_ready`` until one is freed. Responses BUSY, ERROR and those of top registers hold no context. Because every commit finishes, the block cannot run out of contexts for good.
 
 Timing
 ------

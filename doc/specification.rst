@@ -113,11 +113,11 @@ Four ``lock_sram_128x64`` hold 512 contexts of 64 bits. Context ``c`` lives in b
    * - ``[55:40]``
      - seq
    * - ``[56]``
-     - mode of the acquire
+     - ACQUIRE: its mode. Configuration: 1 for a row operation, whose response returns the key
    * - ``[63:57]``
      - 0
 
-The merge reads the context in cycle 8 and frees it when the response is loaded into the response register. A context is never read and written in the same cycle, because it is written only at allocation.
+The merge reads the context in cycle 8. The response port carries the context id with the response and frees it in the cycle after the transfer. A context is never read and written in the same cycle, because it is written only at allocation.
 
 Slice
 -----
@@ -181,7 +181,7 @@ Merge
 
 The merge has five input FIFOs of 4 entries (four grant lanes and the fifth lane), each bypassed when empty, and a commit table of 16 entries.
 
-- Release results update the commit table at lane rate and take no response slot. Each entry records, per key position, whether the result is back and whether it missed, with the missed key, and one no-holder flag. Results for different positions never collide, so up to four land in one cycle.
+- The commit's keys are written into its commit-table entry from the header when the entry is allocated. Release results update the entry at lane rate, never enter the merge FIFO, and take no response slot. Each entry records, per key position, whether the result is back and whether it missed, and one no-holder flag. Results for different positions never collide, so up to four land in one cycle. The missed keys are packed in the cycle that builds the response.
 - A commit entry whose results are all back becomes ready, and the ready entries form a sixth source for the arbiter.
 - The arbiter picks one source per cycle in round-robin order among the sources with something to send, and only when the response register is free or being emptied.
 - In cycle 8 the context SRAM is read for results that carry a context. In cycle 9 the response is built (ids from the context, or from the fifth lane) and stamped with the timestamp copy if it is a GRANT, and loaded into the response register, which has a skid entry behind it.

@@ -215,50 +215,56 @@ module lock_coordinator (
     wire [63:0]  timestamp;
     wire         response_valid;
     wire [255:0] response_data;
+    wire         response_holds_context;
+    wire [8:0]   response_context;
     wire         response_accept;
     wire         response_slot_free;
 
     lock_merge u_merge (
-        .clk                   (clk),
-        .reset_n               (reset_n),
-        .scan_en               (scan_en),
-        .gnt_valid             (gnt_valid),
-        .gnt_data              (gnt_data),
-        .gnt_credit            (gnt_credit),
-        .fifth_valid           (fifth_valid),
-        .fifth_data            (fifth_data),
-        .fifth_credit          (fifth_credit),
-        .entry_available       (entry_available),
-        .entry_index           (entry_index),
-        .commit_key_write      (commit_key_write),
-        .commit_keys           (head_data[255:64]),
-        .commit_take           (commit_take),
-        .commit_context        (commit_context),
-        .commit_count          (commit_count),
-        .context_read          (context_read),
-        .context_read_index    (context_read_index),
-        .context_word          (context_word),
-        .context_release       (context_release),
-        .context_release_index (context_release_index),
-        .timestamp             (timestamp),
-        .response_valid        (response_valid),
-        .response_data         (response_data),
-        .response_accept       (response_accept),
-        .response_slot_free    (response_slot_free)
+        .clk                    (clk),
+        .reset_n                (reset_n),
+        .scan_en                (scan_en),
+        .gnt_valid              (gnt_valid),
+        .gnt_data               (gnt_data),
+        .gnt_credit             (gnt_credit),
+        .fifth_valid            (fifth_valid),
+        .fifth_data             (fifth_data),
+        .fifth_credit           (fifth_credit),
+        .entry_available        (entry_available),
+        .entry_index            (entry_index),
+        .commit_key_write       (commit_key_write),
+        .commit_keys            (head_data[255:64]),
+        .commit_take            (commit_take),
+        .commit_context         (commit_context),
+        .commit_count           (commit_count),
+        .context_read           (context_read),
+        .context_read_index     (context_read_index),
+        .context_word           (context_word),
+        .timestamp              (timestamp),
+        .response_valid         (response_valid),
+        .response_data          (response_data),
+        .response_holds_context (response_holds_context),
+        .response_context       (response_context),
+        .response_accept        (response_accept),
+        .response_slot_free     (response_slot_free)
     );
 
     // RESPONSE PORT
     lock_response_port u_response_port (
-        .clk       (clk),
-        .reset_n   (reset_n),
-        .in_valid  (response_valid),
-        .in_data   (response_data),
-        .in_accept (response_accept),
-        .slot_free (response_slot_free),
-        .rsp_valid (rsp_valid),
-        .rsp_ready (rsp_ready),
-        .rsp_data  (rsp_data),
-        .sent      (response_sent)
+        .clk                   (clk),
+        .reset_n               (reset_n),
+        .in_valid              (response_valid),
+        .in_data               (response_data),
+        .in_holds_context      (response_holds_context),
+        .in_context            (response_context),
+        .in_accept             (response_accept),
+        .slot_free             (response_slot_free),
+        .rsp_valid             (rsp_valid),
+        .rsp_ready             (rsp_ready),
+        .rsp_data              (rsp_data),
+        .sent                  (response_sent),
+        .context_release       (context_release),
+        .context_release_index (context_release_index)
     );
 
     // TIMESTAMP

@@ -22,13 +22,13 @@ module lock_merge (
     output         context_read,
     output [8:0]   context_read_index,
     input  [56:0]  context_word,
-    output         context_release,
-    output [8:0]   context_release_index,
 
     input  [63:0]  timestamp,
 
     output         response_valid,
     output [255:0] response_data,
+    output         response_holds_context,
+    output [8:0]   response_context,
     input          response_accept,
     input          response_slot_free
 );
@@ -293,6 +293,8 @@ module lock_merge (
     wire        stamped = (stage_kind == 3'd0);
 
     assign response_valid = stage_valid;
+    assign response_holds_context = stage_from_context;
+    assign response_context = stage_context;
     assign response_data = {stamped ? timestamp : upper[191:128],
                             upper[127:24],
                             upper[23:0] & {24{keep_key}},
@@ -300,24 +302,5 @@ module lock_merge (
                             stage_flag,
                             stage_count,
                             stage_kind};
-
-    // CONTEXT RELEASE
-    reg       released;
-    reg [8:0] released_index;
-
-    always @(posedge clk) begin
-        if (!reset_n) begin
-            released <= 1'b0;
-        end else begin
-            released <= stage_valid && response_accept && stage_from_context;
-        end
-    end
-
-    always @(posedge clk) begin
-        released_index <= stage_context;
-    end
-
-    assign context_release = released;
-    assign context_release_index = released_index;
 
 endmodule

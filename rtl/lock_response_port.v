@@ -1,21 +1,31 @@
-// Response register with one skid entry behind it.
+// Response register with one skid entry behind it, which frees each context as its response leaves.
 module lock_response_port (
     input          clk,
     input          reset_n,
     input          in_valid,
     input  [255:0] in_data,
+    input          in_holds_context,
+    input  [8:0]   in_context,
     output         in_accept,
     output         slot_free,
     output         rsp_valid,
     input          rsp_ready,
     output [255:0] rsp_data,
-    output         sent
+    output         sent,
+    output         context_release,
+    output [8:0]   context_release_index
 );
 
     reg         out_valid;
     reg [255:0] out_data;
+    reg         out_holds;
+    reg [8:0]   out_context;
     reg         skid_valid;
     reg [255:0] skid_data;
+    reg         skid_holds;
+    reg [8:0]   skid_context;
+    reg         released;
+    reg [8:0]   released_index;
 
     wire pop = out_valid && rsp_ready;
     wire out_open = !out_valid || pop;
@@ -40,13 +50,32 @@ module lock_response_port (
     always @(posedge clk) begin
         if (out_open) begin
             out_data <= skid_valid ? skid_data : in_data;
+            out_holds <= skid_valid ? skid_holds : in_holds_context;
+            out_context <= skid_valid ? skid_context : in_context;
         end
     end
 
     always @(posedge clk) begin
         if (skid_load) begin
             skid_data <= in_data;
+            skid_holds <= in_holds_context;
+            skid_context <= in_context;
         end
+    end
+
+    // CONTEXT RELEASE
+    // A context is held until its response is sent, and goes back to the
+    // allocator one cycle later.
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            released <= 1'b0;
+        end else begin
+            released <= pop && out_holds;
+        end
+    end
+
+    always @(posedge clk) begin
+        released_index <= out_context;
     end
 
     // HANDSHAKES
@@ -57,5 +86,7 @@ module lock_response_port (
     assign rsp_valid = out_valid && reset_n;
     assign rsp_data = out_data;
     assign sent = pop;
+    assign context_release = released;
+    assign context_release_index = released_index;
 
 endmodule
