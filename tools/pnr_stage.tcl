@@ -1,0 +1,2 @@
+check_run $::env(PNR_CHECKS)
+source $::env(PNR_SCRIPT)
