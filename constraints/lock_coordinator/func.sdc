@@ -1,0 +1,20 @@
+# CLOCKS
+create_clock -name clk -period 1176 [get_ports clk]
+create_clock -name ts_clk -period 6400 [get_ports ts_clk]
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The SRAM has only a typical view, so it takes twice the derate of the cells.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
+
+# TEST PINS
+# Functional mode: shift and test mode are off.
+set_case_analysis 0 [get_ports scan_en]
+# Functional mode: shift and test mode are off.
+set_case_analysis 0 [get_ports test_mode]
+
+source [file join [file dirname [info script]] interface.sdc]

@@ -1,0 +1,26 @@
+source flow/setup.tcl
+read_views
+read_db $build/4_gplace.odb
+read_constraints
+set_routing_layers -signal [join $kit(signal_layers,$level) -] -clock [join $kit(clock_layers,$level) -]
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement -max_displacement $flow(max_displacement)
+improve_placement
+check_placement
+global_connect
+
+# REPORTS
+estimate_parasitics -placement
+report_worst_slack -max -digits 1 > $build/5_dplace.slack.txt
+report_tns -digits 1 >> $build/5_dplace.slack.txt
+report_checks -path_delay max -group_path_count 30 -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $build/5_dplace.paths.txt
+set sram_pins [get_pins -of_objects [get_cells -filter "ref_name == $flow(macro_master)"] -filter "direction == input"]
+report_checks -path_delay max -to $sram_pins -group_path_count 10 -format full_clock_expanded -digits 1 > $build/5_dplace.sram_paths.txt
+report_design_area > $build/5_dplace.area.txt
+check_slvt_share
+
+save_stage 5_dplace

@@ -1,0 +1,140 @@
+source flow/setup.tcl
+read_views
+read_verilog $build/1_synth.v
+link_design $level
+read_constraints
+
+# DIE AND ROWS
+initialize_floorplan -die_area $flow(die) -core_area $flow(core) -site $kit(site)
+source $kit(tracks)
+set block [ord::get_db_block]
+lassign $flow(core) core_left core_bottom core_right core_top
+
+proc instances_of {master pattern} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+            lappend names [$inst getName]
+        }
+    }
+    return [lsort -dictionary $names]
+}
+
+proc snap {value origin step} {
+    expr {$origin + floor(($value - $origin) / $step + 1e-6) * $step}
+}
+
+# SLICES
+set blocks_right $core_left
+if {[info exists flow(block_master)]} {
+    set slices [instances_of $flow(block_master) $flow(block_pattern)]
+    if {[llength $slices] != 4} { fail "expected four instances of $flow(block_master), found [llength $slices]" }
+    set master [[ord::get_db] findMaster $flow(block_master)]
+    set slice_width [expr {[$master getWidth] / 1000.0}]
+    set x [snap [expr {$core_left + $flow(ingress_width)}] $core_left 0.054]
+    set y [snap [expr {$core_bottom + $flow(corridor)}] $core_bottom 0.270]
+    foreach name $slices {
+        place_macro -macro_name $name -location [list $x $y] -orientation R0 -exact
+        set blocks_right [expr {$x + $slice_width}]
+        set x [snap [expr {$x + $slice_width + $flow(channel)}] $core_left 0.054]
+    }
+}
+
+# SRAMS
+set sram [[ord::get_db] findMaster $flow(macro_master)]
+set sram_width [expr {[$sram getWidth] / 1000.0}]
+set sram_height [expr {[$sram getHeight] / 1000.0}]
+set columns [dict keys $flow(macro_columns)]
+foreach column $columns { set stack($column) {} }
+foreach pattern $flow(macro_stack) {
+    set names [instances_of $flow(macro_master) $pattern]
+    set share [expr {[llength $names] / [llength $columns]}]
+    if {$share * [llength $columns] != [llength $names]} { fail "$pattern: [llength $names] SRAMs do not split over the columns" }
+    foreach column $columns {
+        lappend stack($column) {*}[lrange $names 0 $share-1]
+        set names [lrange $names $share end]
+    }
+}
+foreach {column orientation} $flow(macro_columns) {
+    switch $column {
+        west { set x $core_left }
+        east { set x [snap [expr {$core_right - $sram_width}] $core_left 0.054] }
+        merge { set x [snap [expr {$blocks_right + $flow(channel)}] $core_left 0.054] }
+    }
+    set top $core_top
+    foreach name $stack($column) {
+        set y [snap [expr {$top - $sram_height}] $core_bottom 0.270]
+        place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+        set top [expr {$y - $flow(macro_gap)}]
+    }
+}
+
+# MACRO CHECK
+set placed {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} { fail "$name is not placed" }
+    set box [$inst getBBox]
+    set core [$block getCoreArea]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        fail "$name lies outside the core"
+    }
+    foreach other $placed {
+        lassign $other other_name other_box
+        if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+            fail "$name overlaps $other_name"
+        }
+    }
+    lappend placed [list $name $box]
+}
+
+# PLAIN CHANNELS
+# The rows in the channels between slices are removed, so no cell and no tap
+# is placed there.
+lassign $flow(macro_halo) halo_x halo_y
+if {[info exists flow(plain_channels)]} {
+    cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
+    set lefts {}
+    set rights {}
+    foreach name $slices {
+        set box [[$block findInst $name] getBBox]
+        lappend lefts [$box xMin]
+        lappend rights [$box xMax]
+    }
+    for {set i 1} {$i < [llength $slices]} {incr i} {
+        foreach row [$block getRows] {
+            set box [$row getBBox]
+            if {[$box xMin] >= [lindex $rights $i-1] && [$box xMax] <= [lindex $lefts $i]} { odb::dbRow_destroy $row }
+        }
+    }
+}
+
+# TAPS AND KEEP-OUTS
+# The halo cuts the rows around every macro and block, so no cell is placed
+# there; it leaves room for the SRAM pins' escape routes.
+tapcell -distance $flow(tap_distance) -tapcell_master $kit(tap_cell) -endcap_master $kit(tap_cell) \
+    -halo_width_x $halo_x -halo_width_y $halo_y
+
+# PINS
+lassign $flow(die) die_left die_bottom die_right die_top
+set middle [expr {($die_left + $die_right) / 2.0}]
+set spans [dict create \
+    bottom:west [format "bottom:%.3f-%.3f" [expr {$die_left + 1.0}] [expr {$middle - 1.0}]] \
+    bottom:east [format "bottom:%.3f-%.3f" [expr {$middle + 1.0}] [expr {$die_right - 1.0}]] \
+    bottom:middle [format "bottom:%.3f-%.3f" [expr {$middle - 40.0}] [expr {$middle + 40.0}]] \
+    top:east [format "top:%.3f-%.3f" [expr {$die_right - 70.0}] [expr {$die_right - 1.0}]] \
+    left:* left:* right:* right:*]
+foreach {span patterns} $flow(pin_edges) {
+    set ports {}
+    foreach pattern $patterns { lappend ports {*}[get_ports $pattern] }
+    set_io_pin_constraint -pin_names $ports -region [dict get $spans $span]
+}
+lassign $flow(pin_layers) horizontal vertical
+place_pin -pin_name $flow(clock_port) -layer $vertical -location [list $middle $die_bottom] -force_to_die_boundary
+place_pins -hor_layers $horizontal -ver_layers $vertical -min_distance 2 -min_distance_in_tracks
+
+# SCAN SWAP
+source flow/scan_swap.tcl
+
+save_stage 2_floorplan

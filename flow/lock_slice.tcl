@@ -1,0 +1,53 @@
+# SYNTHESIS
+set flow(block_lefs) {}
+set flow(block_libs) {}
+
+# FLOORPLAN
+# From the first synthesis and placement with a grant queue of 24: 4,083 um2
+# of cells, taps and SRAMs once placed, and about 300 um2 still to come (hold
+# buffers on the 864 SRAM inputs and the clock tree), at 53% of the core. The
+# height holds three SRAMs and the interface strip along the south edge. The
+# core keeps 0.54 um from the die edge, so that no rail ends on the boundary.
+set flow(die) {0 0 63.234 134.190}
+set flow(core) {0.540 0.540 62.694 133.650}
+set flow(utilization_target) 0.53
+set flow(utilization_tolerance) 0.03
+set flow(area_to_come) 300
+
+# Six SRAMs in two columns along the west and east edges, pins facing the
+# logic between them. Each pattern's instances split in name order, first
+# half west, second half east, and stack from the top edge down in the order
+# given, so the row banks sit lowest, next to the request and grant pins.
+set flow(macro_master) fakeregfile_128x64
+set flow(macro_stack) {*u_wait_ram* *u_row_ram*}
+set flow(macro_columns) {west MY east R0}
+set flow(macro_gap) 2.16
+set flow(macro_halo) {1.08 0.54}   ;# x on the pin side, y between macros
+
+# Every port on the south edge: clk at the middle, the request side west of
+# it and the grant side east, as the corridor carries requests east from the
+# ingress zone and grants east to the merge zone.
+set flow(pin_layers) {M4 M3}   ;# horizontal, vertical; M5 carries the supply pins
+set flow(pin_edges) {
+    bottom:west {req_valid req_data* req_credit rst_n scan_en test_mode scan_in*}
+    bottom:east {gnt_valid gnt_data* gnt_credit scan_out*}
+}
+set flow(clock_port) clk
+set flow(tap_distance) 25
+
+# POWER GRID
+# Rails on M1 and M2, straps on M5, which also carries the supply pins.
+set flow(pdn_pin_layers) {M5}
+set flow(pdn_straps) {
+    M5 {-width 0.216 -spacing 0.192 -pitch 5.4 -offset 1.35}
+}
+set flow(pdn_connects) {{M1 M2} {M2 M5}}
+set flow(pdn_macro_connects) {{M4 M5}}
+
+# PLACEMENT
+set flow(density) 0.62
+set flow(overflow) 0.1
+set flow(max_displacement) 20
+
+# SCAN
+set flow(scan_clock_chains) {clk 8}
