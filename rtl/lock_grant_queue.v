@@ -117,9 +117,24 @@ module lock_grant_queue #(
         end
     end
 
+    // HEAD SELECT
+    // The depth need not be a power of two, so pointer values past the last
+    // entry select nothing rather than an undefined word.
+    reg     [111:0] head_word;
+    integer         index;
+
+    always @(*) begin
+        head_word = 112'd0;
+        for (index = 0; index < GRANT_QUEUE_DEPTH; index = index + 1) begin
+            if (read_pointer == index[POINTER_WIDTH-1:0]) begin
+                head_word = entry_word[index];
+            end
+        end
+    end
+
     always @(posedge clk) begin
         if (send) begin
-            output_data <= entry_word[read_pointer];
+            output_data <= head_word;
         end
     end
 
