@@ -329,7 +329,7 @@ Timing
 
 Latency is counted from the header's transfer to its response's transfer, in ``clk`` cycles, with ``rsp_ready`` held at 1. Without contention, every ACQUIRE is answered in exactly 10 cycles. Without contention means that the acquire meets no full queue, no other response ready in the same cycle and no waiter ahead of it. BUSY for want of a context, ERROR and top-register responses take at most 10 cycles without contention. A COMMIT whose releases meet no contention is answered in at most 10 + n cycles, where n is the largest number of its keys on one slice.
 
-The block takes one header per cycle. ``hdr_ready`` falls only during a reset and the slice clearing after it, when a commit finds no context or no free commit-table entry (16 entries), when a commit's keys do not fit into the lane queues (16 entries each), or when the fifth lane or a slice has no credit left. Each slice handles one request per cycle, also back to back on one row. The response port sends one response per cycle.
+The block takes one header per cycle. ``hdr_ready`` falls only during a reset and the slice clearing after it, when a commit finds no context or no free commit-table entry (16 entries), when two or fewer contexts are free beyond those of the headers already taken (whatever the next header needs), when a commit's keys do not fit into the lane queues (16 entries each), or when the fifth lane or a slice has no credit left. Each slice handles one request per cycle, also back to back on one row. The response port sends one response per cycle.
 
 Order
 -----

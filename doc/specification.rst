@@ -84,7 +84,7 @@ The slice is ``h[1:0]`` and the row within the slice is ``h[10:2]``. Row ``r`` l
 Ingress
 -------
 
-The header port register is a two-entry skid buffer, so ``hdr_ready`` is a flip-flop. It is ANDed with the core domain's synchronized reset and with an init-done flag that rises when all four slices have returned their first credits.
+The header port register is a two-entry skid buffer, so ``hdr_ready`` is a flip-flop. It is ANDed with the core domain's synchronized reset and with an init-done flag that rises when all four slices have returned their first credits. Its flip-flop is set only while the free contexts exceed the headers held in the port (by two when a header is being taken), because a header cannot be refused once taken and ``hdr_ready`` is settled before the header is seen.
 
 In cycle 1 ingress decodes the header and decides one of three paths:
 

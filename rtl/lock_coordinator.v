@@ -38,17 +38,19 @@ module lock_coordinator (
     wire         consume;
     wire         head_valid;
     wire [255:0] head_data;
+    wire [9:0]   contexts_free;
 
     lock_header_port u_header_port (
-        .clk        (clk),
-        .reset_n    (reset_n),
-        .init_done  (init_done),
-        .hdr_valid  (hdr_valid),
-        .hdr_ready  (hdr_ready),
-        .hdr_data   (hdr_data),
-        .consume    (consume),
-        .head_valid (head_valid),
-        .head_data  (head_data)
+        .clk           (clk),
+        .reset_n       (reset_n),
+        .init_done     (init_done),
+        .hdr_valid     (hdr_valid),
+        .hdr_ready     (hdr_ready),
+        .hdr_data      (hdr_data),
+        .consume       (consume),
+        .contexts_free (contexts_free),
+        .head_valid    (head_valid),
+        .head_data     (head_data)
     );
 
     // INGRESS
@@ -63,7 +65,6 @@ module lock_coordinator (
     wire [56:0]  context_write_word;
     wire         context_release;
     wire [8:0]   context_release_index;
-    wire [9:0]   contexts_free;
     wire         entry_available;
     wire [3:0]   entry_index;
     wire         commit_key_write;

@@ -7,6 +7,7 @@ module lock_header_port (
     output         hdr_ready,
     input  [255:0] hdr_data,
     input          consume,
+    input  [9:0]   contexts_free,
     output         head_valid,
     output [255:0] head_data
 );
@@ -21,6 +22,17 @@ module lock_header_port (
     wire port_free = !port_valid || consume;
     wire skid_next = !port_free && (skid_valid || transfer);
 
+    // CONTEXT ROOM
+    // Ready stays 1 only while every header in the port, and one more taken at
+    // the next edge, could each have a context, since a taken header holds one
+    // from the following cycle. Releases in flight and headers that need no
+    // context are left out, which keeps this off the consume path and costs at
+    // most one cycle of ready.
+    wire [9:0] waiting = {9'd0, port_valid} + {9'd0, skid_valid};
+    wire       room_now = (contexts_free > waiting);
+    wire       room_after = (contexts_free > waiting + 10'd1);
+    wire       room = transfer ? room_after : room_now;
+
     // CONTROL
     always @(posedge clk) begin
         if (!reset_n) begin
@@ -32,7 +44,7 @@ module lock_header_port (
                 port_valid <= skid_valid || transfer;
             end
             skid_valid <= skid_next;
-            ready <= init_done && !skid_next;
+            ready <= init_done && room && !skid_next;
         end
     end
 
