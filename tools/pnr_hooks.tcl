@@ -1,0 +1,26 @@
+# The flow's scripts call these for the steps that the router does with
+# commands of its own.
+
+proc balance_clock_tree {max_skew} {
+    repair_clock_tree -max_skew $max_skew
+}
+
+proc check_routed_wiring {} {
+    check_wiring
+}
+
+# Mends the markers that a route left, and returns how many remain.
+proc mend_route_markers {} {
+    return [finish_route]
+}
+
+# Rounds of setup, hold and limit repair on extracted wires, each routed and
+# extracted again, and taken back if it loses.
+proc repair_routed {rounds setup_margin hold_margin rules route_args} {
+    repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
+        -extract_args [list -ext_model_file $rules] -route_args $route_args
+}
+
+proc stream_gds {technology cells empty out} {
+    write_gds -tech $technology -cells $cells -allow_empty $empty $out
+}
