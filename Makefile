@@ -6,11 +6,13 @@ SHELL := /bin/bash
 include tools/tools.mk
 
 LEVELS := lock_slice lock_coordinator
+PYTHON ?= python3
+SIGNOFF_OUT ?= build/signoff
 DESIGN_lock_slice := designs/lock_slice.json
 DESIGN_lock_coordinator := design.json
 rtl_of = $(or $(RTL),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_$(1))))
 STAMPS := build/flow/stamps
-FLOW_COMMON := flow/setup.tcl tools/pnr_stage.tcl tools/tools.mk
+FLOW_COMMON := flow/setup.tcl flow/layer_rc.tcl tools/pnr_stage.tcl tools/pnr_hooks.tcl tools/tools.mk
 BLOCKS_lock_slice :=
 BLOCKS_lock_coordinator := lock_slice
 VIEWS_lock_slice :=
@@ -22,11 +24,14 @@ FORCE:
 help:
 	@echo "make kit                          kit set-up in build/kit"
 	@echo "make synth-LEVEL, floorplan-LEVEL, pdn-LEVEL, global_place-LEVEL, detail_place-LEVEL"
-	@echo "make views-lock_slice             abstract and timing views of the placed slice"
+	@echo "make views-lock_slice             abstract and timing views of the routed slice"
 	@echo "make picture-LEVEL                layout picture of the placed level"
 	@echo "make flow                         both levels through detailed placement, with pictures"
 	@echo "make equivalence-lock_slice       placed netlist against the RTL"
 	@echo "make early-LEVEL                  signoff --early on the placed or synthesized level"
+	@echo "make clock_tree-LEVEL, global_route-LEVEL, detail_route-LEVEL, eco-LEVEL, final-LEVEL (fill and GDS)"
+	@echo "make flat-LEVEL, targets-LEVEL    flat timing and insertion delay, targets that sign-off does not measure"
+	@echo "make signoff                      both levels to GDS, sign-off and the project's own checks"
 	@echo "make check-floorplan              floorplan and scan targets on both placed levels"
 	@echo "make ci-flow                      the flow's part of CI"
 	@echo "LEVEL is one of: $(LEVELS)"
@@ -79,6 +84,38 @@ build/$(1)/5_dplace.odb: $(STAMPS)/$(1).detail_place.sum
 	$(call pnr,$(1),detail_place) 2>&1 | tee build/$(1)/5_dplace.log
 detail_place-$(1): build/$(1)/5_dplace.odb
 
+$(call content,$(1).clock_tree,$(FLOW_COMMON) flow/$(1).tcl flow/clock_tree.tcl $(wildcard constraints/$(1)/*.sdc) build/$(1)/5_dplace.odb)
+build/$(1)/6_cts.odb: $(STAMPS)/$(1).clock_tree.sum
+	$(call pnr,$(1),clock_tree) 2>&1 | tee build/$(1)/6_cts.log
+clock_tree-$(1): build/$(1)/6_cts.odb
+
+$(call content,$(1).global_route,$(FLOW_COMMON) flow/$(1).tcl flow/global_route.tcl $(wildcard constraints/$(1)/*.sdc) build/$(1)/6_cts.odb)
+build/$(1)/7_groute.odb: $(STAMPS)/$(1).global_route.sum
+	$(call pnr,$(1),global_route) 2>&1 | tee build/$(1)/7_groute.log
+global_route-$(1): build/$(1)/7_groute.odb
+
+$(call content,$(1).detail_route,$(FLOW_COMMON) flow/$(1).tcl flow/detail_route.tcl $(wildcard constraints/$(1)/*.sdc) build/$(1)/7_groute.odb)
+build/$(1)/8_route.odb: $(STAMPS)/$(1).detail_route.sum
+	$(call pnr,$(1),detail_route) 2>&1 | tee build/$(1)/8_route.log
+detail_route-$(1): build/$(1)/8_route.odb
+
+$(call content,$(1).eco,$(FLOW_COMMON) flow/$(1).tcl flow/eco.tcl $(wildcard constraints/$(1)/*.sdc) build/$(1)/8_route.odb)
+build/$(1)/9_eco.odb: $(STAMPS)/$(1).eco.sum
+	$(call pnr,$(1),eco) 2>&1 | tee build/$(1)/9_eco.log
+eco-$(1): build/$(1)/9_eco.odb
+
+$(call content,$(1).final,$(FLOW_COMMON) flow/$(1).tcl flow/final.tcl build/$(1)/9_eco.odb)
+build/$(1)/10_final.odb build/$(1)/$(1).gds &: $(STAMPS)/$(1).final.sum
+	$(call pnr,$(1),final) 2>&1 | tee build/$(1)/10_final.log
+final-$(1): build/$(1)/$(1).gds
+
+$(call content,$(1).routed_picture,flow/picture.tcl flow/$(1).tcl build/$(1)/10_final.odb)
+build/$(1)/$(1)_routed.png: $(STAMPS)/$(1).routed_picture.sum
+	WIDTH=900 $(call picture,$(1),10_final,$(1)_routed) > build/$(1)/routed_picture.log 2>&1
+routed_picture-$(1): build/$(1)/$(1)_routed.png
+
+.PHONY: clock_tree-$(1) global_route-$(1) detail_route-$(1) eco-$(1) final-$(1) routed_picture-$(1)
+
 $(call content,$(1).picture,flow/picture.tcl flow/$(1).tcl build/$(1)/5_dplace.odb)
 build/$(1)/$(1).png: $(STAMPS)/$(1).picture.sum
 	$(call picture,$(1),5_dplace) > build/$(1)/picture.log 2>&1
@@ -89,8 +126,8 @@ endef
 $(foreach name,$(LEVELS),$(eval $(call level,$(name))))
 
 # VIEWS
-# The slice's first abstract and timing view come from its placement.
-$(eval $(call content,lock_slice.views,$(FLOW_COMMON) flow/lock_slice.tcl flow/views.tcl $(wildcard constraints/lock_slice/*.sdc) build/lock_slice/5_dplace.odb))
+# The slice's abstract and timing views come from its routed layout.
+$(eval $(call content,lock_slice.views,$(FLOW_COMMON) flow/lock_slice.tcl flow/views.tcl $(wildcard constraints/lock_slice/*.sdc) build/lock_slice/10_final.odb))
 build/lock_slice/lock_slice.lef build/lock_slice/lock_slice_slow.lib build/lock_slice/lock_slice_typical.lib build/lock_slice/lock_slice_fast.lib &: $(STAMPS)/lock_slice.views.sum
 	for corner in slow typical fast; do \
 	    CORNER=$$corner $(call pnr,lock_slice,views) 2>&1 | tee build/lock_slice/views_$$corner.log; \
@@ -125,6 +162,80 @@ check-floorplan-fails: build/lock_slice/5_dplace.odb
 	done
 	@echo "floorplan check: every fault of tests/cases/floorplan_faults.tcl was found"
 
+# FLAT TIMING AND INSERTION DELAY
+# Both levels' routed netlists and parasitics, in every mode and corner, one
+# corner a session.
+FLAT_MODES := func shift
+FLAT_CORNERS := slow typical fast
+flat-%: build/%/10_final.odb
+	status=0; \
+	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	    $(call flat,$*,$$mode,$$corner) > build/$*/flat_$${mode}_$$corner.log 2>&1 || status=1; \
+	    grep '^FLAT' build/$*/flat_$${mode}_$$corner.log || { echo "FLAT FAIL: no result in $$mode at $$corner"; status=1; }; \
+	done; done; exit $$status
+
+# An overloaded clock root must fail the insertion limit.
+flat-fails: build/lock_slice/10_final.odb
+	! $(call flat,lock_slice,func,slow,tests/cases/flat_faults.tcl) > build/lock_slice/flat_faults.log 2>&1
+	grep -q '^FLAT func slow insertion' build/lock_slice/flat_faults.log
+	grep -q '^FLAT FAIL' build/lock_slice/flat_faults.log
+	@echo "flat timing: the overloaded clock root was found"
+
+# TARGETS THAT SIGN-OFF DOES NOT MEASURE
+targets-%: build/%/10_final.odb
+	$(call targets,$*) 2>&1 | tee build/$*/targets.log
+
+# SLVT cells and a widened channel must both fail, on the top after its
+# clock tree.
+targets-fails: build/lock_coordinator/6_cts.odb
+	! $(call targets,lock_coordinator,tests/cases/target_faults.tcl,6_cts) > build/lock_coordinator/target_faults.log 2>&1
+	for name in slvt channels; do \
+	    grep -q "^TARGET $$name: FAIL" build/lock_coordinator/target_faults.log || { echo "fault not found: $$name"; exit 1; }; \
+	done
+	@echo "targets: every fault of tests/cases/target_faults.tcl was found"
+
+# CORRELATION
+# Layer R and C of the estimates against OpenRCX on the routed slice, and the
+# setup slack that each level lost between its clock tree stage and its last
+# sign-off run, which must be within that stage's margin.
+correlation-rc: build/lock_slice/10_final.odb
+	$(call rcx_extract,lock_slice) > build/lock_slice/rcx_extract.log 2>&1
+	$(PYTHON) scripts/rc_correlation.py build/lock_slice/10_final.def build/lock_slice/10_final.rcx.spef build/kit/setRC.tcl flow/layer_rc.tcl
+
+# The fitted layer values that the flow estimates with, from the routed
+# slice; flow/layer_rc.tcl is committed with its generator.
+layer-rc: build/lock_slice/10_final.odb
+	$(call rcx_extract,lock_slice) > build/lock_slice/rcx_extract.log 2>&1
+	$(PYTHON) scripts/rc_correlation.py --write flow/layer_rc.tcl build/lock_slice/10_final.def build/lock_slice/10_final.rcx.spef build/kit/setRC.tcl
+.PHONY: layer-rc
+
+correlation-slack-%: build/%/6_cts.odb
+	$(PYTHON) scripts/slack_correlation.py build/$*/6_cts.endpoints.txt $(SIGNOFF_OUT)/$*/timing/func/SS/sta.tsv \
+	    "$$(sed -n 's/^set flow(cts_setup_margin) \([0-9.]*\).*/\1/p' flow/$*.tcl)"
+
+# Twenty endpoints of which five lose 30 ps must fail.
+correlation-fails:
+	mkdir -p build/flow
+	! $(PYTHON) scripts/slack_correlation.py tests/cases/stage_endpoints.txt tests/cases/signoff_slacks.tsv 10 20 > build/flow/correlation_faults.log 2>&1
+	grep -q '^SLACK FAIL' build/flow/correlation_faults.log
+	@echo "slack correlation: the case of tests/cases was found"
+
+# SIGN-OFF
+# Every level from its sources to GDS and its sign-off, the slice first, then
+# the project's own checks. Each step runs even where an earlier one failed,
+# and the target fails if any of them failed.
+signoff:
+	status=0; \
+	$(MAKE) final-lock_slice views-lock_slice routed_picture-lock_slice || status=1; \
+	$(SIGNOFF) signoff/lock_slice.toml || status=1; \
+	$(MAKE) final-lock_coordinator routed_picture-lock_coordinator || status=1; \
+	$(SIGNOFF) signoff/lock_coordinator.toml || status=1; \
+	for level in $(LEVELS); do $(MAKE) flat-$$level targets-$$level || status=1; done; \
+	$(MAKE) flat-fails targets-fails correlation-fails || status=1; \
+	$(MAKE) correlation-rc $(foreach level,$(LEVELS),correlation-slack-$(level)) || status=1; \
+	exit $$status
+.PHONY: signoff flat-fails targets-fails correlation-rc correlation-fails
+
 # CI
 ci-flow:
 	time $(MAKE) global_place-lock_slice
@@ -135,3 +246,21 @@ ci-flow:
 	time $(MAKE) check-floorplan-lock_slice check-floorplan-fails
 
 .PHONY: equivalence-lock_slice early-lock_slice early-lock_coordinator
+
+# SIMULATION CHECKS
+include tools/sim.mk
+
+# PROTOCOL MODELS
+# make model runs the Murphi models; it needs the rumur package and stays out of CI.
+include model/model.mk
+
+# CONTINUOUS INTEGRATION
+# Benches and mutants of both levels, the slice's flow through global
+# placement with its equivalence and early sign-off, and the four-state check.
+ci:
+	mkdir -p build/ci
+	$(SIGNOFF) signoff/lock_slice.toml --only lock,design,bench,mutants --out build/ci/lock_slice
+	$(SIGNOFF) signoff/lock_coordinator.toml --only lock,design,bench,mutants --out build/ci/lock_coordinator
+	$(MAKE) ci-flow
+	$(MAKE) xcheck xcheck-fails
+.PHONY: ci

@@ -4,6 +4,16 @@ read_db $build/4_gplace.odb
 read_constraints
 set_routing_layers -signal [join $kit(signal_layers,$level) -] -clock [join $kit(clock_layers,$level) -]
 
+# PORT BUFFERS
+# Every port that switches meets a buffer, not logic. Inputs held by case
+# analysis are left out by buffer_ports and get theirs from insert_buffer.
+buffer_ports -inputs -outputs
+foreach port $flow(held_inputs) {
+    set net [get_nets -of_objects [get_ports $port]]
+    if {![llength [get_pins -of_objects $net -filter "direction == input"]]} continue
+    insert_buffer -net $net -buffer_cell $flow(port_buffer) -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
+
 # REPAIR
 estimate_parasitics -placement
 repair_design

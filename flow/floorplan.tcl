@@ -24,6 +24,13 @@ proc snap {value origin step} {
     expr {$origin + floor(($value - $origin) / $step + 1e-6) * $step}
 }
 
+# MACRO GRID
+# The pins of an SRAM or a slice sit on M4 tracks only where its origin lies
+# on a multiple of both the M4 pitch (0.048 um) and the row height, so macros
+# are snapped to 2.16 um from the die's origin in y; off track the router
+# finds no way into them.
+set flow(macro_y_grid) 2.160
+
 # SLICES
 set blocks_right $core_left
 if {[info exists flow(block_master)]} {
@@ -31,12 +38,15 @@ if {[info exists flow(block_master)]} {
     if {[llength $slices] != 4} { fail "expected four instances of $flow(block_master), found [llength $slices]" }
     set master [[ord::get_db] findMaster $flow(block_master)]
     set slice_width [expr {[$master getWidth] / 1000.0}]
-    set x [snap [expr {$core_left + $flow(ingress_width)}] $core_left 0.054]
-    set y [snap [expr {$core_bottom + $flow(corridor)}] $core_bottom 0.270]
+    # A slice's pins lie on its own M3 and M4 tracks, so it is placed on a
+    # multiple of 0.108 um in x (M3 pitch and site width) and of 2.16 um in
+    # y (M4 pitch and row height), where the top's tracks meet them.
+    set x [snap [expr {$core_left + $flow(ingress_width)}] 0 0.108]
+    set y [snap [expr {$core_bottom + $flow(corridor)}] 0 $flow(macro_y_grid)]
     foreach name $slices {
         place_macro -macro_name $name -location [list $x $y] -orientation R0 -exact
         set blocks_right [expr {$x + $slice_width}]
-        set x [snap [expr {$x + $slice_width + $flow(channel)}] $core_left 0.054]
+        set x [expr {[snap [expr {$x + $slice_width + $flow(channel)}] 0 0.108] + 0.108}]
     }
 }
 
@@ -61,9 +71,15 @@ foreach {column orientation} $flow(macro_columns) {
         east { set x [snap [expr {$core_right - $sram_width}] $core_left 0.054] }
         merge { set x [snap [expr {$blocks_right + $flow(channel)}] $core_left 0.054] }
     }
+    # A mirrored SRAM has its pins on its east edge, which is put on the
+    # 0.036 um grid that the unmirrored edge has; off it, wires into the
+    # pins break M4 spacing to the SRAM's own supply pins.
+    if {$orientation eq "MY"} {
+        set x [expr {ceil(($x + $sram_width) / 0.036 - 1e-6) * 0.036 - $sram_width}]
+    }
     set top $core_top
     foreach name $stack($column) {
-        set y [snap [expr {$top - $sram_height}] $core_bottom 0.270]
+        set y [snap [expr {$top - $sram_height}] 0 $flow(macro_y_grid)]
         place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
         set top [expr {$y - $flow(macro_gap)}]
     }

@@ -3,9 +3,31 @@ read_views
 read_db $build/3_pdn.odb
 read_constraints
 
+# CORRIDOR
+# Every wire into a slice pin runs along the corridor, so global placement
+# may fill only a share of its rows under the slices, which leaves tracks for
+# those wires. The blockage is removed again, since the taps stand in it.
+set block [ord::get_db_block]
+set corridor ""
+if {[info exists flow(corridor_density)]} {
+    set dbu [expr {double([$block getDbUnitsPerMicron])}]
+    set left 1e9
+    set right 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $flow(block_master)} continue
+        set left [expr {min($left, [[$inst getBBox] xMin] / $dbu)}]
+        set right [expr {max($right, [[$inst getBBox] xMax] / $dbu)}]
+    }
+    set core [$block getCoreArea]
+    set bottom [expr {[$core yMin] / $dbu}]
+    set corridor [create_blockage -region [list $left $bottom $right [expr {$bottom + $flow(corridor)}]] \
+        -max_density $flow(corridor_density)]
+}
+
 # GLOBAL PLACEMENT
 set_routing_layers -signal [join $kit(signal_layers,$level) -] -clock [join $kit(clock_layers,$level) -]
 global_placement -timing_driven -density $flow(density) -overflow $flow(overflow)
+if {$corridor ne ""} { odb::dbBlockage_destroy $corridor }
 
 # SCAN STITCH
 source flow/scan_stitch.tcl

@@ -4,15 +4,22 @@ set flow(block_libs) {build/lock_slice/lock_slice_slow.lib}
 
 # FLOORPLAN
 # From west to east: ingress zone, four slices with 10 um channels, merge
-# zone. The corridor is the 10 um strip along the south edge below the slices.
+# zone. The corridor is the strip along the south edge below the slices.
 # The first synthesis gave 6,000 um2 of top logic, two fifths of it in
 # ingress, so the zones are sized for about 55% once placed.
-set flow(die) {0 0 394.902 150.120}
-set flow(core) {0.540 0.540 394.362 149.580}
+# Every wire into a slice pin must reach it along the corridor, since the
+# slices block M1 to M5. At 10.26 um the global route found 1,691 nets
+# crossing the corridor under the third slice against 1,587 tracks, and at
+# 16.2 um, with the corridor's cells thinned out, 2,186 nets under the
+# fourth slice against 2,061 tracks. The corridor is 21.6 um (80 rows) and
+# the die 161.46 um high (2.45:1).
+set flow(die) {0 0 394.902 161.460}
+set flow(core) {0.540 0.540 394.362 160.920}
 set flow(utilization_target) {}
-set flow(corridor) 10.260
+set flow(corridor) 21.600
 set flow(ingress_width) 41.040
 set flow(channel) 10.044
+set flow(corridor_density) 35   ;# percent of the corridor's rows under the slices
 
 # The channels between slices stay plain.
 set flow(plain_channels) 1
@@ -40,11 +47,16 @@ set flow(tap_distance) 25
 # POWER GRID
 # Rails on M1 and M2 and straps on M5 in the zones and channels; the M8 and
 # M9 mesh spans the die and joins each slice's M5 pins through M6 and M7.
+# The mesh is sized for the merge zone's 3.6 W/mm2 (5.1 mA per 1000 um2 at
+# 0.7 V), fed from bumps 40 um apart for each net: 1.6 um straps every
+# 5.4 um give each net 30% of M8 and of M9, twice the share of a 10.8 um
+# pitch, which keeps the mesh's drop under 1% with the slice's own 0.5% on
+# top. The straps keep the 1.6 um width that the deck is known to pass.
 set flow(pdn_pin_layers) {M9}
 set flow(pdn_straps) {
     M5 {-width 0.216 -spacing 0.192 -pitch 5.4 -offset 1.35}
-    M8 {-width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0}
-    M9 {-width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0}
+    M8 {-width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0}
+    M9 {-width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0}
 }
 set flow(pdn_connects) {{M1 M2} {M2 M5} {M5 M8} {M8 M9}}
 set flow(pdn_macro_connects) {{M4 M5}}
@@ -56,7 +68,36 @@ set flow(pdn_block_connects) {{M5 M8}}
 # overflow and a longer legalization move than the slice.
 set flow(density) 0.65
 set flow(overflow) 0.05
+set flow(port_buffer) BUFx4_ASAP7_75t_L
+set flow(held_inputs) {scan_en test_mode}
 set flow(max_displacement) 120
 
 # SCAN
 set flow(scan_clock_chains) {clk 8 ts_clk 1}
+
+# CLOCK TREE
+# The trunk runs from clk at the middle of the south edge along the
+# corridor to the four slice clock pins and both zones. The tree builder
+# counts each slice's own insertion from its timing view, so the top's
+# registers are balanced to the slices' registers. The context SRAMs hang on
+# the register tree as in the slice.
+set flow(macro_clock_pins) {rclk wclk}
+set flow(macro_clock_buffer) BUFx12f_ASAP7_75t_L
+set flow(clock_max_skew) 30
+set flow(clock_max_slew) 60
+# The tree stage keeps 40 ps of setup in hand, the most that routing and
+# extraction took from the slice's 500 worst endpoints after the tree; the
+# later stages keep 10.
+set flow(cts_setup_margin) 40
+set flow(setup_margin) 10
+set flow(hold_margin) 5
+
+# ROUTING
+# M6 and M7 carry the long lanes over the slices and have no straps, so
+# they keep more of their tracks.
+set flow(route_adjustments) {M2-M5 0.2 M6-M7 0.1}
+set flow(route_time_limit) 2400
+set flow(eco_rounds) 3
+
+# GDS
+set flow(block_gds) {build/lock_slice/lock_slice.gds}

@@ -44,10 +44,37 @@ set flow(pdn_straps) {
 set flow(pdn_connects) {{M1 M2} {M2 M5}}
 set flow(pdn_macro_connects) {{M4 M5}}
 
+# ROUTING
+set flow(route_adjustments) {M2-M5 0.2}
+set flow(route_time_limit) 2400
+set flow(eco_rounds) 3
+
+# GDS
+set flow(block_gds) {}
+
 # PLACEMENT
 set flow(density) 0.62
 set flow(overflow) 0.1
+set flow(port_buffer) BUFx4_ASAP7_75t_L
+set flow(held_inputs) {scan_en test_mode}
 set flow(max_displacement) 20
 
 # SCAN
 set flow(scan_clock_chains) {clk 8}
+
+# CLOCK TREE
+# The tree starts at clk on the south edge. Skew is bounded by the port
+# skew that sign-off allows at ASAP7 (30 ps), and slew by its 60 ps clock pin
+# limit, here taken at the slow corner.
+set flow(macro_clock_pins) {rclk wclk}
+set flow(macro_clock_buffer) BUFx12f_ASAP7_75t_L   ;# the two clock pins load it with 50 fF
+set flow(clock_max_skew) 30
+set flow(clock_max_slew) 60
+# The tree stage keeps 40 ps of setup in hand, the most that routing and
+# extraction took from the slice's 500 worst endpoints after the tree; the
+# later stages keep 10.
+set flow(cts_setup_margin) 40
+set flow(setup_margin) 10
+# Hold inside the slice reads a few picoseconds worse in flat timing with the
+# top than alone, so the slice keeps that much in hand.
+set flow(hold_margin) 5

@@ -5,7 +5,7 @@ source flow/$level.tcl
 read_lef $kit(tech_lef)
 foreach lef [concat $kit(cell_lefs) $kit(macro_lefs) $flow(block_lefs)] { read_lef $lef }
 read_def build/$level/$stage.def
-save_image -width 2400 -display_option {{Rows/*} false} \
+save_image -width [expr {[info exists ::env(WIDTH)] ? $::env(WIDTH) : 2400}] -display_option {{Rows/*} false} \
     -display_option {Layers/M1 false} -display_option {Layers/M2 false} -display_option {Layers/M5 false} \
     -display_option {Layers/M8 false} -display_option {Layers/M9 false} \
-    [file normalize build/$level/$level.png]
+    [file normalize build/$level/$::env(IMAGE).png]

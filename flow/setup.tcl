@@ -9,19 +9,67 @@ proc fail {message} {
     exit 1
 }
 
-proc read_views {{corner slow}} {
+# With two corners or more, each library is read for its own corner, so that
+# hold is repaired at the fast corner and setup at the slow one in one session.
+proc read_views {{corners slow}} {
     global kit flow
     read_lef $kit(tech_lef)
     foreach lef [concat $kit(cell_lefs) $kit(macro_lefs) $flow(block_lefs)] { read_lef $lef }
-    foreach lib $kit(libs,$corner) { read_liberty $lib }
-    foreach lib $flow(block_libs) { read_liberty [string map [list _slow.lib _$corner.lib] $lib] }
+    if {[llength $corners] > 1} { define_corners {*}$corners }
+    foreach corner $corners {
+        set option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+        foreach lib $kit(libs,$corner) { read_liberty {*}$option $lib }
+        foreach lib $flow(block_libs) { read_liberty {*}$option [string map [list _slow.lib _$corner.lib] $lib] }
+    }
 }
 
 proc read_constraints {} {
     global kit level
     read_sdc constraints/$level/func.sdc
     source $kit(rc)
+    # Layer values fitted to OpenRCX on the routed slice replace the
+    # platform's, which were 12 to 55% off on M2 to M5.
+    source flow/layer_rc.tcl
+    # Clock wires are estimated on M5, where the tree is routed, rather than
+    # by the platform's mean over all layers (51 ohm/um against 19).
+    set_wire_rc -clock -layer M5
     set_dont_use $kit(dont_use)
+}
+
+# Port budgets count from the registers' mean clock arrival once the tree
+# stands, so the SDC is read again after parasitics are known.
+proc read_constraints_propagated {{parasitics -placement}} {
+    global level
+    set ::clock_tree_built 1
+    read_constraints
+    if {$parasitics eq "-extracted"} {
+        extract_routed
+    } else {
+        estimate_parasitics $parasitics
+    }
+    read_sdc constraints/$level/func.sdc
+}
+
+proc extract_routed {args} {
+    global kit
+    extract_parasitics -ext_model_file $kit(rcx_rules) {*}$args
+}
+
+proc route_layers {} {
+    global kit level
+    set_routing_layers -signal [join $kit(signal_layers,$level) -] -clock [join $kit(clock_layers,$level) -]
+}
+
+proc report_insertion {file} {
+    set out [open $file w]
+    foreach corner [sta::scenes] {
+        set name [$corner name]
+        with_output_to_variable text { report_clock_latency -corner $name -digits 1 }
+        puts $out "corner $name\n$text"
+        with_output_to_variable text { report_clock_skew -corner $name -digits 1 }
+        puts $out $text
+    }
+    close $out
 }
 
 proc save_stage {name} {
@@ -44,4 +92,28 @@ proc check_slvt_share {} {
     set share [expr {$cells ? double($slvt) / $cells : 0.0}]
     puts [format "SLVT share: %d of %d cells, %.1f%% (cap %.0f%%)" $slvt $cells [expr {100 * $share}] [expr {100 * $kit(slvt_cap)}]]
     if {$share > $kit(slvt_cap)} { fail "SLVT share over the cap" }
+}
+
+# Worst and total negative slack of each corner, from the endpoint lists,
+# since the plain reports read only the first corner.
+proc report_slacks {file} {
+    set out [open $file w]
+    foreach side {max min} {
+        foreach scene [sta::scenes] {
+            set corner [$scene name]
+            with_output_to_variable text {
+                report_checks -path_delay $side -scene $corner -format end -group_path_count 100000 -endpoint_path_count 1 -digits 1
+            }
+            set worst ""
+            set total 0.0
+            set failing 0
+            foreach line [split $text \n] {
+                if {![regexp {\s(-?[0-9]+\.[0-9]+)\s+(-?[0-9]+\.[0-9]+)\s+(-?[0-9]+\.[0-9]+)\s*(\((MET|VIOLATED)\))?\s*$} $line -> required arrival slack]} continue
+                if {$worst eq "" || $slack < $worst} { set worst $slack }
+                if {$slack < 0} { set total [expr {$total + $slack}]; incr failing }
+            }
+            puts $out [format "%s %s worst %s tns %.1f failing %d" $corner [expr {$side eq "max" ? "setup" : "hold"}] $worst $total $failing]
+        }
+    }
+    close $out
 }

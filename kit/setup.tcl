@@ -35,10 +35,19 @@ foreach {tag vt} $flavours {
 set macro_lef [need $platform/lef/fakeregfile_128x64.lef]
 copy_in $macro_lef $out/lef
 
-# The SRAM has one typical view, which stands in at every corner.
+# The SRAM has one typical view, which stands in at every corner. Each corner
+# gets a copy under a library name of its own, so that a session can load
+# two corners at once.
 set corners {slow SS typical TT fast FF}
 set macro_lib [need $platform/lib/NLDM/fakeregfile_128x64.lib]
-copy_in $macro_lib $out/lib
+set view [open $macro_lib]
+set text [read $view]
+close $view
+foreach {role corner} $corners {
+    set copy [open $out/lib/fakeregfile_128x64_$role.lib w]
+    puts -nonewline $copy [regsub {library\s*\(\s*fakeregfile_128x64\s*\)} $text "library(fakeregfile_128x64_$role)"]
+    close $copy
+}
 foreach {role corner} $corners {
     set libs($role) {}
     foreach {tag vt} $flavours {
@@ -53,8 +62,16 @@ foreach {role corner} $corners {
             lappend libs($role) [copy_in [lindex $found 0] $out/lib]
         }
     }
-    lappend libs($role) $out/lib/[file tail $macro_lib]
+    lappend libs($role) $out/lib/fakeregfile_128x64_$role.lib
 }
+
+# LAYOUT VIEWS
+file mkdir $out/gds
+set cell_gds {}
+foreach {tag vt} $flavours {
+    lappend cell_gds [copy_in [need $platform/gds/asap7sc7p5t_28_${tag}_220121a.gds] $out/gds]
+}
+copy_in [need $platform/KLayout/asap7.lyt] $out
 
 foreach name {setRC.tcl rcx_patterns.rules} { copy_in [need $platform/$name] $out }
 file rename [copy_in [need $platform/openRoad/make_tracks.tcl] $out] $out/tracks.tcl
@@ -110,11 +127,18 @@ puts $tcl [list set kit(row_height) 0.270]
 puts $tcl [list set kit(tap_cell) TAPCELL_ASAP7_75t_L]
 puts $tcl [list set kit(tie_high) {TIEHIx1_ASAP7_75t_L H}]
 puts $tcl [list set kit(tie_low) {TIELOx1_ASAP7_75t_L L}]
-puts $tcl [list set kit(fill_cells) {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}]
+# Each flavour's implant needs fill of its own beside its cells.
+set fill_cells {}
+foreach {tag vt} $flavours {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { lappend fill_cells ${cell}_ASAP7_75t_$tag }
+}
+puts $tcl [list set kit(fill_cells) $fill_cells]
 puts $tcl [list set kit(scan_twins) {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}]
 puts $tcl [list set kit(rc) $out/setRC.tcl]
 puts $tcl [list set kit(rcx_rules) $out/rcx_patterns.rules]
 puts $tcl [list set kit(tracks) $out/tracks.tcl]
+puts $tcl [list set kit(cell_gds) $cell_gds]
+puts $tcl [list set kit(lyt) $out/asap7.lyt]
 close $tcl
 
 set mk [open $out/kit.mk w]
@@ -124,7 +148,7 @@ foreach {role corner} $corners {
 }
 puts $mk "KIT_TECH_LEF := $out/lef/[file tail $tech_lef]"
 puts $mk "KIT_LEFS := $out/lef/[file tail $tech_lef] $cell_lefs $out/lef/[file tail $macro_lef]"
-puts $mk "KIT_MACRO_LIB := $out/lib/[file tail $macro_lib]"
+puts $mk "KIT_MACRO_LIB := $out/lib/fakeregfile_128x64_slow.lib"
 puts $mk "KIT_DONT_USE := $dont_use"
 close $mk
 puts "kit: wrote $out"

@@ -86,7 +86,14 @@ set boxes {}
 foreach inst $macros {
     set name [$inst getName]
     set box [$inst getBBox]
-    set on_grid [expr {([$box xMin] - [$core xMin]) % $site_width == 0 && ([$box yMin] - [$core yMin]) % $row_height == 0}]
+    # A mirrored SRAM has its pins on its east edge, which must lie on the
+    # 0.036 um grid instead of the site grid.
+    if {[$inst getOrient] eq "MY"} {
+        set x_on_grid [expr {[$box xMax] % round(0.036 * $dbu) == 0}]
+    } else {
+        set x_on_grid [expr {([$box xMin] - [$core xMin]) % $site_width == 0}]
+    }
+    set on_grid [expr {$x_on_grid && ([$box yMin] - [$core yMin]) % $row_height == 0}]
     set inside [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}]
     set fixed [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}]
     result macro_place:$name [expr {$on_grid && $inside && $fixed}] "on the site grid $on_grid, inside the core $inside, fixed $fixed"

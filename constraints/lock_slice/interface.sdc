@@ -2,11 +2,11 @@ set inputs [all_inputs -no_clocks]
 set outputs [all_outputs]
 
 # LOADS AND DRIVERS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $inputs
+# The slice's timing views are written without drivers, which the model
+# would count into every arc.
 set_load 5 $outputs
-# The slice's timing views are written without a driver on clk, which the
-# model would count into every arc.
 if {![info exists ::slice_views]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $inputs
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
 }
 

@@ -1,0 +1,33 @@
+source flow/setup.tcl
+read_views {slow fast}
+read_db $build/6_cts.odb
+read_constraints_propagated
+route_layers
+
+# GLOBAL ROUTE
+foreach {layers adjustment} $flow(route_adjustments) {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
+global_route -verbose -congestion_report_file $build/7_groute.congestion.rpt
+
+# REPAIR ON GLOBAL ROUTES
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $flow(setup_margin)
+repair_timing -hold -hold_margin $flow(hold_margin)
+detailed_placement -max_displacement $flow(max_displacement)
+check_placement
+global_connect
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $build/7_groute.congestion.rpt
+
+# REPORTS
+estimate_parasitics -global_routing
+report_insertion $build/7_groute.clock.txt
+report_slacks $build/7_groute.slack.txt
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $build/7_groute.paths.txt
+report_checks -path_delay min -group_path_count 20 -sort_by_slack -format full_clock_expanded -digits 1 > $build/7_groute.hold_paths.txt
+report_design_area > $build/7_groute.area.txt
+check_slvt_share
+
+save_stage 7_groute

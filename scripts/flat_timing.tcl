@@ -1,0 +1,84 @@
+set level $::env(LEVEL)
+set corner $::env(CORNER)
+set mode $::env(MODE)
+source build/kit/kit.tcl
+source flow/$level.tcl
+
+# LIMITS
+set insertion_limit(lock_slice) 350.0
+set insertion_limit(lock_coordinator) 595.0
+set blocks(lock_slice) {}
+set blocks(lock_coordinator) {lock_slice u_slice0 u_slice1 u_slice2 u_slice3}
+
+proc fail {message} {
+    puts "FLAT FAIL: $message"
+    exit 1
+}
+
+proc need {path} {
+    if {![file isfile $path]} { fail "missing $path" }
+    return $path
+}
+
+# DESIGN
+# Every level is read as its routed netlist, so that the slices' registers
+# are timed where they stand rather than by their timing view.
+read_lef [need $kit(tech_lef)]
+foreach lef [concat $kit(cell_lefs) $kit(macro_lefs)] { read_lef [need $lef] }
+foreach lib $kit(libs,$corner) { read_liberty [need $lib] }
+set inner [lindex $blocks($level) 0]
+if {$inner ne ""} { read_verilog [need build/$inner/10_final.v] }
+read_verilog [need build/$level/10_final.v]
+link_design $level
+
+# PARASITICS
+read_spef [need build/$level/10_final.spef]
+foreach instance [lrange $blocks($level) 1 end] {
+    read_spef -path $instance [need build/$inner/10_final.spef]
+}
+
+# CONSTRAINTS
+set ::clock_tree_built 1
+read_sdc [need constraints/$level/$mode.sdc]
+set_propagated_clock [all_clocks]
+# FAULTS names a script that damages the design, for the check's own test.
+if {[info exists ::env(FAULTS)] && $::env(FAULTS) ne ""} { source $::env(FAULTS) }
+
+# SLACK
+set report [open build/$level/flat_${mode}_$corner.txt w]
+set failures 0
+foreach side {max min} {
+    with_output_to_variable text { report_checks -path_delay $side -format end -group_path_count 1 -digits 1 }
+    set slack ""
+    foreach line [split $text \n] {
+        if {[regexp {\s(-?[0-9]+\.[0-9]+)\s+(-?[0-9]+\.[0-9]+)\s+(-?[0-9]+\.[0-9]+)\s*(\((MET|VIOLATED)\))?\s*$} $line -> required arrival value]} {
+            if {$slack eq "" || $value < $slack} { set slack $value }
+        }
+    }
+    if {$slack eq ""} { fail "no $side path in $mode at $corner" }
+    set name [expr {$side eq "max" ? "setup" : "hold"}]
+    puts $report [format "%s %s %s worst slack %.1f ps" $mode $corner $name $slack]
+    puts [format "FLAT %s %s %s worst slack %.1f ps" $mode $corner $name $slack]
+    if {$slack < 0} { incr failures }
+}
+
+# INSERTION DELAY
+# Latest arrival of the clock at any flop or SRAM clock pin, from the clock
+# port, in the functional mode.
+if {$mode eq "func"} {
+    with_output_to_variable text { report_clock_latency -clock clk -digits 1 }
+    set latest ""
+    foreach line [split $text \n] {
+        if {![regexp {^\s+(-?[0-9.]+)\s+network latency\s+(\S+)} $line -> value pin]} continue
+        if {$latest eq "" || $value > [lindex $latest 0]} { set latest [list $value $pin] }
+    }
+    if {$latest eq ""} { fail "no clock latency in the report" }
+    lassign $latest value pin
+    puts $report [format "func %s insertion %.1f ps at %s, limit %.0f" $corner $value $pin $insertion_limit($level)]
+    puts [format "FLAT func %s insertion %.1f ps at %s, limit %.0f" $corner $value $pin $insertion_limit($level)]
+    if {$value > $insertion_limit($level)} { incr failures }
+}
+close $report
+
+if {$failures} { fail "$failures figures over their limits in $mode at $corner" }
+puts "FLAT PASS: $level $mode $corner"

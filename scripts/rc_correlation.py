@@ -1,0 +1,140 @@
+#!/usr/bin/env python3
+import re
+import sys
+
+import numpy
+
+LIMIT = 0.05
+LAYERS = ["M2", "M3", "M4", "M5"]
+
+
+def estimates(path):
+    values = {}
+    for line in open(path):
+        found = re.match(r"\s*set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)", line)
+        if found:
+            values[found.group(1)] = (float(found.group(2)), float(found.group(3)))
+    return values
+
+
+def routes(path):
+    """Wire length per layer (um) and via count per via, for each net."""
+    nets = {}
+    scale = 1000.0
+    with open(path) as layout:
+        inside = False
+        name = None
+        for line in layout:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                scale = float(line.split()[3])
+            if line.startswith("NETS "):
+                inside = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            if not inside:
+                continue
+            found = re.match(r"\s*- (\S+)", line)
+            if found:
+                name = found.group(1).replace("\\", "")
+                nets[name] = {}
+                continue
+            found = re.match(r"\s*(?:\+ ROUTED|NEW) (\S+) (.*)", line)
+            if not found or name is None:
+                continue
+            layer, rest = found.groups()
+            points = re.findall(r"\(\s*(\S+)\s+(\S+)\s*(?:\S+\s*)?\)", rest)
+            tail = re.sub(r"\([^)]*\)", "", rest).replace(";", "").split()
+            if len(points) == 2:
+                (x1, y1), (x2, y2) = points
+                x2 = x1 if x2 == "*" else x2
+                y2 = y1 if y2 == "*" else y2
+                length = (abs(float(x2) - float(x1)) + abs(float(y2) - float(y1))) / scale
+                nets[name][layer] = nets[name].get(layer, 0.0) + length
+            if tail and not tail[0].startswith("RECT"):
+                via = tail[0]
+                nets[name][via] = nets[name].get(via, 0.0) + 1
+    return nets
+
+
+def parasitics(path):
+    """Total capacitance (fF) and total resistance (ohm) of each net."""
+    nets = {}
+    names = {}
+    c_unit = r_unit = 1.0
+    name = None
+    section = None
+    for line in open(path):
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "*C_UNIT":
+            c_unit = float(words[1]) * {"FF": 1.0, "PF": 1e3}[words[2].upper()]
+        elif words[0] == "*R_UNIT":
+            r_unit = float(words[1]) * {"OHM": 1.0, "KOHM": 1e3}[words[2].upper()]
+        elif words[0] == "*NAME_MAP":
+            section = "map"
+        elif section == "map" and words[0].startswith("*") and len(words) == 2:
+            names[words[0]] = words[1].replace("\\", "")
+        elif words[0] == "*D_NET":
+            name = names.get(words[1], words[1].replace("\\", ""))
+            nets[name] = [float(words[2]) * c_unit, 0.0]
+            section = None
+        elif words[0] == "*RES":
+            section = "res"
+        elif words[0] in ("*CAP", "*CONN", "*END"):
+            section = None
+        elif section == "res" and name is not None and len(words) == 4:
+            nets[name][1] += float(words[3]) * r_unit
+    return nets
+
+
+def main():
+    arguments = sys.argv[1:]
+    table_out = None
+    if len(arguments) >= 2 and arguments[0] == "--write":
+        table_out = arguments[1]
+        arguments = arguments[2:]
+    if len(arguments) < 3:
+        sys.exit("usage: rc_correlation.py [--write TABLE.tcl] LAYOUT.def RCX.spef RC.tcl...")
+    # Later files override earlier ones, as the flow sources them.
+    estimate = {}
+    for path in arguments[2:]:
+        estimate.update(estimates(path))
+    wires = routes(arguments[0])
+    extracted = parasitics(arguments[1])
+    nets = [name for name in wires if name in extracted and sum(wires[name].get(layer, 0.0) for layer in LAYERS) > 2.0]
+    if len(nets) < 100 or any(layer not in estimate for layer in LAYERS):
+        sys.exit("RC FAIL: too few routed nets or layers to fit (%d nets)" % len(nets))
+    columns = LAYERS + sorted({key for name in nets for key in wires[name] if key not in LAYERS and not key.startswith("M")})
+    table = numpy.array([[wires[name].get(key, 0.0) for key in columns] for name in nets])
+    capacitance = numpy.linalg.lstsq(table, numpy.array([extracted[name][0] for name in nets]), rcond=None)[0]
+    resistance = numpy.linalg.lstsq(table, numpy.array([extracted[name][1] for name in nets]), rcond=None)[0]
+    failures = 0
+    print("layer  R est  R rcx  (ohm/um)  C est  C rcx  (fF/um)")
+    for index, layer in enumerate(LAYERS):
+        r_estimate = estimate[layer][0] * 1e3
+        c_estimate = estimate[layer][1]
+        r_error = r_estimate / resistance[index] - 1
+        c_error = c_estimate / capacitance[index] - 1
+        ok = abs(r_error) <= LIMIT and abs(c_error) <= LIMIT
+        failures += not ok
+        print("RC %s %s R %.2f %.2f (%+.1f%%) C %.4f %.4f (%+.1f%%)" % (
+            layer, "PASS" if ok else "FAIL", r_estimate, resistance[index], 100 * r_error,
+            c_estimate, capacitance[index], 100 * c_error))
+    print("fitted over %d nets" % len(nets))
+    if table_out:
+        with open(table_out, "w") as table:
+            table.write("# Generated by scripts/rc_correlation.py from OpenRCX on the routed slice; do not edit.\n")
+            for index, layer in enumerate(LAYERS):
+                table.write("set_layer_rc -layer %s -resistance %.5E -capacitance %.5E\n" % (
+                    layer, resistance[index] / 1e3, capacitance[index]))
+        print("wrote %s" % table_out)
+        return
+    if failures:
+        sys.exit("RC FAIL: %d layers off by more than %.0f%%" % (failures, 100 * LIMIT))
+    print("RC PASS")
+
+
+if __name__ == "__main__":
+    main()
