@@ -1,0 +1,122 @@
+Correlation of estimates with extraction and sign-off
+=====================================================
+
+Commit 89ba9be with the flow of this change, on the routed slice.
+
+Layer R and C
+-------------
+
+``scripts/rcx_extract.tcl`` extracts the routed slice with OpenRCX and the
+platform's rules, and ``scripts/rc_correlation.py`` fits each layer's
+resistance and capacitance per micron over all 6,308 routed nets (with the
+via counts as further terms) and compares them with the values that the
+flow estimates with before routing, which are the platform's
+``set_layer_rc`` values::
+
+  RC M2 FAIL R 46.23 29.74 (+55.5%) C 0.1845 0.2106 (-12.4%)
+  RC M3 FAIL R 36.33 31.31 (+16.0%) C 0.1540 0.1688 (-8.8%)
+  RC M4 FAIL R 20.31 18.03 (+12.6%) C 0.1894 0.1489 (+27.2%)
+  RC M5 FAIL R 19.30 18.99 (+1.6%) C 0.1716 0.1373 (+25.0%)
+
+No layer is within 5% on both figures. The kit set-up may not change the
+platform's values, so the flow now sources ``flow/layer_rc.tcl`` after the
+platform's script: the fitted values, written by the same script
+(``make layer-rc``) and committed with it.
+
+The resistances are the extraction rules' own and came out the same on
+every layout. The capacitances depend on how densely each layer is routed,
+so the first table, fitted on the layout above, was off on the next one::
+
+  RC M2 FAIL R 29.73 29.73 (+0.0%) C 0.2093 0.2316 (-9.6%)
+  RC M3 FAIL R 31.31 31.30 (+0.0%) C 0.1678 0.1767 (-5.0%)
+  RC M4 PASS R 18.04 18.04 (+0.0%) C 0.1469 0.1481 (-0.8%)
+  RC M5 PASS R 18.98 18.98 (+0.0%) C 0.1381 0.1425 (-3.1%)
+
+A second table, fitted on that layout, held on the one built with it,
+which is the slice of the last whole sign-off run::
+
+  RC M2 PASS R 29.73 29.73 (-0.0%) C 0.2316 0.2297 (+0.8%)
+  RC M3 PASS R 31.30 31.29 (+0.0%) C 0.1767 0.1782 (-0.8%)
+  RC M4 PASS R 18.04 18.04 (+0.0%) C 0.1481 0.1443 (+2.7%)
+  RC M5 PASS R 18.98 18.98 (+0.0%) C 0.1425 0.1375 (+3.6%)
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - platform C (fF/um)
+     - first table
+     - second table
+     - extracted, last layout
+   * - M2
+     - 0.1845
+     - 0.2093
+     - 0.2316
+     - 0.2297
+   * - M3
+     - 0.1540
+     - 0.1678
+     - 0.1767
+     - 0.1782
+   * - M4
+     - 0.1894
+     - 0.1469
+     - 0.1481
+     - 0.1443
+   * - M5
+     - 0.1716
+     - 0.1381
+     - 0.1425
+     - 0.1375
+
+The M2 capacitance moved by 10% between the first two layouts, more than
+the limit, so the figure is held only while the slice's routing stays
+alike; it is measured again on every ``make signoff``. A slice with its
+pins moved to the channels (see the top's corridor record) showed it::
+
+  RC M2 FAIL R 29.73 29.72 (+0.0%) C 0.2316 0.2081 (+11.3%)
+  RC M4 FAIL R 18.04 18.03 (+0.0%) C 0.1481 0.1586 (-6.6%)
+
+A fit over nets that lie on one layer alone, or over several layouts, is
+the next step for a table that holds across floorplans. The top's M6 and M7
+keep the platform's values, since the slice has no wire there to fit them
+on.
+
+Slack lost after the clock tree
+-------------------------------
+
+``scripts/slack_correlation.py`` takes the 500 worst setup endpoints of the
+clock tree stage (slow corner, estimated wires) and their slack in
+sign-off's func SS table::
+
+  SLACK 335 of 500 endpoints lost at most 10.0 ps (67.0%); median +3.7 ps, worst +50.1 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - share of the 500
+     - 50%
+     - 80%
+     - 90%
+     - 95%
+     - 99%
+   * - slack lost (ps)
+     - 3.7
+     - 15.9
+     - 29.6
+     - 36.0
+     - 39.6
+
+The stage kept 10 ps, which does not cover what routing takes. The largest
+losses are on the statistics counters and the grant queue's entries, whose
+slack stays over 80 ps. The clock tree stage now keeps 40 ps of setup in
+hand at both levels, and the later stages 10 ps. On the next whole run
+(second sign-off of the slice, still with the platform's layer values)::
+
+  SLACK 500 of 500 endpoints lost at most 40.0 ps (100.0%); median -15.1 ps, worst +37.8 ps
+
+On the signed-off slice, with the fitted layer values::
+
+  SLACK 499 of 500 endpoints lost at most 40.0 ps (99.8%); median -1.3 ps, worst +41.5 ps
+
+The top has no routed layout, so its figure is not measured.

@@ -1,0 +1,250 @@
+Runs
+====
+
+Each row is one run of the flow or of sign-off. They ran on commit 89ba9be,
+and the last top run on 2cc050a, with the flow of the working tree that
+lands with these records (marked +). The slice's sources that sign-off
+reads are the same at both commits.
+
+WNS and TNS are setup at the slow corner, hold is the worst hold slack at
+the fast corner, overflow is the global route's last count of tracks over
+capacity, DRC counts the router's markers (and sign-off's drc markers
+beyond the stock ones where sign-off ran), area is the flow's design area
+(cells, taps and SRAMs, with the slices at the top) or, for sign-off rows,
+sign-off's cell area. "not kept" marks a figure whose report was
+overwritten by the next run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - placed, before the tree
+     - 89ba9be+
+     - slice
+     - detailed placement
+     - +48.6
+     - 0
+     - n/a (ideal clocks)
+     - n/a
+     - n/a
+     - 4,086
+     -
+   * - tree with SRAMs on leaf nets
+     - 89ba9be+
+     - slice
+     - clock tree
+     - +30.2
+     - 0
+     - +6.7
+     - n/a
+     - n/a
+     - not kept
+     - 2026-12-25-slice-clock-tree
+   * - tree with a buffer for each SRAM
+     - 89ba9be+
+     - slice
+     - clock tree
+     - +31.6
+     - 0
+     - +5.9
+     - n/a
+     - n/a
+     - 4,333
+     - 2026-12-25-slice-clock-tree
+   * - SRAMs on the row grid
+     - 89ba9be+
+     - slice
+     - detailed route, stopped (DRT-0073)
+     - n/a
+     - n/a
+     - n/a
+     - 1
+     - 740 pins without access
+     - 4,361
+     - 2026-12-25-slice-sram-pin-access
+   * - SRAM stacks on 2.16 um
+     - 89ba9be+
+     - slice
+     - detailed route
+     - n/a
+     - n/a
+     - n/a
+     - 4
+     - 17
+     - not kept
+     - 2026-12-25-slice-sram-pin-access
+   * - mirrored pin edge on 0.036 um, ECO
+     - 89ba9be+
+     - slice
+     - GDS
+     - +22.5
+     - 0
+     - +6.1
+     - 1
+     - 0
+     - not kept
+     - 2026-12-25-slice-sram-pin-access
+   * - sign-off 1 of the routed slice
+     - 89ba9be+
+     - slice
+     - sign-off: FAIL (electrical, record)
+     - +33.2
+     - 0
+     - +6.2
+     - 1
+     - 0 router, 0 drc
+     - 2,639 cells
+     - 2026-12-25-slice-signoff-1
+   * - top, 10.26 um corridor
+     - 89ba9be+
+     - top
+     - global route, stopped (GRT-0116)
+     - +90.4
+     - 0
+     - +5.3
+     - 16,596
+     - n/a
+     - 43,419 with the slices
+     - 2026-12-25-top-corridor
+   * - top, 16.2 um corridor
+     - 89ba9be+
+     - top
+     - global route, stopped (GRT-0116)
+     - +55.3
+     - 0
+     - +5.6
+     - 17,993
+     - n/a
+     - n/a
+     - 2026-12-25-top-corridor
+   * - top, 16.2 um corridor held to 35% cells
+     - 89ba9be+
+     - top
+     - global route, stopped (GRT-0116)
+     - +89.5
+     - 0
+     - -3.6
+     - 1,554
+     - n/a
+     - n/a
+     - 2026-12-25-top-corridor
+   * - sign-off 2 of the routed slice, port buffers
+     - 89ba9be+
+     - slice
+     - sign-off: PASS
+     - +36.7
+     - 0
+     - +5.9
+     - 0
+     - 0 router, 0 drc
+     - 2,636 cells
+     - 2026-12-25-slice-signoff-2
+   * - top, 21.6 um corridor held to 35% cells
+     - 89ba9be+
+     - top
+     - global route, stopped (GRT-0232)
+     - +106.8
+     - 0
+     - +5.6
+     - 1,686, then 56,542 after repair
+     - n/a
+     - not kept
+     - 2026-12-25-top-corridor
+   * - slice with the first fitted layer table
+     - 89ba9be+
+     - slice
+     - GDS
+     - +43.7
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - not kept
+     - 2026-12-25-correlation
+   * - slice with the second fitted layer table
+     - 89ba9be+
+     - slice
+     - GDS
+     - +29.5
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 4,370
+     - 2026-12-25-slice-signoff-2
+   * - sign-off 3 and 4 of the routed slice, fitted layer values (same DEF and GDS)
+     - 89ba9be+
+     - slice
+     - sign-off: PASS
+     - +36.9
+     - 0
+     - +6.4
+     - 0
+     - 0 router, 0 drc
+     - 2,647 cells
+     - 2026-12-25-slice-signoff-2
+   * - slice with its pins on the channels (not kept)
+     - 89ba9be+
+     - slice
+     - GDS
+     - +39.1
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - not kept
+     - 2026-12-25-top-corridor
+   * - top with the slices' pins on the channels
+     - 89ba9be+
+     - top
+     - detailed route, stopped (DRT-0073, 680 slice pins off track)
+     - -95.5
+     - -2,352
+     - +6.3
+     - 1,242
+     - n/a
+     - not kept
+     - 2026-12-25-top-corridor
+   * - top, slices on the track grid
+     - 89ba9be+
+     - top
+     - global route, stopped (GRT-0232)
+     - +78.3 (after the tree)
+     - 0
+     - +5.1
+     - 1,330, then 31,126 after repair
+     - n/a
+     - not kept
+     - 2026-12-25-top-corridor
+   * - top with the signed-off slice's views, commit 2cc050a
+     - 2cc050a+
+     - top
+     - global route, stopped (GRT-0232)
+     - +78.9 (after the tree)
+     - 0
+     - +5.9
+     - 1,252, then 24,391 after repair
+     - n/a
+     - not kept
+     - 2026-12-25-top-corridor
+   * - top sign-off without a routed layout
+     - 89ba9be+
+     - top
+     - sign-off: FAIL (see signoff/pending)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 2026-12-25-top-corridor
