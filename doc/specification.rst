@@ -220,7 +220,9 @@ Floorplan
 
 Each slice has its six SRAMs in two columns of three along its west and east edges, pins facing the logic between them (the west column mirrored). The row pipeline sits between the read-data pins, and the request, grant and clock pins are on the south edge.
 
-The top is a rectangle of about 2.5:1 with the four slices in a row and plain channels of at most 12 um between them. The ingress zone is at the west end, where the headers enter. The merge zone with the four context SRAMs is at the east end, where the responses leave. A corridor of about 10 um along the south edge carries the clock trunk, the lane registers' repeaters and the wires into the slice pins. A 10 um corridor has only about 360 tracks on M4 and M6, against about 700 wires of lanes running east and west, so the long buses (grant lanes, fifth lane, context writes) run on M6 and M7 over the slices, which use only M1 to M5. The timestamp enters on the north edge at the east end. Top signals may cross the slices on M6 and M7. Slices route on M1 to M5 with supply pins on M5, and the top uses M1 to M7 for signals and M8 and M9 for its power mesh.
+The top is a rectangle of about 2.5:1 with the four slices in a row and plain channels of 10 um between them, which hold no cells. The ingress zone is at the west end, where the headers enter. The merge zone is at the east end, where the responses leave, with the four context SRAMs stacked at its west side and mirrored so that their pins face the merge logic. A corridor along the south edge carries the clock trunk, the lane registers and the wires into the slice pins. The long buses (grant lanes, fifth lane, context writes) run on M6 and M7 over the slices, which use only M1 to M5.
+
+The corridor was planned at about 10 um. Every wire into a slice pin must reach it along the corridor, because the slices block M1 to M5 and their pins are on the south edge, and at 10 um the global route found 1,691 nets crossing the corridor under the third slice against 1,587 tracks. The corridor is now 21.6 um and the die 394.9 x 161.5 um (2.45:1). The top's global route still overflows (see the run records), so the top's floorplan is not final. The timestamp enters on the north edge at the east end. Top signals may cross the slices on M6 and M7. Slices route on M1 to M5 with supply pins on M5, and the top uses M1 to M7 for signals and M8 and M9 for its power mesh.
 
 Sizes and margins
 -----------------
@@ -235,10 +237,12 @@ Slice outline
 
 A slice synthesizes to about 24,000 cells of about 0.1 um2 (2,400 um2). Scan, the tree and repair add 8 to 24%. The 864 SRAM inputs need three to five hold buffers each (about 220 um2), and the six SRAMs take 1,685 um2. At 53% utilization that gives an outline of about 8,800 um2, for example 66 x 134 um. The outline is set from the first synthesis and placement, and fixed at RTL freeze.
 
+The first placement of the slice gave 4,083 um2 of cells, taps and SRAMs, with about 300 um2 of SRAM hold buffers and clock tree still to come. At 53% that gives a core of 62.154 x 133.11 um (die 63.234 x 134.19 um, 8,485 um2). The height holds the three SRAMs of a column and the interface strip along the south edge. The routed slice fills 52.8% of its core.
+
 Top outline
 ~~~~~~~~~~~
 
-Four slices of 66 um with three channels of at most 12 um, an ingress zone and a merge zone give a width of about 366 um, and the slice height with the corridor about 150 um, close to 2.5:1.
+Four slices of 66 um with three channels of at most 12 um, an ingress zone and a merge zone give a width of about 366 um, and the slice height with the corridor about 150 um, close to 2.5:1. The top's logic came to 6,000 um2 at its first synthesis, 3.8 times the plan's 16,000 cells of 0.1 um2, mostly flip-flops of the lane queues, the commit table and the merge FIFOs. The ingress zone is therefore 41 um wide and the merge zone about 80 um, which with 63.2 um slices, 10 um channels and the 21.6 um corridor gives 394.9 x 161.5 um.
 
 Port budgets
 ~~~~~~~~~~~~
