@@ -69,22 +69,22 @@ First review
      - The decide stage has about 914 ps of logic to the SRAM's write pins, less any hold padding.
      - serious
      - The budget is stated to the SRAM pins, the SRAM-only work moves into cycle 4, and hold padding sits on the short branches.
-     - placed timing of lock_slice at SS
+     - placed timing of lock_slice at SS (decide stage +217.5 ps), slice sign-off (setup +36.9 ps)
    * - R12
      - SRAM hold buffers and repair put the placed slice at 56 to 64% on a 7,700 um2 outline.
      - serious
      - The outline is sized on the expected placed area, about 8,800 um2.
-     - utilization of the placed slice
+     - routed slice: 52.8% of its core
    * - R13
      - With contexts taken per slice, the 129th waiter of one slice is answered busy with 128 of its 256 waiter entries free.
      - serious
      - A context is taken from any bank with one free.
-     - slice bench ``test=many_waiters``
+     - slice bench ``test=many_waiters``, top bench ``test=contexts`` (all 256 waiter entries of one slice in use)
    * - R14
      - The SRAMs alone give about 3 W/mm2 over the slice row, which scales to 1.9 to 2.5% of drop against the top's share of 1.5%.
      - serious, open
      - The top's M8 and M9 pitch, widths and feed points are chosen from this density at the first grid run.
-     - first power-grid run at both levels (not yet run)
+     - slice sign-off: 0.435% against its 0.5%. The top's drop is not measured yet, because the top is not routed
    * - R15
      - Alternating acquire and release on one row with a waiter uses three slots per pair, so offered operations reach only 667 per 1000 cycles.
      - minor
@@ -165,9 +165,9 @@ The specification was reviewed again, by a reader who saw only the requirements 
      - sign-off ``sdc`` and ``slack`` on the port paths
    * - D3
      - A 10 um corridor has about 360 tracks on M4 and M6, against about 700 wires of lanes.
-     - serious
+     - serious, open
      - The long buses run on M6 and M7 over the slices, and the corridor holds the trunk and the wires into the slice pins.
-     - top global route overflow (not yet run)
+     - top global route. Still over capacity after widening the corridor to 21.6 um, so this case stays open (run record Top global route and the corridor)
    * - D4
      - A dequeue issued blind behind an exclusive waiter is cancelled and wastes a slot, so the same-row figure either fails or counts wasted slots.
      - serious
@@ -207,4 +207,4 @@ The specification was reviewed again, by a reader who saw only the requirements 
      - READ_ROW's mode after the count returns to 0, the row word after a remove, scan inversion, and where a bad statistic index is answered were undefined.
      - minor
      - The interface now defines each.
-     - top bench ``test=config``, scan shift simulation (not yet run)
+     - top bench ``test=config``, scan shift simulation (not yet written)
