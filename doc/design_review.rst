@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had no part in it and worked from the requirements and the plan alone. They worked concrete cases through it and recomputed its budgets. Each finding below has its failing case, its severity, the fix now in the specification (or the reason for none) and the test or run that covers it. A second reading of the plan brought the cases C1 to C6, and a review of the revised specification the cases under the last heading.
+The plan was reviewed before design work, independently of its writing and from the requirements and the plan alone, by working concrete cases through it and recomputing its budgets. Each finding below has its failing case, its severity, the fix now in the specification (or the reason for none) and the test or run that covers it. A second reading of the plan brought the cases C1 to C6, and a review of the revised specification the cases under the last heading.
 
 First review
 ------------
@@ -142,7 +142,7 @@ Second reading
 Review of the revised specification
 -----------------------------------
 
-The specification was reviewed again, by a reader who saw only the requirements and the specification, after the changes above.
+After the changes above, the revised specification was reviewed again in the same way, from the requirements and the specification alone.
 
 .. list-table::
    :header-rows: 1
