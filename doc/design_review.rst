@@ -208,3 +208,38 @@ After the changes above, the revised specification was reviewed again in the sam
      - minor
      - The interface now defines each.
      - top bench ``test=config``, scan shift simulation (not yet written)
+
+Findings of the protocol models
+-------------------------------
+
+The Murphi models (see the protocol models' notes) found three faults in the dequeue engine as the specification first described it. Each is now stated in the specification, and each counterexample is a directed test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - The engine reads the head waiter at the freeing release's decision without taking an issue slot. A request issued in that cycle appends a waiter whose tail link the read misses, so a compatible waiter is left behind by its run.
+     - serious
+     - A waiter read that is not a dequeue's own takes the issue slot of its cycle.
+     - pipeline model (``pipeline_read_in_free_slot`` must fail), slice bench ``test=model_traces``
+   * - M2
+     - An append writes the entry that the engine reads at the same edge. The read returns the old word, so the dequeue grants a stale context and mode.
+     - serious
+     - The link bypass carries the new waiter's context and mode with its id.
+     - pipeline model (``pipeline_no_word_bypass`` must fail), slice bench ``test=model_traces``
+   * - M3
+     - A RELEASE issues while the freed-row FIFO holds rows, in the gap after a waiting row's first grant, and the FIFO overflows when only a full FIFO holds releases.
+     - serious
+     - Releases are held while the FIFO has no room for them and for the releases in cycles 4 and 5.
+     - pipeline model (``pipeline_shallow_freed_fifo`` must fail), slice bench ``test=hazards``
+   * - M4
+     - A transaction that acquires again a key it holds, behind a queued exclusive waiter, waits for its own release.
+     - minor
+     - The interface forbids it. The block cannot detect it.
+     - protocol model (``protocol_self_wait`` must deadlock)

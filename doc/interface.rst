@@ -198,7 +198,9 @@ An ACQUIRE asks for key 0 in the given mode. The key is hashed to one row of one
    * - fewer than 17 contexts free when the header is taken
      - BUSY with status 1, before the row is looked at
 
-A queued acquire holds its context until its GRANT is sent. A queue is never reordered: waiters are granted strictly in the order in which they were queued. The head waiter is granted once the holder count has fallen to 0. If the head waiter was shared, the shared waiters that follow it are granted with it, one per cycle, up to the first exclusive waiter. A request to a row that has waiters is queued even where it would be compatible with the holders.
+A queued acquire holds its context until its GRANT is sent. A queue is never reordered: waiters are granted strictly in the order in which they were queued. The head waiter is granted once the holder count has fallen to 0. If the head waiter was shared, the shared waiters that follow it are granted with it, one per cycle, up to the first exclusive waiter or a holder count of 511. A request to a row that has waiters is queued even where it would be compatible with the holders.
+
+A transaction must not acquire again a key that it already holds while that key may have waiters: its second acquire queues behind an exclusive waiter that waits for the transaction's own release, and the transaction deadlocks. This is so on chip and at the host alike.
 
 Commit
 ~~~~~~
@@ -317,7 +319,7 @@ Slice statistics, counted by each slice:
 Host rule
 ~~~~~~~~~
 
-A key is held either on chip or at the host, never in both. The block cannot see the host's state, so the host must keep to this rule: it installs a key only when the key has no holder and no waiter at the host, it stops granting the key before it sends the INSTALL, and it sends every forward of that key that it receives after that back to the coordinator as a new ACQUIRE once the INSTALL has been answered OK. Before a REMOVE the host takes no forward of the key as its own. After a REMOVE answered OK the host owns the key.
+A key is held either on chip or at the host, never in both. The block cannot see the host's state, so the host must keep to this rule: it installs a key only when the key has no holder and no waiter at the host, it stops granting the key before it sends the INSTALL, and it sends every forward of that key that it receives after that back to the coordinator as a new ACQUIRE once the INSTALL has been answered OK. Before a REMOVE the host takes no forward of the key as its own. After a REMOVE answered OK the host owns the key. If the INSTALL is refused, the host serves the forwards that it held back itself.
 
 Contexts
 ~~~~~~~~
