@@ -32,7 +32,8 @@
       "+test=many_waiters",
       "+test=reset",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=model_traces"
     ]
   },
   "spec": "doc/specification.rst",

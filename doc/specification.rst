@@ -164,7 +164,7 @@ Dequeue engine
 
 The freed-row FIFO holds 8 rows. The dequeue engine takes one row at a time and grants its waiters strictly in queue order, one per cycle. A dequeue takes the pipeline slot of one operation, reads the row like any operation and writes it through the same path, so the row bypass covers it. It reads the head entry in the waiter SRAM, grants it (GRANT with the waiter's context and mode, and the row's tag), frees the entry and moves the head to the next entry. The engine stops after an exclusive waiter, when the queue is empty, or when the next waiter is exclusive behind shared ones. A row taken from the freed-row FIFO whose holder count is no longer 0, or whose queue is empty, when its first dequeue is decided (a release by a non-holder can meet a dequeue run of the same row) is dropped, and its waiters wait for the next release that frees the row.
 
-When the engine is idle and no row is waiting, it takes the freed row straight from the release's decision and reads the head waiter at that edge, so its grants follow one per cycle. A row freed while a run is going waits in the freed-row FIFO and reads its head from the row word when its turn comes, which leaves a gap of two slots after its first grant that other requests may fill. The engine reads every waiter entry before it issues that waiter's dequeue, so a pipeline slot is used only for a waiter that is granted. A waiter read that is not a dequeue's own (the head read at the freeing release's decision, and the read of the second waiter at the decision of a waiting row's first dequeue) takes the issue slot of its cycle, so that no append can write a tail link that the read misses. The link bypass carries the new waiter's whole word (context and mode) with its id, because an append can write the entry that the engine reads at the same edge. The engine counts the waiters left in its run from the row's length and the appends behind it, and a new entry's next field is written as 0. The next pointer read from one waiter bank addresses the other bank in the following cycle. A waiter SRAM read at the edge that writes the same word returns the old word, so the engine's next pointer is bypassed against the tail links written at the same edge and at the two edges before it, the newest winning. The read-ahead of the waiter after the last one granted is cancelled when that waiter turns out to be incompatible, and it takes no pipeline slot.
+When the engine is idle and no row is waiting, it takes the freed row straight from the release's decision and reads the head waiter at that edge, so its grants follow one per cycle. A row freed while a run is going waits in the freed-row FIFO and reads its head from the row word when its turn comes, which leaves a gap of two slots after its first grant that other requests may fill. The engine reads every waiter entry before it issues that waiter's dequeue, so a pipeline slot is used only for a waiter that is granted. A waiter read that is not a dequeue's own (the head read at the freeing release's decision, and the read of the second waiter at the decision of a waiting row's first dequeue) takes the issue slot of its cycle, so that no append can write a tail link that the read misses. The link bypass carries the new waiter's whole word (context and mode) with its id, because an append can write the entry that the engine reads at the same edge. The engine counts the waiters left in its run from the row's length and the appends behind it, and a new entry's next field is written as 0. A shared waiter appended during a shared run is granted by that run, but up to three cycles after the grant before it (slice bench, model traces T2, T10 and T11), because its word is read only after its link is written. The next pointer read from one waiter bank addresses the other bank in the following cycle. A waiter SRAM read at the edge that writes the same word returns the old word, so the engine's next pointer is bypassed against the tail links written at the same edge and at the two edges before it, the newest winning. The read-ahead of the waiter after the last one granted is cancelled when that waiter turns out to be incompatible, and it takes no pipeline slot.
 
 Grant queue and lanes
 ~~~~~~~~~~~~~~~~~~~~~

@@ -43,6 +43,8 @@ module lock_slice_tb;
     bit exact_latency;    // nothing could delay its issue
     bit deferred;         // the dequeue engine will grant it instead
     bit blind;            // a release by a non-holder, timed into a dequeue run
+    int release_after;    // cycles from grant to release
+    longint granted_at;
 
     function new();
       id = 0;
@@ -57,6 +59,8 @@ module lock_slice_tb;
       exact_latency = 0;
       deferred = 0;
       blind = 0;
+      release_after = -1;
+      granted_at = -1;
     endfunction
 
     function bit [43:0] bits();
@@ -494,6 +498,7 @@ module lock_slice_tb;
         dequeue_cycles.push_back(cycle);
       on_granted(item);
       dequeue_slot(item);
+      follow_grant(item);
       return;
     end
     if (kind == RES_GRANT && deferred.exists(context_id)) begin
@@ -508,6 +513,7 @@ module lock_slice_tb;
       if (measuring)
         dequeue_cycles.push_back(cycle);
       on_granted(item);
+      follow_grant(item);
       return;
     end
 
@@ -546,6 +552,8 @@ module lock_slice_tb;
         context_used[item.context_id] = 0;
       if (item.outcome.ambiguous && kind == RES_GRANT)
         on_granted(item);
+      if (kind == RES_GRANT)
+        follow_grant(item);
     end
     judge_latency(item);
   endfunction
@@ -624,6 +632,16 @@ module lock_slice_tb;
   function automatic slice_request release_held(bit [23:0] key);
     hold_count[key]--;
     return make(SOP_RELEASE, key);
+  endfunction
+
+  // release after the grant
+  function automatic void follow_grant(slice_request item);
+    item.granted_at = cycle;
+    if (item.release_after < 0)
+      return;
+    send_q.push_front(release_held(item.key));
+    send_gap.push_front(item.release_after);
+    item.release_after = -1;
   endfunction
 
   // SAME-ROW TRAFFIC
@@ -1222,6 +1240,384 @@ module lock_slice_tb;
     end_test();
   endtask
 
+  // MODEL TRACES
+  // A request's slot, the cycle in which it reaches cycle 3 with the input FIFO empty, is the cycle
+  // after the edge that takes it.
+  int trace_row;
+  int trace_errors;
+  int traces_played;
+  int traces_failed;
+  string trace_name;
+  bit trace_fill;
+  bit [23:0] filler_key;
+  slice_request trace_items[$];
+  int trace_slots[$];
+
+  // fresh rows and a filler row
+  task automatic trace_rows(output bit [23:0] row_key, output bit [23:0] other_key);
+    trace_row = (trace_row + 9) % ROWS;
+    row_key = key_on(trace_row);
+    other_key = key_on((trace_row + 4) % ROWS);
+    filler_key = key_on((trace_row + 2) % ROWS);
+    install(row_key);
+    install(other_key);
+    wait_quiet();
+  endtask
+
+  function automatic void at_slot(int slot, slice_request item);
+    trace_items.push_back(item);
+    trace_slots.push_back(slot);
+  endfunction
+
+  function automatic slice_request acquire_item(bit [23:0] key, bit exclusive, int release_after = -1);
+    slice_request item;
+    item = make(SOP_ACQUIRE, key, exclusive);
+    item.release_after = release_after;
+    return item;
+  endfunction
+
+  // release of a grant still to come
+  function automatic slice_request release_item(bit [23:0] key);
+    if (!hold_count.exists(key))
+      hold_count[key] = 0;
+    return release_held(key);
+  endfunction
+
+  function automatic string filled();
+    string text;
+    text = "";
+    if (trace_fill)
+      text = ", filled";
+    return text;
+  endfunction
+
+  // run granted one per cycle
+  function automatic void check_run(slice_request first, slice_request second);
+    if (first.granted_at >= 0 && second.granted_at >= 0 && second.granted_at != first.granted_at + 1)
+      fail($sformatf("model trace %s: grants of one run taken at cycles %0d and %0d, not one per cycle", trace_name,
+                     first.granted_at, second.granted_at));
+  endfunction
+
+  task automatic trace_begin(string name);
+    trace_name = name;
+    trace_errors = errors;
+    if (trace)
+      $display("trace %0d model trace %s", cycle, name);
+  endtask
+
+  // empty or filled slots
+  task automatic play();
+    longint first;
+    int previous;
+    previous = trace_slots[0] - 1;
+    foreach (trace_items[i]) begin
+      if (trace_fill) begin
+        for (int slot = previous + 1; slot < trace_slots[i]; slot++)
+          send_op(SOP_READ_ROW, filler_key);
+        send(trace_items[i]);
+      end else
+        send(trace_items[i], trace_slots[i] - previous - 1);
+      previous = trace_slots[i];
+    end
+    wait_sent();
+    // In a filled run the dequeues take issue slots from the fillers, so later requests may wait for credits.
+    first = trace_items[0].taken - trace_slots[0];
+    foreach (trace_items[i])
+      if (!trace_fill && trace_items[i].taken != first + trace_slots[i])
+        fail($sformatf("bench error: model trace %s, %s in slot %0d, planned for slot %0d", trace_name,
+                       trace_items[i].name(), trace_items[i].taken - first, trace_slots[i]));
+    trace_items.delete();
+    trace_slots.delete();
+  endtask
+
+  task automatic drain_trace(bit [23:0] key);
+    row_state row;
+    int rounds;
+    row = model.row_of(key);
+    rounds = 0;
+    while ((row.count > 0 || row.queue.size() > 0 || row.pending.size() > 0) && errors == trace_errors &&
+           rounds < 8) begin
+      while (hold_count.exists(key) && hold_count[key] > 0)
+        send(release_held(key));
+      wait_quiet(600);
+      rounds++;
+    end
+  endtask
+
+  // row reads, drain, reset on failure
+  task automatic trace_end(bit [23:0] keys[$]);
+    wait_quiet(600);
+    foreach (keys[i])
+      send_op(SOP_READ_ROW, keys[i]);
+    wait_quiet(600);
+    foreach (keys[i])
+      drain_trace(keys[i]);
+    if (errors == trace_errors) begin
+      foreach (keys[i]) begin
+        send_op(SOP_READ_ROW, keys[i]);
+        send_op(SOP_REMOVE, keys[i]);
+      end
+      wait_quiet(600);
+    end
+    traces_played++;
+    if (errors > trace_errors) begin
+      traces_failed++;
+      fail($sformatf("model trace %s failed (%0d failures above)", trace_name, errors - trace_errors));
+      merge_hold = 0;
+      slice_reset(3);
+    end
+  endtask
+
+  // T1 link bypass
+  task automatic trace_link_bypass(int slot);
+    bit [23:0] row_key;
+    bit [23:0] other_key;
+    trace_rows(row_key, other_key);
+    trace_begin($sformatf("T1 link bypass, shared c in slot %0d%s", slot, filled()));
+    at_slot(0, acquire_item(row_key, 1'b0));
+    at_slot(1, acquire_item(row_key, 1'b1));
+    at_slot(3, release_item(row_key));
+    at_slot(slot, acquire_item(row_key, 1'b0));
+    play();
+    trace_end('{row_key, other_key});
+  endtask
+
+  // T2 waiter word bypass
+  task automatic trace_word_bypass(int slot);
+    bit [23:0] row_key;
+    bit [23:0] other_key;
+    trace_rows(row_key, other_key);
+    trace_begin($sformatf("T2 waiter word bypass, shared c in slot %0d%s", slot, filled()));
+    at_slot(0, acquire_item(row_key, 1'b1));
+    at_slot(1, acquire_item(row_key, 1'b0));
+    at_slot(3, release_item(row_key));
+    at_slot(slot, acquire_item(row_key, 1'b0));
+    play();
+    trace_end('{row_key, other_key});
+  endtask
+
+  // T3 second freed row
+  task automatic trace_second_freed_row(int slot);
+    bit [23:0] row_key;
+    bit [23:0] other_key;
+    trace_rows(row_key, other_key);
+    trace_begin($sformatf("T3 second freed row, release of Q in slot %0d%s", slot, filled()));
+    at_slot(0, acquire_item(row_key, 1'b0));
+    at_slot(1, acquire_item(row_key, 1'b1));
+    at_slot(2, acquire_item(other_key, 1'b0));
+    at_slot(3, acquire_item(other_key, 1'b1));
+    at_slot(4, release_item(row_key));
+    at_slot(slot, release_item(other_key));
+    play();
+    trace_end('{row_key, other_key});
+  endtask
+
+  // requests taken with the grant side held
+  task automatic measure_stall_room(output int room);
+    bit [23:0] row_key;
+    bit [23:0] other_key;
+    longint taken_before;
+    trace_rows(row_key, other_key);
+    merge_hold = 1;
+    taken_before = requests_taken;
+    for (int i = 0; i < 80; i++)
+      send_op(SOP_READ_ROW, filler_key);
+    tick(120);
+    room = int'(requests_taken - taken_before);
+    merge_hold = 0;
+    wait_quiet();
+    send_op(SOP_REMOVE, row_key);
+    send_op(SOP_REMOVE, other_key);
+    wait_quiet();
+  endtask
+
+  // T4 stall point at the full count
+  // One filler more ahead of a in each run moves the point at which the grant queue fills over c's decision.
+  task automatic trace_stall_full_count(int fillers);
+    bit [23:0] row_key;
+    bit [23:0] other_key;
+    trace_rows(row_key, other_key);
+    for (int i = 0; i < MAX_SHARED - 2; i++)
+      send_acquire(row_key, 1'b0);
+    wait_quiet();
+    trace_begin($sformatf("T4 stall point at the full count, %0d fillers", fillers));
+    merge_hold = 1;
+    for (int i = 0; i < fillers; i++)
+      send_op(SOP_READ_ROW, filler_key);
+    send(acquire_item(row_key, 1'b0));
+    send(acquire_item(row_key, 1'b0));
+    send(acquire_item(row_key, 1'b0), 1);
+    tick(fillers + 8);
+    merge_hold = 0;
+    trace_end('{row_key, other_key});
+  endtask
+
+  // T4 with exclusive acquires
+  task automatic trace_stall_exclusive(int fillers, int slot);
+    bit [23:0] row_key;
+    bit [23:0] other_key;
+    trace_rows(row_key, other_key);
+    trace_begin($sformatf("T4 stall point, exclusive c in slot %0d, %0d fillers", slot, fillers));
+    merge_hold = 1;
+    for (int i = 0; i <= fillers; i++)
+      send_op(SOP_READ_ROW, filler_key);
+    send(acquire_item(row_key, 1'b1));
+    send(acquire_item(row_key, 1'b1), slot - 2);
+    tick(fillers + 8);
+    merge_hold = 0;
+    trace_end('{row_key, other_key});
+  endtask
+
+  // T4 same-row bursts
+  task automatic trace_stall_burst(int round);
+    bit [23:0] row_key;
+    bit [23:0] other_key;
+    trace_rows(row_key, other_key);
+    for (int i = 0; i < 4; i++)
+      send_acquire(row_key, 1'b0);
+    wait_quiet();
+    trace_begin($sformatf("T4 same-row burst %0d with the grant side held", round));
+    merge_hold = 1;
+    for (int i = 0; i < 24; i++)
+      if (i % 3 == round % 3 && hold_count[row_key] > 0)
+        send(release_held(row_key));
+      else
+        send_acquire(row_key, rng.chance(40));
+    tick(8 + 4 * round);
+    merge_hold = 0;
+    trace_end('{row_key, other_key});
+  endtask
+
+  // T5 freed-row FIFO
+  task automatic trace_freed_fifo(int slot);
+    bit [23:0] row_key;
+    bit [23:0] other_key;
+    trace_rows(row_key, other_key);
+    send_acquire(other_key, 1'b0);
+    send(acquire_item(other_key, 1'b1, 0));
+    send_acquire(other_key, 1'b0);
+    send_acquire(row_key, 1'b1);
+    send(acquire_item(row_key, 1'b0, 0));
+    send_acquire(row_key, 1'b1);
+    wait_quiet();
+    trace_begin($sformatf("T5 freed-row FIFO, release of R %0d slots after that of Q%s", slot, filled()));
+    at_slot(0, release_item(other_key));
+    at_slot(slot, release_item(row_key));
+    play();
+    trace_end('{row_key, other_key});
+  endtask
+
+  // T8 release in a dequeue run
+  task automatic trace_release_in_run(int slot, int delay);
+    bit [23:0] row_key;
+    bit [23:0] other_key;
+    slice_request first;
+    slice_request second;
+    trace_rows(row_key, other_key);
+    first = acquire_item(row_key, 1'b0, delay);
+    second = acquire_item(row_key, 1'b0);
+    send_acquire(row_key, 1'b1);
+    send(first);
+    send(second);
+    wait_quiet();
+    trace_begin($sformatf("T8 release in a dequeue run, exclusive X in slot %0d, %s",
+                          slot, $sformatf("S1 released %0d cycles after its grant%s", delay, filled())));
+    at_slot(0, release_item(row_key));
+    at_slot(slot, acquire_item(row_key, 1'b1));
+    play();
+    wait_quiet(600);
+    check_run(first, second);
+    trace_end('{row_key, other_key});
+  endtask
+
+  // T10 head-read cycle
+  task automatic trace_head_read(int slot);
+    bit [23:0] row_key;
+    bit [23:0] other_key;
+    trace_rows(row_key, other_key);
+    trace_begin($sformatf("T10 head-read cycle, shared w2 in slot %0d%s", slot, filled()));
+    at_slot(1, acquire_item(row_key, 1'b1));
+    at_slot(3, acquire_item(row_key, 1'b0));
+    at_slot(4, release_item(row_key));
+    at_slot(slot, acquire_item(row_key, 1'b0));
+    play();
+    trace_end('{row_key, other_key});
+  endtask
+
+  // T11 second-waiter read cycle
+  task automatic trace_second_read(int slot);
+    bit [23:0] row_key;
+    bit [23:0] other_key;
+    trace_rows(row_key, other_key);
+    send_acquire(other_key, 1'b1);
+    send_acquire(other_key, 1'b1);
+    send_acquire(row_key, 1'b1);
+    send_acquire(row_key, 1'b0);
+    send_acquire(row_key, 1'b0);
+    wait_quiet();
+    trace_begin($sformatf("T11 second-waiter read, shared w3 in slot %0d%s", slot, filled()));
+    at_slot(0, release_item(other_key));
+    at_slot(1, release_item(row_key));
+    at_slot(slot, acquire_item(row_key, 1'b0));
+    play();
+    trace_end('{row_key, other_key});
+  endtask
+
+  // T12 link window
+  task automatic trace_link_window(int slot);
+    bit [23:0] row_key;
+    bit [23:0] other_key;
+    slice_request first;
+    slice_request second;
+    trace_rows(row_key, other_key);
+    trace_begin($sformatf("T12 link window, exclusive d in slot %0d%s", slot, filled()));
+    first = acquire_item(row_key, 1'b0);
+    second = acquire_item(row_key, 1'b0);
+    at_slot(0, acquire_item(row_key, 1'b1));
+    at_slot(1, first);
+    at_slot(2, second);
+    at_slot(3, release_item(row_key));
+    at_slot(slot, acquire_item(row_key, 1'b1));
+    play();
+    wait_quiet(600);
+    check_run(first, second);
+    trace_end('{row_key, other_key});
+  endtask
+
+  // last request over six slots
+  task automatic test_model_traces();
+    int room;
+    trace_row = 0;
+    traces_played = 0;
+    traces_failed = 0;
+    for (int fill = 0; fill < 2; fill++) begin
+      trace_fill = fill[0];
+      for (int offset = 1; offset <= 6; offset++) begin
+        trace_link_bypass(3 + offset);
+        trace_word_bypass(3 + offset);
+        trace_second_freed_row(4 + offset);
+        trace_freed_fifo(offset);
+        for (int delay = 0; delay < 6; delay++)
+          trace_release_in_run(offset, delay);
+        trace_head_read(4 + offset);
+        trace_second_read(1 + offset);
+        trace_link_window(3 + offset);
+      end
+    end
+    trace_fill = 0;
+    measure_stall_room(room);
+    $display("model_traces: %0d requests taken with the grant side held", room);
+    for (int fillers = room - 14; fillers <= room - 4; fillers++)
+      trace_stall_full_count(fillers);
+    for (int fillers = room - 10; fillers <= room - 3; fillers++)
+      for (int slot = 2; slot <= 7; slot++)
+        trace_stall_exclusive(fillers, slot);
+    for (int round = 0; round < 8; round++)
+      trace_stall_burst(round);
+    $display("model_traces: %0d traces played, %0d failed", traces_played, traces_failed);
+    end_test();
+  endtask
+
   task automatic run_test();
     tick(2);
     rst_n = 1'b0;
@@ -1236,6 +1632,7 @@ module lock_slice_tb;
       "many_waiters": test_many_waiters();
       "random": test_random();
       "reset": test_reset();
+      "model_traces": test_model_traces();
       default: begin
         fail($sformatf("unknown test %s", test));
         finish_run();
