@@ -28,6 +28,28 @@ overwritten by the next run.
      - DRC
      - area (um2)
      - record
+   * - trial netlist, placed
+     - e63f884
+     - slice
+     - detailed placement
+     - +46.0
+     - 0
+     - n/a (ideal clocks)
+     - n/a
+     - n/a
+     - 4,083
+     - 2026-12-25-trial-placement
+   * - trial netlist, placed
+     - e63f884
+     - top
+     - detailed placement
+     - +73.2
+     - 0
+     - n/a (ideal clocks)
+     - n/a
+     - n/a
+     - 43,419 with the slices
+     - 2026-12-25-trial-placement
    * - placed, before the tree
      - 89ba9be+
      - slice
