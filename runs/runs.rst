@@ -48,7 +48,7 @@ overwritten by the next run.
      - n/a (ideal clocks)
      - n/a
      - n/a
-     - 43,419 with the slices
+     - not kept (73% of the core)
      - 2026-12-25-trial-placement
    * - placed, before the tree
      - 89ba9be+
