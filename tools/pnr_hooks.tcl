@@ -24,3 +24,9 @@ proc repair_routed {rounds setup_margin hold_margin rules route_args} {
 proc stream_gds {technology cells empty out} {
     write_gds -tech $technology -cells $cells -allow_empty $empty $out
 }
+
+# With 0, repairs leave nets into and over hardened blocks, and resets, without
+# buffers against switching neighbours, which no limit of sign-off asks for.
+proc set_block_noise_repair {on} {
+    set_signoff_parts -noise_cures $on
+}
