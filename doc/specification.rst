@@ -147,7 +147,7 @@ In cycle 3 the issue stage takes the head of the input FIFO (or a dequeue, which
 
 Work that needs only the SRAM word is done in cycle 4, ahead of the read register: the tag compare, the holder count plus and minus one, and the queue flags. The compares against the rows in flight are made a cycle early as well. The decide stage (cycle 5) then selects between the read word and the two bypassed words and applies the rules below.
 
-No operation ever waits between its row read and its decision. The issue stage stops unless the grant queue has room for every operation in flight (cycles 3 to 6), and it holds a RELEASE while the freed-row FIFO has no room for it and for the RELEASEs in cycles 4 and 5.
+No operation ever waits between its row read and its decision. The issue stage stops unless the grant queue has room for every operation in flight (cycles 3 to 6), and it holds a RELEASE while the freed-row FIFO is full.
 
 Decision rules
 ~~~~~~~~~~~~~~
@@ -164,7 +164,7 @@ Dequeue engine
 
 The freed-row FIFO holds 8 rows. The dequeue engine takes one row at a time and grants its waiters strictly in queue order, one per cycle. A dequeue takes the pipeline slot of one operation, reads the row like any operation and writes it through the same path, so the row bypass covers it. It reads the head entry in the waiter SRAM, grants it (GRANT with the waiter's context and mode, and the row's tag), frees the entry and moves the head to the next entry. The engine stops after an exclusive waiter, when the queue is empty, or when the next waiter is exclusive behind shared ones. A row taken from the freed-row FIFO whose holder count is no longer 0, or whose queue is empty, when its first dequeue is decided (a release by a non-holder can meet a dequeue run of the same row) is dropped, and its waiters wait for the next release that frees the row.
 
-When the engine is idle and no row is waiting, it takes the freed row straight from the release's decision and reads the head waiter at that edge, so its grants follow one per cycle. A row freed while a run is going waits in the freed-row FIFO and reads its head from the row word when its turn comes, which leaves a gap of two slots after its first grant that other requests may fill. The engine reads every waiter entry before it issues that waiter's dequeue, so a pipeline slot is used only for a waiter that is granted. A waiter read that is not a dequeue's own (the head read at the freeing release's decision, and the read of the second waiter at the decision of a waiting row's first dequeue) takes the issue slot of its cycle, so that no append can write a tail link that the read misses. The link bypass carries the new waiter's whole word (context and mode) with its id, because an append can write the entry that the engine reads at the same edge. The engine counts the waiters left in its run from the row's length and the appends behind it, and a new entry's next field is written as 0. A shared waiter appended during a shared run is granted by that run, but up to three cycles after the grant before it (slice bench, model traces T2, T10 and T11), because its word is read only after its link is written. The next pointer read from one waiter bank addresses the other bank in the following cycle. A waiter SRAM read at the edge that writes the same word returns the old word, so the engine's next pointer is bypassed against the tail links written at the same edge and at the two edges before it, the newest winning. The read-ahead of the waiter after the last one granted is cancelled when that waiter turns out to be incompatible, and it takes no pipeline slot.
+When the engine is idle and no row is waiting, it takes the freed row straight from the release's decision and reads the head waiter at that edge, so its grants follow one per cycle. A row freed while a run is going waits in the freed-row FIFO and reads its head from the row word when its turn comes, which leaves a gap of two slots after its first grant that other requests may fill. The engine reads every waiter entry before it issues that waiter's dequeue, so a pipeline slot is used only for a waiter that is granted. The next pointer read from one waiter bank addresses the other bank in the following cycle. A waiter SRAM read at the edge that writes the same word returns the old word, so the engine's next pointer is bypassed against the tail links written at the same edge and at the two edges before it, the newest winning. The read-ahead of the waiter after the last one granted is cancelled when that waiter turns out to be incompatible, and it takes no pipeline slot.
 
 Grant queue and lanes
 ~~~~~~~~~~~~~~~~~~~~~
@@ -218,11 +218,11 @@ The top's clock trunk runs from ``clk`` at the middle of the south edge along th
 Floorplan
 ---------
 
-Each slice has its six SRAMs in two columns of three along its west and east edges, pins facing the logic between them (the west column mirrored). The row pipeline sits between the read-data pins, and the request, grant and clock pins are on the south edge.
+Each slice has its six SRAMs in two columns of three along its west and east edges, pins facing the logic between them (the west column mirrored). The row pipeline sits between the read-data pins. The request pins, with the reset, test and scan inputs, are on the west edge and the grant pins, with the scan outputs, on the east edge, both on M4 below the lowest SRAMs, so that the top reaches them from the channels and zones beside the slice; the clock pin is at the middle of the south edge.
 
-The top is a rectangle of about 2.5:1 with the four slices in a row and plain channels of 10 um between them, which hold no cells. The ingress zone is at the west end, where the headers enter. The merge zone is at the east end, where the responses leave, with the four context SRAMs stacked at its west side and mirrored so that their pins face the merge logic. A corridor along the south edge carries the clock trunk, the lane registers and the wires into the slice pins. The long buses (grant lanes, fifth lane, context writes) run on M6 and M7 over the slices, which use only M1 to M5.
+The top is a rectangle of about 2.5:1 with the four slices in a row and plain channels of 10 um between them, which hold no cells. The ingress zone is at the west end, where the headers enter. The merge zone is at the east end, where the responses leave, with the four context SRAMs in two stacks of two from its north edge down, one at its west side (mirrored) and one at its east side, their pins facing the merge logic between them, so that the lower half of the zone is open on every layer to the wires from the slices. A corridor along the south edge carries the clock trunk to the slices' clock pins; global placement leaves it empty under the slices. The long buses (grant lanes, fifth lane, context writes) run on M6 and M7 over the slices, which use only M1 to M5.
 
-The corridor was planned at about 10 um. Every wire into a slice pin must reach it along the corridor, because the slices block M1 to M5 and their pins are on the south edge, and at 10 um the global route found 1,691 nets crossing the corridor under the third slice against 1,587 tracks. The corridor is now 21.6 um and the die 394.9 x 161.5 um (2.45:1). The top's global route still overflows (see the run records), so the top's floorplan is not final. The timestamp enters on the north edge at the east end. Top signals may cross the slices on M6 and M7. Slices route on M1 to M5 with supply pins on M5, and the top uses M1 to M7 for signals and M8 and M9 for its power mesh.
+The corridor was planned at about 10 um. While the slices' pins were on their south edges, every wire into a slice pin had to reach it along the corridor, because the slices block M1 to M5, and at 10 um the global route found 1,691 nets crossing the corridor under the third slice against 1,587 tracks. The corridor is 21.6 um and the die 394.9 x 161.5 um (2.45:1). With the side pins and the two SRAM stacks the top routed clean (see the run records); its sign-off is still to come. The timestamp enters on the north edge at the east end. Top signals may cross the slices on M6 and M7. Slices route on M1 to M5 with supply pins on M5, and the top uses M1 to M7 for signals and M8 and M9 for its power mesh.
 
 Sizes and margins
 -----------------

@@ -2,6 +2,7 @@ source flow/setup.tcl
 read_views {slow fast}
 read_db $build/5_dplace.odb
 read_constraints
+block_noise_repair
 route_layers
 set block [ord::get_db_block]
 

@@ -2,6 +2,7 @@ source flow/setup.tcl
 read_views
 read_db $build/4_gplace.odb
 read_constraints
+block_noise_repair
 set_routing_layers -signal [join $kit(signal_layers,$level) -] -clock [join $kit(clock_layers,$level) -]
 
 # PORT BUFFERS

@@ -1,6 +1,7 @@
 source flow/setup.tcl
 read_views {slow fast}
 read_db $build/8_route.odb
+block_noise_repair
 route_layers
 
 # MARKERS LEFT BY THE ROUTE

@@ -135,7 +135,21 @@ tapcell -distance $flow(tap_distance) -tapcell_master $kit(tap_cell) -endcap_mas
 # PINS
 lassign $flow(die) die_left die_bottom die_right die_top
 set middle [expr {($die_left + $die_right) / 2.0}]
+# The side spans below the macros end at the halo of the lowest macro that
+# stands at that side of the core.
+set dbu [$block getDbUnitsPerMicron]
+set macro_bottom(left) $die_top
+set macro_bottom(right) $die_top
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set bottom [expr {[$box yMin] / double($dbu) - $halo_y}]
+    if {[$box xMin] / double($dbu) <= $core_left + 1.0} { set macro_bottom(left) [expr {min($macro_bottom(left), $bottom)}] }
+    if {[$box xMax] / double($dbu) >= $core_right - 1.0} { set macro_bottom(right) [expr {min($macro_bottom(right), $bottom)}] }
+}
 set spans [dict create \
+    left:south [format "left:%.3f-%.3f" [expr {$die_bottom + 1.0}] $macro_bottom(left)] \
+    right:south [format "right:%.3f-%.3f" [expr {$die_bottom + 1.0}] $macro_bottom(right)] \
     bottom:west [format "bottom:%.3f-%.3f" [expr {$die_left + 1.0}] [expr {$middle - 1.0}]] \
     bottom:east [format "bottom:%.3f-%.3f" [expr {$middle + 1.0}] [expr {$die_right - 1.0}]] \
     bottom:middle [format "bottom:%.3f-%.3f" [expr {$middle - 40.0}] [expr {$middle + 40.0}]] \

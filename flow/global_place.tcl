@@ -24,6 +24,31 @@ if {[info exists flow(corridor_density)]} {
         -max_density $flow(corridor_density)]
 }
 
+# REGIONS
+# Each region keeps the cells whose names match its patterns inside its box,
+# through global and detailed placement. The region is inclusive, yet once
+# placed no other cell stood in it, port buffers and repeaters included.
+if {[info exists flow(regions)]} {
+    set dbu [$block getDbUnitsPerMicron]
+    foreach {name patterns box} $flow(regions) {
+        set region [odb::dbRegion_create $block $name]
+        $region setRegionType INCLUSIVE
+        lassign $box x0 y0 x1 y1
+        odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+            [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+        set group [odb::dbGroup_create $region $name]
+        set members 0
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
+            foreach pattern $patterns {
+                if {[string match $pattern [$inst getName]]} { $group addInst $inst; incr members; break }
+            }
+        }
+        if {!$members} { fail "region $name: no cell matches $patterns" }
+        puts "region $name: $members cells in $box"
+    }
+}
+
 # GLOBAL PLACEMENT
 set_routing_layers -signal [join $kit(signal_layers,$level) -] -clock [join $kit(clock_layers,$level) -]
 global_placement -timing_driven -density $flow(density) -overflow $flow(overflow)

@@ -2,6 +2,7 @@ source flow/setup.tcl
 read_views {slow fast}
 read_db $build/6_cts.odb
 read_constraints_propagated
+block_noise_repair
 route_layers
 
 # GLOBAL ROUTE

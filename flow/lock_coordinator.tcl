@@ -7,37 +7,48 @@ set flow(block_libs) {build/lock_slice/lock_slice_slow.lib}
 # zone. The corridor is the strip along the south edge below the slices.
 # The first synthesis gave 6,000 um2 of top logic, two fifths of it in
 # ingress, so the zones are sized for about 55% once placed.
-# Every wire into a slice pin must reach it along the corridor, since the
-# slices block M1 to M5. At 10.26 um the global route found 1,691 nets
-# crossing the corridor under the third slice against 1,587 tracks, and at
-# 16.2 um, with the corridor's cells thinned out, 2,186 nets under the
-# fourth slice against 2,061 tracks. The corridor is 21.6 um (80 rows) and
-# the die 161.46 um high (2.45:1).
+# The slices block M1 to M5, and their signal pins are on their west and
+# east edges, so the lanes reach them from the channels and the zones; the
+# corridor carries the clock trunk to the clock pins at the slices' middles.
+# With all slice pins on the south edge, at 10.26 um the global route found
+# 1,691 nets crossing the corridor under the third slice against 1,587
+# tracks, and at 16.2 um, with the corridor's cells thinned out, 2,186 nets
+# under the fourth slice against 2,061 tracks. The corridor is 21.6 um (80
+# rows) and the die 161.46 um high (2.45:1).
 set flow(die) {0 0 394.902 161.460}
 set flow(core) {0.540 0.540 394.362 160.920}
 set flow(utilization_target) {}
 set flow(corridor) 21.600
 set flow(ingress_width) 41.040
 set flow(channel) 10.044
-set flow(corridor_density) 35   ;# percent of the corridor's rows under the slices
+# With the slices' pins on their sides, global placement leaves the corridor
+# under the slices empty: at 35% it held 1,086 of the commit table's cells,
+# whose own nets overflowed the corridor's horizontal tracks under the third
+# and fourth slices. The clock tree and the repairs after it may use it.
+set flow(corridor_density) 0   ;# percent of the corridor's rows under the slices
 
 # The channels between slices stay plain.
 set flow(plain_channels) 1
 set flow(block_master) lock_slice
 set flow(block_pattern) u_slice*
 
-# Four context SRAMs stacked at the west side of the merge zone, pins facing
-# east to the merge logic and the response port.
+# Four context SRAMs in two stacks of two from the top edge down, at the west
+# and east sides of the merge zone, pins facing the merge logic between them.
+# In one stack of four at the west side they blocked M1 to M4 from 15 to
+# 159 um up, so every wire from the slices and the corridor into the merge
+# zone crossed them on M6 or below 15 um (1,859 nets against 2,238 tracks),
+# and most of the first global route's overflow stood there.
 set flow(macro_master) fakeregfile_128x64
 set flow(macro_stack) {*u_ctx_ram*}
-set flow(macro_columns) {merge MY}
+set flow(macro_columns) {merge MY east R0}
 set flow(macro_gap) 1.08
 set flow(macro_halo) {1.08 0.54}
 
+# The response ports stand below the SRAM stack at the east edge.
 set flow(pin_layers) {M4 M3}   ;# horizontal, vertical; clear of the M5, M8 and M9 straps
 set flow(pin_edges) {
     left:* {hdr_valid hdr_ready hdr_data*}
-    right:* {rsp_valid rsp_ready rsp_data*}
+    right:south {rsp_valid rsp_ready rsp_data*}
     top:east {ts_clk ts_rst_n ts_value*}
     bottom:middle {rst_n scan_en test_mode scan_in* scan_out*}
 }
@@ -63,6 +74,13 @@ set flow(pdn_macro_connects) {{M4 M5}}
 set flow(pdn_block_connects) {{M5 M8}}
 
 # PLACEMENT
+# The header port's registers take hdr_data straight from the west edge,
+# with a budget of 611 ps less clock to output; placed freely they stood
+# 560 ps of wire away, so they are held in the west strip of the ingress zone,
+# in its lower half, where place_pins put most of the header ports.
+set flow(regions) {
+    header_port {u_header_port.*} {0.540 0.540 10.800 80.460}
+}
 # Cells that the global placer leaves over a slice reach a zone only over
 # the corridor or the strip above the slices, so the top takes a tighter
 # overflow and a longer legalization move than the slice.
@@ -92,10 +110,22 @@ set flow(cts_setup_margin) 40
 set flow(setup_margin) 10
 set flow(hold_margin) 5
 
+# REPAIR
+# Repair buffers nets into and over the slices against switching neighbours,
+# which neither a limit nor sign-off asks for. No cell stands over a slice, so
+# those buffers (8,708 at the global route) went into the corridor and the
+# channels' mouths, where the wires are most crowded, and the overflow grew
+# from 1,252 to 24,391. The top leaves these nets as they are; slew, load and
+# timing repair still buffer them where a limit asks.
+set flow(block_noise_repair) 0
+
 # ROUTING
 # M6 and M7 carry the long lanes over the slices and have no straps, so
 # they keep more of their tracks.
 set flow(route_adjustments) {M2-M5 0.2 M6-M7 0.1}
+# The first detailed route entered nearly every context SRAM pin by a via
+# from M5, and left 440 M4 spacing markers at the SRAMs' pin edges.
+set flow(macro_pin_keepout) 1
 set flow(route_time_limit) 2400
 set flow(eco_rounds) 3
 

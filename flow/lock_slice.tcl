@@ -24,13 +24,18 @@ set flow(macro_columns) {west MY east R0}
 set flow(macro_gap) 2.16
 set flow(macro_halo) {1.08 0.54}   ;# x on the pin side, y between macros
 
-# Every port on the south edge: clk at the middle, the request side west of
-# it and the grant side east, as the corridor carries requests east from the
-# ingress zone and grants east to the merge zone.
+# The top reaches the slice's pins from the channels beside it, since the
+# slices block M1 to M5 and a pin on the south edge must be reached along the
+# corridor under them. The request side, with reset, test inputs and scan
+# inputs, is on the west edge, which faces the ingress zone and the previous
+# slice; the grant side with the scan outputs is on the east edge, which
+# faces the merge zone and the next slice. Both lie below the lowest SRAMs,
+# on M4, which the top's wires reach across the channel. clk stays at the
+# middle of the south edge, where the corridor carries the trunk.
 set flow(pin_layers) {M4 M3}   ;# horizontal, vertical; M5 carries the supply pins
 set flow(pin_edges) {
-    bottom:west {req_valid req_data* req_credit rst_n scan_en test_mode scan_in*}
-    bottom:east {gnt_valid gnt_data* gnt_credit scan_out*}
+    left:south {req_valid req_data* req_credit rst_n scan_en test_mode scan_in*}
+    right:south {gnt_valid gnt_data* gnt_credit scan_out*}
 }
 set flow(clock_port) clk
 set flow(tap_distance) 25

@@ -55,6 +55,13 @@ proc extract_routed {args} {
     extract_parasitics -ext_model_file $kit(rcx_rules) {*}$args
 }
 
+# Buffers against switching neighbours on nets into and over blocks, where
+# the level sets flow(block_noise_repair).
+proc block_noise_repair {} {
+    global flow
+    if {[info exists flow(block_noise_repair)]} { set_block_noise_repair $flow(block_noise_repair) }
+}
+
 proc route_layers {} {
     global kit level
     set_routing_layers -signal [join $kit(signal_layers,$level) -] -clock [join $kit(clock_layers,$level) -]

@@ -144,3 +144,116 @@ next step for the top, together with:
 Not run at the top: detailed route, fill, GDS, flat timing, IR drop (the
 M8 and M9 mesh and its feed points are in place but unmeasured) and the
 slack correlation.
+
+Fifth attempt: side pins, an open merge zone, no noise repair
+-------------------------------------------------------------
+
+Commit 4a8ec2a with the flow of this change. The slice was built again
+from synthesis with its request side (with reset, test and scan inputs)
+on the west edge and its grant side (with the scan outputs) on the east
+edge, on M4 below the lowest SRAMs, and ``clk`` at the middle of the south
+edge. It routed clean: 0 markers after the ECO stage, setup +46.1 ps at
+the slow corner and hold +6.4 ps at the fast one in its own timing. Its
+views were written from that layout.
+
+The top took two changes besides the slice's new pins:
+
+- the header port's 515 registers held in a region at the west edge of
+  the ingress zone (0.54 to 10.8 um across, 0.54 to 80.46 um up), beside
+  ``hdr_data``;
+- no repair against switching neighbours on nets into and over the slices
+  (``flow(block_noise_repair)``). The 8,708 buffers of the last run's
+  repair on global routes were of that kind (RSZ-9972, "into or over
+  blocks that need sharper edges"): no slew, load or timing limit asked
+  for them, and sign-off judges no crosstalk. With it off, the repair on
+  global routes below added 50 buffers, for slew.
+
+The first global route ended at 2,007 tracks over capacity on 1,696 gcell
+edges, and the stage stopped (GRT-0116) before its repair::
+
+  [INFO GRT-1286] Routing has little room in the area from (0.0, 0.0) to (336.3, 161.5) um:
+  1859 nets must cross its edge, and at these settings the router counts 2238 tracks across it.
+
+The congestion report put nearly all of it on horizontal edges at x = 334
+to 343 um, where the four context SRAMs stood in one stack from 15 to
+159 um up and blocked M1 to M4, and in the corridor under the third and
+fourth slices. The corridor's nets there were the commit table's own:
+global placement had put 1,086 of its cells in the corridor (394 um2, 13%
+of the corridor's rows, under the 35% cap).
+
+The second run took the context SRAMs in two stacks of two from the top
+edge down, at the west side of the merge zone (mirrored) and at its east
+side, pins facing the merge logic, so that the lower 88 um of the merge
+zone is open on every layer, and kept global placement out of the corridor
+under the slices (density 0). The response ports are held below the east
+stack. Then:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup, slow (ps)
+     - hold, fast (ps)
+     - other figures
+   * - detailed placement
+     - +107.0
+     - n/a
+     -
+   * - clock tree
+     - +77.7
+     - +5.5
+     - 8,402 hold buffers
+   * - global route
+     - +48.3
+     - +5.4
+     - first route 205 tracks over the adjusted capacity, all within the
+       free tracks; repair added 50 buffers (slew) and 3,462 hold buffers;
+       184 over the adjusted capacity at the end, all within the free
+       tracks
+   * - detailed route
+     - +45.8
+     - +4.7
+     - 0 markers after 6 passes, check_wiring 0 faults
+   * - ECO
+     - +100.0
+     - +5.1
+     - 0 markers; 15,618 hold buffers in all
+   * - fill and GDS
+     - n/a
+     - n/a
+     - 70% of the core
+
+A first detailed route of the same global route entered nearly every
+context SRAM pin by a via from M5 and kept 440 M4 spacing markers at the
+SRAMs' pin edges through its ninth pass; it was stopped. The route that
+stands kept M5 off the SRAMs' 840 signal pin shapes while it ran
+(``flow(macro_pin_keepout)``), the cure that the ECO stage applies net by
+net.
+
+The hold buffers end mostly at scan inputs (SI) of the commit table
+(about 3,100) and of the lane queues (about 2,300), whose shift paths are
+timed for hold in the functional mode too.
+
+The header ports stood 5 to 26 um (202 of them) and 98 to 112 um up the
+west edge in this run; the region covers only the first span, and the
+path from ``hdr_valid`` to the port's ready register (+48.3 ps at the
+global route) ran through 16 repeaters.
+
+Sign-off's slack and electrical checks on that layout (``--only
+slack,electrical``) passed every item: setup +107.3 ps and hold +2.2 ps,
+with the slices timed by their views. Their rows in ``signoff/pending``
+are gone. Flat timing of both routed netlists
+and their parasitics passed in both modes and every corner: setup +46.1 ps
+(slow), hold +5.1 ps (fast), insertion at most 413.3 ps against 595. It
+needed the hierarchy kept (``link_design -hier``): without it the slices'
+parasitics, read by instance path, stopped the run (STA-1644). The 500
+worst endpoints after the tree lost at most 15.5 ps to sign-off (margin 40),
+and the targets that sign-off does not measure passed (channels 10.10 um,
+aspect 2.45:1, SLVT 5.3% of cells).
+
+On the slice with its new pins the fitted layer values are off again
+against OpenRCX (``make correlation-rc``): C +23.2% on M2, -5.5% on M3 and
++7.2% on M5, R within 0.1%. They were not fitted anew, so every stage of
+both levels above estimated M2 and M5 high.
+
+Not run yet: the whole sign-off of either level with the slice's new pins.

@@ -28,28 +28,6 @@ overwritten by the next run.
      - DRC
      - area (um2)
      - record
-   * - trial netlist, placed
-     - e63f884
-     - slice
-     - detailed placement
-     - +46.0
-     - 0
-     - n/a (ideal clocks)
-     - n/a
-     - n/a
-     - 4,083
-     - 2026-12-25-trial-placement
-   * - trial netlist, placed
-     - e63f884
-     - top
-     - detailed placement
-     - +73.2
-     - 0
-     - n/a (ideal clocks)
-     - n/a
-     - n/a
-     - not kept (73% of the core)
-     - 2026-12-25-trial-placement
    * - placed, before the tree
      - 89ba9be+
      - slice
@@ -258,6 +236,50 @@ overwritten by the next run.
      - 1,252, then 24,391 after repair
      - n/a
      - not kept
+     - 2026-12-25-top-corridor
+   * - slice with its pins on its sides
+     - 4a8ec2a+
+     - slice
+     - GDS and views
+     - +46.1
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - not kept
+     - 2026-12-25-top-corridor
+   * - top with side pins, header region, no noise repair
+     - 4a8ec2a+
+     - top
+     - global route, stopped (GRT-0116)
+     - +77.4 (after the tree)
+     - 0
+     - +6.1
+     - 2,007
+     - n/a
+     - n/a
+     - 2026-12-25-top-corridor
+   * - top with the context SRAMs in two stacks and an empty corridor
+     - 4a8ec2a+
+     - top
+     - GDS
+     - +100.0
+     - 0
+     - +5.1
+     - 0 (184 over the adjusted capacity, within the free tracks)
+     - 0
+     - 44,285 with the slices
+     - 2026-12-25-top-corridor
+   * - sign-off of the routed top, slack and electrical only
+     - 4a8ec2a+
+     - top
+     - sign-off: PARTIAL, slack and electrical PASS
+     - +107.3
+     - 0
+     - +2.2
+     - n/a
+     - n/a
+     - n/a
      - 2026-12-25-top-corridor
    * - top sign-off without a routed layout
      - 89ba9be+

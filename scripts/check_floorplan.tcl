@@ -8,7 +8,11 @@ set target(lock_slice,utilization) 0.53
 set target(lock_slice,signal_top) M5
 set target(lock_slice,supply_pins) {M5}
 set target(lock_slice,chains) {clk 8}
-set target(lock_slice,pins) {bottom *}
+set target(lock_slice,pins) {
+    bottom {clk}
+    left {req_* rst_n scan_en test_mode scan_in*}
+    right {gnt_* scan_out*}
+}
 set target(lock_slice,sram_pins) centre
 set target(lock_coordinator,utilization) {}
 set target(lock_coordinator,signal_top) M7
@@ -20,7 +24,7 @@ set target(lock_coordinator,pins) {
     top:east {ts_*}
     bottom {clk rst_n scan_en test_mode scan_in* scan_out*}
 }
-set target(lock_coordinator,sram_pins) east
+set target(lock_coordinator,sram_pins) centre
 set target(lock_coordinator,channel) 12.0
 set target(halo) 0.5
 
@@ -135,7 +139,16 @@ foreach inst $cells {
 result keep_out [expr {$intruders == 0}] "$intruders rows or cells within $target(halo) um of a macro or block"
 
 # MACRO ORIENTATION
-# The SRAM's pins are on its west edge in R0, so MY turns them east.
+# The SRAM's pins are on its west edge in R0, so MY turns them east. With
+# "centre" they face the middle between the westmost and eastmost SRAMs.
+set sram_left 1e12
+set sram_right -1e12
+foreach inst $macros {
+    if {[[$inst getMaster] getName] ne $flow(macro_master)} continue
+    set sram_left [expr {min($sram_left, [[$inst getBBox] xMin])}]
+    set sram_right [expr {max($sram_right, [[$inst getBBox] xMax])}]
+}
+set sram_middle [expr {($sram_left + $sram_right) / 2}]
 foreach inst $macros {
     if {[[$inst getMaster] getName] ne $flow(macro_master)} continue
     set orient [$inst getOrient]
@@ -143,7 +156,7 @@ foreach inst $macros {
     set box [$inst getBBox]
     set faces [expr {$orient eq "MY" ? "east" : "west"}]
     if {$target($level,sram_pins) eq "centre"} {
-        set wanted [expr {([$box xMin] + [$box xMax]) / 2 < $die_middle ? "east" : "west"}]
+        set wanted [expr {([$box xMin] + [$box xMax]) / 2 < $sram_middle ? "east" : "west"}]
     } else {
         set wanted $target($level,sram_pins)
     }

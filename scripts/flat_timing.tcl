@@ -29,7 +29,9 @@ foreach lib $kit(libs,$corner) { read_liberty [need $lib] }
 set inner [lindex $blocks($level) 0]
 if {$inner ne ""} { read_verilog [need build/$inner/10_final.v] }
 read_verilog [need build/$level/10_final.v]
-link_design $level
+# The hierarchy is kept: a slice's parasitics are read by its instance path,
+# and its nets, the clock among them, leave it by its ports.
+link_design -hier $level
 
 # PARASITICS
 read_spef [need build/$level/10_final.spef]
