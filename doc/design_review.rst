@@ -165,9 +165,9 @@ After the changes above, the revised specification was reviewed again in the sam
      - sign-off ``sdc`` and ``slack`` on the port paths
    * - D3
      - A 10 um corridor has about 360 tracks on M4 and M6, against about 700 wires of lanes.
-     - serious, open
-     - The long buses run on M6 and M7 over the slices, and the corridor holds the trunk and the wires into the slice pins.
-     - top global route. Still over capacity after widening the corridor to 21.6 um, so this case stays open (run record Top global route and the corridor)
+     - serious
+     - The long buses run on M6 and M7 over the slices. The corridor alone still could not carry the wires into south-edge slice pins, so the slices' lane pins moved to their west and east edges and the corridor carries the clock trunk.
+     - top global and detailed route with no overflow and no marker since the side-edge pins (run record Top global route and the corridor)
    * - D4
      - A dequeue issued blind behind an exclusive waiter is cancelled and wastes a slot, so the same-row figure either fails or counts wasted slots.
      - serious
