@@ -257,3 +257,40 @@ against OpenRCX (``make correlation-rc``): C +23.2% on M2, -5.5% on M3 and
 both levels above estimated M2 and M5 high.
 
 Not run yet: the whole sign-off of either level with the slice's new pins.
+
+Slice sign-off with the side-edge pins
+--------------------------------------
+
+The slice rebuilt with its lane pins on its west and east edges (580b1cd)
+was signed off whole. The first run failed only the record check (wire
+length 98,598 um against 100,660 recorded, 2.05% off), so the run was
+repeated with ``--record``::
+
+  SIGNOFF PASS lock_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - south-edge pins (3cd3d75)
+     - side-edge pins (580b1cd)
+   * - setup, func SS (ps)
+     - +36.9
+     - +53.3
+   * - hold, FF (ps)
+     - +6.4
+     - +5.6
+   * - mean clock arrival, SS (ps)
+     - 188
+     - 188
+   * - IR drop
+     - 0.435%
+     - 0.438%
+   * - utilization
+     - 52.8%
+     - 52.5%
+   * - wire (um)
+     - 100,656
+     - 98,598
+
+Not run: the whole sign-off of the top on this slice.

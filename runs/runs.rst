@@ -292,3 +292,14 @@ overwritten by the next run.
      - n/a
      - n/a
      - 2026-12-25-top-corridor
+   * - sign-off of the slice with side-edge pins
+     - 580b1cd
+     - slice
+     - sign-off: PASS (after a --record run; the first failed record only)
+     - +53.3
+     - 0
+     - +5.6
+     - 0
+     - 0 router, 0 drc
+     - 2,618 cells
+     - 2026-12-25-top-corridor
