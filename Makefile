@@ -84,7 +84,7 @@ build/$(1)/5_dplace.odb: $(STAMPS)/$(1).detail_place.sum
 	$(call pnr,$(1),detail_place) 2>&1 | tee build/$(1)/5_dplace.log
 detail_place-$(1): build/$(1)/5_dplace.odb
 
-$(call content,$(1).clock_tree,$(FLOW_COMMON) flow/$(1).tcl flow/clock_tree.tcl $(wildcard constraints/$(1)/*.sdc) build/$(1)/5_dplace.odb)
+$(call content,$(1).clock_tree,$(FLOW_COMMON) flow/$(1).tcl flow/clock_tree.tcl flow/scan_order.tcl $(wildcard constraints/$(1)/*.sdc) build/$(1)/5_dplace.odb)
 build/$(1)/6_cts.odb: $(STAMPS)/$(1).clock_tree.sum
 	$(call pnr,$(1),clock_tree) 2>&1 | tee build/$(1)/6_cts.log
 clock_tree-$(1): build/$(1)/6_cts.odb
@@ -255,12 +255,12 @@ include tools/sim.mk
 include model/model.mk
 
 # CONTINUOUS INTEGRATION
-# Benches and mutants of both levels, the slice's flow through global
+# Benches, coverage and mutants of both levels, the slice's flow through global
 # placement with its equivalence and early sign-off, and the four-state check.
 ci:
 	mkdir -p build/ci
-	$(SIGNOFF) signoff/lock_slice.toml --only lock,design,bench,mutants --out build/ci/lock_slice
-	$(SIGNOFF) signoff/lock_coordinator.toml --only lock,design,bench,mutants --out build/ci/lock_coordinator
+	$(SIGNOFF) signoff/lock_slice.toml --only lock,design,bench,coverage,mutants --out build/ci/lock_slice
+	$(SIGNOFF) signoff/lock_coordinator.toml --only lock,design,bench,coverage,mutants --out build/ci/lock_coordinator
 	$(MAKE) ci-flow
 	$(MAKE) xcheck xcheck-fails
 .PHONY: ci

@@ -91,6 +91,9 @@ foreach item $macro_clocks {
 }
 detailed_placement -max_displacement $flow(max_displacement)
 
+# SCAN ORDER
+source flow/scan_order.tcl
+
 # TIMING AFTER THE TREE
 read_constraints_propagated
 balance_clock_tree $flow(clock_max_skew)
