@@ -31,6 +31,7 @@ help:
 	@echo "make early-LEVEL                  signoff --early on the placed or synthesized level"
 	@echo "make clock_tree-LEVEL, global_route-LEVEL, detail_route-LEVEL, eco-LEVEL, final-LEVEL (fill and GDS)"
 	@echo "make flat-LEVEL, targets-LEVEL    flat timing and insertion delay, targets that sign-off does not measure"
+	@echo "make scan-shift-LEVEL             chain walk and scan shift simulation of the routed level"
 	@echo "make signoff                      both levels to GDS, sign-off and the project's own checks"
 	@echo "make check-floorplan              floorplan and scan targets on both placed levels"
 	@echo "make ci-flow                      the flow's part of CI"
@@ -230,8 +231,8 @@ signoff:
 	$(SIGNOFF) signoff/lock_slice.toml || status=1; \
 	$(MAKE) final-lock_coordinator routed_picture-lock_coordinator || status=1; \
 	$(SIGNOFF) signoff/lock_coordinator.toml || status=1; \
-	for level in $(LEVELS); do $(MAKE) flat-$$level targets-$$level || status=1; done; \
-	$(MAKE) flat-fails targets-fails correlation-fails || status=1; \
+	for level in $(LEVELS); do $(MAKE) flat-$$level targets-$$level scan-shift-$$level || status=1; done; \
+	$(MAKE) flat-fails targets-fails correlation-fails scan-shift-fails || status=1; \
 	$(MAKE) correlation-rc $(foreach level,$(LEVELS),correlation-slack-$(level)) || status=1; \
 	exit $$status
 .PHONY: signoff flat-fails targets-fails correlation-rc correlation-fails
@@ -246,6 +247,23 @@ ci-flow:
 	time $(MAKE) check-floorplan-lock_slice check-floorplan-fails
 
 .PHONY: equivalence-lock_slice early-lock_slice early-lock_coordinator
+
+# SCAN CHAINS
+# Each chain of a routed level walked from scan_out back to scan_in, through
+# the slices at the top. Every scan flop must be on one chain, and a plain
+# flop only in a synchronizer; the lengths are what the shift must measure.
+SCAN_MODELS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_AO_RVT_TT_201020.v \
+    asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v \
+    asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
+SCAN_NETLISTS_lock_slice := build/lock_slice/10_final.v
+SCAN_NETLISTS_lock_coordinator := build/lock_coordinator/10_final.v build/lock_slice/10_final.v
+build/scan/lock_slice.chains: $(SCAN_NETLISTS_lock_slice)
+build/scan/lock_coordinator.chains: $(SCAN_NETLISTS_lock_coordinator)
+build/scan/%.chains build/scan/%.order: scripts/scan_chains.py build/%/1_synth.sync.txt
+	mkdir -p build/scan
+	$(PYTHON) scripts/scan_chains.py $* build/scan/$*.chains $(SCAN_NETLISTS_$*) --order build/scan/$*.order \
+	    --models $(SCAN_MODELS) models/fakeregfile_128x64.v --synchronizers build/$*/1_synth.sync.txt \
+	    2>&1 | tee build/scan/$*.chains.log
 
 # SIMULATION CHECKS
 include tools/sim.mk
