@@ -1,6 +1,6 @@
 # Simulator command lines of the project's own checks. The sign-off runs its
-# own benches, so only the four-state check of the port controls and the
-# random-start reset run stand here.
+# own benches, so only the four-state check of the port controls, the
+# random-start reset run and the scan shift of the routed levels stand here.
 
 SIM_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 SIM_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -31,3 +31,37 @@ random-start:
 	done
 
 .PHONY: xcheck xcheck-fails random-start
+
+# SCAN SHIFT
+# Every chain of a routed level shifted in shift mode, against the lengths
+# that the chain walk found in the same netlist. The cell models come in the
+# regular threshold flavour only, so each flavour of the netlist gets a
+# renamed copy.
+SCAN_CELLS = $(foreach flavour,R L SL,build/scan/cells_$(flavour).v)
+SCAN_SIM = poppy sim -nospecify $(SCAN_CELLS) models/fakeregfile_128x64.v
+
+build/scan/cells_%.v: $(SCAN_MODELS)
+	mkdir -p build/scan
+	cat $(SCAN_MODELS) | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@
+
+scan-shift-%: build/scan/%.chains $(SCAN_CELLS)
+	$(SCAN_SIM) $(SCAN_NETLISTS_$*) tb/scan_shift.sv --top scan_shift_tb -G 'LEVEL="$*"' --seed 1 \
+	    +chains=build/scan/$*.chains 2>&1 | tee build/scan/$*.log
+	tail -n 1 build/scan/$*.log | grep -qx 'BENCH PASS'
+
+# Two flops of slice chain 3, 200 places apart, trade their SI nets. The walk
+# must find the 200 flops between them on no chain, and the shift must find
+# the chain shorter than the routed netlist's.
+scan-shift-fails: build/scan/lock_slice.order $(SCAN_CELLS)
+	mkdir -p build/scan/fault
+	awk -v chain=3 -v first=100 -v second=300 -f tests/cases/scan_swap.awk \
+	    build/scan/lock_slice.order build/lock_slice/10_final.v build/lock_slice/10_final.v > build/scan/fault/lock_slice.v
+	! $(PYTHON) scripts/scan_chains.py lock_slice build/scan/fault/lock_slice.chains build/scan/fault/lock_slice.v \
+	    --models $(SCAN_MODELS) models/fakeregfile_128x64.v > build/scan/fault/chains.log 2>&1
+	grep -q '^CHAINS FAIL: 200 scan flops on no chain' build/scan/fault/chains.log
+	! $(SCAN_SIM) build/scan/fault/lock_slice.v tb/scan_shift.sv --top scan_shift_tb -G 'LEVEL="lock_slice"' --seed 1 \
+	    +chains=build/scan/lock_slice.chains > build/scan/fault/shift.log 2>&1
+	grep -q 'chain 3: [0-9]* flops long, the netlist has [0-9]*$$' build/scan/fault/shift.log
+	@echo "scan shift: the slice with two SI nets traded failed the chain walk and the shift, as it must"
+
+.PHONY: scan-shift-fails
