@@ -3,8 +3,9 @@ set block [ord::get_db_block]
 # Chains are stitched by location before the tree exists, so consecutive
 # flops sit on different leaves and each such link costs hold buffers. Once
 # the tree stands, each chain keeps its flops, its first and its last, and
-# the flops between are regrouped by leaf clock net. Groups follow the mean
-# of their old positions, so the chain stays as local as it was.
+# the flops between are regrouped by leaf clock net. Each next group is the
+# one with the flop nearest to the chain's end so far, and inside a group the
+# nearest flop comes next.
 
 # The flop whose output reaches a scan input through buffers or an even
 # number of inverters, which repair may have put on that output.
@@ -32,6 +33,20 @@ proc scan_source {iterm} {
         set net [[$inst findITerm A] getNet]
     }
     fail "scan input [[$iterm getInst] getName]/SI: more than 16 buffers ahead of it"
+}
+
+proc location {inst} {
+    global centre
+    if {![info exists centre($inst)]} {
+        set box [$inst getBBox]
+        set centre($inst) [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    return $centre($inst)
+}
+
+proc distance {inst x y} {
+    lassign [location $inst] px py
+    expr {abs($px - $x) + abs($py - $y)}
 }
 
 # LINKS
@@ -66,33 +81,57 @@ foreach head $heads {
     set length [llength $chain]
     if {$length < 4} continue
 
-    # Groups by leaf
+    # Groups by leaf, visited nearest first
     array unset members
-    array unset rank
-    set index 0
     foreach inst [lrange $chain 1 end-1] {
-        set clock [[[$inst findITerm CLK] getNet] getName]
-        lappend members($clock) $inst
-        lappend rank($clock) $index
-        incr index
-    }
-    set groups {}
-    foreach clock [array names members] {
-        set sum 0
-        foreach value $rank($clock) { incr sum $value }
-        lappend groups [list [expr {double($sum) / [llength $rank($clock)]}] $clock]
+        lappend members([[[$inst findITerm CLK] getNet] getName]) $inst
     }
     set order [list [lindex $chain 0]]
-    foreach group [lsort -real -index 0 $groups] { lappend order {*}$members([lindex $group 1]) }
+    lassign [location [lindex $chain 0]] x y
+    set remaining [array names members]
+    while {[llength $remaining]} {
+        set best 0
+        set best_distance Inf
+        set position 0
+        foreach clock $remaining {
+            foreach inst $members($clock) {
+                set distance [distance $inst $x $y]
+                if {$distance < $best_distance} { set best $position; set best_distance $distance }
+            }
+            incr position
+        }
+        set clock [lindex $remaining $best]
+        set remaining [lreplace $remaining $best $best]
+        set group_flops $members($clock)
+        while {[llength $group_flops]} {
+            set best 0
+            set best_distance Inf
+            set position 0
+            foreach inst $group_flops {
+                set distance [distance $inst $x $y]
+                if {$distance < $best_distance} { set best $position; set best_distance $distance }
+                incr position
+            }
+            set inst [lindex $group_flops $best]
+            set group_flops [lreplace $group_flops $best $best]
+            lappend order $inst
+            lassign [location $inst] x y
+        }
+    }
     lappend order [lindex $chain end]
 
     # Links before and after
     set before 0
     set after 0
+    set span_before 0
+    set span_after 0
     for {set i 1} {$i < $length} {incr i} {
-        set clock_of_link [[[[lindex $chain $i] findITerm CLK] getNet] getName]
-        if {$clock_of_link eq [[[[lindex $chain $i-1] findITerm CLK] getNet] getName]} { incr before }
-        if {[[[[lindex $order $i] findITerm CLK] getNet] getName] eq [[[[lindex $order $i-1] findITerm CLK] getNet] getName]} { incr after }
+        foreach list {chain order} count {before after} span {span_before span_after} {
+            set inst [lindex [set $list] $i]
+            set previous [lindex [set $list] $i-1]
+            if {[[[$inst findITerm CLK] getNet] getName] eq [[[$previous findITerm CLK] getNet] getName]} { incr $count }
+            set $span [expr {[set $span] + [distance $inst {*}[location $previous]]}]
+        }
     }
 
     # Restitch
@@ -106,8 +145,9 @@ foreach head $heads {
         if {$old ne "NULL"} { lappend dropped $old }
     }
     incr regrouped
-    puts [format "scan chain from %s: %d flops, %d of %d links on one leaf before, %d after" \
-        [$head getName] $length $before [expr {$length - 1}] $after]
+    set microns [expr {double([$block getDbUnitsPerMicron])}]
+    puts [format "scan chain from %s: %d flops, %d of %d links on one leaf before, %d after, links %.0f um before, %.0f um after" \
+        [$head getName] $length $before [expr {$length - 1}] $after [expr {$span_before / $microns}] [expr {$span_after / $microns}]]
 }
 if {$regrouped == 0} { fail "no scan chain found to regroup" }
 
