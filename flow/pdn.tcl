@@ -16,10 +16,16 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 foreach {layer options} $flow(pdn_straps) {
     add_pdn_stripe -grid core -layer $layer {*}$options
 }
+# The generator's cut pitches break the deck in two places. Between M8 and
+# M9 the cuts need a pitch of 0.114 um. On the stacks from M5 to M8, V6
+# cuts need 45 nm of space (a pitch of 0.078 um), and the M6 landing may be
+# at most 0.64 um across, so the stack takes eight rows of cuts.
+set stack_options {-cut_pitch 0.078 -max_rows 8}
 foreach pair $flow(pdn_connects) {
-    # Cuts between M8 and M9 at the default pitch break the deck's rules.
     if {$pair eq {M8 M9}} {
         add_pdn_connect -grid core -layers $pair -cut_pitch 0.114
+    } elseif {$pair eq {M5 M8}} {
+        add_pdn_connect -grid core -layers $pair {*}$stack_options
     } else {
         add_pdn_connect -grid core -layers $pair
     }
@@ -32,10 +38,36 @@ foreach pair $flow(pdn_macro_connects) { add_pdn_connect -grid sram -layers $pai
 # SLICE GRID
 if {[info exists flow(block_master)]} {
     define_pdn_grid -name slice -voltage_domains CORE -macro -cells $flow(block_master)
-    foreach pair $flow(pdn_block_connects) { add_pdn_connect -grid slice -layers $pair }
+    foreach pair $flow(pdn_block_connects) { add_pdn_connect -grid slice -layers $pair {*}$stack_options }
 }
 
 pdngen
+
+# SRAM LANDINGS
+# The SRAMs' supply pins are M4 bars 0.096 um high, and the vias from M5
+# land on them with M4 of the same height, which the deck forbids (M4.W.3)
+# because the SRAM model brings no layout of its own. Each landing gets an
+# M4 patch 0.120 um high over it.
+set block [ord::get_db_block]
+set m4 [[ord::get_db_tech] findLayer M4]
+set half [expr {round(0.060 * [$block getDbUnitsPerMicron])}]
+set patched 0
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        set patches {}
+        foreach box [$swire getWires] {
+            if {![$box isVia] || [$box getBlockVia] eq "NULL"} continue
+            if {![string match via4_5_*_96_* [[$box getBlockVia] getName]]} continue
+            lappend patches [list [$box xMin] [$box xMax] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+        foreach patch $patches {
+            lassign $patch left right middle
+            odb::dbSBox_create $swire $m4 $left [expr {$middle - $half}] $right [expr {$middle + $half}] STRIPE
+            incr patched
+        }
+    }
+}
+puts "SRAM landings patched: $patched"
 
 # CHECKS
 foreach net {VDD VSS} {
