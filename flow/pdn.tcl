@@ -44,30 +44,36 @@ if {[info exists flow(block_master)]} {
 pdngen
 
 # SRAM LANDINGS
-# The SRAMs' supply pins are M4 bars 0.096 um high, and the vias from M5
-# land on them with M4 of the same height, which the deck forbids (M4.W.3)
-# because the SRAM model brings no layout of its own. Each landing gets an
-# M4 patch 0.120 um high over it.
+# The SRAMs' supply pins are M4 bars 0.096 um high, and the generator lands
+# its two-cut vias on them with M4 of that height, an even multiple of the
+# minimum width, which the deck forbids (M4.W.3) since the SRAM model brings
+# no metal. Each such via is replaced by two one-cut vias whose M4 is 0.024
+# um high, at the same cut places inside the pin.
 set block [ord::get_db_block]
-set m4 [[ord::get_db_tech] findLayer M4]
-set half [expr {round(0.060 * [$block getDbUnitsPerMicron])}]
-set patched 0
+set single [$block findVia via4_5_216_32_1_1_250_58]
+set replaced 0
 foreach net {VDD VSS} {
     foreach swire [[$block findNet $net] getSWires] {
-        set patches {}
+        set places {}
         foreach box [$swire getWires] {
             if {![$box isVia] || [$box getBlockVia] eq "NULL"} continue
-            if {![string match via4_5_*_96_* [[$box getBlockVia] getName]]} continue
-            lappend patches [list [$box xMin] [$box xMax] [expr {([$box yMin] + [$box yMax]) / 2}]]
+            if {![string match via4_5_216_96_2_1_* [[$box getBlockVia] getName]]} continue
+            lappend places [list $box {*}[$box getViaXY]]
         }
-        foreach patch $patches {
-            lassign $patch left right middle
-            odb::dbSBox_create $swire $m4 $left [expr {$middle - $half}] $right [expr {$middle + $half}] STRIPE
-            incr patched
+        if {[llength $places] && $single eq "NULL"} { fail "no one-cut via from M4 to M5 to replace the SRAM landings with" }
+        foreach place $places {
+            lassign $place box x y
+            set pitch [[[$box getBlockVia] getViaParams] getYCutSpacing]
+            set size [[[$box getBlockVia] getViaParams] getYCutSize]
+            set offset [expr {($pitch + $size) / 2}]
+            odb::dbSBox_destroy $box
+            odb::dbSBox_create $swire $single $x [expr {$y - $offset}] STRIPE
+            odb::dbSBox_create $swire $single $x [expr {$y + $offset}] STRIPE
+            incr replaced
         }
     }
 }
-puts "SRAM landings patched: $patched"
+puts "SRAM landings replaced: $replaced"
 
 # CHECKS
 foreach net {VDD VSS} {
