@@ -62,6 +62,8 @@ foreach side {max min} {
     puts $report [format "%s %s %s worst slack %.1f ps" $mode $corner $name $slack]
     puts [format "FLAT %s %s %s worst slack %.1f ps" $mode $corner $name $slack]
     if {$slack < 0} { incr failures }
+    with_output_to_variable path { report_checks -path_delay $side -format full_clock_expanded -digits 1 }
+    puts $report $path
 }
 
 # INSERTION DELAY
