@@ -208,7 +208,7 @@ The minimum lengths of the interface cover the two synchronizer stages, the slic
 Test
 ----
 
-Every flip-flop but the synchronizers is a scan flip-flop (SDFH, QN only, so chains invert). Each slice has 8 chains, which the top threads into its 8 core chains, and the timestamp domain has a chain of its own. Clock gates are ICG cells behind ``lock_clock_gate``, with their test enable on ``scan_en``. The scan ports are declared in the RTL at both levels, so the slice's abstract and its RTL agree.
+Every flip-flop but the synchronizers is a scan flip-flop (SDFH, QN only, so chains invert). Each slice has 8 chains, which the top threads into its 8 core chains, and the timestamp domain has a chain of its own. Clock gates are ICG cells behind ``lock_clock_gate``, with their test enable on ``scan_en``. Chains are stitched by location after the first placement, and once the clock tree stands the flops of each chain are regrouped by leaf clock net, so that most links join flops of one leaf and need no hold buffer. The scan ports are declared in the RTL at both levels, so the slice's abstract and its RTL agree.
 
 Clocking
 --------
@@ -237,12 +237,41 @@ Slice outline
 
 A slice synthesizes to about 24,000 cells of about 0.1 um2 (2,400 um2). Scan, the tree and repair add 8 to 24%. The 864 SRAM inputs need three to five hold buffers each (about 220 um2), and the six SRAMs take 1,685 um2. At 53% utilization that gives an outline of about 8,800 um2, for example 66 x 134 um. The outline is set from the first synthesis and placement, and fixed at RTL freeze.
 
-The first placement of the slice gave 4,083 um2 of cells, taps and SRAMs, with about 300 um2 of SRAM hold buffers and clock tree still to come. At 53% that gives a core of 62.154 x 133.11 um (die 63.234 x 134.19 um, 8,485 um2). The height holds the three SRAMs of a column and the interface strip along the south edge. The routed slice fills 52.8% of its core.
+The first placement of the slice gave 4,083 um2 of cells, taps and SRAMs, with about 300 um2 of SRAM hold buffers and clock tree still to come. At 53% that gives a core of 62.154 x 133.11 um (die 63.234 x 134.19 um, 8,485 um2). The height holds the three SRAMs of a column and the interface strip along the south edge. The routed slice of a8b9304 fills 50.9% of its core.
 
 Top outline
 ~~~~~~~~~~~
 
 Four slices of 66 um with three channels of at most 12 um, an ingress zone and a merge zone give a width of about 366 um, and the slice height with the corridor about 150 um, close to 2.5:1. The top's logic came to 6,000 um2 at its first synthesis, 3.8 times the plan's 16,000 cells of 0.1 um2, mostly flip-flops of the lane queues, the commit table and the merge FIFOs. The ingress zone is therefore 41 um wide and the merge zone about 80 um, which with 63.2 um slices, 10 um channels and the 21.6 um corridor gives 394.9 x 161.5 um.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen as of commit 2cc050a, the last change to rtl/. After freeze an RTL change needs a reason from a report, a review finding or a failing test, named in its commit. The outlines below are fixed with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die (um)
+     - die area (um2)
+     - core (um)
+     - core area (um2)
+     - utilization
+   * - lock_slice
+     - 63.234 x 134.190
+     - 8,485.4
+     - 62.154 x 133.110
+     - 8,273.3
+     - 50.9% (cells, taps and SRAMs over the core)
+   * - lock_coordinator
+     - 394.902 x 161.460
+     - 63,761.1
+     - 393.822 x 160.380
+     - 63,161.2
+     - 68.6% (cells, taps, SRAMs and slices over the core)
+
+Both cores sit 0.54 um, two rows, inside the die. The slice's core was derived from its first placement as above and has held since. The top's width is the ingress zone, four slices with three channels and the merge zone, and its height the slice height with the corridor (see Top outline).
 
 Port budgets
 ~~~~~~~~~~~~
