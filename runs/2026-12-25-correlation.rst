@@ -82,6 +82,39 @@ the next step for a table that holds across floorplans. The top's M6 and M7
 keep the platform's values, since the slice has no wire there to fit them
 on.
 
+Refits after the side-edge pins
+-------------------------------
+
+On the slice with its lane pins on the side edges (580b1cd) the second
+table missed by +23.2% on M2, -5.5% on M3 and +7.2% on M5. A third table
+was fitted there (4b4619c). The slice built with it and with the scan
+chains regrouped by leaf (c6ad493) missed only on M5::
+
+  RC M2 PASS R 29.72 29.75 (-0.1%) C 0.1879 0.1965 (-4.4%)
+  RC M5 FAIL R 18.97 18.97 (-0.0%) C 0.1329 0.1418 (-6.3%)
+
+A fourth table, fitted on that layout (7bb5a05), held on the slice built
+with it::
+
+  RC M2 PASS R 29.75 29.73 (+0.1%) C 0.1965 0.1918 (+2.4%)
+  RC M3 PASS R 31.28 31.29 (-0.0%) C 0.1801 0.1893 (-4.8%)
+  RC M4 PASS R 18.04 18.04 (-0.0%) C 0.1537 0.1488 (+3.3%)
+  RC M5 PASS R 18.97 18.97 (+0.0%) C 0.1418 0.1368 (+3.7%)
+
+The SRAM supply landings then changed (a8b9304), and the slice built with
+them, which is the signed-off one, moved again::
+
+  RC M2 FAIL R 29.75 29.75 (-0.0%) C 0.1965 0.1692 (+16.2%)
+  RC M3 PASS R 31.28 31.29 (-0.0%) C 0.1801 0.1741 (+3.5%)
+  RC M4 PASS R 18.04 18.04 (-0.0%) C 0.1537 0.1562 (-1.6%)
+  RC M5 FAIL R 18.97 18.98 (-0.0%) C 0.1418 0.1347 (+5.3%)
+
+The fit's standard error is under 2% on every layer, so the spread is in
+the layouts, not in the fit: the fitted M2 capacitance has been 0.169 to
+0.232 fF/um over seven layouts of the same slice, and M5 0.133 to 0.156.
+A table fitted on one layout holds only on layouts routed alike. The
+target stays open with these figures in signoff/pending.
+
 Slack lost after the clock tree
 -------------------------------
 
@@ -119,4 +152,9 @@ On the signed-off slice, with the fitted layer values::
 
   SLACK 499 of 500 endpoints lost at most 40.0 ps (99.8%); median -1.3 ps, worst +41.5 ps
 
-The top has no routed layout, so its figure is not measured.
+
+On the slice of a8b9304, signed off with its regrouped chains::
+
+  SLACK 500 of 500 endpoints lost at most 40.0 ps (100.0%); median -9.9 ps, worst +12.0 ps
+
+The top's figure on its own layout is in the top's second sign-off record.

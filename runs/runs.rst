@@ -303,3 +303,80 @@ overwritten by the next run.
      - 0 router, 0 drc
      - 2,618 cells
      - 2026-12-25-top-corridor
+   * - whole sign-off of the top
+     - 580b1cd
+     - top
+     - sign-off: FAIL (drop and deck open, every other check PASS)
+     - +107.3
+     - 0
+     - +2.2
+     - 0
+     - 0 router, 100,557 drc (3 rules)
+     - 9,101 cells
+     - 2026-12-25-top-signoff-1
+   * - drop alone, feed points on every M9 strap
+     - 580b1cd
+     - top
+     - sign-off --only ir: VDD 2.59%, VSS 1.03%
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 2026-12-25-top-signoff-2
+   * - chains regrouped by leaf, layer values fitted again
+     - c6ad493
+     - slice
+     - GDS
+     - +28.6
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - not kept
+     - 2026-12-25-correlation
+   * - slice built with the fourth layer table
+     - 7bb5a05
+     - slice
+     - GDS
+     - +29.6
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - not kept
+     - 2026-12-25-correlation
+   * - SRAM landings patched in M4
+     - d8e317a
+     - slice
+     - detailed route, stopped (1,478 router markers at the SRAM pins)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 1,478
+     - n/a
+     - 2026-12-25-top-signoff-2
+   * - clean build and whole sign-off of the slice
+     - a8b9304
+     - slice
+     - sign-off: PASS (with --record)
+     - +54.0
+     - 0
+     - +7.9
+     - 0
+     - 0 router, 0 drc
+     - 2,486 cells
+     - 2026-12-25-top-signoff-2
+   * - clean build and whole sign-off of the top
+     - a8b9304
+     - top
+     - sign-off: drop open, every other check PASS
+     - +111.1
+     - 0
+     - +7.0
+     - 0 (12 over the adjusted capacity, within the free tracks)
+     - 0 router, 0 drc
+     - 8,118 cells
+     - 2026-12-25-top-signoff-2
