@@ -69,7 +69,9 @@ The host lock server must keep to the host rule of the interface: it installs a 
 Power
 -----
 
-Static IR drop is budgeted at 2% per rail, 0.5% inside a slice and 1.5% at the top. The chip's grid must feed the block's M9 straps at the pitch given in the block's power-grid run. Power analysis takes 4 mW for each of the 28 SRAMs.
+Static IR drop is budgeted at 2% per rail, 0.5% inside a slice and 1.5% at the top. The block was analysed with bumps on a 40 um grid for each net, VDD from (20, 20) um and VSS from (40, 40) um, each a 16 um pad that feeds the M9 straps it covers, as ``scripts/feed_points.tcl`` writes them. The chip's bumps must feed the M9 straps at least that densely. Power analysis takes 4 mW for each of the 28 SRAMs, 274 mW in all for the workload.
+
+The top's drop is not met yet: 4.95% on VDD at the slices and 2.16% on VSS at the east context SRAMs. The chip should not take the top's share as given until it is.
 
 Test
 ----

@@ -50,7 +50,7 @@ Closed:
 
 Open:
 
-- **The design is not signed off.** The top's static drop misses 1.5% on both rails: 4.95% on VDD at the slices and 2.16% on VSS at the east context SRAMs (own pending row `lock_coordinator:ir`). Sign-off takes each slice's 80 mA in at the middle of its twelve M5 supply pins, and the way from there to M8 (2 um of 0.216 um M5 and one via stack, which the deck holds to 24 cuts a layer) costs more than the top's share. Feed points on every M9 strap would still leave 2.6% (runs/2026-12-25-top-signoff-2.rst). Every other check of the top passes.
+- **The design is not signed off.** The top's static drop misses 1.5% on both rails: 4.95% on VDD at the slices and 2.16% on VSS at the east context SRAMs (pending row `lock_coordinator:ir`). Sign-off takes each slice's 80 mA in at the middle of its twelve M5 supply pins, and the way from there to M8 (2 um of 0.216 um M5 and one via stack, which the deck holds to 24 cuts a layer) costs more than the top's share. Feed points on every M9 strap left 2.6% on the first grid (runs/2026-12-25-top-signoff-2.rst). Every other check of the top passes.
 - The pre-route layer capacitance misses OpenRCX on the signed-off slice (M2 +16.2%, M5 +5.3%). Four tables have been tried, and the fitted M2 capacitance has moved between 0.169 and 0.232 fF/um over seven layouts of the same slice (own pending row `rc_correlation_lock_slice`).
 - Both levels are off their cell estimates: the slice is at half of 24,000 with every function in place, and the top at 2.3 times 16,000, mostly flip-flops of the lane queues, commit table and merge FIFOs.
 - The locked `cells` limits (48,000 for the slice, 32,000 for the top) are twice the statement of work's estimates, so sign-off's size check is looser than the requirements (own pending row `limits_cells`).
