@@ -231,9 +231,9 @@ signoff:
 	$(SIGNOFF) signoff/lock_slice.toml || status=1; \
 	$(MAKE) final-lock_coordinator routed_picture-lock_coordinator || status=1; \
 	$(SIGNOFF) signoff/lock_coordinator.toml || status=1; \
-	for level in $(LEVELS); do $(MAKE) flat-$$level targets-$$level scan-shift-$$level || status=1; done; \
-	$(MAKE) flat-fails targets-fails correlation-fails scan-shift-fails || status=1; \
-	$(MAKE) correlation-rc $(foreach level,$(LEVELS),correlation-slack-$(level)) || status=1; \
+	for level in $(LEVELS); do $(MAKE) -k flat-$$level targets-$$level scan-shift-$$level || status=1; done; \
+	$(MAKE) -k flat-fails targets-fails correlation-fails scan-shift-fails || status=1; \
+	$(MAKE) -k correlation-rc $(foreach level,$(LEVELS),correlation-slack-$(level)) || status=1; \
 	exit $$status
 .PHONY: signoff flat-fails targets-fails correlation-rc correlation-fails
 
