@@ -134,3 +134,23 @@ Not run
 The top's figures were not recorded in runs/signoff.csv by this run. A
 second whole run of the top with ``--record`` follows, with the deck's
 pending row removed.
+
+make signoff from a clean clone
+-------------------------------
+
+After the top's figures were recorded (df15db9, whose flow inputs are
+those of a8b9304), ``make signoff`` ran once from a clean clone in 50 min.
+Both GDS files came out byte for byte the same as those above, and both
+record checks passed against runs/signoff.csv::
+
+  PASS  record       16 of 16 items passed
+  SIGNOFF PASS lock_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  PASS  record       20 of 20 items passed
+  SIGNOFF OPEN lock_coordinator (not signed off): 28 passed; open: ir; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The lock check had nothing to compare in that clone's folder, and passed
+in the runs above. Flat timing, the targets, the scan walk and shift and
+every failing case passed. The layer correlation failed (M2 +16.2%, M5
++5.3%), and make then stopped before the slack correlations on the same
+line, which were run by hand on that tree (slice 100%, top 96.0% within
+40 ps). The target now runs those scripts with -k (c0496ee).

@@ -10,11 +10,11 @@ This repository holds the RTL and its testbenches, the constraints by mode, the 
 
 ## Targets and results
 
-All figures come from one build tree, made from a clean clone and brought to a8b9304 (RTL frozen at 2cc050a) by the stages and steps of `make signoff`, run one by one: both levels to GDS, both whole sign-off runs and the project's own scripts (runs/2026-12-25-top-signoff-2.rst). Every SRAM figure rests on the SRAM's typical-only timing view and is an estimate.
+The figures come from the layout of a8b9304 (RTL frozen at 2cc050a), built from a clean clone and judged by both whole sign-off runs and the project's own scripts (runs/2026-12-25-top-signoff-2.rst). A single `make signoff` from a clean clone at df15db9, whose flow inputs are those of a8b9304, rebuilt both GDS files byte for byte, gave the same verdicts and failed only on the layer correlation (50 min). Every SRAM figure rests on the SRAM's typical-only timing view and is an estimate.
 
 | target | required | lock_slice | lock_coordinator |
 | --- | --- | --- | --- |
-| sign-off (`signoff run`) | SIGNOFF PASS | **PASS** (28 checks) | **OPEN**: every check passes but the drop (27 checks) |
+| sign-off (`signoff run`) | SIGNOFF PASS | **PASS** (28 checks) | **OPEN**: 28 checks pass, the drop is open |
 | setup at SS, 5% OCV, 35 ps uncertainty | slack >= 0 at 1176 ps | +54.0 ps, TNS 0 | +111.1 ps, TNS 0; flat across the hierarchy +47.0 ps (a path inside a slice) |
 | hold at FF, 8 ps uncertainty | slack >= 0 | +7.9 ps (func and shift) | +7.0 ps; flat +7.3 ps |
 | insertion delay | slice <= 350 ps; clk to any sink <= 595 ps | 218 / 160 / 129 ps at SS / TT / FF | at most 465 / 354 / 290 ps, flat, at SS / TT / FF |
@@ -44,7 +44,7 @@ Closed:
 - Two Murphi models (`make model`), the reference model and self-checking benches at both levels, passing in sign-off's simulator with their three figures.
 - Full-size RTL of both levels. **RTL freeze** is declared at 2cc050a, the last change to rtl/; the outlines that go with it are in the specification (RTL freeze). After freeze an RTL change needs a reason from a report, a review finding or a failing test, named in its commit.
 - Scan: 8 chains per slice, 8 core chains and a timestamp chain at the top, no chain ending on a synchronizer. The chain walk and the scan shift simulation (`make scan-shift-LEVEL`) pass on both routed levels. Chains are regrouped by leaf clock net after the tree, which took the top from 15,618 hold buffers to 4,598.
-- Both levels routed to GDS from a clean clone with no router marker and no deck marker beyond stock, flat timing and every target script passing.
+- Both levels routed to GDS from a clean clone with no router marker and no deck marker beyond stock, flat timing and every target script passing. `make signoff` runs the whole chain from a clean checkout and fails where a check fails.
 - The slice is signed off: SIGNOFF PASS on the layout of a8b9304.
 - CI runs benches, coverage and mutants of both levels, the slice's flow with its equivalence proof, early sign-off of both levels, the floorplan and scan check and the four-state check (15 min 44 s from a clean clone at a8b9304).
 
