@@ -1,10 +1,9 @@
 Runs
 ====
 
-Each row is one run of the flow or of sign-off. They ran on commit 89ba9be,
-and the last top run on 2cc050a, with the flow of the working tree that
-lands with these records (marked +). The slice's sources that sign-off
-reads are the same at both commits.
+Each row is one run of the flow or of sign-off, with the commit it ran
+on. A commit marked + ran with the flow of the working tree that landed
+with its record.
 
 WNS and TNS are setup at the slow corner, hold is the worst hold slack at
 the fast corner, overflow is the global route's last count of tracks over
