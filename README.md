@@ -46,7 +46,7 @@ Closed:
 - Scan: 8 chains per slice, 8 core chains and a timestamp chain at the top, no chain ending on a synchronizer. The chain walk and the scan shift simulation (`make scan-shift-LEVEL`) pass on both routed levels. Chains are regrouped by leaf clock net after the tree, which took the top from 15,618 hold buffers to 4,598.
 - Both levels routed to GDS from a clean clone with no router marker and no deck marker beyond stock, flat timing and every target script passing. `make signoff` runs the whole chain from a clean checkout and fails where a check fails.
 - The slice is signed off: SIGNOFF PASS on the layout of a8b9304.
-- CI runs benches, coverage and mutants of both levels, the slice's flow with its equivalence proof, early sign-off of both levels, the floorplan and scan check and the four-state check (15 min 44 s from a clean clone at a8b9304).
+- CI runs benches, coverage and mutants of both levels, the slice's flow with its equivalence proof, early sign-off of both levels, the floorplan and scan check and the four-state check (15 min 20 s from a clean clone at 968311d, with an empty HOME).
 
 Open:
 
