@@ -1,8 +1,11 @@
 # Writes the [power] sources of signoff/lock_coordinator.toml to OUT: the points of
-# each supply's top straps under its bumps. The bumps stand on a 40 um grid
-# for each net, VDD and VSS staggered by half a pitch both ways, and each is
-# a 16 um pad that feeds every strap of its net that it covers at three
-# points along it.
+# each supply's top straps under its bumps. The bumps stand on a square grid
+# of 28.28 um centred on the die, VDD and VSS alternating in both directions,
+# so that each net has one bump per 1600 um2 and both nets reach every edge.
+# VSS takes the corner sites, which lie over the east context SRAMs: the
+# other way round, their VSS drop was 0.8 mV higher.
+# Each bump is a 16 um pad that feeds every strap of its net that it covers
+# at three points along it.
 set level lock_coordinator
 source build/kit/kit.tcl
 source flow/$level.tcl
@@ -15,12 +18,17 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set width [expr {[$die xMax] / double($dbu)}]
 set height [expr {[$die yMax] / double($dbu)}]
-set pitch 40.0
+set spacing [expr {40.0 / sqrt(2.0)}]
 set pad 16.0
 set layer M9
 set out [open $::env(OUT) w]
 
-foreach {net first} {VDD 0.0 VSS 20.0} {
+set columns [expr {int(($width - $pad) / $spacing) + 1}]
+set rows [expr {int(($height - $pad) / $spacing) + 1}]
+set left [expr {($width - ($columns - 1) * $spacing) / 2}]
+set bottom [expr {($height - ($rows - 1) * $spacing) / 2}]
+
+foreach {net parity} {VDD 1 VSS 0} {
     set straps {}
     foreach swire [[$block findNet $net] getSWires] {
         foreach box [$swire getWires] {
@@ -31,15 +39,18 @@ foreach {net first} {VDD 0.0 VSS 20.0} {
     }
     if {![llength $straps]} { puts stderr "no $layer strap on $net"; exit 1 }
     set points {}
-    for {set x [expr {$first + $pitch / 2}]} {$x < $width} {set x [expr {$x + $pitch}]} {
-        for {set y [expr {$first + $pitch / 2}]} {$y < $height} {set y [expr {$y + $pitch}]} {
+    for {set column 0} {$column < $columns} {incr column} {
+        for {set row 0} {$row < $rows} {incr row} {
+            if {($column + $row) % 2 != $parity} continue
+            set x [expr {$left + $column * $spacing}]
+            set y [expr {$bottom + $row * $spacing}]
             foreach strap $straps {
-                lassign $strap left right bottom top
-                set middle [expr {($left + $right) / 2}]
+                lassign $strap strap_left strap_right strap_bottom strap_top
+                set middle [expr {($strap_left + $strap_right) / 2}]
                 if {abs($middle - $x) > $pad / 2} continue
                 foreach dy {-6.0 0.0 6.0} {
                     set at [expr {$y + $dy}]
-                    if {$at > $bottom && $at < $top} { lappend points [format {["%s", %.3f, %.3f]} $layer $middle $at] }
+                    if {$at > $strap_bottom && $at < $strap_top} { lappend points [format {["%s", %.3f, %.3f]} $layer $middle $at] }
                 }
             }
         }
