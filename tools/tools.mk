@@ -39,7 +39,9 @@ SIGNOFF = signoff run
 check_floorplan = LEVEL=$(1) STAGE=$(2) FAULTS=$(3) openroad -no_init -exit scripts/check_floorplan.tcl
 
 # OWN CHECKS
-# $(call flat,LEVEL,MODE,CORNER,FAULTS) and $(call targets,LEVEL,FAULTS,STAGE)
+# $(call flat,LEVEL,MODE,CORNER,FAULTS), $(call targets,LEVEL,FAULTS,STAGE)
+# and $(call ir_spread,SEGMENT)
 flat = LEVEL=$(1) MODE=$(2) CORNER=$(3) FAULTS=$(4) laypnr -threads $(THREADS) -exit scripts/flat_timing.tcl
 targets = LEVEL=$(1) FAULTS=$(2) STAGE=$(or $(3),10_final) openroad -no_init -exit scripts/targets.tcl
 rcx_extract = LEVEL=$(1) openroad -no_init -exit scripts/rcx_extract.tcl
+ir_spread = SEGMENT=$(or $(1),5.4) SIGNOFF_OUT=$(SIGNOFF_OUT) openroad -no_init -exit scripts/ir_spread.tcl
