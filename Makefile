@@ -31,6 +31,7 @@ help:
 	@echo "make early-LEVEL                  signoff --early on the placed or synthesized level"
 	@echo "make clock_tree-LEVEL, global_route-LEVEL, detail_route-LEVEL, eco-LEVEL, final-LEVEL (fill and GDS)"
 	@echo "make flat-LEVEL, targets-LEVEL    flat timing and insertion delay, targets that sign-off does not measure"
+	@echo "make ir-spread                    static drop of the top with the slices' current along their pins"
 	@echo "make scan-shift-LEVEL             chain walk and scan shift simulation of the routed level"
 	@echo "make signoff                      both levels to GDS, sign-off and the project's own checks"
 	@echo "make check-floorplan              floorplan and scan targets on both placed levels"
@@ -195,6 +196,20 @@ targets-fails: build/lock_coordinator/6_cts.odb
 	done
 	@echo "targets: every fault of tests/cases/target_faults.tcl was found"
 
+# STATIC DROP AT THE TOP
+# Sign-off takes each slice's current in at the middle of its supply pins
+# (signoff/pending). This drop analysis of the routed top takes it in along
+# the pins, in segments of one M8 pitch, and reads sign-off's power report.
+ir-spread: build/lock_coordinator/10_final.odb
+	$(call ir_spread) 2>&1 | tee build/lock_coordinator/ir_spread.log
+
+# With each pin left whole, as sign-off takes it, the drop must fail.
+ir-spread-fails: build/lock_coordinator/10_final.odb
+	! $(call ir_spread,1000) > build/lock_coordinator/ir_spread_faults.log 2>&1
+	grep -q '^IR VDD: FAIL' build/lock_coordinator/ir_spread_faults.log
+	@echo "static drop: the slices' current at the pins' middles fails"
+.PHONY: ir-spread ir-spread-fails
+
 # CORRELATION
 # Layer R and C of the estimates against OpenRCX on the routed slice, and the
 # setup slack that each level lost between its clock tree stage and its last
@@ -232,7 +247,8 @@ signoff:
 	$(MAKE) final-lock_coordinator routed_picture-lock_coordinator || status=1; \
 	$(SIGNOFF) signoff/lock_coordinator.toml || status=1; \
 	for level in $(LEVELS); do $(MAKE) -k flat-$$level targets-$$level scan-shift-$$level || status=1; done; \
-	$(MAKE) -k flat-fails targets-fails correlation-fails scan-shift-fails || status=1; \
+	$(MAKE) -k ir-spread || status=1; \
+	$(MAKE) -k flat-fails targets-fails correlation-fails scan-shift-fails ir-spread-fails || status=1; \
 	$(MAKE) -k correlation-rc $(foreach level,$(LEVELS),correlation-slack-$(level)) || status=1; \
 	exit $$status
 .PHONY: signoff flat-fails targets-fails correlation-rc correlation-fails
