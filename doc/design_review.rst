@@ -84,7 +84,7 @@ First review
      - The SRAMs alone give about 3 W/mm2 over the slice row, which scales to 1.9 to 2.5% of drop against the top's share of 1.5%.
      - serious, open
      - The top's M8 and M9 pitch, widths and feed points are chosen from this density at the first grid run.
-     - slice sign-off: 0.436% against its 0.5%. Top sign-off (a8b9304): 4.95% on VDD at the slices and 2.16% on VSS at the east context SRAMs, against 1.5%. The drop lies at the slices' supply pins, where sign-off takes in each slice's 80 mA, not in the mesh; still open (runs/2026-12-25-top-signoff-2.rst)
+     - slice sign-off: 0.436% against its 0.5%. Top, layout of a8b9304 with the bump plan of 5e85d21: 1.34% on VDD and 1.29% on VSS with each slice's current taken in along its pins (make ir-spread), against 1.5%. Sign-off's check takes that current in at each pin's middle and reads 4.78% and 2.00% at the slices, a figure that no grid on this slice meets; still open on sign-off (runs/2026-12-26-top-drop.rst)
    * - R15
      - Alternating acquire and release on one row with a waiter uses three slots per pair, so offered operations reach only 667 per 1000 cycles.
      - minor

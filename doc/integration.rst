@@ -69,9 +69,9 @@ The host lock server must keep to the host rule of the interface: it installs a 
 Power
 -----
 
-Static IR drop is budgeted at 2% per rail, 0.5% inside a slice and 1.5% at the top. The block was analysed with bumps on a 40 um grid for each net, VDD from (20, 20) um and VSS from (40, 40) um, each a 16 um pad that feeds the M9 straps it covers, as ``scripts/feed_points.tcl`` writes them. The chip's bumps must feed the M9 straps at least that densely. Power analysis takes 4 mW for each of the 28 SRAMs, 274 mW in all for the workload.
+Static IR drop is budgeted at 2% per rail, 0.5% inside a slice and 1.5% at the top. The block was analysed with bumps on a 28.28 um grid centred on the die, VDD and VSS alternating in both directions, so that each net has one bump per 1600 um2 and bumps along every edge (VSS on the corner sites). Each bump is a 16 um pad that feeds the M9 straps it covers, as ``scripts/feed_points.tcl`` writes them. The chip's bumps must feed the M9 straps at least that densely. Power analysis takes 4 mW for each of the 28 SRAMs, 274 mW in all for the workload.
 
-The top's drop is not met yet: 4.95% on VDD at the slices and 2.16% on VSS at the east context SRAMs. The chip should not take the top's share as given until it is.
+With each slice's current taken in along its supply pins, the top's drop is 1.34% on VDD and 1.29% on VSS, both at the east context SRAMs. Sign-off's drop check takes each slice's current in at the middle of each supply pin instead, and reads 4.78% on VDD and 2.00% on VSS at the slices, so its figure for the top stays open.
 
 Test
 ----

@@ -115,6 +115,28 @@ the layouts, not in the fit: the fitted M2 capacitance has been 0.169 to
 A table fitted on one layout holds only on layouts routed alike. The
 target stays open with these figures in signoff/pending.
 
+Fit over halves of the nets
+---------------------------
+
+The standard error above comes from the least-squares formula, which
+takes the scatter of every net to be alike. It is not: short nets in
+dense pin areas couple more per um than long ones. Since 23ca6bb the
+script also fits eight random halves of the nets. On the signed-off
+slice of a8b9304 (run on 2026-12-26 with the same layout and extraction)::
+
+  RC M2 C over 8 halves 0.1637 to 0.1828 (-3.2% to +8.1% of the whole fit)
+  RC M3 C over 8 halves 0.1681 to 0.1810 (-3.4% to +4.0% of the whole fit)
+  RC M4 C over 8 halves 0.1520 to 0.1647 (-2.7% to +5.5% of the whole fit)
+  RC M5 C over 8 halves 0.1290 to 0.1416 (-4.2% to +5.1% of the whole fit)
+
+So the fit itself moves by about as much as the 5% that the target
+allows, and part of the spread between layouts is the fit's. A scratch
+fit weighted by each net's length gave values up to 20% away from the
+plain fit (M3 0.145 against 0.174 fF/um), which says that a net's
+capacitance is not the sum of one value per layer times its length. A
+measure of each layer's capacitance from the extracted network itself,
+rather than from a fit over nets, is what this target still needs.
+
 Slack lost after the clock tree
 -------------------------------
 

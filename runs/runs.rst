@@ -379,3 +379,14 @@ overwritten by the next run.
      - 0 router, 0 drc
      - 8,118 cells
      - 2026-12-25-top-signoff-2
+   * - whole sign-off of the top with the bump plan of 5e85d21 (layout of a8b9304)
+     - 5e85d21
+     - top
+     - sign-off: drop open (sign-off's model), every other check PASS; own drop check PASS
+     - +111.1
+     - 0
+     - +7.0
+     - n/a (layout unchanged)
+     - 0 drc
+     - 8,118 cells
+     - 2026-12-26-top-drop
