@@ -218,7 +218,15 @@ correlation-rc: build/lock_slice/10_final.odb
 	$(call rcx_extract,lock_slice) > build/lock_slice/rcx_extract.log 2>&1
 	$(PYTHON) scripts/rc_correlation.py build/lock_slice/10_final.def build/lock_slice/10_final.rcx.spef build/kit/setRC.tcl flow/layer_rc.tcl
 
-# The fitted layer values that the flow estimates with, from the routed
+# The platform's layer values alone must fail.
+correlation-rc-fails: build/lock_slice/10_final.odb
+	$(call rcx_extract,lock_slice) > build/lock_slice/rcx_extract.log 2>&1
+	! $(PYTHON) scripts/rc_correlation.py build/lock_slice/10_final.def build/lock_slice/10_final.rcx.spef build/kit/setRC.tcl > build/lock_slice/rc_faults.log 2>&1
+	grep -q '^RC M[2-5] FAIL' build/lock_slice/rc_faults.log
+	@echo "layer correlation: the platform's values were found off"
+.PHONY: correlation-rc-fails
+
+# The measured layer values that the flow estimates with, from the routed
 # slice; flow/layer_rc.tcl is committed with its generator.
 layer-rc: build/lock_slice/10_final.odb
 	$(call rcx_extract,lock_slice) > build/lock_slice/rcx_extract.log 2>&1
@@ -248,7 +256,7 @@ signoff:
 	$(SIGNOFF) signoff/lock_coordinator.toml || status=1; \
 	for level in $(LEVELS); do $(MAKE) -k flat-$$level targets-$$level scan-shift-$$level || status=1; done; \
 	$(MAKE) -k ir-spread || status=1; \
-	$(MAKE) -k flat-fails targets-fails correlation-fails scan-shift-fails ir-spread-fails || status=1; \
+	$(MAKE) -k flat-fails targets-fails correlation-fails correlation-rc-fails scan-shift-fails ir-spread-fails || status=1; \
 	$(MAKE) -k correlation-rc $(foreach level,$(LEVELS),correlation-slack-$(level)) || status=1; \
 	exit $$status
 .PHONY: signoff flat-fails targets-fails correlation-rc correlation-fails

@@ -9,4 +9,5 @@ read_def build/$level/10_final.def
 # OpenRCX with the platform's rules, as sign-off extracts
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit(rcx_rules)
-write_spef build/$level/10_final.rcx.spef
+# Node places let the correlation share each node's capacitance among layers.
+write_spef -coordinates build/$level/10_final.rcx.spef
