@@ -84,7 +84,7 @@ First review
      - The SRAMs alone give about 3 W/mm2 over the slice row, which scales to 1.9 to 2.5% of drop against the top's share of 1.5%.
      - serious, open
      - The top's M8 and M9 pitch, widths and feed points are chosen from this density at the first grid run.
-     - slice sign-off: 0.436% against its 0.5%. Top, layout of a8b9304 with the bump plan of 5e85d21: 1.34% on VDD and 1.29% on VSS with each slice's current taken in along its pins (make ir-spread), against 1.5%. Sign-off's check takes that current in at each pin's middle and reads 4.78% and 2.00% at the slices, a figure that no grid on this slice meets; still open on sign-off (runs/2026-12-26-top-drop.rst)
+     - slice sign-off: 0.436% against its 0.5%. Top, layout of 838a33c with the bump plan of 5e85d21: 1.34% on VDD and 1.30% on VSS with each slice's current taken in along its pins (make ir-spread), against 1.5%. Sign-off's check takes that current in at each pin's middle and reads 4.78% and 2.00% at the slices, a figure that no grid on this slice meets; still open on sign-off (runs/2026-12-26-top-drop.rst, runs/2026-12-26-layer-values.rst)
    * - R15
      - Alternating acquire and release on one row with a waiter uses three slots per pair, so offered operations reach only 667 per 1000 cycles.
      - minor

@@ -71,7 +71,7 @@ Power
 
 Static IR drop is budgeted at 2% per rail, 0.5% inside a slice and 1.5% at the top. The block was analysed with bumps on a 28.28 um grid centred on the die, VDD and VSS alternating in both directions, so that each net has one bump per 1600 um2 and bumps along every edge (VSS on the corner sites). Each bump is a 16 um pad that feeds the M9 straps it covers, as ``scripts/feed_points.tcl`` writes them. The chip's bumps must feed the M9 straps at least that densely. Power analysis takes 4 mW for each of the 28 SRAMs, 274 mW in all for the workload.
 
-With each slice's current taken in along its supply pins, the top's drop is 1.34% on VDD and 1.29% on VSS, both at the east context SRAMs. Sign-off's drop check takes each slice's current in at the middle of each supply pin instead, and reads 4.78% on VDD and 2.00% on VSS at the slices, so its figure for the top stays open.
+With each slice's current taken in along its supply pins, the top's drop is 1.34% on VDD and 1.30% on VSS, both at the east context SRAMs. Sign-off's drop check takes each slice's current in at the middle of each supply pin instead, and reads 4.78% on VDD and 2.00% on VSS at the slices, so its figure for the top stays open.
 
 Test
 ----

@@ -137,6 +137,72 @@ capacitance is not the sum of one value per layer times its length. A
 measure of each layer's capacitance from the extracted network itself,
 rather than from a fit over nets, is what this target still needs.
 
+Measure from the extracted network
+----------------------------------
+
+Since c67f327 the extraction is written with each node's place, and each
+node's capacitance (to ground and to other nets) is shared among the
+routed segments of its net that touch it, in proportion to their length.
+A layer's value is its share over its routed length. Resistance keeps the
+fit, which is exact. The measure on three layouts of the slice (the
+signed-off one of a8b9304 and two earlier ones kept in scratch folders)
+with the old table:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - old table
+     - a8b9304
+     - earlier layout 1
+     - earlier layout 2
+   * - M2 C (fF/um)
+     - 0.1965
+     - 0.2059
+     - 0.2151
+     - 0.2087
+   * - M3 C
+     - 0.1801
+     - 0.1487
+     - 0.1491
+     - 0.1488
+   * - M4 C
+     - 0.1537
+     - 0.1482
+     - 0.1463
+     - 0.1493
+   * - M5 C
+     - 0.1418
+     - 0.1527
+     - 0.1552
+     - 0.1510
+
+Over random halves of the nets of a8b9304 it moves by at most 1.6%::
+
+  RC M2 C over 8 halves 0.2026 to 0.2088 (-1.6% to +1.4% of the whole)
+  RC M3 C over 8 halves 0.1478 to 0.1500 (-0.6% to +0.9% of the whole)
+  RC M4 C over 8 halves 0.1471 to 0.1500 (-0.7% to +1.2% of the whole)
+  RC M5 C over 8 halves 0.1508 to 0.1549 (-1.3% to +1.4% of the whole)
+
+The old table missed this measure by +21.1% on M3 and -7.1% on M5. The
+table now in flow/layer_rc.tcl is the measure on a8b9304 (838a33c), and
+the platform's values alone fail it by up to 27.8% (make
+correlation-rc-fails).
+
+The slice built with that table (838a33c, layer values record)::
+
+  RC M2 PASS R 29.75 29.75 (+0.0%) C 0.2059 0.2071 (-0.6%)
+  RC M3 PASS R 31.29 31.29 (+0.0%) C 0.1487 0.1477 (+0.7%)
+  RC M4 PASS R 18.04 18.04 (+0.0%) C 0.1482 0.1489 (-0.5%)
+  RC M5 PASS R 18.98 18.97 (+0.0%) C 0.1527 0.1569 (-2.6%)
+  RC PASS
+
+and the slack lost after the tree on that slice, and on the top built
+on it::
+
+  SLACK 476 of 500 endpoints lost at most 40.0 ps (95.2%); median +9.9 ps, worst +63.2 ps
+  SLACK 500 of 500 endpoints lost at most 40.0 ps (100.0%); median -23.0 ps, worst +39.1 ps
+
 Slack lost after the clock tree
 -------------------------------
 

@@ -390,3 +390,25 @@ overwritten by the next run.
      - 0 drc
      - 8,118 cells
      - 2026-12-26-top-drop
+   * - clean build with the measured layer values, whole sign-off of the slice
+     - 838a33c
+     - slice
+     - sign-off: PASS (with --record)
+     - +34.9
+     - 0
+     - +8.2
+     - 0
+     - 0 router, 0 drc
+     - 2,483 cells
+     - 2026-12-26-layer-values
+   * - clean build with the measured layer values, whole sign-off of the top
+     - 838a33c
+     - top
+     - sign-off: drop open (sign-off's model), every other check PASS; own drop check PASS
+     - +133.5
+     - 0
+     - +8.5
+     - 0
+     - 0 router, 0 drc
+     - 8,111 cells
+     - 2026-12-26-layer-values

@@ -4,30 +4,30 @@ lock_coordinator,bench_ops_per_kcycle,1000
 lock_coordinator,bench_peak_ops_per_kcycle,1000
 lock_coordinator,bench_workload_from_ns,3788
 lock_coordinator,bench_workload_to_ns,27309
-lock_coordinator,cell_area_um2,8118.38
+lock_coordinator,cell_area_um2,8111.36
 lock_coordinator,core_area_um2,63161.2
 lock_coordinator,die_area_um2,63760.9
 lock_coordinator,excepted_endpoints,276
 lock_coordinator,exceptions,12
-lock_coordinator,hold_slack_ns,0.006997
+lock_coordinator,hold_slack_ns,0.008544
 lock_coordinator,max_delays_ns,1.176
 lock_coordinator,period_ns,1.176
-lock_coordinator,power_mw,273.773
-lock_coordinator,setup_slack_ns,0.111144
-lock_coordinator,synth_cells,36224
+lock_coordinator,power_mw,274.075
+lock_coordinator,setup_slack_ns,0.133495
+lock_coordinator,synth_cells,36240
 lock_coordinator,timed_endpoints,47808
-lock_coordinator,wire_length_um,648043
+lock_coordinator,wire_length_um,626800
 lock_slice,bench_cycles,9264
 lock_slice,bench_same_row_ops_per_kcycle,1000
-lock_slice,cell_area_um2,2485.64
+lock_slice,cell_area_um2,2482.65
 lock_slice,core_area_um2,8273.32
 lock_slice,die_area_um2,8485.37
 lock_slice,excepted_endpoints,0
 lock_slice,exceptions,4
-lock_slice,hold_slack_ns,0.007876
+lock_slice,hold_slack_ns,0.008217
 lock_slice,period_ns,1.176
-lock_slice,power_mw,56.1639
-lock_slice,setup_slack_ns,0.053967
+lock_slice,power_mw,56.1709
+lock_slice,setup_slack_ns,0.03487
 lock_slice,synth_cells,11813
 lock_slice,timed_endpoints,17704
-lock_slice,wire_length_um,100549
+lock_slice,wire_length_um,100731
