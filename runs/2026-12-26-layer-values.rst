@@ -139,10 +139,14 @@ within the 40 ps margin (95.2%, at the 95% bar). The worst loss is
 63.2 ps. The top gained setup (+133.5 ps) and lost less. The top's
 synthesis reads the slice's timing views, so its cell count moved by 16.
 
-Not run
--------
+Clean run
+---------
 
-A whole ``make signoff`` from a clean clone did not run at this commit;
-the clone ran its steps one by one (flows, both sign-off runs with
-``--record``, then the project's scripts). The top's drop figures of
-a8b9304 are those of the bump plan of 5e85d21 (top drop record).
+The clone above ran the steps of ``make signoff`` one by one, to record
+the figures. A whole ``make signoff`` from another clean clone at
+d05de69, which holds the renewed runs/signoff.csv, rebuilt both GDS files
+byte for byte, passed the record check at both levels (slice SIGNOFF PASS
+with 28 checks, top SIGNOFF OPEN with 28 passing and the drop open), ran
+every own script and failing case with the figures above, and exited 0 in
+56 minutes. The top's drop figures of a8b9304 in the table are those of
+the bump plan of 5e85d21 (top drop record).

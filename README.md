@@ -10,11 +10,11 @@ This repository holds the RTL and its testbenches, the constraints by mode, the 
 
 ## Targets and results
 
-The figures come from the layout of 838a33c (RTL frozen at 2cc050a), built from a clean clone and judged by both whole sign-off runs, made with `--record`, and by the project's own scripts on the same tree (runs/2026-12-26-layer-values.rst). The bump plan is that of 5e85d21 (runs/2026-12-26-top-drop.rst). A whole `make signoff` from a clean clone last ran at df15db9, on the flow inputs of a8b9304, where it rebuilt both GDS files byte for byte; at 838a33c its steps ran one by one. Every SRAM figure rests on the SRAM's typical-only timing view and is an estimate.
+The figures come from the layout of 838a33c (RTL frozen at 2cc050a), built from a clean clone and judged by both whole sign-off runs, made with `--record`, and by the project's own scripts on the same tree (runs/2026-12-26-layer-values.rst). The bump plan is that of 5e85d21 (runs/2026-12-26-top-drop.rst). A whole `make signoff` from a clean clone at d05de69 then rebuilt both GDS files byte for byte, gave the same verdicts (slice SIGNOFF PASS with 28 checks, top SIGNOFF OPEN with 28 checks passing and the drop open), passed every own script and failing case, and exited 0 (56 min). Every SRAM figure rests on the SRAM's typical-only timing view and is an estimate.
 
 | target | required | lock_slice | lock_coordinator |
 | --- | --- | --- | --- |
-| sign-off (`signoff run`) | SIGNOFF PASS | **PASS** (27 checks; lock and record had nothing to compare in the clone) | **OPEN**: 27 checks pass, the drop is open (`tool:` row) |
+| sign-off (`signoff run`) | SIGNOFF PASS | **PASS** (28 checks) | **OPEN**: 28 checks pass, the drop is open (`tool:` row) |
 | setup at SS, 5% OCV, 35 ps uncertainty | slack >= 0 at 1176 ps | +34.9 ps, TNS 0 | +133.5 ps, TNS 0; flat across the hierarchy +26.9 ps (a path inside a slice) |
 | hold at FF, 8 ps uncertainty | slack >= 0 | +8.2 ps (func and shift) | +8.5 ps; flat +4.5 ps |
 | insertion delay | slice <= 350 ps; clk to any sink <= 595 ps | 218 / 160 / 130 ps at SS / TT / FF | at most 443 / 335 / 276 ps, flat, at SS / TT / FF |
@@ -47,7 +47,7 @@ Closed:
 - Both levels routed to GDS from a clean clone with no router marker and no deck marker beyond stock, flat timing and every target script passing. `make signoff` runs the whole chain from a clean checkout and fails where a check fails.
 - The slice is signed off: SIGNOFF PASS on the layout of 838a33c, as on a8b9304 before it.
 - The pre-route layer values agree with OpenRCX on the signed-off slice within 2.6% (C) and 0.1% (R) on every layer. Each layer's capacitance is measured from the extracted network, node by node, since a fit over nets moved by up to 8% with the sample alone (runs/2026-12-25-correlation.rst).
-- CI runs benches, coverage and mutants of both levels, the slice's flow with its equivalence proof, early sign-off of both levels, the floorplan and scan check and the four-state check (15 min 20 s from a clean clone at 968311d, with an empty HOME).
+- CI runs benches, coverage and mutants of both levels, the slice's flow with its equivalence proof, early sign-off of both levels, the floorplan and scan check and the four-state check (12 min 21 s from a clean clone at d05de69, with an empty HOME).
 
 Open:
 
