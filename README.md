@@ -47,7 +47,7 @@ Closed:
 - Both levels routed to GDS from a clean clone with no router marker and no deck marker beyond stock, flat timing and every target script passing. `make signoff` runs the whole chain from a clean checkout and fails where a check fails.
 - The slice is signed off: SIGNOFF PASS on the layout of 838a33c, as on a8b9304 before it.
 - The pre-route layer values agree with OpenRCX on the signed-off slice within 2.6% (C) and 0.1% (R) on every layer. Each layer's capacitance is measured from the extracted network, node by node, since a fit over nets moved by up to 8% with the sample alone (runs/2026-12-25-correlation.rst).
-- CI runs benches, coverage and mutants of both levels, the slice's flow with its equivalence proof, early sign-off of both levels, the floorplan and scan check and the four-state check (12 min 21 s from a clean clone at d05de69, with an empty HOME).
+- CI runs benches, coverage and mutants of both levels, the slice's flow with its equivalence proof, early sign-off of both levels, the floorplan and scan check and the four-state check (12 min 35 s from a clean clone at ccf880f, with an empty HOME).
 
 Open:
 
