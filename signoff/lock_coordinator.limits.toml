@@ -1,5 +1,9 @@
 kind = "block"
 kit = "asap7"
+# cells is a ceiling, not the estimate: twice the specification's estimate of
+# 16,000 cells at the top, since synthesis settings alone move the count by
+# half. The estimate itself, and the planned size that corrects it, are the
+# specification's.
 cells = 32000
 
 [[timing.clock]]
@@ -53,3 +57,10 @@ min = 796
 [[goal]]
 figure = "bench_peak_ops_per_kcycle"
 min = 1000
+
+# The outline frozen with the RTL (394.9 x 161.5 um, 63,761 um2), less what
+# the slices give back at 53% utilization, whether they shorten (about
+# 61,600 um2) or narrow (about 62,100 um2).
+[[goal]]
+figure = "die_area_um2"
+max = 62200

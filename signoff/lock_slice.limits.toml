@@ -1,5 +1,9 @@
 kind = "block"
 kit = "asap7"
+# cells is a ceiling, not the estimate: twice the specification's estimate of
+# 24,000 cells for a slice, since synthesis settings alone move the count by
+# half. The estimate itself, and the planned size that corrects it, are the
+# specification's.
 cells = 48000
 
 [[timing.clock]]
@@ -27,3 +31,12 @@ macro_mw.fakeregfile_128x64 = 4.0
 [[goal]]
 figure = "bench_same_row_ops_per_kcycle"
 min = 1000
+
+# The outline that the specification's slice utilization of 53% gives, within
+# one point, on the frozen netlist: 4,203 um2 of cells, taps and SRAMs on the
+# routed slice of 838a33c (50.8% of a core of 8,273 um2), over a core of 52% to
+# 54%, with the core 0.54 um inside the die on every side.
+[[goal]]
+figure = "die_area_um2"
+min = 7990
+max = 8290

@@ -54,7 +54,7 @@ Open:
 - **The design is not signed off.** Sign-off's drop check of the top reads 4.78% on VDD and 2.00% on VSS at the slices, against 1.5% (pending row `lock_coordinator:ir`, with a reason that starts with `tool:`). It takes each slice's 80 mA in at the middle of each of its M5 supply pins, where the slice draws it along the whole pin, and the 0.216 um pin and the one stack that the deck allows there cost 3.4% even with feed points on every M9 strap. `make ir-spread`, an OpenROAD analysis of the routed top that takes the current in along the pins in 5.4 um segments, stands in for it and passes: 1.34% on VDD and 1.30% on VSS, at the east context SRAMs (runs/2026-12-26-top-drop.rst, runs/2026-12-26-layer-values.rst). With each pin left whole it gives sign-off's figures, and fails. Every other check of the top passes.
 - Five mutants survive the benches (one control mutant of the slice, four of the top), although sign-off's mutant check passes at both levels. They are listed in the test plan (tb/README.rst, Surviving mutants) and still need tests.
 - Both levels are off their cell estimates: the slice is at half of 24,000 with every function in place, and the top at 2.3 times 16,000, mostly flip-flops of the lane queues, commit table and merge FIFOs.
-- The locked `cells` limits (48,000 for the slice, 32,000 for the top) are twice the statement of work's estimates, so sign-off's size check is looser than the requirements (own pending row `limits_cells`).
+- The locked `cells` limits are ceilings at twice the specification's estimates, as their comments now say. The estimates themselves are off (above), and the specification must still give the corrected planned size.
 
 ## Documents
 
