@@ -32,6 +32,8 @@ help:
 	@echo "make clock_tree-LEVEL, global_route-LEVEL, detail_route-LEVEL, eco-LEVEL, final-LEVEL (fill and GDS)"
 	@echo "make flat-LEVEL, targets-LEVEL    flat timing and insertion delay, targets that sign-off does not measure"
 	@echo "make ir-spread                    static drop of the top with the slices' current along their pins"
+	@echo "make feed-points                  rewrite the top's feed points in its sign-off configuration from its grid"
+	@echo "make feed-points-check            fail where those feed points are stale"
 	@echo "make scan-shift-LEVEL             chain walk and scan shift simulation of the routed level"
 	@echo "make signoff                      both levels to GDS, sign-off and the project's own checks"
 	@echo "make check-floorplan              floorplan and scan targets on both placed levels"
@@ -196,18 +198,39 @@ targets-fails: build/lock_coordinator/6_cts.odb
 	done
 	@echo "targets: every fault of tests/cases/target_faults.tcl was found"
 
+# FEED POINTS
+# The [power] sources of the top's sign-off configuration are generated from
+# its power grid; feed-points-check fails when they are stale.
+feed-points: build/lock_coordinator/3_pdn.odb
+	OUT=build/lock_coordinator/feed_points.toml openroad -no_init -exit scripts/feed_points.tcl > build/lock_coordinator/feed_points.log 2>&1
+	$(PYTHON) scripts/feed_points_splice.py signoff/lock_coordinator.toml build/lock_coordinator/feed_points.toml
+
+feed-points-check: build/lock_coordinator/3_pdn.odb
+	OUT=build/lock_coordinator/feed_points.toml openroad -no_init -exit scripts/feed_points.tcl > build/lock_coordinator/feed_points.log 2>&1
+	$(PYTHON) scripts/feed_points_splice.py signoff/lock_coordinator.toml build/lock_coordinator/feed_points.toml --check
+
+# One feed point moved by a micron must be found.
+feed-points-check-fails: build/lock_coordinator/3_pdn.odb
+	OUT=build/lock_coordinator/feed_points.toml openroad -no_init -exit scripts/feed_points.tcl > build/lock_coordinator/feed_points.log 2>&1
+	sed '0,/\["M9", [0-9.]*, \([0-9.]*\)\]/s//["M9", 1.000, \1]/' build/lock_coordinator/feed_points.toml > build/lock_coordinator/feed_points_moved.toml
+	! $(PYTHON) scripts/feed_points_splice.py signoff/lock_coordinator.toml build/lock_coordinator/feed_points_moved.toml --check
+	@echo "feed points: a moved point was found"
+.PHONY: feed-points feed-points-check feed-points-check-fails
+
 # STATIC DROP AT THE TOP
-# Sign-off takes each slice's current in at the middle of its supply pins
-# (signoff/pending). This drop analysis of the routed top takes it in along
-# the pins, in segments of one M8 pitch, and reads sign-off's power report.
+# Sign-off takes each slice's current in at the middle of each supply pin
+# piece. This drop analysis of the routed top takes it in along the pieces,
+# in segments of one M8 pitch, and reads sign-off's power report; it is the
+# cross-check of sign-off's figure.
 ir-spread: build/lock_coordinator/10_final.odb
 	$(call ir_spread) 2>&1 | tee build/lock_coordinator/ir_spread.log
 
-# With each pin left whole, as sign-off takes it, the drop must fail.
+# With the pieces of each strap joined into one pin, as the slice's pins were
+# before they were cut, and each taken whole, the drop must fail.
 ir-spread-fails: build/lock_coordinator/10_final.odb
-	! $(call ir_spread,1000) > build/lock_coordinator/ir_spread_faults.log 2>&1
+	! JOINED=1 $(call ir_spread,1000) > build/lock_coordinator/ir_spread_faults.log 2>&1
 	grep -q '^IR VDD: FAIL' build/lock_coordinator/ir_spread_faults.log
-	@echo "static drop: the slices' current at the pins' middles fails"
+	@echo "static drop: the slices' current at the joined pins' middles fails"
 .PHONY: ir-spread ir-spread-fails
 
 # CORRELATION
@@ -252,11 +275,11 @@ signoff:
 	status=0; \
 	$(MAKE) final-lock_slice views-lock_slice routed_picture-lock_slice || status=1; \
 	$(SIGNOFF) signoff/lock_slice.toml || status=1; \
-	$(MAKE) final-lock_coordinator routed_picture-lock_coordinator || status=1; \
+	$(MAKE) final-lock_coordinator routed_picture-lock_coordinator feed-points-check || status=1; \
 	$(SIGNOFF) signoff/lock_coordinator.toml || status=1; \
 	for level in $(LEVELS); do $(MAKE) -k flat-$$level targets-$$level scan-shift-$$level || status=1; done; \
 	$(MAKE) -k ir-spread || status=1; \
-	$(MAKE) -k flat-fails targets-fails correlation-fails correlation-rc-fails scan-shift-fails ir-spread-fails || status=1; \
+	$(MAKE) -k flat-fails targets-fails correlation-fails correlation-rc-fails scan-shift-fails ir-spread-fails feed-points-check-fails || status=1; \
 	$(MAKE) -k correlation-rc $(foreach level,$(LEVELS),correlation-slack-$(level)) || status=1; \
 	exit $$status
 .PHONY: signoff flat-fails targets-fails correlation-rc correlation-fails

@@ -14,9 +14,10 @@ set flow(block_libs) {build/lock_slice/lock_slice_slow.lib}
 # 1,691 nets crossing the corridor under the third slice against 1,587
 # tracks, and at 16.2 um, with the corridor's cells thinned out, 2,186 nets
 # under the fourth slice against 2,061 tracks. The corridor is 21.6 um (80
-# rows) and the die 161.46 um high (2.45:1).
-set flow(die) {0 0 394.902 161.460}
-set flow(core) {0.540 0.540 394.362 160.920}
+# rows). With the slice at 53% utilization (128.79 um high) the die is
+# 156.06 um high (2.53:1).
+set flow(die) {0 0 394.902 156.060}
+set flow(core) {0.540 0.540 394.362 155.520}
 set flow(utilization_target) {}
 set flow(corridor) 21.600
 set flow(ingress_width) 41.040
@@ -66,12 +67,15 @@ set flow(tap_distance) 25
 set flow(pdn_pin_layers) {M9}
 set flow(pdn_straps) {
     M5 {-width 0.216 -spacing 0.192 -pitch 5.4 -offset 1.35}
-    M8 {-width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0}
+    M8 {-width 1.6 -spacing 1.1 -pitch 5.4}
     M9 {-width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0}
 }
 set flow(pdn_connects) {{M1 M2} {M2 M5} {M5 M8} {M8 M9}}
 set flow(pdn_macro_connects) {{M4 M5}}
 set flow(pdn_block_connects) {{M5 M8}}
+# The M8 straps are aligned by query to the slices' supply pin pieces, one
+# strap of each net at the middle of every piece.
+set flow(pdn_block_landing) {M8 5.4}
 
 # PLACEMENT
 # The header port's registers take hdr_data straight from the west edge,

@@ -3,16 +3,20 @@ set flow(block_lefs) {}
 set flow(block_libs) {}
 
 # FLOORPLAN
-# From the first synthesis and placement with a grant queue of 24: 4,083 um2
-# of cells, taps and SRAMs once placed, and about 300 um2 still to come (hold
-# buffers on the 864 SRAM inputs and the clock tree), at 53% of the core. The
-# height holds three SRAMs and the interface strip along the south edge. The
-# core keeps 0.54 um from the die edge, so that no rail ends on the boundary.
-set flow(die) {0 0 63.234 134.190}
-set flow(core) {0.540 0.540 62.694 133.650}
+# The outline gives the specification's 53% utilization on the frozen
+# netlist: 4,203 um2 of cells, taps and SRAMs on the routed slice of
+# 838a33c over a core of 473 rows (7,938 um2). The width holds the two SRAM
+# columns and the logic between them as before, so only the height was cut,
+# which keeps the top's width. The clock tree, hold buffers and repair add
+# about 120 um2 after placement (4,096 um2 placed, 4,215 um2 routed on this
+# outline). The height still holds
+# three SRAMs and the interface strip along the south edge. The core keeps
+# 0.54 um from the die edge, so that no rail ends on the boundary.
+set flow(die) {0 0 63.234 128.790}
+set flow(core) {0.540 0.540 62.694 128.250}
 set flow(utilization_target) 0.53
-set flow(utilization_tolerance) 0.03
-set flow(area_to_come) 300
+set flow(utilization_tolerance) 0.01
+set flow(area_to_come) 120
 
 # Six SRAMs in two columns along the west and east edges, pins facing the
 # logic between them. Each pattern's instances split in name order, first
@@ -41,11 +45,15 @@ set flow(clock_port) clk
 set flow(tap_distance) 25
 
 # POWER GRID
-# Rails on M1 and M2, straps on M5, which also carries the supply pins.
+# Rails on M1 and M2, straps on M5, which also carries the supply pins. The
+# pins are cut into pieces of the top's M8 pitch, VDD pieces centred 2.7 um
+# above the slice's origin and every 5.4 um from there, VSS pieces halfway
+# between, so that the top lands on each piece at its middle.
 set flow(pdn_pin_layers) {M5}
 set flow(pdn_straps) {
     M5 {-width 0.216 -spacing 0.192 -pitch 5.4 -offset 1.35}
 }
+set flow(pdn_pin_pieces) {pitch 5.4 vdd_centre 2.7 gap 0.1}
 set flow(pdn_connects) {{M1 M2} {M2 M5}}
 set flow(pdn_macro_connects) {{M4 M5}}
 

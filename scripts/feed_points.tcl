@@ -5,7 +5,11 @@
 # VSS takes the corner sites, which lie over the east context SRAMs: the
 # other way round, their VSS drop was 0.8 mV higher.
 # Each bump is a 16 um pad that feeds every strap of its net that it covers
-# at three points along it.
+# at three points along it. The chip's bump grid runs on across the block's
+# edges, so every site whose centre lies on the die counts, and a pad at the
+# edge feeds only the straps under it. Counting only pads that lie wholly on
+# the die dropped a row of the 156 um high top and left 21 um at the north
+# and south edges without a bump.
 set level lock_coordinator
 source build/kit/kit.tcl
 source flow/$level.tcl
@@ -23,8 +27,8 @@ set pad 16.0
 set layer M9
 set out [open $::env(OUT) w]
 
-set columns [expr {int(($width - $pad) / $spacing) + 1}]
-set rows [expr {int(($height - $pad) / $spacing) + 1}]
+set columns [expr {int($width / $spacing) + 1}]
+set rows [expr {int($height / $spacing) + 1}]
 set left [expr {($width - ($columns - 1) * $spacing) / 2}]
 set bottom [expr {($height - ($rows - 1) * $spacing) / 2}]
 

@@ -5,7 +5,7 @@ source flow/$level.tcl
 
 # TARGETS
 set target(utilization) 0.53
-set target(utilization_tolerance) 0.03
+set target(utilization_tolerance) 0.01
 set target(channel) 12.0
 set target(aspect) 2.5
 set target(aspect_tolerance) 0.25
