@@ -35,6 +35,7 @@ help:
 	@echo "make scan-shift-LEVEL             chain walk and scan shift simulation of the routed level"
 	@echo "make signoff                      both levels to GDS, sign-off and the project's own checks"
 	@echo "make check-floorplan              floorplan and scan targets on both placed levels"
+	@echo "make kit-check, kit-check-fails   the kit set-up against the installed platform, and its failing cases"
 	@echo "make ci-flow                      the flow's part of CI"
 	@echo "LEVEL is one of: $(LEVELS)"
 
@@ -55,6 +56,33 @@ $(eval $(call content,kit,kit/setup.tcl))
 build/kit/kit.tcl: $(STAMPS)/kit.sum
 	tclsh kit/setup.tcl build/kit
 kit: build/kit/kit.tcl
+
+# Every file of the kit a copy of the installed platform's, every cell, layer
+# and value the platform's or stricter, and nothing added.
+kit-check: build/kit/kit.tcl
+	tclsh scripts/kit_check.tcl build/kit
+
+# Fresh run-time copies of the set-up: the clean one must pass, and each with
+# a fault of tests/cases/kit_faults.tcl must fail with its own finding.
+KIT_FAULTS_DIR ?= build/kit_faults
+kit-check-fails:
+	rm -rf $(KIT_FAULTS_DIR)
+	mkdir -p $(KIT_FAULTS_DIR)
+	tclsh kit/setup.tcl $(KIT_FAULTS_DIR)/clean > /dev/null
+	tclsh scripts/kit_check.tcl $(KIT_FAULTS_DIR)/clean > $(KIT_FAULTS_DIR)/clean.log
+	for fault in cell layers dont_use unparsed missing; do \
+	    tclsh kit/setup.tcl $(KIT_FAULTS_DIR)/$$fault > /dev/null; \
+	    tclsh tests/cases/kit_faults.tcl $$fault $(KIT_FAULTS_DIR)/$$fault; \
+	    if tclsh scripts/kit_check.tcl $(KIT_FAULTS_DIR)/$$fault > $(KIT_FAULTS_DIR)/$$fault.log; then echo "kit check: the $$fault fault passed"; exit 1; fi; \
+	done
+	grep -q '^KIT file:lef/asap7sc7p5t_28_L_1x_220121a.lef: FAIL .*adds cell BUFx16_ASAP7_75t_L' $(KIT_FAULTS_DIR)/cell.log
+	grep -q '^KIT clock_buffers: FAIL BUFx16_ASAP7_75t_L is not a cell of the platform' $(KIT_FAULTS_DIR)/cell.log
+	grep -q '^KIT signal_layers,lock_coordinator: FAIL M2 to M8' $(KIT_FAULTS_DIR)/layers.log
+	grep -q "^KIT dont_use: FAIL drops the platform's SDF\*" $(KIT_FAULTS_DIR)/dont_use.log
+	grep -q '^KIT FAIL: kit.tcl line [0-9]* not understood' $(KIT_FAULTS_DIR)/unparsed.log
+	grep -q '^KIT FAIL: kit(libs,slow) names .*, which is missing' $(KIT_FAULTS_DIR)/missing.log
+	@echo "kit check: the added cell, the loosened layer and don't-use list, the unread line and the missing file all failed"
+.PHONY: kit-check kit-check-fails
 
 # STAGES
 # Each stage of a level reads its own scripts and settings and the previous
@@ -255,8 +283,8 @@ signoff:
 	$(MAKE) final-lock_coordinator routed_picture-lock_coordinator || status=1; \
 	$(SIGNOFF) signoff/lock_coordinator.toml || status=1; \
 	for level in $(LEVELS); do $(MAKE) -k flat-$$level targets-$$level scan-shift-$$level || status=1; done; \
-	$(MAKE) -k ir-spread || status=1; \
-	$(MAKE) -k flat-fails targets-fails correlation-fails correlation-rc-fails scan-shift-fails ir-spread-fails || status=1; \
+	$(MAKE) -k ir-spread kit-check || status=1; \
+	$(MAKE) -k flat-fails targets-fails correlation-fails correlation-rc-fails scan-shift-fails ir-spread-fails kit-check-fails || status=1; \
 	$(MAKE) -k correlation-rc $(foreach level,$(LEVELS),correlation-slack-$(level)) || status=1; \
 	exit $$status
 .PHONY: signoff flat-fails targets-fails correlation-rc correlation-fails
@@ -297,10 +325,12 @@ include tools/sim.mk
 include model/model.mk
 
 # CONTINUOUS INTEGRATION
-# Benches, coverage and mutants of both levels, the slice's flow through global
-# placement with its equivalence and early sign-off, and the four-state check.
+# The kit check, benches, coverage and mutants of both levels, the slice's flow
+# through global placement with its equivalence and early sign-off, and the
+# four-state check.
 ci:
 	mkdir -p build/ci
+	$(MAKE) kit-check kit-check-fails
 	$(SIGNOFF) signoff/lock_slice.toml --only lock,design,bench,coverage,mutants --out build/ci/lock_slice
 	$(SIGNOFF) signoff/lock_coordinator.toml --only lock,design,bench,coverage,mutants --out build/ci/lock_coordinator
 	$(MAKE) ci-flow
