@@ -36,6 +36,7 @@ help:
 	@echo "make signoff                      both levels to GDS, sign-off and the project's own checks"
 	@echo "make check-floorplan              floorplan and scan targets on both placed levels"
 	@echo "make kit-check, kit-check-fails   the kit set-up against the installed platform, and its failing cases"
+	@echo "make instances                    synthesized cells, flops and placed instances of each level and the block"
 	@echo "make ci-flow                      the flow's part of CI"
 	@echo "LEVEL is one of: $(LEVELS)"
 
@@ -192,6 +193,13 @@ check-floorplan-fails: build/lock_slice/5_dplace.odb
 	done
 	@echo "floorplan check: every fault of tests/cases/floorplan_faults.tcl was found"
 
+# PLANNED SIZE
+# Synthesized cells and flops, and the placed instances of each level and of
+# the whole block, from the netlists and final layouts in build/.
+instances: $(foreach level,$(LEVELS),build/$(level)/10_final.odb)
+	$(PYTHON) scripts/instances.py $(LEVELS)
+.PHONY: instances
+
 # FLAT TIMING AND INSERTION DELAY
 # Both levels' routed netlists and parasitics, in every mode and corner, one
 # corner a session.
@@ -286,6 +294,7 @@ signoff:
 	$(MAKE) -k ir-spread kit-check || status=1; \
 	$(MAKE) -k flat-fails targets-fails correlation-fails correlation-rc-fails scan-shift-fails ir-spread-fails kit-check-fails || status=1; \
 	$(MAKE) -k correlation-rc $(foreach level,$(LEVELS),correlation-slack-$(level)) || status=1; \
+	$(MAKE) instances || status=1; \
 	exit $$status
 .PHONY: signoff flat-fails targets-fails correlation-rc correlation-fails
 
