@@ -235,7 +235,7 @@ The decide path ends at the row SRAM's write pins. From the 1176 ps period we ta
 Slice outline
 ~~~~~~~~~~~~~
 
-A slice synthesizes to about 24,000 cells of about 0.1 um2 (2,400 um2). Scan, the tree and repair add 8 to 24%. The 864 SRAM inputs need three to five hold buffers each (about 220 um2), and the six SRAMs take 1,685 um2. At 53% utilization that gives an outline of about 8,800 um2, for example 66 x 134 um. The outline is set from the first synthesis and placement, and fixed at RTL freeze.
+The plan estimated a slice at about 24,000 cells of about 0.1 um2 (2,400 um2). Scan, the tree and repair add 8 to 24%. The 864 SRAM inputs need three to five hold buffers each (about 220 um2), and the six SRAMs take 1,685 um2. At 53% utilization that gives an outline of about 8,800 um2, for example 66 x 134 um. The outline is set from the first synthesis and placement, and fixed at RTL freeze.
 
 The first placement of the slice gave 4,083 um2 of cells, taps and SRAMs, with about 300 um2 of SRAM hold buffers and clock tree still to come. At 53% that gives a core of 62.154 x 133.11 um (die 63.234 x 134.19 um, 8,485 um2). The height holds the three SRAMs of a column and the interface strip along the south edge. The routed slice of a8b9304 fills 50.9% of its core.
 
@@ -272,6 +272,72 @@ The RTL is frozen as of commit 2cc050a, the last change to rtl/. After freeze an
      - 68.6% (cells, taps, SRAMs and slices over the core)
 
 Both cores sit 0.54 um, two rows, inside the die. The slice's core was derived from its first placement as above and has held since. The top's width is the ingress zone, four slices with three channels and the merge zone, and its height the slice height with the corridor (see Top outline).
+
+Planned size
+~~~~~~~~~~~~
+
+The plan estimated 24,000 cells for a slice and 16,000 for the top, which with four slices is the statement of work's block of about 112,000 instances plus 28 SRAM macros. Both estimates are off, and the frozen RTL at ``GRANT_QUEUE_DEPTH`` 24 sets the planned size instead. Synthesized cells are standard cells of the slow-corner netlist, SRAMs and slices aside. Placed instances are those of the final layouts of 838a33c, without fill and decap cells, and ``make instances`` counts both again on any later layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - lock_slice
+     - lock_coordinator
+     - block, with four slices
+   * - estimate (cells)
+     - 24,000
+     - 16,000
+     - 112,000
+   * - synthesized cells
+     - 11,813
+     - 36,240
+     - 83,492
+   * - of them flip-flops
+     - 4,171
+     - 11,527
+     - 28,211
+   * - placed logic cells
+     - 12,257
+     - 36,852
+     - 85,880
+   * - taps and end caps
+     - 1,293
+     - 4,068
+     - 9,240
+   * - clock buffers
+     - 204
+     - 898
+     - 1,714
+   * - hold buffers
+     - 834
+     - 4,364
+     - 7,700
+   * - other repair buffers
+     - 413
+     - 7,611
+     - 9,263
+   * - port and scan-out buffers
+     - 178
+     - 597
+     - 1,309
+   * - placed instances
+     - 15,179
+     - 54,390
+     - 115,106
+   * - SRAM macros
+     - 6
+     - 4
+     - 28
+
+Placed logic cells are the synthesized cells as placed, with scan flip-flops in place of plain ones, and the logic and tie cells that repair added (663 in a slice, 1,212 at the top). Clock buffers include the buffer of each SRAM. Other repair buffers are those of slew, load and setup repair.
+
+Both estimates counted logic per operation, but the size of each level is set by the state that it keeps in flip-flops:
+
+- A slice keeps its rows and waiters in its six SRAMs, and the pipeline around them is small. Of its 4,171 flip-flops, 2,824 are in the grant queue (24 entries of 112 bits), 382 in the row pipeline, 330 in the statistics counters and 306 in the wait queue. With every function in place it comes to 49% of its estimate.
+- The top keeps its queues in flip-flops. Of its 11,527, 6,305 are in the merge (3,072 of them the commit table's 16 entries of eight 24-bit keys, 1,724 the four grant-lane FIFOs and 519 the fifth-lane FIFO), 3,758 in ingress (3,060 in the lane queues and 512 in the context free maps), and 544 and 515 in the response and header ports (a 256-bit register and its skid entry each). The flip-flops alone are 72% of the estimate, and the top comes to 2.3 times it.
+
+The block synthesizes to 75% of 112,000 cells. Placement adds 29,226 instances (taps, the clock tree, hold, repair and port buffers), 35% of the synthesized cells, so the placed block is 3% over the statement of work's figure. We neither pad the slice nor cut function to meet the estimates.
 
 Port budgets
 ~~~~~~~~~~~~
