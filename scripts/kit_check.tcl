@@ -29,8 +29,8 @@ proc inside {path folder} {
 }
 
 # PLATFORM SETTINGS
-# Top-level exports of config.mk only; settings inside a conditional are the
-# platform's options, not its defaults.
+# Only the top-level exports of config.mk count. Settings inside a
+# conditional are options of the platform, not its defaults.
 set text [string map [list "\\\n" " "] [slurp $platform/config.mk]]
 set depth 0
 foreach line [split $text \n] {
