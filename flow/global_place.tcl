@@ -24,6 +24,21 @@ if {[info exists flow(corridor_density)]} {
         -max_density $flow(corridor_density)]
 }
 
+# STRIP ABOVE THE SLICES
+# The strip between the slices and the north edge belongs to no zone. Left
+# open, it took the lane queues of the third and fourth lanes on their way
+# east (506 flops), and the clock trunk followed them there.
+set strip ""
+if {[info exists flow(strip_density)]} {
+    set slices_top 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $flow(block_master)} continue
+        set slices_top [expr {max($slices_top, [[$inst getBBox] yMax] / $dbu)}]
+    }
+    set strip [create_blockage -region [list $left $slices_top $right [expr {[$core yMax] / $dbu}]] \
+        -max_density $flow(strip_density)]
+}
+
 # REGIONS
 # Each region keeps the cells whose names match its patterns inside its box,
 # through global and detailed placement. The region is inclusive, yet once
@@ -52,7 +67,9 @@ if {[info exists flow(regions)]} {
 # GLOBAL PLACEMENT
 set_routing_layers -signal [join $kit(signal_layers,$level) -] -clock [join $kit(clock_layers,$level) -]
 global_placement -timing_driven -density $flow(density) -overflow $flow(overflow)
-if {$corridor ne ""} { odb::dbBlockage_destroy $corridor }
+foreach blockage [list $corridor $strip] {
+    if {$blockage ne ""} { odb::dbBlockage_destroy $blockage }
+}
 
 # SCAN STITCH
 source flow/scan_stitch.tcl

@@ -15,18 +15,24 @@ set flow(block_libs) {build/lock_slice/lock_slice_slow.lib}
 # tracks, and at 16.2 um, with the corridor's cells thinned out, 2,186 nets
 # under the fourth slice against 2,061 tracks. The corridor is 21.6 um (80
 # rows). With the slice at 53% utilization (128.79 um high) the die is
-# 156.06 um high (2.53:1).
-set flow(die) {0 0 394.902 156.060}
-set flow(core) {0.540 0.540 394.362 155.520}
+# 156.06 um high. At the old width the zones lost 600 um2 with the 5.4 um of
+# height, and global placement put 3,244 cells (789 flops) in the strip above
+# the slices, against 2,224 (108 flops) before; the tree then ran its trunk
+# through that strip, with three more levels and 64 mm of wire against
+# 37 mm. The die is therefore 3.56 um wider, which gives the zones back about
+# their area at 62,185 um2 (2.55:1): ingress 1.35 um and merge 2.21 um.
+set flow(die) {0 0 398.466 156.060}
+set flow(core) {0.540 0.540 397.926 155.520}
 set flow(utilization_target) {}
 set flow(corridor) 21.600
-set flow(ingress_width) 41.040
+set flow(ingress_width) 42.390
 set flow(channel) 10.044
 # With the slices' pins on their sides, global placement leaves the corridor
 # under the slices empty: at 35% it held 1,086 of the commit table's cells,
 # whose own nets overflowed the corridor's horizontal tracks under the third
 # and fourth slices. The clock tree and the repairs after it may use it.
 set flow(corridor_density) 0   ;# percent of the corridor's rows under the slices
+set flow(strip_density) 0      ;# and of the strip above them
 
 # The channels between slices stay plain.
 set flow(plain_channels) 1
