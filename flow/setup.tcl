@@ -50,9 +50,12 @@ proc read_constraints_propagated {{parasitics -placement}} {
     read_sdc constraints/$level/func.sdc
 }
 
+# The router's extraction reaches the timer only with -for_timing (or by
+# write_spef and read_spef). Without it the slice's timing views were
+# written with no wires, up to 125 ps off flat timing at its ports.
 proc extract_routed {args} {
     global kit
-    extract_parasitics -ext_model_file $kit(rcx_rules) {*}$args
+    extract_parasitics -ext_model_file $kit(rcx_rules) -for_timing {*}$args
 }
 
 # Buffers against switching neighbours on nets into and over blocks, where
