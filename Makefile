@@ -4,6 +4,7 @@ SHELL := /bin/bash
 .SUFFIXES:
 
 include tools/tools.mk
+include tools/handoff.mk
 
 LEVELS := lock_slice lock_coordinator
 PYTHON ?= python3
@@ -35,6 +36,7 @@ help:
 	@echo "make scan-shift-LEVEL             chain walk and scan shift simulation of the routed level"
 	@echo "make signoff                      both levels to GDS, sign-off and the project's own checks"
 	@echo "make check-floorplan              floorplan and scan targets on both placed levels"
+	@echo "make handoff                      hand-off views of both levels in build/handoff, manifest in handoff/"
 	@echo "make ci-flow                      the flow's part of CI"
 	@echo "LEVEL is one of: $(LEVELS)"
 
@@ -243,6 +245,79 @@ correlation-fails:
 	! $(PYTHON) scripts/slack_correlation.py tests/cases/stage_endpoints.txt tests/cases/signoff_slacks.tsv 10 20 > build/flow/correlation_faults.log 2>&1
 	grep -q '^SLACK FAIL' build/flow/correlation_faults.log
 	@echo "slack correlation: the case of tests/cases was found"
+
+# HAND-OFF VIEWS
+# The views of both levels in build/handoff/LEVEL, from the final databases
+# and sign-off's reports, with their manifest in handoff/. Tool banners are
+# taken out of every copy (handoff/assemble.py), so that the same layout
+# gives the same files. Each recipe keeps to three threads; run make without -j.
+HANDOFF := build/handoff
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift
+HANDOFF_BLOCKS_lock_slice :=
+HANDOFF_BLOCKS_lock_coordinator := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lock_slice/lock_slice_$(corner).lib)
+HANDOFF_EXTRA_lock_coordinator := _feed_points.csv
+handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .def .lef .v _supply.v .spef \
+    $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) \
+    _scan.txt _power.txt $(HANDOFF_EXTRA_$(1)))
+HANDOFF_INPUTS := handoff/assemble.py tools/handoff.mk
+handoff_session = $(HANDOFF_INPUTS) flow/setup.tcl flow/$(1).tcl build/kit/kit.tcl \
+    $(wildcard constraints/$(1)/*.sdc) build/$(1)/10_final.odb build/$(1)/10_final.spef $(HANDOFF_BLOCKS_$(1))
+
+define handoff_level
+# The timing model of each corner, one session a corner, from an SDC copy
+# without drivers and with the final stage's SPEF, and the abstract.
+$(call content,$(1).handoff_views,handoff/views.tcl $(call handoff_session,$(1)))
+$(HANDOFF)/$(1)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib) &: $(STAMPS)/$(1).handoff_views.sum
+	mkdir -p $(HANDOFF)/$(1) $(HANDOFF)/work/$(1)/views
+	$(foreach sdc,$(wildcard constraints/$(1)/*.sdc),sed '/^\s*set_driving_cell/d' $(sdc) > $(HANDOFF)/work/$(1)/views/$(notdir $(sdc));)
+	printf '%s\n' $(HANDOFF_CORNERS) | xargs -P 3 -I @ sh -c '$(call handoff_views,$(1),@) > $(HANDOFF)/work/$(1)/views_@.log 2>&1' \
+	    || { tail -n 3 $(HANDOFF)/work/$(1)/views_*.log; exit 1; }
+	$(foreach file,$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib),$(PYTHON) handoff/assemble.py text $(HANDOFF)/work/$(1)/$(file) $(HANDOFF)/$(1)/$(file);)
+
+# Both netlists and the SDC of each mode, with the reference pins of its
+# port budgets written out.
+$(call content,$(1).handoff_design,handoff/design.tcl $(call handoff_session,$(1)))
+$(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_supply.v $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1)_$(mode).sdc) &: $(STAMPS)/$(1).handoff_design.sum
+	mkdir -p $(HANDOFF)/$(1) $(HANDOFF)/work/$(1)
+	printf '%s\n' $(HANDOFF_MODES) | xargs -P 2 -I @ sh -c '$(call handoff_design,$(1),@) > $(HANDOFF)/work/$(1)/design_@.log 2>&1' \
+	    || { tail -n 3 $(HANDOFF)/work/$(1)/design_*.log; exit 1; }
+	$(PYTHON) handoff/assemble.py text $(HANDOFF)/work/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).v
+	$(PYTHON) handoff/assemble.py text $(HANDOFF)/work/$(1)/$(1)_supply.v $(HANDOFF)/$(1)/$(1)_supply.v
+	$(foreach mode,$(HANDOFF_MODES),$(PYTHON) handoff/assemble.py sdc constraints/$(1)/$(mode).sdc $(HANDOFF)/$(1)/$(1)_$(mode).sdc \
+	    --references $(HANDOFF)/work/$(1)/reference_$(mode).txt;)
+
+# Layout, parasitics, scan chains and power, as the flow and sign-off wrote them.
+$(call content,$(1).handoff_files,$(HANDOFF_INPUTS) build/$(1)/$(1).gds build/$(1)/10_final.def build/$(1)/10_final.spef \
+    build/scan/$(1).chains build/scan/$(1).order $(SIGNOFF_OUT)/$(1)/report.json $(SIGNOFF_OUT)/$(1)/power/instances.tsv)
+$(addprefix $(HANDOFF)/$(1)/$(1),.gds .def .spef _scan.txt _power.txt) &: $(STAMPS)/$(1).handoff_files.sum
+	mkdir -p $(HANDOFF)/$(1)
+	$(PYTHON) handoff/assemble.py gds build/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).gds $(1)
+	$(PYTHON) handoff/assemble.py text build/$(1)/10_final.def $(HANDOFF)/$(1)/$(1).def
+	$(PYTHON) handoff/assemble.py text build/$(1)/10_final.spef $(HANDOFF)/$(1)/$(1).spef
+	$(PYTHON) handoff/assemble.py scan build/scan/$(1).chains build/scan/$(1).order $(HANDOFF)/$(1)/$(1)_scan.txt
+	$(PYTHON) handoff/assemble.py power $(SIGNOFF_OUT)/$(1)/report.json $(SIGNOFF_OUT)/$(1)/power/instances.tsv \
+	    $(HANDOFF)/$(1)/$(1)_power.txt --layout build/$(1)/10_final.def build/$(1)/$(1).gds
+endef
+$(foreach name,$(LEVELS),$(eval $(call handoff_level,$(name))))
+
+# The feed points that sign-off analyses the top's drop with, which must be
+# those that the feed point script finds on the final grid.
+$(eval $(call content,lock_coordinator.handoff_feed,$(HANDOFF_INPUTS) scripts/feed_points.tcl flow/lock_coordinator.tcl \
+    signoff/lock_coordinator.toml build/lock_coordinator/10_final.def))
+$(HANDOFF)/lock_coordinator/lock_coordinator_feed_points.csv: $(STAMPS)/lock_coordinator.handoff_feed.sum
+	mkdir -p $(HANDOFF)/lock_coordinator $(HANDOFF)/work/lock_coordinator
+	STAGE=10_final OUT=$(HANDOFF)/work/lock_coordinator/feed_points.toml openroad -no_init -exit scripts/feed_points.tcl \
+	    > $(HANDOFF)/work/lock_coordinator/feed_points.log 2>&1
+	$(PYTHON) handoff/assemble.py feed signoff/lock_coordinator.toml $(HANDOFF)/work/lock_coordinator/feed_points.toml $@
+
+# The manifest is written again only when a hash or the commit changes.
+handoff/manifest.sha256: $(foreach level,$(LEVELS),$(call handoff_files,$(level))) FORCE
+	$(PYTHON) handoff/assemble.py manifest $@ $(HANDOFF) $(filter-out FORCE,$^)
+handoff: handoff/manifest.sha256
+	@echo "hand-off views in $(HANDOFF), manifest in handoff/manifest.sha256"
+
+.PHONY: handoff
 
 # SIGN-OFF
 # Every level from its sources to GDS and its sign-off, the slice first, then
