@@ -224,6 +224,70 @@ The top is a rectangle of about 2.5:1 with the four slices in a row and plain ch
 
 The corridor was planned at about 10 um. While the slices' pins were on their south edges, every wire into a slice pin had to reach it along the corridor, because the slices block M1 to M5, and at 10 um the global route found 1,691 nets crossing the corridor under the third slice against 1,587 tracks. The corridor is 21.6 um and the die 394.9 x 161.5 um (2.45:1). With the side pins and the two SRAM stacks the top routed clean (see the run records); its sign-off is still to come. The timestamp enters on the north edge at the east end. Top signals may cross the slices on M6 and M7. Slices route on M1 to M5 with supply pins on M5, and the top uses M1 to M7 for signals and M8 and M9 for its power mesh.
 
+Pins of the views
+-----------------
+
+The abstracts of both levels carry their signal pins on the die edge, on M4 along the west and east edges and on M3 along the north and south edges, and their supply pins on the top layer of each level's grid. Spans are measured from the die's lower left corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - pins
+     - edge
+     - span (um)
+     - layer
+   * - ``lock_slice``
+     - ``req_valid``, ``req_data``, ``req_credit``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``
+     - west
+     - y up to 25.92, below the lowest SRAMs
+     - M4
+   * - ``lock_slice``
+     - ``gnt_valid``, ``gnt_data``, ``gnt_credit``, ``scan_out``
+     - east
+     - y up to 25.92
+     - M4
+   * - ``lock_slice``
+     - ``clk``
+     - south
+     - x from 30.617 to 32.617, the middle within 1 um
+     - M3
+   * - ``lock_slice``
+     - ``VDD``, ``VSS``
+     - straps over the core
+     - 
+     - M5
+   * - ``lock_coordinator``
+     - ``hdr_valid``, ``hdr_ready``, ``hdr_data``
+     - west
+     - whole edge
+     - M4
+   * - ``lock_coordinator``
+     - ``rsp_valid``, ``rsp_ready``, ``rsp_data``
+     - east
+     - y up to 88.56, below the east stack of context SRAMs
+     - M4
+   * - ``lock_coordinator``
+     - ``ts_clk``, ``ts_rst_n``, ``ts_value``
+     - north
+     - x from 324.81, over the merge zone
+     - M3
+   * - ``lock_coordinator``
+     - ``clk``
+     - south
+     - x from 196.451 to 198.451, the middle within 1 um
+     - M3
+   * - ``lock_coordinator``
+     - ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - south
+     - x from 131.6 to 263.3, the middle third
+     - M3
+   * - ``lock_coordinator``
+     - ``VDD``, ``VSS``
+     - straps over the die
+     - 
+     - M9
+
 Sizes and margins
 -----------------
 
