@@ -37,6 +37,7 @@ help:
 	@echo "make signoff                      both levels to GDS, sign-off and the project's own checks"
 	@echo "make check-floorplan              floorplan and scan targets on both placed levels"
 	@echo "make handoff                      hand-off views of both levels in build/handoff, manifest in handoff/"
+	@echo "make handoff-check                the views as an integrator takes them: load, pins, Liberty against flat timing"
 	@echo "make ci-flow                      the flow's part of CI"
 	@echo "LEVEL is one of: $(LEVELS)"
 
@@ -317,7 +318,65 @@ handoff/manifest.sha256: $(foreach level,$(LEVELS),$(call handoff_files,$(level)
 handoff: handoff/manifest.sha256
 	@echo "hand-off views in $(HANDOFF), manifest in handoff/manifest.sha256"
 
-.PHONY: handoff
+# INTEGRATION CHECK
+# Each level as a chip integrator takes it: its LEF and Liberty loaded into
+# OpenROAD with the level placed as a macro in a shell design and timed
+# through it, its pins against the specification's plan, and the Liberty's
+# port timing in OpenSTA against flat timing of the delivered netlists and
+# SPEF at every corner. The budgets count from the clock port's edge in both,
+# since the shell has no register to take a mean arrival from.
+HANDOFF_PORTS_lock_slice := req_* gnt_*
+HANDOFF_PORTS_lock_coordinator := hdr_* rsp_*
+handoff_load = LEVEL=$(1) LEF=$(2) LIBERTY=$(3) SHELL=$(4)/shell.v SDC=$(4)/shell.sdc openroad -no_init -exit handoff/check_views.tcl
+handoff_shell = LEVEL=$(1) CORNER=$(2) LIBERTY=$(3) SHELL=$(4)/shell.v SDC=$(4)/shell.sdc OUT=$(5) PORTS="$(HANDOFF_PORTS_$(1))" \
+	sta -no_init -exit handoff/shell_ports.tcl
+
+handoff-check: $(foreach level,$(LEVELS),handoff-check-$(level))
+handoff-check-%: handoff/manifest.sha256
+	mkdir -p $(HANDOFF)/check/$*
+	$(PYTHON) handoff/check.py shell $* $(HANDOFF)/$*/$*.lef $(HANDOFF)/check/$*/shell.v
+	$(PYTHON) handoff/assemble.py sdc constraints/$*/func.sdc $(HANDOFF)/check/$*/flat.sdc --port-edge
+	$(PYTHON) handoff/assemble.py sdc constraints/$*/func.sdc $(HANDOFF)/check/$*/shell.sdc --port-edge --drop-lib-cells
+	status=0; \
+	$(call handoff_load,$*,$(HANDOFF)/$*/$*.lef,$(HANDOFF)/$*/$*_@.lib,$(HANDOFF)/check/$*) > $(HANDOFF)/check/$*/views.log 2>&1 || status=1; \
+	grep '^HANDOFF' $(HANDOFF)/check/$*/views.log || { echo "HANDOFF FAIL: no result in $(HANDOFF)/check/$*/views.log"; status=1; }; \
+	printf '%s\n' $(HANDOFF_CORNERS) | xargs -P 3 -I @ sh -c '$(call handoff_flat,$*,@,$(HANDOFF)/check/$*/flat.sdc,$(HANDOFF)/check/$*/flat_@.txt) \
+	    > $(HANDOFF)/check/$*/flat_@.log 2>&1' || status=1; \
+	printf '%s\n' $(HANDOFF_CORNERS) | xargs -P 3 -I @ sh -c '$(call handoff_shell,$*,@,$(HANDOFF)/$*/$*_@.lib,$(HANDOFF)/check/$*,$(HANDOFF)/check/$*/shell_@.txt) \
+	    > $(HANDOFF)/check/$*/shell_@.log 2>&1' || status=1; \
+	for corner in $(HANDOFF_CORNERS); do \
+	    grep '^HANDOFF' $(HANDOFF)/check/$*/flat_$$corner.log || { echo "HANDOFF FAIL: no result in flat_$$corner.log"; status=1; }; \
+	    $(PYTHON) handoff/check.py compare $* $$corner $(HANDOFF)/check/$*/flat_$$corner.txt $(HANDOFF)/check/$*/shell_$$corner.txt \
+	        $(foreach group,$(HANDOFF_PORTS_$*),'$(group)') || status=1; \
+	done; \
+	exit $$status
+
+# Damaged copies of the top's views must each fail their comparison: the slow
+# Liberty with 40 ps more setup at hdr_data[7] and 40 ps more clock to output
+# at rsp_valid, a LEF with hdr_valid on the north edge and rsp_data[3] on M5,
+# and a LEF without rsp_ready.
+handoff-check-fails: handoff-check-lock_coordinator
+	mkdir -p $(HANDOFF)/faults
+	$(PYTHON) tests/cases/view_faults.py $(HANDOFF) $(HANDOFF)/faults
+	$(call handoff_shell,lock_coordinator,slow,$(HANDOFF)/faults/timing/lock_coordinator_slow.lib,$(HANDOFF)/check/lock_coordinator,$(HANDOFF)/faults/timing/shell_slow.txt) \
+	    > $(HANDOFF)/faults/timing/shell_slow.log 2>&1
+	! $(PYTHON) handoff/check.py compare lock_coordinator slow $(HANDOFF)/check/lock_coordinator/flat_slow.txt \
+	    $(HANDOFF)/faults/timing/shell_slow.txt 'hdr_*' 'rsp_*' > $(HANDOFF)/faults/timing.log 2>&1
+	grep -q "^HANDOFF lock_coordinator slow hdr_\* setup: FAIL.*at hdr_data\[7\]" $(HANDOFF)/faults/timing.log
+	grep -q "^HANDOFF lock_coordinator slow rsp_\* setup: FAIL.*at rsp_valid" $(HANDOFF)/faults/timing.log
+	$(PYTHON) handoff/check.py shell lock_coordinator $(HANDOFF)/faults/pins/lock_coordinator.lef $(HANDOFF)/faults/pins/shell.v
+	cp $(HANDOFF)/check/lock_coordinator/shell.sdc $(HANDOFF)/faults/pins/
+	! $(call handoff_load,lock_coordinator,$(HANDOFF)/faults/pins/lock_coordinator.lef,$(HANDOFF)/lock_coordinator/lock_coordinator_@.lib,$(HANDOFF)/faults/pins) \
+	    > $(HANDOFF)/faults/pins.log 2>&1
+	grep -q "^HANDOFF lock_coordinator pins hdr_valid .*: FAIL.*hdr_valid off the west edge" $(HANDOFF)/faults/pins.log
+	grep -q "^HANDOFF lock_coordinator pins rsp_valid .*: FAIL.*rsp_data\[3\] on M5" $(HANDOFF)/faults/pins.log
+	$(PYTHON) handoff/check.py shell lock_coordinator $(HANDOFF)/faults/agreement/lock_coordinator.lef $(HANDOFF)/faults/agreement/shell.v
+	cp $(HANDOFF)/check/lock_coordinator/shell.sdc $(HANDOFF)/faults/agreement/
+	! $(call handoff_load,lock_coordinator,$(HANDOFF)/faults/agreement/lock_coordinator.lef,$(HANDOFF)/lock_coordinator/lock_coordinator_@.lib,$(HANDOFF)/faults/agreement) \
+	    > $(HANDOFF)/faults/agreement.log 2>&1
+	grep -q "^HANDOFF lock_coordinator agreement slow: FAIL.*rsp_ready" $(HANDOFF)/faults/agreement.log
+	@echo "integration check: the damaged Liberty, pins and abstract each failed"
+.PHONY: handoff handoff-check handoff-check-fails
 
 # SIGN-OFF
 # Every level from its sources to GDS and its sign-off, the slice first, then
