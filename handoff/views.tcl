@@ -1,6 +1,5 @@
 source flow/setup.tcl
 set corner $::env(CORNER)
-set out $::env(HANDOFF)/$level
 set work $::env(HANDOFF)/work/$level
 
 # The top reads the slices' hand-off views, which carry their routed wires.
