@@ -225,11 +225,12 @@ def write_power(arguments):
 def write_manifest(arguments):
     top = subprocess.run(["git", "rev-parse", "--show-toplevel"], capture_output=True, text=True, check=True).stdout.strip()
     manifest = os.path.relpath(os.path.abspath(arguments.out), top)
-    # The newest commit that changed anything but the manifest, so that
-    # committing the manifest leaves it as it was.
-    commit = subprocess.run(["git", "log", "-1", "--format=%H", "--", ".", ":(exclude)" + manifest],
+    # The newest commit that changed anything but the manifest and the
+    # documents, so that committing the manifest or a note leaves it as it was.
+    paths = ["--", ".", ":(exclude)" + manifest, ":(exclude)doc", ":(exclude)runs", ":(exclude)*.md", ":(exclude)*.rst"]
+    commit = subprocess.run(["git", "log", "-1", "--format=%H"] + paths,
                             capture_output=True, text=True, check=True, cwd=top).stdout.strip()
-    changed = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no", "--", ".", ":(exclude)" + manifest],
+    changed = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"] + paths,
                              capture_output=True, text=True, check=True, cwd=top).stdout.split("\n")
     changed = sorted(line[3:] for line in changed if line.strip())
     lines = ["# Hand-off views in %s, made from commit %s%s." % (arguments.folder, commit,
