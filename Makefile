@@ -263,11 +263,19 @@ handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .def .lef .v _supply.v .sp
     _scan.txt _power.txt $(HANDOFF_EXTRA_$(1)))
 HANDOFF_INPUTS := handoff/assemble.py tools/handoff.mk
 handoff_session = $(HANDOFF_INPUTS) flow/setup.tcl flow/$(1).tcl build/kit/kit.tcl \
-    $(wildcard constraints/$(1)/*.sdc) build/$(1)/10_final.odb build/$(1)/10_final.spef $(HANDOFF_BLOCKS_$(1))
+    $(wildcard constraints/$(1)/*.sdc) build/$(1)/10_final.odb $(HANDOFF)/$(1)/$(1).spef $(HANDOFF_BLOCKS_$(1))
 
 define handoff_level
+# Parasitics from OpenRCX with the platform's rules, as the flow extracts.
+# ASAP7 has one set of rules, so one SPEF serves every corner.
+$(call content,$(1).handoff_spef,handoff/extract.tcl $(HANDOFF_INPUTS) build/kit/kit.tcl flow/$(1).tcl build/$(1)/10_final.def $(VIEWS_$(1)))
+$(HANDOFF)/$(1)/$(1).spef: $(STAMPS)/$(1).handoff_spef.sum
+	mkdir -p $(HANDOFF)/$(1) $(HANDOFF)/work/$(1)
+	LEVEL=$(1) OUT=$(HANDOFF)/work/$(1)/$(1).spef openroad -no_init -threads 1 -exit handoff/extract.tcl > $(HANDOFF)/work/$(1)/extract.log 2>&1
+	$(PYTHON) handoff/assemble.py text $(HANDOFF)/work/$(1)/$(1).spef $$@
+
 # The timing model of each corner, one session a corner, from an SDC copy
-# without drivers and with the final stage's SPEF, and the abstract.
+# without drivers and with the SPEF above, and the abstract.
 $(call content,$(1).handoff_views,handoff/views.tcl $(call handoff_session,$(1)))
 $(HANDOFF)/$(1)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib) &: $(STAMPS)/$(1).handoff_views.sum
 	mkdir -p $(HANDOFF)/$(1) $(HANDOFF)/work/$(1)/views
@@ -288,14 +296,13 @@ $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_supply.v $(foreach mode,$(HANDOFF_MO
 	$(foreach mode,$(HANDOFF_MODES),$(PYTHON) handoff/assemble.py sdc constraints/$(1)/$(mode).sdc $(HANDOFF)/$(1)/$(1)_$(mode).sdc \
 	    --references $(HANDOFF)/work/$(1)/reference_$(mode).txt;)
 
-# Layout, parasitics, scan chains and power, as the flow and sign-off wrote them.
-$(call content,$(1).handoff_files,$(HANDOFF_INPUTS) build/$(1)/$(1).gds build/$(1)/10_final.def build/$(1)/10_final.spef \
+# Layout, scan chains and power, as the flow and sign-off wrote them.
+$(call content,$(1).handoff_files,$(HANDOFF_INPUTS) build/$(1)/$(1).gds build/$(1)/10_final.def \
     build/scan/$(1).chains build/scan/$(1).order $(SIGNOFF_OUT)/$(1)/report.json $(SIGNOFF_OUT)/$(1)/power/instances.tsv)
-$(addprefix $(HANDOFF)/$(1)/$(1),.gds .def .spef _scan.txt _power.txt) &: $(STAMPS)/$(1).handoff_files.sum
+$(addprefix $(HANDOFF)/$(1)/$(1),.gds .def _scan.txt _power.txt) &: $(STAMPS)/$(1).handoff_files.sum
 	mkdir -p $(HANDOFF)/$(1)
 	$(PYTHON) handoff/assemble.py gds build/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).gds $(1)
 	$(PYTHON) handoff/assemble.py text build/$(1)/10_final.def $(HANDOFF)/$(1)/$(1).def
-	$(PYTHON) handoff/assemble.py text build/$(1)/10_final.spef $(HANDOFF)/$(1)/$(1).spef
 	$(PYTHON) handoff/assemble.py scan build/scan/$(1).chains build/scan/$(1).order $(HANDOFF)/$(1)/$(1)_scan.txt
 	$(PYTHON) handoff/assemble.py power $(SIGNOFF_OUT)/$(1)/report.json $(SIGNOFF_OUT)/$(1)/power/instances.tsv \
 	    $(HANDOFF)/$(1)/$(1)_power.txt --layout build/$(1)/10_final.def build/$(1)/$(1).gds

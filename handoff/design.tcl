@@ -16,7 +16,7 @@ if {$mode eq "func"} {
 # mean at every corner. The SDC is read with the tree not yet taken as built,
 # so that its delays keep plain clocks, and the helper is then asked for each
 # clock's register.
-read_spef $build/10_final.spef
+read_spef $::env(HANDOFF)/$level/$level.spef
 read_sdc constraints/$level/$mode.sdc
 set ::clock_tree_built 1
 set out [open $work/reference_$mode.txt w]

@@ -9,12 +9,12 @@ read_db $build/10_final.odb
 
 # CONSTRAINTS AND PARASITICS
 # The SDC copy has no set_driving_cell, which the model would count into
-# every arc. Extraction alone would leave the timer without wires, so the
-# final stage's SPEF is read, and the SDC again once it is in, for the port
-# budgets that count from the registers' mean clock arrival.
+# every arc. The hand-off SPEF is read, since extraction in this session
+# would leave the timer without wires, and the SDC again once it is in, for
+# the port budgets that count from the registers' mean clock arrival.
 set slice_views 1
 read_sdc $work/views/func.sdc
-read_spef $build/10_final.spef
+read_spef $::env(HANDOFF)/$level/$level.spef
 set ::clock_tree_built 1
 read_sdc $work/views/func.sdc
 
