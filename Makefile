@@ -4,6 +4,7 @@ SHELL := /bin/bash
 .SUFFIXES:
 
 include tools/tools.mk
+include tools/handoff.mk
 
 LEVELS := lock_slice lock_coordinator
 PYTHON ?= python3
@@ -39,6 +40,8 @@ help:
 	@echo "make check-floorplan              floorplan and scan targets on both placed levels"
 	@echo "make kit-check, kit-check-fails   the kit set-up against the installed platform, and its failing cases"
 	@echo "make instances                    synthesized cells, flops and placed instances of each level and the block"
+	@echo "make handoff                      hand-off views of both levels in build/handoff, manifest in handoff/"
+	@echo "make handoff-check                the views as an integrator takes them: load, pins, Liberty against flat timing"
 	@echo "make ci-flow                      the flow's part of CI"
 	@echo "LEVEL is one of: $(LEVELS)"
 
@@ -302,6 +305,144 @@ correlation-fails:
 	! $(PYTHON) scripts/slack_correlation.py tests/cases/stage_endpoints.txt tests/cases/signoff_slacks.tsv 10 20 > build/flow/correlation_faults.log 2>&1
 	grep -q '^SLACK FAIL' build/flow/correlation_faults.log
 	@echo "slack correlation: the case of tests/cases was found"
+
+# HAND-OFF VIEWS
+# The views of both levels in build/handoff/LEVEL, from the final databases
+# and sign-off's reports, with their manifest in handoff/. Tool banners are
+# taken out of every copy (handoff/assemble.py), so that the same layout
+# gives the same files. Each recipe keeps to three threads; run make without -j.
+HANDOFF := build/handoff
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift
+HANDOFF_BLOCKS_lock_slice :=
+HANDOFF_BLOCKS_lock_coordinator := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lock_slice/lock_slice_$(corner).lib)
+HANDOFF_EXTRA_lock_coordinator := _feed_points.csv
+handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .def .lef .v _supply.v .spef \
+    $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) \
+    _scan.txt _power.txt $(HANDOFF_EXTRA_$(1)))
+HANDOFF_INPUTS := handoff/assemble.py tools/handoff.mk
+handoff_session = $(HANDOFF_INPUTS) flow/setup.tcl flow/$(1).tcl build/kit/kit.tcl \
+    $(wildcard constraints/$(1)/*.sdc) build/$(1)/10_final.odb $(HANDOFF)/$(1)/$(1).spef $(HANDOFF_BLOCKS_$(1))
+
+define handoff_level
+# Parasitics from OpenRCX with the platform's rules, as the flow extracts.
+# ASAP7 has one set of rules, so one SPEF serves every corner.
+$(call content,$(1).handoff_spef,handoff/extract.tcl $(HANDOFF_INPUTS) build/kit/kit.tcl flow/$(1).tcl build/$(1)/10_final.def $(VIEWS_$(1)))
+$(HANDOFF)/$(1)/$(1).spef: $(STAMPS)/$(1).handoff_spef.sum
+	mkdir -p $(HANDOFF)/$(1) $(HANDOFF)/work/$(1)
+	LEVEL=$(1) OUT=$(HANDOFF)/work/$(1)/$(1).spef openroad -no_init -threads 1 -exit handoff/extract.tcl > $(HANDOFF)/work/$(1)/extract.log 2>&1
+	$(PYTHON) handoff/assemble.py text $(HANDOFF)/work/$(1)/$(1).spef $$@
+
+# The timing model of each corner, one session a corner, from an SDC copy
+# without drivers and with the SPEF above, and the abstract.
+$(call content,$(1).handoff_views,handoff/views.tcl $(call handoff_session,$(1)))
+$(HANDOFF)/$(1)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib) &: $(STAMPS)/$(1).handoff_views.sum
+	mkdir -p $(HANDOFF)/$(1) $(HANDOFF)/work/$(1)/views
+	$(foreach sdc,$(wildcard constraints/$(1)/*.sdc),sed '/^\s*set_driving_cell/d' $(sdc) > $(HANDOFF)/work/$(1)/views/$(notdir $(sdc));)
+	printf '%s\n' $(HANDOFF_CORNERS) | xargs -P 3 -I @ sh -c '$(call handoff_views,$(1),@) > $(HANDOFF)/work/$(1)/views_@.log 2>&1' \
+	    || { tail -n 3 $(HANDOFF)/work/$(1)/views_*.log; exit 1; }
+	$(foreach file,$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib),$(PYTHON) handoff/assemble.py text $(HANDOFF)/work/$(1)/$(file) $(HANDOFF)/$(1)/$(file);)
+
+# Both netlists and the SDC of each mode, with the reference pins of its
+# port budgets written out.
+$(call content,$(1).handoff_design,handoff/design.tcl $(call handoff_session,$(1)))
+$(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_supply.v $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1)_$(mode).sdc) &: $(STAMPS)/$(1).handoff_design.sum
+	mkdir -p $(HANDOFF)/$(1) $(HANDOFF)/work/$(1)
+	printf '%s\n' $(HANDOFF_MODES) | xargs -P 2 -I @ sh -c '$(call handoff_design,$(1),@) > $(HANDOFF)/work/$(1)/design_@.log 2>&1' \
+	    || { tail -n 3 $(HANDOFF)/work/$(1)/design_*.log; exit 1; }
+	$(PYTHON) handoff/assemble.py text $(HANDOFF)/work/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).v
+	$(PYTHON) handoff/assemble.py text $(HANDOFF)/work/$(1)/$(1)_supply.v $(HANDOFF)/$(1)/$(1)_supply.v
+	$(foreach mode,$(HANDOFF_MODES),$(PYTHON) handoff/assemble.py sdc constraints/$(1)/$(mode).sdc $(HANDOFF)/$(1)/$(1)_$(mode).sdc \
+	    --references $(HANDOFF)/work/$(1)/reference_$(mode).txt;)
+
+# Layout, scan chains and power, as the flow and sign-off wrote them.
+$(call content,$(1).handoff_files,$(HANDOFF_INPUTS) build/$(1)/$(1).gds build/$(1)/10_final.def \
+    build/scan/$(1).chains build/scan/$(1).order $(SIGNOFF_OUT)/$(1)/report.json $(SIGNOFF_OUT)/$(1)/power/instances.tsv)
+$(addprefix $(HANDOFF)/$(1)/$(1),.gds .def _scan.txt _power.txt) &: $(STAMPS)/$(1).handoff_files.sum
+	mkdir -p $(HANDOFF)/$(1)
+	$(PYTHON) handoff/assemble.py gds build/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).gds $(1)
+	$(PYTHON) handoff/assemble.py text build/$(1)/10_final.def $(HANDOFF)/$(1)/$(1).def
+	$(PYTHON) handoff/assemble.py scan build/scan/$(1).chains build/scan/$(1).order $(HANDOFF)/$(1)/$(1)_scan.txt
+	$(PYTHON) handoff/assemble.py power $(SIGNOFF_OUT)/$(1)/report.json $(SIGNOFF_OUT)/$(1)/power/instances.tsv \
+	    $(HANDOFF)/$(1)/$(1)_power.txt --layout build/$(1)/10_final.def build/$(1)/$(1).gds
+endef
+$(foreach name,$(LEVELS),$(eval $(call handoff_level,$(name))))
+
+# The feed points that sign-off analyses the top's drop with, which must be
+# those that the feed point script finds on the final grid.
+$(eval $(call content,lock_coordinator.handoff_feed,$(HANDOFF_INPUTS) scripts/feed_points.tcl flow/lock_coordinator.tcl \
+    signoff/lock_coordinator.toml build/lock_coordinator/10_final.def))
+$(HANDOFF)/lock_coordinator/lock_coordinator_feed_points.csv: $(STAMPS)/lock_coordinator.handoff_feed.sum
+	mkdir -p $(HANDOFF)/lock_coordinator $(HANDOFF)/work/lock_coordinator
+	STAGE=10_final OUT=$(HANDOFF)/work/lock_coordinator/feed_points.toml openroad -no_init -exit scripts/feed_points.tcl \
+	    > $(HANDOFF)/work/lock_coordinator/feed_points.log 2>&1
+	$(PYTHON) handoff/assemble.py feed signoff/lock_coordinator.toml $(HANDOFF)/work/lock_coordinator/feed_points.toml $@
+
+# The manifest is written again only when a hash or the commit changes.
+handoff/manifest.sha256: $(foreach level,$(LEVELS),$(call handoff_files,$(level))) FORCE
+	$(PYTHON) handoff/assemble.py manifest $@ $(HANDOFF) $(filter-out FORCE,$^)
+handoff: handoff/manifest.sha256
+	@echo "hand-off views in $(HANDOFF), manifest in handoff/manifest.sha256"
+
+# INTEGRATION CHECK
+# Each level as a chip integrator takes it: its LEF and Liberty loaded into
+# OpenROAD with the level placed as a macro in a shell design and timed
+# through it, its pins against the specification's plan, and the Liberty's
+# port timing in OpenSTA against flat timing of the delivered netlists and
+# SPEF at every corner. The budgets count from the clock port's edge in both,
+# since the shell has no register to take a mean arrival from.
+HANDOFF_PORTS_lock_slice := req_* gnt_*
+HANDOFF_PORTS_lock_coordinator := hdr_* rsp_*
+handoff_load = LEVEL=$(1) LEF=$(2) LIBERTY=$(3) SHELL=$(4)/shell.v SDC=$(4)/shell.sdc openroad -no_init -exit handoff/check_views.tcl
+handoff_shell = LEVEL=$(1) CORNER=$(2) LIBERTY=$(3) SHELL=$(4)/shell.v SDC=$(4)/shell.sdc OUT=$(5) PORTS="$(HANDOFF_PORTS_$(1))" \
+	sta -no_init -exit handoff/shell_ports.tcl
+
+handoff-check: $(foreach level,$(LEVELS),handoff-check-$(level))
+handoff-check-%: handoff/manifest.sha256
+	mkdir -p $(HANDOFF)/check/$*
+	$(PYTHON) handoff/check.py shell $* $(HANDOFF)/$*/$*.lef $(HANDOFF)/check/$*/shell.v
+	$(PYTHON) handoff/assemble.py sdc constraints/$*/func.sdc $(HANDOFF)/check/$*/flat.sdc --port-edge
+	$(PYTHON) handoff/assemble.py sdc constraints/$*/func.sdc $(HANDOFF)/check/$*/shell.sdc --port-edge --drop-lib-cells
+	status=0; \
+	$(call handoff_load,$*,$(HANDOFF)/$*/$*.lef,$(HANDOFF)/$*/$*_@.lib,$(HANDOFF)/check/$*) > $(HANDOFF)/check/$*/views.log 2>&1 || status=1; \
+	grep '^HANDOFF' $(HANDOFF)/check/$*/views.log || { echo "HANDOFF FAIL: no result in $(HANDOFF)/check/$*/views.log"; status=1; }; \
+	printf '%s\n' $(HANDOFF_CORNERS) | xargs -P 3 -I @ sh -c '$(call handoff_flat,$*,@,$(HANDOFF)/check/$*/flat.sdc,$(HANDOFF)/check/$*/flat_@.txt) \
+	    > $(HANDOFF)/check/$*/flat_@.log 2>&1' || status=1; \
+	printf '%s\n' $(HANDOFF_CORNERS) | xargs -P 3 -I @ sh -c '$(call handoff_shell,$*,@,$(HANDOFF)/$*/$*_@.lib,$(HANDOFF)/check/$*,$(HANDOFF)/check/$*/shell_@.txt) \
+	    > $(HANDOFF)/check/$*/shell_@.log 2>&1' || status=1; \
+	for corner in $(HANDOFF_CORNERS); do \
+	    grep '^HANDOFF' $(HANDOFF)/check/$*/flat_$$corner.log || { echo "HANDOFF FAIL: no result in flat_$$corner.log"; status=1; }; \
+	    $(PYTHON) handoff/check.py compare $* $$corner $(HANDOFF)/check/$*/flat_$$corner.txt $(HANDOFF)/check/$*/shell_$$corner.txt \
+	        $(foreach group,$(HANDOFF_PORTS_$*),'$(group)') || status=1; \
+	done; \
+	exit $$status
+
+# Damaged copies of the top's views must each fail their comparison: the slow
+# Liberty with 40 ps more setup at hdr_data[7] and 40 ps more clock to output
+# at rsp_valid, a LEF with hdr_valid on the north edge and rsp_data[3] on M5,
+# and a LEF without rsp_ready.
+handoff-check-fails: handoff-check-lock_coordinator
+	mkdir -p $(HANDOFF)/faults
+	$(PYTHON) tests/cases/view_faults.py $(HANDOFF) $(HANDOFF)/faults
+	$(call handoff_shell,lock_coordinator,slow,$(HANDOFF)/faults/timing/lock_coordinator_slow.lib,$(HANDOFF)/check/lock_coordinator,$(HANDOFF)/faults/timing/shell_slow.txt) \
+	    > $(HANDOFF)/faults/timing/shell_slow.log 2>&1
+	! $(PYTHON) handoff/check.py compare lock_coordinator slow $(HANDOFF)/check/lock_coordinator/flat_slow.txt \
+	    $(HANDOFF)/faults/timing/shell_slow.txt 'hdr_*' 'rsp_*' > $(HANDOFF)/faults/timing.log 2>&1
+	grep -q "^HANDOFF lock_coordinator slow hdr_\* setup: FAIL.*at hdr_data\[7\]" $(HANDOFF)/faults/timing.log
+	grep -q "^HANDOFF lock_coordinator slow rsp_\* setup: FAIL.*at rsp_valid" $(HANDOFF)/faults/timing.log
+	$(PYTHON) handoff/check.py shell lock_coordinator $(HANDOFF)/faults/pins/lock_coordinator.lef $(HANDOFF)/faults/pins/shell.v
+	cp $(HANDOFF)/check/lock_coordinator/shell.sdc $(HANDOFF)/faults/pins/
+	! $(call handoff_load,lock_coordinator,$(HANDOFF)/faults/pins/lock_coordinator.lef,$(HANDOFF)/lock_coordinator/lock_coordinator_@.lib,$(HANDOFF)/faults/pins) \
+	    > $(HANDOFF)/faults/pins.log 2>&1
+	grep -q "^HANDOFF lock_coordinator pins hdr_valid .*: FAIL.*hdr_valid off the west edge" $(HANDOFF)/faults/pins.log
+	grep -q "^HANDOFF lock_coordinator pins rsp_valid .*: FAIL.*rsp_data\[3\] on M5" $(HANDOFF)/faults/pins.log
+	$(PYTHON) handoff/check.py shell lock_coordinator $(HANDOFF)/faults/agreement/lock_coordinator.lef $(HANDOFF)/faults/agreement/shell.v
+	cp $(HANDOFF)/check/lock_coordinator/shell.sdc $(HANDOFF)/faults/agreement/
+	! $(call handoff_load,lock_coordinator,$(HANDOFF)/faults/agreement/lock_coordinator.lef,$(HANDOFF)/lock_coordinator/lock_coordinator_@.lib,$(HANDOFF)/faults/agreement) \
+	    > $(HANDOFF)/faults/agreement.log 2>&1
+	grep -q "^HANDOFF lock_coordinator agreement slow: FAIL.*rsp_ready" $(HANDOFF)/faults/agreement.log
+	@echo "integration check: the damaged Liberty, pins and abstract each failed"
+.PHONY: handoff handoff-check handoff-check-fails
 
 # SIGN-OFF
 # Every level from its sources to GDS and its sign-off, the slice first, then
