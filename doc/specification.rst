@@ -222,7 +222,7 @@ Each slice has its six SRAMs in two columns of three along its west and east edg
 
 The top is a rectangle of about 2.5:1 with the four slices in a row and plain channels of 10 um between them, which hold no cells. The ingress zone is at the west end, where the headers enter. The merge zone is at the east end, where the responses leave, with the four context SRAMs in two stacks of two from its north edge down, one at its west side (mirrored) and one at its east side, their pins facing the merge logic between them, so that the lower half of the zone is open on every layer to the wires from the slices. A corridor along the south edge carries the clock trunk to the slices' clock pins; global placement leaves it empty under the slices. The long buses (grant lanes, fifth lane, context writes) run on M6 and M7 over the slices, which use only M1 to M5.
 
-The corridor was planned at about 10 um. While the slices' pins were on their south edges, every wire into a slice pin had to reach it along the corridor, because the slices block M1 to M5, and at 10 um the global route found 1,691 nets crossing the corridor under the third slice against 1,587 tracks. The corridor is 21.6 um and the die 394.9 x 161.5 um (2.45:1). With the side pins and the two SRAM stacks the top routed clean (see the run records); its sign-off is still to come. The timestamp enters on the north edge at the east end. Top signals may cross the slices on M6 and M7. Slices route on M1 to M5 with supply pins on M5, and the top uses M1 to M7 for signals and M8 and M9 for its power mesh.
+The corridor was planned at about 10 um. While the slices' pins were on their south edges, every wire into a slice pin had to reach it along the corridor, because the slices block M1 to M5, and at 10 um the global route found 1,691 nets crossing the corridor under the third slice against 1,587 tracks. The corridor is 21.6 um. With the side pins and the two SRAM stacks the top routed clean (see the run records). Global placement also leaves empty the strip between the slices and the north edge, which belongs to no zone: left open, it took the queues of the third and fourth lanes on their way east, and the clock trunk followed them over the slices. The timestamp enters on the north edge at the east end. Top signals may cross the slices on M6 and M7. Slices route on M1 to M5 with supply pins on M5, and the top uses M1 to M7 for signals and M8 and M9 for its power mesh.
 
 Pins of the views
 -----------------
@@ -254,7 +254,7 @@ The abstracts of both levels carry their signal pins on the die edge, on M4 alon
      - M3
    * - ``lock_slice``
      - ``VDD``, ``VSS``
-     - straps over the core
+     - straps over the core, in pieces of 10.8 um (see IR drop)
      - 
      - M5
    * - ``lock_coordinator``
@@ -301,17 +301,21 @@ Slice outline
 
 The plan estimated a slice at about 24,000 cells of about 0.1 um2 (2,400 um2). Scan, the tree and repair add 8 to 24%. The 864 SRAM inputs need three to five hold buffers each (about 220 um2), and the six SRAMs take 1,685 um2. At 53% utilization that gives an outline of about 8,800 um2, for example 66 x 134 um. The outline is set from the first synthesis and placement, and fixed at RTL freeze.
 
-The first placement of the slice gave 4,083 um2 of cells, taps and SRAMs, with about 300 um2 of SRAM hold buffers and clock tree still to come. At 53% that gives a core of 62.154 x 133.11 um (die 63.234 x 134.19 um, 8,485 um2). The height holds the three SRAMs of a column and the interface strip along the south edge. The routed slice of a8b9304 fills 50.9% of its core.
+The first placement of the slice gave 4,083 um2 of cells, taps and SRAMs, with about 300 um2 of SRAM hold buffers and clock tree still to come. At 53% that gave a core of 62.154 x 133.11 um (die 63.234 x 134.19 um, 8,485 um2), the outline declared at RTL freeze. The routed slice of 838a33c filled only 50.8% of it, since the tree and repair added less than planned (4,203 um2 in all).
+
+The outline was therefore set once more from that routed slice, on the frozen netlist: 4,203 um2 at 53% is a core of 7,930 um2. The width holds the two SRAM columns and the logic between them and stays, so that the top keeps its width, and the core is cut to 473 rows: 62.154 x 127.71 um (die 63.234 x 128.79 um, 8,144 um2). The height still holds the three SRAMs of a column and the interface strip along the south edge. On this outline placement gives 4,096 um2 and the routed slice 4,215 um2, 53.1% of the core.
 
 Top outline
 ~~~~~~~~~~~
 
-Four slices of 66 um with three channels of at most 12 um, an ingress zone and a merge zone give a width of about 366 um, and the slice height with the corridor about 150 um, close to 2.5:1. The top's logic came to 6,000 um2 at its first synthesis, 3.8 times the plan's 16,000 cells of 0.1 um2, mostly flip-flops of the lane queues, the commit table and the merge FIFOs. The ingress zone is therefore 41 um wide and the merge zone about 80 um, which with 63.2 um slices, 10 um channels and the 21.6 um corridor gives 394.9 x 161.5 um.
+Four slices of 66 um with three channels of at most 12 um, an ingress zone and a merge zone give a width of about 366 um, and the slice height with the corridor about 150 um, close to 2.5:1. The top's logic came to 6,000 um2 at its first synthesis, 3.8 times the plan's 16,000 cells of 0.1 um2, mostly flip-flops of the lane queues, the commit table and the merge FIFOs. The ingress zone is therefore 41 um wide and the merge zone about 80 um, which with 63.2 um slices, 10 um channels and the 21.6 um corridor gave 394.9 x 161.5 um at RTL freeze.
+
+With the slice 5.4 um lower the top is 156.06 um high. At the old width its zones lost 600 um2, so the die is 3.56 um wider, which gives the ingress zone (42.39 um) and the merge zone (71.8 um with its SRAMs) back their area: 398.466 x 156.06 um, 62,185 um2, 2.55:1.
 
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen as of commit 2cc050a, the last change to rtl/. After freeze an RTL change needs a reason from a report, a review finding or a failing test, named in its commit. The outlines below are fixed with it.
+The RTL is frozen as of commit 2cc050a, the last change to rtl/. After freeze an RTL change needs a reason from a report, a review finding or a failing test, named in its commit. The outlines declared with the freeze left the routed slice at 50.8%, 2.2 points under its 53%, so both were set once more on the frozen netlist (see Slice outline and Top outline). The outlines below hold from commit 647a777 on (the top's width from 857b66d); the limits hold them to their die-area goals of 7,990 to 8,290 um2 and at most 62,200 um2.
 
 .. list-table::
    :header-rows: 1
@@ -323,19 +327,19 @@ The RTL is frozen as of commit 2cc050a, the last change to rtl/. After freeze an
      - core area (um2)
      - utilization
    * - lock_slice
-     - 63.234 x 134.190
-     - 8,485.4
-     - 62.154 x 133.110
-     - 8,273.3
-     - 50.9% (cells, taps and SRAMs over the core)
+     - 63.234 x 128.790
+     - 8,143.9
+     - 62.154 x 127.710
+     - 7,937.7
+     - 53.1% (cells, taps and SRAMs over the core)
    * - lock_coordinator
-     - 394.902 x 161.460
-     - 63,761.1
-     - 393.822 x 160.380
-     - 63,161.2
-     - 68.6% (cells, taps, SRAMs and slices over the core)
+     - 398.466 x 156.060
+     - 62,184.6
+     - 397.386 x 154.980
+     - 61,587.0
+     - TOPUTIL (cells, taps, SRAMs and slices over the core)
 
-Both cores sit 0.54 um, two rows, inside the die. The slice's core was derived from its first placement as above and has held since. The top's width is the ingress zone, four slices with three channels and the merge zone, and its height the slice height with the corridor (see Top outline).
+Both cores sit 0.54 um, two rows, inside the die. The slice's core was derived from its routed layout as above. The top's width is the ingress zone, four slices with three channels and the merge zone, and its height the slice height with the corridor (see Top outline).
 
 Planned size
 ~~~~~~~~~~~~
@@ -417,6 +421,16 @@ IR drop
 ~~~~~~~
 
 The 2% per rail is shared as 0.5% inside a slice and 1.5% at the top. The 24 slice SRAMs at 4 mW each give about 2.7 W/mm2 over the slice row, and the merge zone with its four context SRAMs about 3.6 W/mm2 before logic power, so the top's M8 and M9 pitch, widths and feed points are chosen from that density at the first grid run.
+
+Sign-off's drop analysis takes a hardened block's current in at the middle of each of its supply pin shapes. The slice draws its 80 mA along the whole length of its M5 straps, so a strap taken as one pin puts its whole share at one point, and the top's stack nearest that point carries it. The slice's M5 pins are therefore cut into pieces of 10.8 um, two of the top's M8 pitches, and the top lays its M8 straps so that a strap of the same net crosses every piece at its middle:
+
+- VDD pieces are centred 2.7 um above the slice's origin plus a multiple of 5.4 um, and VSS pieces 2.7 um above those, where the top's VDD and VSS M8 straps cross.
+- Each strap is cut at every other landing of its net, and neighbouring straps of a net at the landings in between, so that the slice's rails still join every piece.
+- The top finds the pieces' middles by query and sets its M8 offset from them, and the flow fails if a VDD strap misses them.
+
+Each piece then carries 0.56 mA into a stack of 24 cuts a layer at its middle. With the pins whole, the pin's middle lay 2.5 um from the nearest VDD stack and on a VSS strap, which is why sign-off read 4.78% on VDD and only 2.00% on VSS.
+
+The feed points are those of a flip-chip bump grid of 28.28 um, VDD and VSS alternating in both directions and centred on the die. The grid runs on across the block's edges, so each site whose centre lies on the die counts, and a 16 um pad at an edge feeds only the M9 straps under it.
 
 Grant queue depth
 ~~~~~~~~~~~~~~~~~
