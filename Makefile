@@ -31,6 +31,7 @@ help:
 	@echo "make early-LEVEL                  signoff --early on the placed or synthesized level"
 	@echo "make clock_tree-LEVEL, global_route-LEVEL, detail_route-LEVEL, eco-LEVEL, final-LEVEL (fill and GDS)"
 	@echo "make flat-LEVEL, targets-LEVEL    flat timing and insertion delay, targets that sign-off does not measure"
+	@echo "make hold-buffers-LEVEL           hold buffers of the routed level by path class"
 	@echo "make ir-spread                    static drop of the top with the slices' current along their pins"
 	@echo "make scan-shift-LEVEL             chain walk and scan shift simulation of the routed level"
 	@echo "make signoff                      both levels to GDS, sign-off and the project's own checks"
@@ -182,6 +183,14 @@ flat-fails: build/lock_slice/10_final.odb
 	grep -q '^FLAT func slow insertion' build/lock_slice/flat_faults.log
 	grep -q '^FLAT FAIL' build/lock_slice/flat_faults.log
 	@echo "flat timing: the overloaded clock root was found"
+
+# HOLD BUFFERS
+# The routed level's hold buffers by the endpoint they serve, with the hold
+# slack of that endpoint in each mode at the fast corner from the last
+# sign-off timing run.
+hold-buffers-%: build/%/10_final.odb
+	LEVEL=$* OUT=build/$*/hold_buffers.tsv openroad -no_init -exit scripts/hold_buffers.tcl 2>&1 | tee build/$*/hold_buffers.log
+	$(PYTHON) scripts/hold_classes.py build/$*/hold_buffers.tsv $(SIGNOFF_OUT)/$*/timing --detail build/$*/hold_classes.tsv
 
 # TARGETS THAT SIGN-OFF DOES NOT MEASURE
 targets-%: build/%/10_final.odb
