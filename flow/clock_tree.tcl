@@ -91,12 +91,15 @@ foreach item $macro_clocks {
 }
 detailed_placement -max_displacement $flow(max_displacement)
 
-# SCAN ORDER
-source flow/scan_order.tcl
-
 # TIMING AFTER THE TREE
 read_constraints_propagated
 balance_clock_tree $flow(clock_max_skew)
+estimate_parasitics -placement
+
+# SCAN ORDER
+# The chains are regrouped on the balanced tree, whose leaf arrivals set
+# their order.
+source flow/scan_order.tcl
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $flow(cts_setup_margin)

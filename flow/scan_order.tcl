@@ -3,9 +3,15 @@ set block [ord::get_db_block]
 # Chains are stitched by location before the tree exists, so consecutive
 # flops sit on different leaves and each such link costs hold buffers. Once
 # the tree stands, each chain keeps its flops, its first and its last, and
-# the flops between are regrouped by leaf clock net. Each next group is the
-# one with the flop nearest to the chain's end so far, and inside a group the
+# the flops between are regrouped by leaf clock net, and inside a group the
 # nearest flop comes next.
+# A link between two leaves is timed with the early derate on the launch
+# branch and the late one on the capture branch below their common buffer,
+# so leaves that part near the root need hold buffers even at equal arrival.
+# Groups are therefore visited in the order of a walk down the tree, so that
+# most links between groups join leaves of one parent, and the children of
+# each buffer are taken from the earliest arrival to the latest, so that a
+# link that climbs high in the tree leaves a late leaf for an early one.
 
 # The flop whose output reaches a scan input through buffers or an even
 # number of inverters, which repair may have put on that output.
@@ -42,6 +48,53 @@ proc location {inst} {
         set centre($inst) [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
     return $centre($inst)
+}
+
+# Arrival at an output pin of the tree, midway between early and late, at
+# the fast corner, where hold is tightest.
+proc pin_arrival {name} {
+    with_output_to_variable text { report_arrival -scene fast -digits 3 [get_pins $name] }
+    if {![regexp {\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} { fail "$name: no clock arrival" }
+    expr {($early + $late) / 2}
+}
+
+# The cells from the clock port down to a leaf net, each with its arrival.
+proc tree_path {net} {
+    global node_arrival
+    set path {}
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {[llength [$net getBTerms]]} break
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq ""} break
+        set inst [$driver getInst]
+        set name [$inst getName]
+        if {![info exists node_arrival($name)]} {
+            set node_arrival($name) [pin_arrival $name/[[$driver getMTerm] getName]]
+        }
+        set path [linsert $path 0 [list $node_arrival($name) $name]]
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} { set input [$inst findITerm CLK] }
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+        set net [$input getNet]
+    }
+    return $path
+}
+
+proc compare_paths {a b} {
+    foreach left $a right $b {
+        if {$left eq ""} { return -1 }
+        if {$right eq ""} { return 1 }
+        lassign $left la ln
+        lassign $right ra rn
+        if {$ln eq $rn} continue
+        if {$la < $ra} { return -1 }
+        if {$la > $ra} { return 1 }
+        return [string compare $ln $rn]
+    }
+    return 0
 }
 
 proc distance {inst x y} {
@@ -81,27 +134,16 @@ foreach head $heads {
     set length [llength $chain]
     if {$length < 4} continue
 
-    # Groups by leaf, visited nearest first
+    # Groups by leaf, in the order of the tree
     array unset members
     foreach inst [lrange $chain 1 end-1] {
         lappend members([[[$inst findITerm CLK] getNet] getName]) $inst
     }
     set order [list [lindex $chain 0]]
     lassign [location [lindex $chain 0]] x y
-    set remaining [array names members]
-    while {[llength $remaining]} {
-        set best 0
-        set best_distance Inf
-        set position 0
-        foreach clock $remaining {
-            foreach inst $members($clock) {
-                set distance [distance $inst $x $y]
-                if {$distance < $best_distance} { set best $position; set best_distance $distance }
-            }
-            incr position
-        }
-        set clock [lindex $remaining $best]
-        set remaining [lreplace $remaining $best $best]
+    set keyed [lmap clock [array names members] { list [tree_path [$block findNet $clock]] $clock }]
+    set groups [lmap item [lsort -command compare_paths -index 0 $keyed] { lindex $item 1 }]
+    foreach clock $groups {
         set group_flops $members($clock)
         while {[llength $group_flops]} {
             set best 0
