@@ -30,3 +30,10 @@ proc stream_gds {technology cells empty out} {
 proc set_block_noise_repair {on} {
     set_signoff_parts -noise_cures $on
 }
+
+# Hold repair that pads only the ends under the margin. By default the
+# router's repair also pads ends that already meet it, through buffers on the
+# nets they share with failing ends.
+proc repair_hold {margin} {
+    repair_timing -hold -hold_margin $margin -hold_missed_only
+}
