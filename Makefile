@@ -186,11 +186,13 @@ flat-fails: build/lock_slice/10_final.odb
 
 # HOLD BUFFERS
 # The routed level's hold buffers by the endpoint they serve, with the hold
-# slack of that endpoint in each mode at the fast corner from the last
-# sign-off timing run.
+# slack of that endpoint in each mode at the fast corner from a sign-off
+# timing run of the same layout (HOLD_TIMING names the folder of a run with
+# its own --out).
 hold-buffers-%: build/%/10_final.odb
 	LEVEL=$* OUT=build/$*/hold_buffers.tsv openroad -no_init -exit scripts/hold_buffers.tcl 2>&1 | tee build/$*/hold_buffers.log
-	$(PYTHON) scripts/hold_classes.py build/$*/hold_buffers.tsv $(SIGNOFF_OUT)/$*/timing --detail build/$*/hold_classes.tsv
+	$(PYTHON) scripts/hold_classes.py build/$*/hold_buffers.tsv $(or $(HOLD_TIMING),$(SIGNOFF_OUT)/$*/timing) \
+	    --detail build/$*/hold_classes.tsv
 
 # TARGETS THAT SIGN-OFF DOES NOT MEASURE
 targets-%: build/%/10_final.odb
