@@ -103,7 +103,7 @@ source flow/scan_order.tcl
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $flow(cts_setup_margin)
-repair_timing -hold -hold_margin $flow(hold_margin)
+repair_hold $flow(hold_margin)
 detailed_placement -max_displacement $flow(max_displacement)
 check_placement
 global_connect

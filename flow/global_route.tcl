@@ -15,7 +15,7 @@ global_route -verbose -congestion_report_file $build/7_groute.congestion.rpt
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $flow(setup_margin)
-repair_timing -hold -hold_margin $flow(hold_margin)
+repair_hold $flow(hold_margin)
 detailed_placement -max_displacement $flow(max_displacement)
 check_placement
 global_connect
