@@ -16,9 +16,10 @@ proc mend_route_markers {} {
 
 # Rounds of setup, hold and limit repair on extracted wires, each routed and
 # extracted again, and taken back if it loses.
-proc repair_routed {rounds setup_margin hold_margin rules route_args} {
+proc repair_routed {rounds setup_margin hold_margin slew_margin rules route_args} {
     repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
-        -extract_args [list -ext_model_file $rules] -route_args $route_args
+        -extract_args [list -ext_model_file $rules] -route_args $route_args \
+        -design_args [list -slew_margin $slew_margin]
 }
 
 proc stream_gds {technology cells empty out} {
