@@ -101,7 +101,7 @@ estimate_parasitics -placement
 # their order.
 source flow/scan_order.tcl
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $flow(slew_margin)
 repair_timing -setup -setup_margin $flow(cts_setup_margin)
 repair_hold $flow(hold_margin)
 detailed_placement -max_displacement $flow(max_displacement)

@@ -17,7 +17,7 @@ foreach port $flow(held_inputs) {
 
 # REPAIR
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $flow(slew_margin)
 repair_timing -setup
 detailed_placement -max_displacement $flow(max_displacement)
 improve_placement

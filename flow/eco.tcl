@@ -55,7 +55,7 @@ if {[dict size $nets]} {
 read_constraints_propagated -extracted
 # Each round repairs, routes the touched nets again and extracts, and a
 # round that loses is taken back.
-repair_routed $flow(eco_rounds) $flow(setup_margin) $flow(hold_margin) $kit(rcx_rules) \
+repair_routed $flow(eco_rounds) $flow(setup_margin) $flow(hold_margin) $flow(slew_margin) $kit(rcx_rules) \
     [list -output_drc $build/9_eco.drc.rpt -droute_time_limit $flow(route_time_limit)]
 
 # LEFTOVER MARKERS

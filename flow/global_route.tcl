@@ -13,7 +13,7 @@ global_route -verbose -congestion_report_file $build/7_groute.congestion.rpt
 
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $flow(slew_margin)
 repair_timing -setup -setup_margin $flow(setup_margin)
 repair_hold $flow(hold_margin)
 detailed_placement -max_displacement $flow(max_displacement)

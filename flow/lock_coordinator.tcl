@@ -121,6 +121,11 @@ set flow(setup_margin) 10
 set flow(hold_margin) 5
 
 # REPAIR
+# Repairs keep 5% of each slew limit in hand: sign-off's extraction reads
+# about twice the flow's via resistance, and one long net of the top read
+# 321.2 ps against the 320 ps limit there.
+set flow(slew_margin) 5
+
 # Repair buffers nets into and over the slices against switching neighbours,
 # which neither a limit nor sign-off asks for. No cell stands over a slice, so
 # those buffers (8,708 at the global route) went into the corridor and the

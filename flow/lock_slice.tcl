@@ -57,6 +57,10 @@ set flow(pdn_pin_pieces) {pitch 5.4 vdd_centre 2.7 gap 0.1}
 set flow(pdn_connects) {{M1 M2} {M2 M5}}
 set flow(pdn_macro_connects) {{M4 M5}}
 
+# REPAIR
+# Repairs keep 5% of each slew limit in hand, as at the top.
+set flow(slew_margin) 5
+
 # ROUTING
 set flow(route_adjustments) {M2-M5 0.2}
 set flow(route_time_limit) 2400
