@@ -143,7 +143,7 @@ Entry id ``e`` lives in waiter bank ``e[7]`` at address ``e[6:0]``. The next fie
 Row pipeline
 ~~~~~~~~~~~~
 
-In cycle 3 the issue stage takes the head of the input FIFO (or a dequeue, which has priority) and reads the row. The decided row is written at the end of cycle 5, and a read at that same edge returns the old word. So the decision in cycle 5 depends on the rows decided in the two cycles before it. The bypass compares the row index with exactly those two and takes the newer match. A third write in flight cannot occur.
+In cycle 3 the issue stage takes the head of the input FIFO (or a dequeue, which has priority) and reads the row. Only the row SRAM of the row's bank is read, so a slice reads at most one row SRAM in a cycle, and none in a cycle in which nothing issues. The decided row is written at the end of cycle 5, and a read at that same edge returns the old word. So the decision in cycle 5 depends on the rows decided in the two cycles before it. The bypass compares the row index with exactly those two and takes the newer match. A third write in flight cannot occur.
 
 Work that needs only the SRAM word is done in cycle 4, ahead of the read register: the tag compare, the holder count plus and minus one, and the queue flags. The compares against the rows in flight are made a cycle early as well. The decide stage (cycle 5) then selects between the read word and the two bypassed words and applies the rules below.
 
@@ -214,6 +214,8 @@ Clocking
 --------
 
 The top's clock trunk runs from ``clk`` at the middle of the south edge along the south corridor to the four slice clock pins (each at the middle of its slice's south edge) and to both zones. Insertion delay is at most 350 ps inside a slice and at most 595 ps from ``clk`` to any flip-flop or SRAM, so the top's part up to a slice pin is at most 245 ps. The top's registers are balanced to the slices' registers, because every lane runs between them. SRAM clock pins are on the register tree.
+
+Register banks that load rarely (lane queue slots, commit-table entries and grant queue entries) are clocked through ``lock_clock_gate``. Its output follows the high phase of ``clk`` in every cycle whose enable (or ``scan_en``) is 1 at the rising edge, and stays low otherwise. A gated register therefore loads only at a rising ``clk`` edge, and only when enabled.
 
 Floorplan
 ---------
