@@ -84,6 +84,7 @@ module lock_coordinator_tb;
   localparam int GEN_WORKLOAD = 1;
   localparam int GEN_PEAK = 2;
   localparam int GEN_STREAM = 3;
+  localparam int GEN_COUNTERS = 4;
 
   // TRANSACTIONS
   class transaction;
@@ -506,6 +507,7 @@ module lock_coordinator_tb;
       GEN_WORKLOAD: return next_workload(bits);
       GEN_PEAK: return next_peak(bits);
       GEN_STREAM: return next_stream(bits);
+      GEN_COUNTERS: return next_counter_read(bits);
       default: return 0;
     endcase
   endfunction
@@ -745,6 +747,18 @@ module lock_coordinator_tb;
       return 1;
     end
     bits = acquire_header(stream_keys[rng.below(stream_keys.size())], 1'b0, 16'h3000 + 16'(rng.below(256)));
+    return 1;
+  endfunction
+
+  // COUNTER READS
+  // HEADERS and RESPONSES in turn, each checked exactly, from 16 clients so that
+  // no (client, seq) comes round again within the run.
+  int counter_client;
+
+  function automatic bit next_counter_read(output bit [255:0] bits);
+    counter_client = (counter_client + 1) % 16;
+    bits = config_header(0, counter_client % 2 == 0 ? ADDR_HEADERS : ADDR_RESPONSES, 0, 0,
+                         16'h0700 + 16'(counter_client));
     return 1;
   endfunction
 
@@ -1832,6 +1846,27 @@ module lock_coordinator_tb;
     end_test();
   endtask
 
+  // The top counters carried past bit 19: a counter read offered in every
+  // cycle until 2^19 + 4096 responses have been transferred.
+  task automatic test_counters();
+    longint target;
+    target = (64'd1 << 19) + 64'd4096;
+    cycle_limit = 600000;
+    counter_client = 0;
+    generator = GEN_COUNTERS;
+    while (responses_seen < target) begin
+      tick(4096);
+      // Nothing in this run waits on an answer, so the answer log is kept short.
+      answers.delete();
+      answer_bits.delete();
+      answer_cycle.delete();
+    end
+    generator = GEN_NONE;
+    wait_idle();
+    $display("counters: %0d headers and %0d responses since reset", takes, responses_seen);
+    end_test();
+  endtask
+
   task automatic run_test();
     initial_reset();
     case (test)
@@ -1846,6 +1881,7 @@ module lock_coordinator_tb;
       "reset_both": test_reset_both();
       "random": test_random();
       "arbiter": test_arbiter();
+      "counters": test_counters();
       default: begin
         fail($sformatf("unknown test %s", test));
         finish_run();
