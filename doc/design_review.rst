@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work, independently of its writing and from the requirements and the plan alone, by working concrete cases through it and recomputing its budgets. Each finding below has its failing case, its severity, the fix now in the specification (or the reason for none) and the test or run that covers it. A second reading of the plan brought the cases C1 to C6, and a review of the revised specification the cases under the last heading.
+The plan was reviewed before design work, independently of its writing and from the requirements and the plan alone, by working concrete cases through it and recomputing its budgets. Each finding below has its failing case, its severity, the fix now in the specification (or the reason for none) and the test or run that covers it. A second reading of the plan brought the cases C1 to C6, a review of the revised specification the cases D1 to D11, the protocol models M1 to M4, and a reading of the first full pass F1 to F6.
 
 First review
 ------------
@@ -243,3 +243,48 @@ The Murphi models (see the protocol models' notes) found three faults in the deq
      - minor
      - The interface forbids it. The block cannot detect it.
      - protocol model (``protocol_self_wait`` must deadlock)
+
+Reading of the first full pass
+------------------------------
+
+The first full pass (layout of 838a33c) was read against the specification and the limits: the README, the pending list, the run records, the flow settings, both layout pictures and the constraints. The cases F1 to F6 came out of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - Sign-off's drop check of the top reads 4.78% on VDD and 2.00% on VSS at the slices, against 1.5%. Its model takes a block's current in at the middle of each supply pin shape, and each of the slice's twelve whole-height M5 pins a net put 6.7 mA there, 2.5 um of 0.216 um M5 from the nearest VDD stack; a VSS strap happened to cross the pins' middle.
+     - serious
+     - The slice's M5 pins are cut into pieces of 10.8 um, each centred on an M8 strap of its net, which the top aligns by query; the bump grid counts every site whose centre lies on the die (see the specification, IR drop).
+     - sign-off's ir check of the top (0.94% and 1.00% on 857b66d); ``make ir-spread`` as the cross-check and ``make ir-spread-fails``; ``make feed-points-check`` and its failing case
+   * - F2
+     - The outline declared with the RTL freeze leaves the routed slice at 50.8%, 2.2 points under the specification's 53%, with a thinly used band between the upper SRAMs.
+     - moderate
+     - The slice is cut to 473 rows (8,143.9 um2) on the frozen netlist, and the top is 156.06 um high and 3.56 um wider (62,184.6 um2), with the strip above the slices left empty at global placement.
+     - ``make targets-lock_slice`` (utilization 53% within one point); sign-off's goals (die area); runs/2026-12-26-outline-53.rst
+   * - F3
+     - Five mutants survive the benches: slice 108 and top 4, 13, 14 and 27.
+     - moderate
+     - Top 4, 13 and 14 are killed by checks on the clock gates and the row SRAMs and by a run past bit 19 of RESPONSES, in a bench that runs on the RTL only. Slice 108 and top 27 change no port and no register that is used, and stay listed.
+     - sign-off's mutant check with the RTL-only bench; tb/README.rst, Surviving mutants
+   * - F4
+     - The own pending row ``limits_cells`` calls the cells limits a misstatement, although the limits' comments give them as ceilings at twice the estimate, and the specification gives no corrected planned size.
+     - minor
+     - The row is removed. The specification records the synthesized cells and placed instances of each level and of the block, and why the estimates are off.
+     - ``make instances``; the specification, Planned size
+   * - F5
+     - The top carries 4,364 hold buffers, about a tenth of its instances, mostly on scan links between leaf groups and on the header inputs.
+     - moderate
+     - Each chain visits its leaf groups in a walk down the clock tree, and hold repair before routing pads only the ends under the margin.
+     - ``make hold-buffers-LEVEL``; runs/2026-12-26-hold-buffers.rst
+   * - F6
+     - The slice's slack lost from the tree to sign-off is at 95.2% against 95%, so any change to the slice can push it under.
+     - moderate
+     - Both correlation figures are measured again on the final layouts.
+     - ``make correlation-rc``, ``make correlation-slack-LEVEL``; runs/2026-12-26-final-signoff.rst
