@@ -3,8 +3,8 @@
 # of 28.28 um centred on the die, VDD and VSS alternating in both directions,
 # so that each net has one bump per 1600 um2 and both nets reach every edge.
 # VSS takes the south-west site. The other parity put 0.8 mV more VSS drop
-# on the east context SRAMs of the 161 um high top, and 0.3 mV more on the
-# 156 um high one of 394.9 um width.
+# on the east context SRAMs of the 161 um high top, and 0.4 mV more on the
+# 156 um high one of 394.9 um width (10.2 mV against 9.8 mV).
 # Each bump is a 16 um pad that feeds every strap of its net that it covers
 # at three points along it. The chip's bump grid runs on across the block's
 # edges, so every site whose centre lies on the die counts, and a pad at the
