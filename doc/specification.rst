@@ -242,12 +242,12 @@ The abstracts of both levels carry their signal pins on the die edge, on M4 alon
    * - ``lock_slice``
      - ``req_valid``, ``req_data``, ``req_credit``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``
      - west
-     - y up to 25.92, below the lowest SRAMs
+     - y up to 19.44, below the lowest SRAMs
      - M4
    * - ``lock_slice``
      - ``gnt_valid``, ``gnt_data``, ``gnt_credit``, ``scan_out``
      - east
-     - y up to 25.92
+     - y up to 19.44
      - M4
    * - ``lock_slice``
      - ``clk``
@@ -267,22 +267,22 @@ The abstracts of both levels carry their signal pins on the die edge, on M4 alon
    * - ``lock_coordinator``
      - ``rsp_valid``, ``rsp_ready``, ``rsp_data``
      - east
-     - y up to 88.56, below the east stack of context SRAMs
+     - y up to 84.24, below the east stack of context SRAMs
      - M4
    * - ``lock_coordinator``
      - ``ts_clk``, ``ts_rst_n``, ``ts_value``
      - north
-     - x from 324.81, over the merge zone
+     - x from 326.106, over the merge zone
      - M3
    * - ``lock_coordinator``
      - ``clk``
      - south
-     - x from 196.451 to 198.451, the middle within 1 um
+     - x from 198.233 to 200.233, the middle within 1 um
      - M3
    * - ``lock_coordinator``
      - ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - south
-     - x from 131.6 to 263.3, the middle third
+     - x from 132.822 to 265.644, the middle third
      - M3
    * - ``lock_coordinator``
      - ``VDD``, ``VSS``

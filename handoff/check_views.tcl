@@ -14,17 +14,17 @@ proc result {name ok text} {
 # specification gives them (Pins of the views). Supply pins are checked for
 # their layer alone.
 set plan(lock_slice) {
-    {req_valid req_data* req_credit rst_n scan_en test_mode scan_in*} west {0 25.92} M4
-    {gnt_valid gnt_data* gnt_credit scan_out*} east {0 25.92} M4
+    {req_valid req_data* req_credit rst_n scan_en test_mode scan_in*} west {0 19.44} M4
+    {gnt_valid gnt_data* gnt_credit scan_out*} east {0 19.44} M4
     clk south {30.617 32.617} M3
     {VDD VSS} supply {} M5
 }
 set plan(lock_coordinator) {
-    {hdr_valid hdr_ready hdr_data*} west {0 161.46} M4
-    {rsp_valid rsp_ready rsp_data*} east {0 88.56} M4
-    {ts_clk ts_rst_n ts_value*} north {324.81 394.902} M3
-    clk south {196.451 198.451} M3
-    {rst_n scan_en test_mode scan_in* scan_out*} south {131.6 263.3} M3
+    {hdr_valid hdr_ready hdr_data*} west {0 156.06} M4
+    {rsp_valid rsp_ready rsp_data*} east {0 84.24} M4
+    {ts_clk ts_rst_n ts_value*} north {326.106 398.466} M3
+    clk south {198.233 200.233} M3
+    {rst_n scan_en test_mode scan_in* scan_out*} south {132.822 265.644} M3
     {VDD VSS} supply {} M9
 }
 
