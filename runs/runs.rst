@@ -412,3 +412,47 @@ overwritten by the next run.
      - 0 router, 0 drc
      - 8,111 cells
      - 2026-12-26-layer-values
+   * - whole sign-off of the slice, pins in pieces, 53% outline
+     - 647a777
+     - slice
+     - sign-off: every check PASS but record (outline moved)
+     - +50.8
+     - 0
+     - +7.7
+     - not kept
+     - 0 router, 0 drc
+     - 2,490 cells
+     - 2026-12-26-outline-53
+   * - top at 394.902 um width on the 128.79 um slice, flow only
+     - 647a777
+     - top
+     - routed; trunk in the strip above the slices (stopped)
+     - +92.0 (flow)
+     - 0
+     - +5.6 (flow)
+     - not kept
+     - 0 router
+     - 41,390 (placed)
+     - 2026-12-26-outline-53
+   * - whole sign-off of the top, wider die and empty strip
+     - 857b66d
+     - top
+     - sign-off: FAIL on electrical (one slew 1.2 ps over), levels and record; ir PASS (0.94% / 1.00%)
+     - +84.8
+     - 0
+     - +6.9
+     - not kept
+     - 0 router, 0 drc
+     - 8,345.7 cells
+     - 2026-12-26-pin-pieces
+   * - final layout: record runs, then release run of the slice
+     - 26d35d7
+     - slice
+     - sign-off --release: PASS (29 checks)
+     - +45.2
+     - 0
+     - +9.7
+     - not kept
+     - 0 router, 0 drc
+     - 2,448 cells
+     - 2026-12-26-final-signoff
