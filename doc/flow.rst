@@ -393,7 +393,7 @@ Sign-off judges timing, DRC, LVS, electrical rules, drop, equivalence, simulatio
 Measured results of the flow
 ----------------------------
 
-These two results are measured on every ``make signoff``. The figures below are those of the layout of 838a33c, from the run record "Measured layer values, and the third whole sign-off of both levels", and read again with the same scripts from that layout's files. They are to be replaced by the final run's.
+These two results are measured on every ``make signoff``. The figures below are those of the final layouts, the flow of 26d35d7, whose layer values were measured on the routed slice of 3a010d2 (run record "Final layouts: record and release runs of both levels").
 
 .. list-table::
    :header-rows: 1
@@ -401,30 +401,31 @@ These two results are measured on every ``make signoff``. The figures below are 
    * - result
      - bar
      - make target
-     - layout of 838a33c
+     - layout of 26d35d7
    * - M2 pre-route R and C per um against OpenRCX, routed slice
      - within 5%
      - ``correlation-rc``
-     - R +0.0%, C -0.6%
+     - R -0.0%, C +1.8%
    * - M3
      - within 5%
      - ``correlation-rc``
-     - R +0.0%, C +0.7%
+     - R +0.0%, C -0.8%
    * - M4
      - within 5%
      - ``correlation-rc``
-     - R +0.0%, C -0.5%
+     - R -0.0%, C +0.2%
    * - M5
      - within 5%
      - ``correlation-rc``
-     - R +0.0%, C -2.6%
+     - R -0.0%, C +1.4%
    * - lock_slice: share of the 500 worst endpoints whose setup slack lost from the clock tree to sign-off stays within the tree stage's 40 ps
      - at least 95%
      - ``correlation-slack-lock_slice``
-     - 95.2% (476 of 500; median +9.9 ps, worst +63.2 ps)
+     - 100% (500 of 500; median -6.5 ps, worst +22.1 ps)
    * - lock_coordinator: the same
      - at least 95%
      - ``correlation-slack-lock_coordinator``
-     - 100% (500 of 500; median -23.0 ps, worst +39.1 ps)
+     - 99.0% (495 of 500; median -24.8 ps, worst +42.5 ps)
 
-The capacitance is measured from the extracted network node by node, over 6,813 nets of the slice. The slice's share stands at the bar: its worst endpoints lost a median of 9.9 ps after the tree with the measured layer values.
+The capacitance is measured from the extracted network node by node. The layer values of 838a33c missed on the slice of 3a010d2 (M3 C -7.7%, M5 C -16.0%), whose 53% outline and tree-ordered scan chains put more wire on each layer, so more neighbours raise each wire's capacitance; ``make layer-rc`` measured them again there, and the layout built with them meets the bar.
+

@@ -93,9 +93,51 @@ between leaf groups 543 to 18 to 6). The class of functional ports moves by
 some hundreds from run to run with the tree and the placement alone: one
 rebuild with no change to the port constraints gave 695 there.
 
-On the final outlines (3a010d2, ``make instances``) the top has 1,327 hold
-buffers and the slice 300, against 4,364 and 834 on 838a33c, and the
-block 2,527 against 7,700. HOLDCLASSES
+On the final layouts (26d35d7, with the layer values measured on the routed
+slice) the top has 2,456 hold buffers and the slice 273, against 4,364 and
+834 on 838a33c, and the block 3,548 against 7,700. An intermediate build
+with the earlier layer values (3a010d2) had 1,327 and 300. By class, from
+the record runs' timing reports of 26d35d7 (every buffer is needed in both
+modes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - lock_slice
+     - lock_coordinator
+   * - scan link between leaf groups
+     - 53
+     - 313
+   * - scan link into or out of a slice
+     - 0
+     - 10
+   * - scan link from scan_in or to scan_out
+     - 24
+     - 0
+   * - ``ts_value`` inputs
+     - 0
+     - 47
+   * - other functional inputs and outputs
+     - 97
+     - 1,839
+   * - SRAM inputs
+     - 98
+     - 11
+   * - internal functional paths
+     - 1
+     - 236
+   * - total
+     - 273
+     - 2,456
+
+The header inputs are again most of the top's buffers. On this layout the
+header port's registers are clocked about 51 ps after the register that
+the port budget counts from (``u_merge.u_fifth_fifo.store[0][110]``, 174.3
+against 225.7 ps at the fast corner in flat timing), so each ``hdr_data``
+bit needs that much delay at a minimum input delay of 0; flat timing leaves
+0.5 ps of hold at ``hdr_data[243]``. Balancing the header port's leaves to
+the reference would remove most of them and was not done in this pass.
 
 The scan order costs wire: 626 mm to 645 mm at the top on the outline of
 838a33c. Chains keep their lengths and inversions, and the chain walk and
