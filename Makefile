@@ -275,12 +275,11 @@ feed-points-check-fails: build/lock_coordinator/3_pdn.odb
 ir-spread: build/lock_coordinator/10_final.odb
 	$(call ir_spread) 2>&1 | tee build/lock_coordinator/ir_spread.log
 
-# With the pieces of each strap joined into one pin, as the slice's pins were
-# before they were cut, and each taken whole, the drop must fail.
+# Fed only from the bumps over the ingress zone, the drop must fail.
 ir-spread-fails: build/lock_coordinator/10_final.odb
-	! JOINED=1 $(call ir_spread,1000) > build/lock_coordinator/ir_spread_faults.log 2>&1
+	! FEED_WEST_OF=60 $(call ir_spread) > build/lock_coordinator/ir_spread_faults.log 2>&1
 	grep -q '^IR VDD: FAIL' build/lock_coordinator/ir_spread_faults.log
-	@echo "static drop: the slices' current at the joined pins' middles fails"
+	@echo "static drop: the grid fed from the west end alone fails"
 .PHONY: ir-spread ir-spread-fails
 
 # CORRELATION

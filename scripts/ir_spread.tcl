@@ -4,9 +4,7 @@
 # power report of the top, plus the SRAM figure of the limits, and each slice
 # draws the power of its own sign-off run. The feed points are those of
 # signoff/lock_coordinator.toml, and the supply is the kit's nominal 0.7 V.
-# With JOINED=1 the pieces of each strap are joined into one pin, as the
-# slice's pins were before they were cut, and each joined pin is then taken
-# whole.
+# FEED_WEST_OF keeps only the feed points west of that x, in um.
 package require json
 set level lock_coordinator
 set signoff_out [expr {[info exists ::env(SIGNOFF_OUT)] ? $::env(SIGNOFF_OUT) : "build/signoff"}]
@@ -31,44 +29,28 @@ proc read_text {path} {
 
 # SLICE ABSTRACT WITH CUT SUPPLY PINS
 # A run-time copy in build/, read in place of the flow's abstract.
-set joined [expr {[info exists ::env(JOINED)] && $::env(JOINED)}]
 set abstract [read_text build/lock_slice/lock_slice.lef]
 set cut_lef build/$level/ir_spread_slice.lef
 set out [open $cut_lef w]
 set supply 0
 set cut_pins 0
 foreach line [split $abstract \n] {
-    if {[regexp {^\s*USE (POWER|GROUND)} $line]} { set supply 1; set straps {} }
-    if {$supply && [regexp {^\s*END\s*$} $line] && $joined} {
-        foreach {strap span} $straps {
-            puts $out [format "%sRECT %.3f %.3f %.3f %.3f ;" $indent {*}$strap {*}$span]
-        }
-    }
+    if {[regexp {^\s*USE (POWER|GROUND)} $line]} { set supply 1 }
     if {[regexp {^\s*END (VDD|VSS)} $line]} { set supply 0 }
     if {$supply && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]} {
         if {$y1 - $y0 < $x1 - $x0} { fail "supply pin at ($x0, $y0) is not upright" }
-        incr cut_pins
-        if {$joined} {
-            set strap [list $x0 $x1]
-            if {[dict exists $straps $strap]} {
-                lassign [dict get $straps $strap] low high
-                dict set straps $strap [list [expr {min($low, $y0)}] [expr {max($high, $y1)}]]
-            } else {
-                dict set straps $strap [list $y0 $y1]
-            }
-            continue
-        }
         for {set y $y0} {$y < $y1 - 1e-6} {set y [expr {$y + $segment_length}]} {
             set top [expr {min($y + $segment_length, $y1)}]
             puts $out [format "%sRECT %.3f %.3f %.3f %.3f ;" $indent $x0 $y $x1 $top]
         }
+        incr cut_pins
         continue
     }
     puts $out $line
 }
 close $out
 if {$cut_pins == 0} { fail "no supply pin found in the slice's abstract" }
-puts [expr {$joined ? "IR supply pin pieces of the slice joined by strap: $cut_pins" : "IR supply pin pieces of the slice cut into $segment_length um segments: $cut_pins"}]
+puts "IR supply pin pieces of the slice cut into $segment_length um segments: $cut_pins"
 
 read_lef $kit(tech_lef)
 foreach lef [concat $kit(cell_lefs) $kit(macro_lefs)] { read_lef $lef }
@@ -161,6 +143,7 @@ foreach net {VDD VSS} {
     set pin [odb::dbBPin_create $port]
     set count 0
     foreach {match layer x y} $points {
+        if {[info exists ::env(FEED_WEST_OF)] && $x >= $::env(FEED_WEST_OF)} continue
         set half [expr {int(0.8 * $dbu)}]
         set cx [expr {int(round($x * $dbu))}]
         set cy [expr {int(round($y * $dbu))}]
@@ -168,6 +151,7 @@ foreach net {VDD VSS} {
         incr count
     }
     $pin setPlacementStatus FIRM
+    if {!$count} { fail "no feed point left for $net" }
     puts "IR $net feed points: $count"
     set voltages build/$level/ir_spread_$net.csv
     analyze_power_grid -net $net -voltage_file $voltages
