@@ -3,12 +3,12 @@ Integration notes
 
 The lock coordinator is delivered as one hard block, ``lock_coordinator``. It contains four placements of the hard partition ``lock_slice`` (``u_slice0`` to ``u_slice3``) and four context SRAMs, runs on ``clk`` at 850 MHz and takes the time of day on ``ts_clk``. These notes give what the chip needs to place, clock, reset, power, time and test it. Formats and behaviour at the ports are in the Lock coordinator interface, and the inside of the block is in the Lock coordinator specification.
 
-Unless a figure names another run, it comes from the layout of 857b66d, the same for both levels: its final DEF, its flat timing (``make flat-lock_coordinator``) and the whole sign-off runs of both levels on it. That layout was built before the flow change of 5e1847d, so every figure here is to be renewed on the next layout (see Open items). Figures that rest on the slice's abstract (its LEF and Liberty views) or on the SRAM's typical-only timing view are estimates, and are marked so.
+Unless a figure names an older run, it comes from the final layout of both levels, built by the flow of 26d35d7, and each names the run that gave it. These are the final DEF and LEF, the flat timing of that layout (``make flat-lock_coordinator``), the top's sign-off record runs, and the release runs of both levels. Figures that rest on the slice's abstract (its LEF and Liberty views) or on the SRAM's typical-only timing view are estimates, and are marked so.
 
 Outline and pins
 ----------------
 
-The die is 398.466 x 156.060 um (62,185 um2, 2.55:1). The block routes signals on M1 to M7. M8 and M9 carry its power mesh, and the chip's grid joins it on M9. Signal pins sit on the die edge, on M4 along the west and east edges and on M3 along the north and south edges. Positions are pin centres, measured from the die's lower left corner, and each row lists its pins in order along the edge, from south to north or from west to east.
+The die is 398.466 x 156.060 um (62,185 um2, 2.55:1) and the core 397.386 x 154.980 um, as the placement check of the top's record run on the layout of 26d35d7 measured them. The block routes signals on M1 to M7. M8 and M9 carry its power mesh, and the chip's grid joins it on M9. Signal pins sit on the die edge, on M4 along the west and east edges and on M3 along the north and south edges. Positions are pin centres in the final DEF of 26d35d7, measured from the die's lower left corner, and each row lists its pins in order along the edge, from south to north or from west to east. Every signal pin lies within its span of the specification's pin plan (Pins of the views).
 
 .. list-table::
    :header-rows: 1
@@ -18,20 +18,20 @@ The die is 398.466 x 156.060 um (62,185 um2, 2.55:1). The block routes signals o
      - span (um)
      - layer
    * - west
-     - ``hdr_data[7:0]`` and ``hdr_data[255:64]``, with ``hdr_valid`` (y 8.892) and ``hdr_ready`` (y 8.988) among them
-     - y 0.732 to 24.444
+     - ``hdr_data[7:0]`` and ``hdr_data[255:64]``, with ``hdr_valid`` (y 8.412) and ``hdr_ready`` (y 8.508) among them
+     - y 2.940 to 27.036
      - M4
    * - west
      - ``hdr_data[63:8]`` (txn, client and seq)
-     - y 94.524 to 110.268
+     - y 93.948 to 106.332
      - M4
    * - east
-     - ``rsp_data[7:0]`` and ``rsp_data[255:64]``, with ``rsp_ready`` (y 39.420) and ``rsp_valid`` (y 39.612) among them
-     - y 25.308 to 47.100
+     - ``rsp_data[7:0]`` and ``rsp_data[255:64]``, with ``rsp_valid`` (y 38.268) and ``rsp_ready`` (y 38.556) among them
+     - y 24.444 to 46.524
      - M4
    * - east
      - ``rsp_data[63:8]`` (txn, client and seq)
-     - y 78.396 to 83.676
+     - y 72.348 to 83.676
      - M4
    * - south
      - ``scan_in[0]`` to ``scan_in[7]``, ``scan_en``, ``test_mode``
@@ -42,19 +42,15 @@ The die is 398.466 x 156.060 um (62,185 um2, 2.55:1). The block routes signals o
      - x 199.233
      - M3
    * - south
-     - ``rst_n``
-     - x 220.149
-     - M3
-   * - south
-     - ``scan_in[8]``, ``scan_out[7]`` down to ``scan_out[0]``, ``scan_out[8]``
+     - ``scan_in[8]``, ``rst_n``, ``scan_out[7]`` down to ``scan_out[0]``, ``scan_out[8]``
      - x 238.149 to 239.229
      - M3
    * - north
-     - ``ts_rst_n``, then ``ts_value[63:0]`` with ``ts_clk`` (x 376.749) among them
-     - x 373.653 to 380.853
+     - ``ts_rst_n``, then ``ts_value[63:0]`` with ``ts_clk`` (x 374.517) among them
+     - x 372.213 to 378.333
      - M3
    * - die
-     - ``VDD``, 73 straps 1.6 um wide from x 4.44 to 393.24, and ``VSS``, 74 straps from x 1.74 to 395.94, each net at a 5.4 um pitch, interleaved, from y 0.531 to 155.529
+     - ``VDD``, 73 straps 1.6 um wide centred from x 5.24 to 394.04, and ``VSS``, 74 straps centred from x 2.54 to 396.74, each net at a 5.4 um pitch, interleaved, from y 0.531 to 155.529
      - whole die
      - M9
 
@@ -74,19 +70,45 @@ Clocks
    * - ``clk``
      - 1176 ps (850 MHz)
      - 10 ns
-     - 485.2 / 371.0 / 309.2 ps, limit 595 ps
-     - 393.1 / 291.6 / 234.8 ps
+     - 391.7 / 294.1 / 242.4 ps, limit 595 ps
+     - 327.6 / 245.4 / 199.4 ps
    * - ``ts_clk``
      - 6400 ps (156.25 MHz), asynchronous to ``clk``
      - 10 ns
      - not measured
-     - 54.1 / 39.6 / 31.8 ps
+     - 64.1 / 46.5 / 36.7 ps
 
-The insertion column is the latest arrival of ``clk`` at any flip-flop or SRAM clock pin, timed flat across the hierarchy with the routed netlists and parasitics of the top and the slices, in the functional mode (``make flat-lock_coordinator``, layout of 857b66d). At the slow corner it lies at a grant-queue flop of ``u_slice1``, 110 ps inside the limit. The flat timing does not report the insertion in shift mode, nor that of ``ts_clk``. The mean arrivals at the top's registers are the clock arrival figures of the top's sign-off run on the same layout, the same in both modes. Both clocks take 35 ps of setup and 8 ps of hold uncertainty, and every cell and net takes a 5% derate early and late.
+The insertion column is the latest arrival of ``clk`` at any flip-flop or SRAM clock pin, timed flat across the hierarchy with the routed netlists and parasitics of the top and the slices, in the functional mode (flat timing of the layout of 26d35d7). At the slow and typical corners the latest sink is a commit-table flop of the merge zone (``u_merge.u_commit_table.g_entry[8]``), 203 ps inside the limit at the slow corner, and at the fast corner a lane-queue flop of the ingress zone. The flat timing does not report the insertion in shift mode, nor that of ``ts_clk``. The mean arrivals at the top's registers are the clock arrival figures of the clocks check in the top's release run on the same layout, the same in both modes. Both clocks take 35 ps of setup and 8 ps of hold uncertainty, and every cell and net takes a 5% derate early and late.
 
-Sign-off's slack check on that layout passes, with 84.8 ps of setup slack at the slow corner and 6.9 ps of hold slack at the fast one. It times the slices by their Liberty views, so these are estimates on the abstract. Flat timing gives 43.9 ps and 6.1 ps.
+Sign-off's slack check in the top's record run on the layout of 26d35d7 passes at every corner of both modes, with 82.3 ps of setup slack at the slow corner (from the header port's register to the clock gate enable of a lane-queue slot) and 2.2 ps of hold slack at the fast one (``hdr_data[0]`` into the header port's skid register). It times the slices by their Liberty views, so these are estimates on the abstract. Flat timing of the same layout gives 36.6 ps, on a path inside the wait queue of ``u_slice0``, and 0.5 ps, at ``hdr_data[243]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - worst slack
+     - slow
+     - typical
+     - fast
+   * - setup, functional, flat
+     - 36.6 ps
+     - 277.7 ps
+     - 352.9 ps
+   * - hold, functional, flat
+     - 28.1 ps
+     - 15.1 ps
+     - 0.5 ps
+   * - setup, functional, sign-off
+     - 82.3 ps
+     - 273.2 ps
+     - 347.4 ps
+   * - hold, functional, sign-off
+     - 29.0 ps
+     - 17.4 ps
+     - 2.2 ps
 
 The port budgets (530 ps of input delay on ``hdr_valid``, ``hdr_data`` and ``rsp_ready``, 470 ps of output delay on ``hdr_ready``, ``rsp_valid`` and ``rsp_data``, driver BUFx4 and load 5 fF) count from the mean arrival of ``clk`` at the block's registers, because the specification plans the parser and deparser with the block's own insertion, at most 595 ps (Port budgets). The chip's tree must therefore bring ``clk`` to the parser's and deparser's registers at the mean arrival above, at every corner. Any difference counts against the budgets outside the block. The reference pin in the hand-off SDC names the register that stands for that arrival.
+
+The minimum delays at the stream ports are 0 ps from the same arrival, and hold at the header port is the tightest in the block. On the layout of 26d35d7, 1,349 of the top's 2,456 hold buffers sit on the ``hdr_data`` and ``hdr_valid`` inputs and 487 on the outputs to ``rsp_data`` (``make hold-buffers-lock_coordinator``), and flat timing still leaves only 0.5 ps at ``hdr_data[243]`` at the fast corner. The parser must therefore not change ``hdr_valid`` or ``hdr_data`` before the mean arrival of ``clk``, and a parser clock that arrives earlier than that mean costs hold slack inside the block.
 
 Timestamp crossing
 ~~~~~~~~~~~~~~~~~~
@@ -132,7 +154,7 @@ The host lock server must keep to the interface's host rule, so that a key is he
 Power
 -----
 
-The block's power at the workload is that of the top's sign-off run on the layout of 857b66d, at the typical corner and the kit's 0.7 V. The same current enters on VDD and leaves on VSS.
+The block's power at the workload is that of the top's release run on the layout of 26d35d7, at the typical corner and the kit's 0.7 V. The same current enters on VDD and leaves on VSS.
 
 .. list-table::
    :header-rows: 1
@@ -142,38 +164,38 @@ The block's power at the workload is that of the top's sign-off run on the layou
      - current at 0.7 V (mA)
      - source
    * - whole block, in on VDD and out on VSS
-     - 274.3
-     - 391.8
-     - top's sign-off run, layout of 857b66d, on the workload run from 3788 to 27309 ns
+     - 273.8
+     - 391.1
+     - top's release run, layout of 26d35d7, on the workload run from 3788 to 27309 ns
    * - four slices
-     - 224.6 (56.16 each)
-     - 320.9 (80.2 each)
-     - slice's sign-off run, layout of 857b66d, on seeded random traffic
+     - 224.8 (56.19 each)
+     - 321.1 (80.3 each)
+     - slice's release run, layout of 26d35d7, on seeded random traffic
    * - four context SRAMs
      - 34.9 (18.9 from Liberty, 16.0 assumed)
      - 49.8
-     - top's sign-off run, instance table
+     - top's release run, instance table
    * - top's own cells
-     - 14.8
-     - 21.1
-     - top's sign-off run, instance table
+     - 14.1
+     - 20.2
+     - top's release run, instance table
 
-Sign-off counts each slice with the power of the slice's own sign-off run, and gives each of the 28 SRAMs 4 mW on top of its Liberty power (the figure of the specification's IR drop section, set in both levels' sign-off limits). The SRAM figures are therefore assumptions, and every power and drop figure rests on them and on the SRAM's typical-only view.
+Sign-off counts each slice with the power of the slice's own release run, and gives each of the 28 SRAMs 4 mW on top of its Liberty power (the figure of the specification's IR drop section, set in both levels' sign-off limits). The SRAM figures are therefore assumptions, and every power and drop figure rests on them and on the SRAM's typical-only view.
 
 Feed points
 ~~~~~~~~~~~
 
-The drop was analysed with bumps on a square grid of 28.28 um centred on the die, VDD and VSS alternating in both directions, so that each net has one bump per 1600 um2. Every site whose centre lies on the die counts, which on this die gives 15 columns by 6 rows, 45 sites for each net, with VSS on the two south corner sites and VDD on the two north ones. Each bump is a 16 um pad that feeds every M9 strap of its net under it, at three points 6 um apart along the strap. ``make feed-points`` writes these points into the ``[power]`` sources of the top's sign-off configuration from the grid (``scripts/feed_points.tcl``), 360 for VDD and 387 for VSS, and ``make feed-points-check`` fails where they are stale. The chip's bumps must feed the M9 straps at least that densely.
+The drop was analysed with bumps on a square grid of 28.28 um centred on the die, VDD and VSS alternating in both directions, so that each net has one bump per 1600 um2. Every site whose centre lies on the die counts, which on this die gives 15 columns by 6 rows, 45 sites for each net, with VSS on the two south corner sites and VDD on the two north ones. Each bump is a 16 um pad that feeds every M9 strap of its net under it, at three points 6 um apart along the strap. ``make feed-points`` writes these points into the ``[power]`` sources of the top's sign-off configuration from the grid (``scripts/feed_points.tcl``), 360 for VDD and 387 for VSS, and ``make feed-points-check`` fails where they are stale. The script finds the same points on the grid of the layout of 26d35d7 as the configuration holds. The chip's bumps must feed the M9 straps at least that densely.
 
 Slice supply pins
 ~~~~~~~~~~~~~~~~~
 
-Each slice's M5 supply straps (twelve per net, 0.216 um wide) are cut into pieces of two M8 pitches (10.8 um, drawn 10.7 um), 144 for VDD and 138 for VSS, and the top's M8 straps of each net are placed to land at the middle of every piece. Sign-off takes a hardened block's current in at the middle of each pin shape, and with whole pins that model put the top's drop at the slices over its budget (see the static drop below).
+Each slice's M5 supply straps (twelve per net, 0.216 um wide, in the slice's LEF of the layout of 26d35d7) are cut into pieces of two M8 pitches (10.8 um, drawn 10.7 um), 144 for VDD and 138 for VSS, and the top's M8 straps of each net are placed to land at the middle of every piece. Sign-off takes a hardened block's current in at the middle of each pin shape, and with whole pins that model put the top's drop at the slices over its budget (see the static drop below).
 
 Static drop
 ~~~~~~~~~~~
 
-The 2% per rail is shared as 0.5% inside a slice and 1.5% at the top (specification, IR drop). All figures are estimates on the SRAM figure above, those of the top also on the slice's abstract, whose pins take in the slices' current. All are to be renewed on the next layout.
+The 2% per rail is shared as 0.5% inside a slice and 1.5% at the top (specification, IR drop). All figures are estimates on the SRAM figure above, those of the top also on the slice's abstract, whose pins take in the slices' current.
 
 .. list-table::
    :header-rows: 1
@@ -184,12 +206,12 @@ The 2% per rail is shared as 0.5% inside a slice and 1.5% at the top (specificat
      - VSS
      - limit
    * - top, sign-off's drop check, slice current at each pin piece's middle
-     - sign-off run of the layout of 857b66d
-     - 0.945%, at ``u_context_store.u_ctx_ram3``
-     - 1.001%, at ``u_context_store.u_ctx_ram2``
+     - release run of the top, layout of 26d35d7
+     - 0.943% (6.6 mV), at ``u_context_store.u_ctx_ram3`` (x 393.7, y 101.2)
+     - 1.000% (7.0 mV), at ``u_context_store.u_ctx_ram2`` (x 393.7, y 137.5)
      - 1.5%
    * - top, ``make ir-spread``, slice current along the pins in 5.4 um segments
-     - not run on 857b66d. Last run on the layout of 838a33c, with the slice's pins still whole and the bump plan of 5e85d21
+     - not run on 26d35d7. Last run on the layout of 838a33c, with the slice's pins still whole and the bump plan of 5e85d21
      - 1.337%
      - 1.295%
      - 1.5%
@@ -199,9 +221,9 @@ The 2% per rail is shared as 0.5% inside a slice and 1.5% at the top (specificat
      - 1.996%
      - 1.5%
    * - slice grid
-     - sign-off run of the slice, layout of 857b66d
-     - 0.433%
-     - 0.385%
+     - release run of the slice, layout of 26d35d7
+     - 0.433% (3.0 mV)
+     - 0.407% (2.9 mV)
      - 0.5%
 
 Test
@@ -229,9 +251,9 @@ The block has nine scan chains. In scan shift ``scan_en`` and ``test_mode`` are 
      - 66
      - in phase
 
-Every one of the 28,201 scan flops is on a chain. The ten flops of the reset and crossing synchronizers are plain flops and on no chain. These lengths come from the chain walk (``scripts/scan_chains.py``) on the routed netlists of 857b66d. Flat timing of the shift mode on that layout leaves at least 669.2 ps of setup and 6.1 ps of hold slack.
+Every one of the 28,201 scan flops is on a chain. The ten flops of the reset and crossing synchronizers are plain flops and on no chain. These lengths come from the chain walk (``scripts/scan_chains.py``) on the routed netlists of the layout of 26d35d7. Flat timing of the shift mode on that layout leaves at least 768.8 ps of setup slack, on the ``rst_n`` bound, and 0.5 ps of hold slack, at the same header port flop as in the functional mode.
 
-``make scan-shift-LEVEL`` checks the chains of a routed level in two steps. The chain walk follows each chain from ``scan_out`` back to ``scan_in``, through the slices at the top, and fails unless every scan flop is on exactly one chain and plain flops sit only in synchronizers. A simulation of the routed netlist in shift mode then shifts every chain and compares its length with the walk. ``make scan-shift-fails`` must fail on a slice with two scan inputs swapped. The shift simulation of the top last passed on an earlier layout in the same build folder (9 chains, 28,811 bits, no error), and was not repeated on 857b66d.
+``make scan-shift-LEVEL`` checks the chains of a routed level in two steps. The chain walk follows each chain from ``scan_out`` back to ``scan_in``, through the slices at the top, and fails unless every scan flop is on exactly one chain and plain flops sit only in synchronizers. A simulation of the routed netlist in shift mode then shifts every chain and compares its length with the walk. ``make scan-shift-fails`` must fail on a slice with two scan inputs swapped. On the layout of 26d35d7 both steps pass at both levels. The shift simulation of the top checked 28,811 bits on its 9 chains with no error, and that of the slice 4,696 bits on its 8 chains (521 or 522 flops each).
 
 The hand-off's scan description file (``lock_coordinator_scan.txt``) lists each chain with its clock, length, scan ports and inversion, and then every flop in order from ``scan_in``.
 
@@ -243,7 +265,7 @@ The SRAM, ``fakeregfile_128x64``, has one timing view, at the typical corner. Th
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels into ``build/handoff/LEVEL/`` from the final databases and sign-off's reports, and their SHA-256 manifest into ``handoff/manifest.sha256``. Tool banners and dates are taken out, so that the same layout gives the same files.
+``make handoff`` writes the views of both levels into ``build/handoff/LEVEL/`` from the final databases and sign-off's reports, and their SHA-256 manifest into ``handoff/manifest.sha256``. Tool banners and dates are taken out, so that the same layout gives the same files. A level's layout and power views are written only from a sign-off report that read the same GDS, so the top's views of the layout of 26d35d7, and the manifest with them, are made from the top's release run.
 
 .. list-table::
    :header-rows: 1
@@ -274,16 +296,10 @@ Hand-off views
 Open items
 ----------
 
-The list is as of commit 3c4100d, from the README's Status, the pending rows of sign-off and the runs named above.
+The list is as of the layout of 26d35d7 and commit d2e3a41, from the runs named above, the pending rows of sign-off (there are none) and the README's Status. Both levels are signed off on this layout. The slice's release run ends SIGNOFF PASS with 29 checks, and the top's with 30, its electrical and drop checks among them. The mutant checks pass at both levels. Of the mutants that survive the top's own bench, 27 is equivalent and 4, 13 and 14 are caught only by the RTL-only bench, which does not count at a release (test plan, Surviving mutants). At the slice, survivor 108 is equivalent.
 
-- The design is not signed off. The top's sign-off run on the layout of 857b66d ends SIGNOFF FAIL on three checks: electrical (the slew at ``load_slew21288/A`` is 0.3212 ns against 0.32 ns at the slow corner, in both modes), levels (the slice's run failed, below) and record (die, core and cell area, wire length and setup slack moved from the figures recorded for 838a33c).
-- That run's drop check passes, so the pending row ``lock_coordinator:ir`` has nothing left under it and is to be removed.
-- The slice's sign-off run on the layout of 857b66d fails its record check alone, because the recorded die and core areas (8,485.4 and 8,273.3 um2) are those of the slice before its outline was cut to 53% (now 8,143.9 and 7,937.7 um2). A run that records the new outline is needed.
-- The layout of 857b66d predates 5e1847d. Its slice timing views were written without wire delays, and the top's flow and sign-off timed the slices through them. The flat timing above covers the slices' wires, but the layout must be built again and signed off at 5e1847d or later, and every figure here renewed.
-- ``make ir-spread`` and the scan shift simulation were not run on the layout of 857b66d.
-- The hand-off views were not made from the layout of 857b66d. The committed manifest lists views made at 6e482c3.
-- The specification's outline and pin plan, and the copy of that plan in ``make handoff-check``, are still those of the 394.902 x 161.46 um top. On this layout ``clk`` lies at x 199.224 to 199.242 um, outside the plan's 196.451 to 198.451 um.
+- The committed hand-off manifest still lists views made at 6e482c3. The views of the layout of 26d35d7 and their manifest are to be made from the top's release run, and ``make handoff-check`` has not yet run on them.
+- ``make ir-spread`` was not run on the layout of 26d35d7. Sign-off's drop check now judges the top with the slice pins in pieces, so it is a cross-check only.
 - Insertion delay in shift mode and on ``ts_clk`` is not measured.
-- Five mutants survive the benches in the runs on 857b66d (one control mutant of the slice, four of the top), although both mutant checks pass, and still need tests.
-- Both levels are off their cell estimates, and the specification must still give the corrected planned size.
+- Both levels are off their cell estimates. The specification's planned size still gives the placed counts of 838a33c (115,106 instances in the block). On the layout of 26d35d7, ``scripts/instances.py`` counts 14,717 placed instances in a slice, 51,393 at the top and 110,261 in the block, without fill.
 - Every SRAM figure rests on the typical-only timing view and the assumed 4 mW, and is an estimate.
