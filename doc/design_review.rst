@@ -262,12 +262,12 @@ The first full pass (layout of 838a33c) was read against the specification and t
      - Sign-off's drop check of the top reads 4.78% on VDD and 2.00% on VSS at the slices, against 1.5%. Its model takes a block's current in at the middle of each supply pin shape, and each of the slice's twelve whole-height M5 pins a net put 6.7 mA there, 2.5 um of 0.216 um M5 from the nearest VDD stack; a VSS strap happened to cross the pins' middle.
      - serious
      - The slice's M5 pins are cut into pieces of 10.8 um, each centred on an M8 strap of its net, which the top aligns by query; the bump grid counts every site whose centre lies on the die (see the specification, IR drop).
-     - sign-off's ir check of the top (0.94% and 1.00% on 857b66d); ``make ir-spread`` as the cross-check and ``make ir-spread-fails``; ``make feed-points-check`` and its failing case
+     - sign-off's ir check of the top (0.94% and 1.00% in the release run of 26d35d7); ``make ir-spread`` as the cross-check and ``make ir-spread-fails``; ``make feed-points-check`` and its failing case
    * - F2
      - The outline declared with the RTL freeze leaves the routed slice at 50.8%, 2.2 points under the specification's 53%, with a thinly used band between the upper SRAMs.
      - moderate
      - The slice is cut to 473 rows (8,143.9 um2) on the frozen netlist, and the top is 156.06 um high and 3.56 um wider (62,184.6 um2), with the strip above the slices left empty at global placement.
-     - ``make targets-lock_slice`` (utilization 53% within one point); sign-off's goals (die area); runs/2026-12-26-outline-53.rst
+     - ``make targets-lock_slice`` (52.5% on 26d35d7, 53% within one point); sign-off's goals (die area); runs/2026-12-26-outline-53.rst
    * - F3
      - Five mutants survive the benches: slice 108 and top 4, 13, 14 and 27.
      - moderate
@@ -281,10 +281,10 @@ The first full pass (layout of 838a33c) was read against the specification and t
    * - F5
      - The top carries 4,364 hold buffers, about a tenth of its instances, mostly on scan links between leaf groups and on the header inputs.
      - moderate
-     - Each chain visits its leaf groups in a walk down the clock tree, and hold repair before routing pads only the ends under the margin.
+     - Each chain visits its leaf groups in a walk down the clock tree, and hold repair before routing pads only the ends under the margin: 2,456 at the top and 273 in the slice on 26d35d7. Most of the top's remaining buffers sit on the header inputs, whose registers are clocked after the budget's reference register; that is open.
      - ``make hold-buffers-LEVEL``; runs/2026-12-26-hold-buffers.rst
    * - F6
      - The slice's slack lost from the tree to sign-off is at 95.2% against 95%, so any change to the slice can push it under.
      - moderate
-     - Both correlation figures are measured again on the final layouts.
+     - Both correlation figures are measured again on the final layouts. The layer values missed on the slice of 3a010d2 (M3 and M5 C) and were measured again there; on 26d35d7 C is within 1.8%, and the slack figures are 100% and 99.0%.
      - ``make correlation-rc``, ``make correlation-slack-LEVEL``; runs/2026-12-26-final-signoff.rst

@@ -305,7 +305,7 @@ The plan estimated a slice at about 24,000 cells of about 0.1 um2 (2,400 um2). S
 
 The first placement of the slice gave 4,083 um2 of cells, taps and SRAMs, with about 300 um2 of SRAM hold buffers and clock tree still to come. At 53% that gave a core of 62.154 x 133.11 um (die 63.234 x 134.19 um, 8,485 um2), the outline declared at RTL freeze. The routed slice of 838a33c filled only 50.8% of it, since the tree and repair added less than planned (4,203 um2 in all).
 
-The outline was therefore set once more from that routed slice, on the frozen netlist: 4,203 um2 at 53% is a core of 7,930 um2. The width holds the two SRAM columns and the logic between them and stays, so that the top keeps its width, and the core is cut to 473 rows: 62.154 x 127.71 um (die 63.234 x 128.79 um, 8,144 um2). The height still holds the three SRAMs of a column and the interface strip along the south edge. On this outline placement gives 4,096 um2 and the routed slice 4,215 um2, 53.1% of the core.
+The outline was therefore set once more from that routed slice, on the frozen netlist: 4,203 um2 at 53% is a core of 7,930 um2. The width holds the two SRAM columns and the logic between them and stays, so that the top keeps its width, and the core is cut to 473 rows: 62.154 x 127.71 um (die 63.234 x 128.79 um, 8,144 um2). The height still holds the three SRAMs of a column and the interface strip along the south edge. On this outline the routed slice of 647a777 came to 4,215 um2, 53.1% of the core, and the final slice of 26d35d7, with fewer hold buffers, to 52.5%.
 
 Top outline
 ~~~~~~~~~~~
@@ -333,20 +333,20 @@ The RTL is frozen as of commit 2cc050a, the last change to rtl/. After freeze an
      - 8,143.9
      - 62.154 x 127.710
      - 7,937.7
-     - 53.1% (cells, taps and SRAMs over the core)
+     - 52.5% (cells, taps and SRAMs over the core)
    * - lock_coordinator
      - 398.466 x 156.060
      - 62,184.6
      - 397.386 x 154.980
      - 61,587.0
-     - TOPUTIL (cells, taps, SRAMs and slices over the core)
+     - 67.7% (cells, taps, SRAMs and slices over the core)
 
 Both cores sit 0.54 um, two rows, inside the die. The slice's core was derived from its routed layout as above. The top's width is the ingress zone, four slices with three channels and the merge zone, and its height the slice height with the corridor (see Top outline).
 
 Planned size
 ~~~~~~~~~~~~
 
-The plan estimated 24,000 cells for a slice and 16,000 for the top, which with four slices is the statement of work's block of about 112,000 instances plus 28 SRAM macros. Both estimates are off, and the frozen RTL at ``GRANT_QUEUE_DEPTH`` 24 sets the planned size instead. Synthesized cells are standard cells of the slow-corner netlist, SRAMs and slices aside. Placed instances are those of the final layouts of 838a33c, without fill and decap cells, and ``make instances`` counts both again on any later layout.
+The plan estimated 24,000 cells for a slice and 16,000 for the top, which with four slices is the statement of work's block of about 112,000 instances plus 28 SRAM macros. Both estimates are off, and the frozen RTL at ``GRANT_QUEUE_DEPTH`` 24 sets the planned size instead. Synthesized cells are standard cells of the slow-corner netlist, SRAMs and slices aside. Placed instances are those of the final layouts of 26d35d7, without fill and decap cells, and ``make instances`` counts both again on any later layout.
 
 .. list-table::
    :header-rows: 1
@@ -361,53 +361,53 @@ The plan estimated 24,000 cells for a slice and 16,000 for the top, which with f
      - 112,000
    * - synthesized cells
      - 11,813
-     - 36,240
-     - 83,492
+     - 36,312
+     - 83,564
    * - of them flip-flops
      - 4,171
      - 11,527
      - 28,211
    * - placed logic cells
-     - 12,257
-     - 36,852
-     - 85,880
+     - 12,268
+     - 36,768
+     - 85,840
    * - taps and end caps
-     - 1,293
-     - 4,068
-     - 9,240
+     - 1,235
+     - 3,951
+     - 8,891
    * - clock buffers
-     - 204
-     - 898
-     - 1,714
+     - 197
+     - 1,043
+     - 1,831
    * - hold buffers
-     - 834
-     - 4,364
-     - 7,700
+     - 273
+     - 2,456
+     - 3,548
    * - other repair buffers
-     - 413
-     - 7,611
-     - 9,263
+     - 565
+     - 6,580
+     - 8,840
    * - port and scan-out buffers
-     - 178
-     - 597
-     - 1,309
+     - 179
+     - 595
+     - 1,311
    * - placed instances
-     - 15,179
-     - 54,390
-     - 115,106
+     - 14,717
+     - 51,393
+     - 110,261
    * - SRAM macros
      - 6
      - 4
      - 28
 
-Placed logic cells are the synthesized cells as placed, with scan flip-flops in place of plain ones, and the logic and tie cells that repair added (663 in a slice, 1,212 at the top). Clock buffers include the buffer of each SRAM. Other repair buffers are those of slew, load and setup repair.
+Placed logic cells are the synthesized cells as placed, with scan flip-flops in place of plain ones, and the logic and tie cells that repair added (627 in a slice, 1,115 at the top). Clock buffers include the buffer of each SRAM. Other repair buffers are those of slew, load and setup repair.
 
 Both estimates counted logic per operation, but the size of each level is set by the state that it keeps in flip-flops:
 
 - A slice keeps its rows and waiters in its six SRAMs, and the pipeline around them is small. Of its 4,171 flip-flops, 2,824 are in the grant queue (24 entries of 112 bits), 382 in the row pipeline, 330 in the statistics counters and 306 in the wait queue. With every function in place it comes to 49% of its estimate.
 - The top keeps its queues in flip-flops. Of its 11,527, 6,305 are in the merge (3,072 of them the commit table's 16 entries of eight 24-bit keys, 1,724 the four grant-lane FIFOs and 519 the fifth-lane FIFO), 3,758 in ingress (3,060 in the lane queues and 512 in the context free maps), and 544 and 515 in the response and header ports (a 256-bit register and its skid entry each). The flip-flops alone are 72% of the estimate, and the top comes to 2.3 times it.
 
-The block synthesizes to 75% of 112,000 cells. Placement adds 29,226 instances (taps, the clock tree, hold, repair and port buffers), 35% of the synthesized cells, so the placed block is 3% over the statement of work's figure. We neither pad the slice nor cut function to meet the estimates.
+The block synthesizes to 75% of 112,000 cells. Placement adds 26,697 instances (taps, the clock tree, hold, repair and port buffers), 32% of the synthesized cells, so the placed block is 1.6% under the statement of work's figure. We neither pad the slice nor cut function to meet the estimates.
 
 Port budgets
 ~~~~~~~~~~~~
