@@ -112,7 +112,7 @@ Settings of each level
    * - ``die``, ``core``
      - 63.234 x 134.190 um, core 0.54 um inside
      - 394.902 x 161.460 um, core 0.54 um inside
-     - slice: 4,083 um2 of cells, taps and SRAMs at the first placement and about 300 um2 to come, at 53%, with the height of three SRAMs and the interface strip. Top: ingress zone, four slices, three channels and the merge zone across, slice and corridor in height. No rail ends on the die edge.
+     - slice: 4,203 um2 of cells, taps and SRAMs on the routed slice of 838a33c at 53%, 473 rows, with the height of three SRAMs and the interface strip, and about 120 um2 to come after placement. Top: ingress zone, four slices, three channels and the merge zone across, slice and corridor in height, 3.56 um wider than at RTL freeze to give the zones back the area that the lower slice took. No rail ends on the die edge.
    * - ``utilization_target``, ``utilization_tolerance``, ``area_to_come``
      - 0.53, 0.03, 300 um2
      - none
@@ -234,12 +234,12 @@ Scan
 
 Every flop but the synchronizer stages becomes its scan twin right after the floorplan (``DFFHQNx1`` to ``x3`` become ``SDFHx1`` to ``x3`` of the same flavour, under the same name), with SE on ``scan_en``. Synthesis keeps ``lock_sync`` as a module until the netlist is written and lists its instances in ``1_synth.sync.txt``, which is how the swap finds the synchronizers.
 
-After global placement the chains are stitched by location. The flops of each clock domain are cut into strips of equal count from west to east, and each strip runs up one side and back down. SDFH has only QN, so every link inverts. At the top the RTL already threads each core chain through the four slices, and the top's own flops go between the last slice and ``scan_out``. Flops stitched by location sit on different leaves, and each such link costs hold buffers, so after the tree each chain keeps its flops, its first and its last, and the flops between are regrouped by leaf clock net. That took the top from 15,618 hold buffers to 4,598.
+After global placement the chains are stitched by location. The flops of each clock domain are cut into strips of equal count from west to east, and each strip runs up one side and back down. SDFH has only QN, so every link inverts. At the top the RTL already threads each core chain through the four slices, and the top's own flops go between the last slice and ``scan_out``. Flops stitched by location sit on different leaves, and each such link costs hold buffers, so after the tree each chain keeps its flops, its first and its last, and the flops between are regrouped by leaf clock net. Each chain visits its leaf groups in a walk down the balanced tree, the children of each buffer from the earliest arrival at the fast corner to the latest, so that most links join leaves of one parent. That took the top from 15,618 hold buffers to 4,598 with the leaf groups alone, and to 2,456 on the final layout with the walk and the hold repair below.
 
 Power grid
 ----------
 
-Rails run on M1 and M2 at every row. The slice has M5 straps 0.216 um wide every 5.4 um, which also carry its supply pins. The top adds an M8 and M9 mesh across the die, which joins each slice's M5 pins through M6 and M7, with its pins on M9. The generator's own cut pitches break the deck, so the M8 to M9 vias take a pitch of 0.114 um, and the stacks from M5 to M8 a pitch of 0.078 um with at most eight rows, since the M6 landing may be at most 0.64 um across. The SRAMs' M4 supply pins are 0.096 um high, and the generator lands its two-cut vias on them with M4 of that height, which the deck forbids (M4.W.3), so each is replaced by two one-cut vias. The stage ends with a grid check of both nets and fails on any supply pin off its net.
+Rails run on M1 and M2 at every row. The slice has M5 straps 0.216 um wide every 5.4 um, which also carry its supply pins. Sign-off takes a block's current in at the middle of each pin shape, so each strap is cut into pieces of 10.8 um, two of the top's M8 pitches, centred on the top's M8 straps of its net, and neighbouring straps are cut at alternate landings so that the rails join every piece (``pdn_pin_pieces``). The top adds an M8 and M9 mesh across the die, which joins each slice's M5 pieces at their middles through M6 and M7, with its pins on M9; it reads the pieces' middles by query and sets its M8 offset from them (``pdn_block_landing``), and fails if a VDD strap misses them. The top's feed points are written into its sign-off configuration from this grid by ``make feed-points``, and ``make feed-points-check`` fails when they are stale. The generator's own cut pitches break the deck, so the M8 to M9 vias take a pitch of 0.114 um, and the stacks from M5 to M8 a pitch of 0.078 um with at most eight rows, since the M6 landing may be at most 0.64 um across. The SRAMs' M4 supply pins are 0.096 um high, and the generator lands its two-cut vias on them with M4 of that height, which the deck forbids (M4.W.3), so each is replaced by two one-cut vias. The stage ends with a grid check of both nets and fails on any supply pin off its net.
 
 Repair
 ------
@@ -247,9 +247,11 @@ Repair
 Repair runs at four stages, with the measured layer values of ``flow/layer_rc.tcl`` in place of the platform's on M2 to M5:
 
 - detailed placement: port buffers, design repair (slew, load, fan-out) and setup repair on placement parasitics;
-- clock tree: design repair, setup repair keeping 40 ps and hold repair keeping 5 ps at the fast corner;
+- clock tree: design repair, setup repair keeping 40 ps and hold repair keeping 5 ps at the fast corner, which pads only the ends under that margin;
 - global route: the same on global-route parasitics, keeping 10 ps of setup, then an incremental global route;
 - ECO: rounds on extracted wires (below).
+
+Every design repair keeps 5% of each slew limit in hand (``slew_margin``), since sign-off's extraction reads about twice the flow's via resistance. The routed stages extract with ``-for_timing``, without which the router's extraction reaches the timer only through a SPEF written and read back, and the slice's timing views were once written without wires.
 
 The detailed placement, clock tree, global route and ECO stages check the SLVT share and stop over 25%. At the top, repair leaves nets into and over the slices without buffers against switching neighbours (``block_noise_repair``).
 
