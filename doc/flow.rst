@@ -133,6 +133,10 @@ Settings of each level
      - 
      - 0%
      - at 35% global placement put 1,086 commit-table cells in the corridor, whose nets overflowed its horizontal tracks under the third and fourth slices
+   * - ``strip_density``
+     - 
+     - 0%
+     - left open, the strip above the slices took the queues of the third and fourth lanes (506 flops) on the 156 um high top, and the clock trunk followed them over the slices
    * - ``macro_master``, ``macro_stack``, ``macro_columns``
      - six SRAMs in a west (mirrored) and an east column, row banks lowest
      - four context SRAMs in two stacks of two at the west (mirrored) and east sides of the merge zone
@@ -153,6 +157,10 @@ Settings of each level
      - 25 um
      - 25 um
      - the platform's tap distance
+   * - ``pdn_pin_pieces``, ``pdn_block_landing``
+     - pieces of 10.8 um, VDD centred 2.7 um above the origin
+     - M8 aligned to the pieces' middles
+     - sign-off takes a block's current at the middle of each pin shape; with whole pins the top read 4.78% against 1.5%
    * - ``pdn_pin_layers``, ``pdn_straps``
      - M5; M5 straps 0.216 um every 5.4 um
      - M9; M5 straps in zones and channels, M8 and M9 straps 1.6 um every 5.4 um
@@ -189,6 +197,10 @@ Settings of each level
      - 40 ps, 10 ps
      - 40 ps, 10 ps
      - 40 ps is the most that routing and extraction took from the slice's 500 worst endpoints after the tree. With 10 ps at the tree, only 67% of them stayed within it.
+   * - ``slew_margin``
+     - 5%
+     - 5%
+     - sign-off's extraction reads about twice the flow's via resistance, and one pin of the top was 1.2 ps over its 320 ps limit
    * - ``hold_margin``
      - 5 ps
      - 5 ps

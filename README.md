@@ -4,57 +4,61 @@ The lock coordinator is the two-phase-locking engine of one pipeline of a databa
 
 ![lock_coordinator](runs/img/lock_coordinator.png)
 
-The routed top of 838a33c, drawn by `flow/picture.tcl` and scaled with ImageMagick: ingress at the west end, the four slices, the merge zone with its two stacks of context SRAMs at the east end, and the clock corridor along the south edge.
+The routed top of 26d35d7, drawn by `flow/picture.tcl` and scaled with ImageMagick: ingress at the west end, the four slices, the merge zone with its two stacks of context SRAMs at the east end, and the clock corridor along the south edge.
 
-This repository holds the RTL and its testbenches, the constraints by mode, the team's own Tcl flow from synthesis to GDS, the sign-off configuration, the documents and the run records. It is **not signed off**: the slice passes its whole sign-off, and the top's only open check is its static IR drop, whose figure is set by how sign-off models the slices' current rather than by the grid (see Status).
+This repository holds the RTL and its testbenches, the constraints by mode, the team's own Tcl flow from synthesis to GDS and hand-off views, the sign-off configuration, the documents and the run records. Release 1.0 is described in [doc/release-1.0.rst](doc/release-1.0.rst). Both levels are **signed off**: `signoff run --release` gives SIGNOFF PASS for the slice and for the top on the layouts of 26d35d7, and the pending list is empty. What remains open is listed under Status.
 
 ## Targets and results
 
-The figures come from the layout of 838a33c (RTL frozen at 2cc050a), built from a clean clone and judged by both whole sign-off runs, made with `--record`, and by the project's own scripts on the same tree (runs/2026-12-26-layer-values.rst). The bump plan is that of 5e85d21 (runs/2026-12-26-top-drop.rst). A whole `make signoff` from a clean clone at d05de69 then rebuilt both GDS files byte for byte, gave the same verdicts (slice SIGNOFF PASS with 28 checks, top SIGNOFF OPEN with 28 checks passing and the drop open), passed every own script and failing case, and exited 0 (56 min). Every SRAM figure rests on the SRAM's typical-only timing view and is an estimate.
+The figures come from the layouts of 26d35d7 (RTL frozen at 2cc050a; outlines of the specification's RTL freeze section, from 647a777 and 857b66d), judged by the release runs of both levels (`signoff run --release`), whose figures were recorded first in runs of their own (runs/2026-12-26-final-signoff.rst), and by the project's own scripts on the same build. Every SRAM figure rests on the SRAM's typical-only timing view and is an estimate.
 
 | target | required | lock_slice | lock_coordinator |
 | --- | --- | --- | --- |
-| sign-off (`signoff run`) | SIGNOFF PASS | **PASS** (28 checks) | **OPEN**: 28 checks pass, the drop is open (`tool:` row) |
-| setup at SS, 5% OCV, 35 ps uncertainty | slack >= 0 at 1176 ps | +34.9 ps, TNS 0 | +133.5 ps, TNS 0; flat across the hierarchy +26.9 ps (a path inside a slice) |
-| hold at FF, 8 ps uncertainty | slack >= 0 | +8.2 ps (func and shift) | +8.5 ps; flat +4.5 ps |
-| insertion delay | slice <= 350 ps; clk to any sink <= 595 ps | 218 / 160 / 130 ps at SS / TT / FF | at most 443 / 335 / 276 ps, flat, at SS / TT / FF |
+| sign-off (`signoff run --release`) | SIGNOFF PASS | **PASS** (29 checks) | **PASS** (30 checks) |
+| setup at SS, 5% OCV, 35 ps uncertainty | slack >= 0 at 1176 ps | +45.2 ps, TNS 0 | +82.3 ps, TNS 0; flat across the hierarchy +36.6 ps (a path inside a slice) |
+| hold at FF, 8 ps uncertainty | slack >= 0 | +9.7 ps (func and shift) | +2.2 ps; flat +0.5 ps (``hdr_data[243]`` into the header port's skid register) |
+| insertion delay | slice <= 350 ps; clk to any sink <= 595 ps | 221 / 165 / 134 ps at SS / TT / FF | at most 392 / 294 / 242 ps, flat, at SS / TT / FF |
 | header input / response output delay | 530 ps / 470 ps from mean clock arrival | (lane budgets of 650 ps and 800 ps kept by the top) | in the SDC; met in the slack check |
-| SLVT share | <= 25% of cells | 1.8% | 7.0% |
-| slice utilization | 53% | 50.8% (target 53% within 3 points) | |
+| SLVT share | <= 25% of cells | 2.7% | 5.0% |
+| slice utilization | 53% (within one point) | 52.5% of a 7,937.7 um2 core | |
+| die area (limits' goals) | slice 7,990 to 8,290 um2; top <= 62,200 um2 | 8,143.9 um2 (63.234 x 128.79 um) | 62,184.6 um2 (398.466 x 156.06 um) |
 | channels between slices | <= 12 um | | 10.10 um |
-| top aspect | about 2.5:1 | | 2.45:1 (394.9 x 161.5 um) |
-| static IR drop | <= 2% per rail (0.5% slice, 1.5% top) | 0.436% VDD, 0.372% VSS | 1.34% VDD, 1.30% VSS with the slices' current along their pins (own check); sign-off's model, with it at each pin's middle, **misses**: 4.78% VDD, 2.00% VSS at the slices |
+| top aspect | about 2.5:1 | | 2.55:1 |
+| static IR drop | <= 2% per rail (0.5% slice, 1.5% top) | 0.433% (sign-off) | 0.94% VDD, 1.00% VSS (sign-off), at the east context SRAMs; the slices 2.0 mV and 2.1 mV; `make ir-spread` agrees |
 | layers | slice M1-M5, top M1-M7, M8-M9 power | M1-M5 (sign-off routing check) | M1-M7 signals, M8-M9 grid (sign-off routing check) |
 | router markers after detailed route | 0 | 0 | 0 |
 | throughput, same row | >= 1000 slots per 1000 cycles | 1000 | |
 | throughput, workload | >= 796 headers per 1000 cycles | | 1000 |
 | throughput, peak | >= 1000 headers per 1000 cycles | | 1000 |
 | request-to-grant latency | <= 10 cycles without contention | | exactly 10, asserted on every uncontended acquire |
-| pre-route R and C against OpenRCX | within 5% per layer | C within 2.6% and R within 0.1% on M2 to M5, measured from the extracted network | |
-| slack lost from clock tree to sign-off, 500 worst endpoints | within the stage margin for >= 95% | 95.2% (40 ps margin) | 100% (40 ps margin) |
-| cells at synthesis | estimate 24,000 per slice, 16,000 at the top | 11,813 (GRANT_QUEUE_DEPTH 24) | 36,240 |
+| pre-route R and C against OpenRCX | within 5% per layer | C within 1.8% and R within 0.1% on M2 to M5, measured from the extracted network | |
+| slack lost from clock tree to sign-off, 500 worst endpoints | within the stage margin for >= 95% | 100% (40 ps margin) | 99.0% (40 ps margin) |
+| cells at synthesis | estimate 24,000 per slice, 16,000 at the top | 11,813 (GRANT_QUEUE_DEPTH 24) | 36,312 |
+| placed instances, without fill | about 112,000 with four slices, and 28 SRAMs | 14,717 | 51,393; 110,261 for the block |
 
-Bench figures are from the same whole runs. Mutants: slice 30 of 30 and 19 of 20 in control logic, top 26 of 30 and 20 of 20. Coverage: slice 100% of lines and branches, top 99.7% of lines and 99.6% of branches.
+Mutants: slice 30 of 30 and 19 of 20 in control logic, top 29 of 30 and 20 of 20 with the RTL-only bench (26 of 30 at a release, which counts the design's own bench alone). Coverage: slice 100% of lines and branches, top 99.7% of lines and 99.6% of branches. Hold buffers: slice 273, top 2,456 (834 and 4,364 on the layout of 838a33c).
 
 ## Status
 
 Closed:
 
-- The specification, the interface and the review table, with every finding of the plan's review, of a second reading, of a review of the revised specification and of the protocol models.
+- The specification, the interface and the review table, with every finding of the plan's review, of a second reading, of a review of the revised specification, of the protocol models and of the first full pass (F1 to F6).
 - Two Murphi models (`make model`), the reference model and self-checking benches at both levels, passing in sign-off's simulator with their three figures.
-- Full-size RTL of both levels. **RTL freeze** is declared at 2cc050a, the last change to rtl/; the outlines that go with it are in the specification (RTL freeze). After freeze an RTL change needs a reason from a report, a review finding or a failing test, named in its commit.
-- Scan: 8 chains per slice, 8 core chains and a timestamp chain at the top, no chain ending on a synchronizer. The chain walk and the scan shift simulation (`make scan-shift-LEVEL`) pass on both routed levels. Chains are regrouped by leaf clock net after the tree, which took the top from 15,618 hold buffers to 4,598 (4,364 on the layout of 838a33c).
-- Both levels routed to GDS from a clean clone with no router marker and no deck marker beyond stock, flat timing and every target script passing. `make signoff` runs the whole chain from a clean checkout and fails where a check fails.
-- The slice is signed off: SIGNOFF PASS on the layout of 838a33c, as on a8b9304 before it.
-- The pre-route layer values agree with OpenRCX on the signed-off slice within 2.6% (C) and 0.1% (R) on every layer. Each layer's capacitance is measured from the extracted network, node by node, since a fit over nets moved by up to 8% with the sample alone (runs/2026-12-25-correlation.rst).
-- CI runs benches, coverage and mutants of both levels, the slice's flow with its equivalence proof, early sign-off of both levels, the floorplan and scan check and the four-state check (12 min 35 s from a clean clone at ccf880f, with an empty HOME).
+- Full-size RTL of both levels. **RTL freeze** is declared at 2cc050a, the last change to rtl/. After freeze an RTL change needs a reason from a report, a review finding or a failing test, named in its commit. The outlines were set once more on the frozen netlist, so that the slice meets 53%: they hold from 647a777 (the slice) and 857b66d (the top's width), and are in the specification (RTL freeze).
+- The top's static drop: the slice's M5 supply pins come in pieces of 10.8 um, each centred on one of the top's M8 straps of its net, so sign-off's model takes each piece's current in where the top lands on it (runs/2026-12-26-pin-pieces.rst). `make ir-spread` remains as a cross-check.
+- Scan: 8 chains per slice, 8 core chains and a timestamp chain at the top, no chain ending on a synchronizer. Chains visit their leaf groups in a walk down the clock tree, and hold repair before routing pads only failing ends (runs/2026-12-26-hold-buffers.rst). The chain walk and the scan shift simulation (`make scan-shift-LEVEL`) pass on both routed levels.
+- Both levels routed to GDS with no router marker and no deck marker beyond stock; flat timing, every target script and the floorplan check pass. `make signoff` runs the whole chain from a clean checkout and fails where a check fails.
+- The layer values and the slack lost from the tree to sign-off meet their bars on the final layouts.
+- The hand-off views (`make handoff`), their manifest and the integrator's check (`make handoff-check`); the kit set-up check (`make kit-check`); the flow note (doc/flow.rst); the planned size (`make instances`, specification, Planned size).
+- CI runs benches, coverage and mutants of both levels, the slice's flow with its equivalence proof, early sign-off of both levels, the kit check, the floorplan and scan check and the four-state check (CITIME).
 
 Open:
 
-- **The design is not signed off.** Sign-off's drop check of the top reads 4.78% on VDD and 2.00% on VSS at the slices, against 1.5% (pending row `lock_coordinator:ir`, with a reason that starts with `tool:`). It takes each slice's 80 mA in at the middle of each of its M5 supply pins, where the slice draws it along the whole pin, and the 0.216 um pin and the one stack that the deck allows there cost 3.4% even with feed points on every M9 strap. `make ir-spread`, an OpenROAD analysis of the routed top that takes the current in along the pins in 5.4 um segments, stands in for it and passes: 1.34% on VDD and 1.30% on VSS, at the east context SRAMs (runs/2026-12-26-top-drop.rst, runs/2026-12-26-layer-values.rst). With each pin left whole it gives sign-off's figures, and fails. Every other check of the top passes.
-- Five mutants survive the benches (one control mutant of the slice, four of the top), although sign-off's mutant check passes at both levels. They are listed in the test plan (tb/README.rst, Surviving mutants) and still need tests.
-- Both levels are off their cell estimates: the slice is at half of 24,000 with every function in place, and the top at 2.3 times 16,000, mostly flip-flops of the lane queues, commit table and merge FIFOs.
-- The locked `cells` limits are ceilings at twice the specification's estimates, as their comments now say. The estimates themselves are off (above), and the specification must still give the corrected planned size.
+- Two mutants survive and are listed as equivalent, since they change no port and no register that is used: slice 108 and top 27 (tb/README.rst, Surviving mutants). Top mutants 4, 13 and 14 are killed only by the RTL-only bench, which sign-off does not count at a release.
+- Hold at the header inputs is thin: flat timing leaves +0.5 ps at `hdr_data[243]` at the fast corner, and 1,839 of the top's 2,456 hold buffers sit on functional ports, because the header port's registers are clocked about 51 ps after the register that the port budget counts from. Balancing those leaves was not done in this pass (runs/2026-12-26-hold-buffers.rst).
+- Both levels are off the plan's cell estimates (slice 49%, top 2.3 times); the specification records the planned size instead (Planned size).
+- Flat timing reports insertion in the functional mode only, and not that of `ts_clk`. The top's floorplan check runs in `make check-floorplan` but not in CI, and the slice's equivalence proof in CI has no failing case of its own. Lockup latches were not tried.
+- Every SRAM figure is an estimate (typical-only timing view, 4 mW a macro). The hand-off Liberty covers the functional mode only.
 
 ## Documents
 
@@ -62,12 +66,14 @@ Open:
 - [doc/interface.rst](doc/interface.rst): ports, formats, registers and ordering rules, enough to verify from.
 - [doc/design_review.rst](doc/design_review.rst): the review findings with their fixes and the tests that cover them.
 - [doc/integration.rst](doc/integration.rst): notes for chip integration.
+- [doc/flow.rst](doc/flow.rst): the flow, its stages, settings and own checks, and its two measured results.
+- [doc/release-1.0.rst](doc/release-1.0.rst): release 1.0, what is signed off and what is open.
 - [tb/README.rst](tb/README.rst): the test plan. [model/README.rst](model/README.rst): the protocol and pipeline models.
 - [runs/runs.rst](runs/runs.rst): the table of runs, with a record of each run that decided something.
 
 ## Tools
 
-The project needs the installed `signoff` command, which is its sign-off (only SIGNOFF PASS signs a level off; where its drop check can't judge the top, `make ir-spread` stands in, as Status says), and the synthesis, place-and-route, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), with OpenROAD, Verilator, KLayout and the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`). Every command line of those tools stands in `tools/`. `make model` also needs Debian's `rumur`.
+The project needs the installed `signoff` command, which is its sign-off (only SIGNOFF PASS signs a level off), and the synthesis, place-and-route, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), with OpenROAD, Verilator, KLayout and the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`). Every command line of those tools stands in `tools/`. `make model` also needs Debian's `rumur`.
 
 ## Use
 
@@ -76,7 +82,10 @@ The project needs the installed `signoff` command, which is its sign-off (only S
 | `make ci` | the test command: benches, coverage and mutants of both levels, the slice through global placement with its equivalence proof and early sign-off of both levels, the floorplan and scan check, and the four-state check |
 | `make flow` | both levels through detailed placement |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff` and the project's own scripts |
-| `make ir-spread` | the top's static drop with each slice's current taken in along its supply pins, from sign-off's power report |
+| `make ir-spread` | the top's static drop with each slice's current taken in along its supply pins, from sign-off's power report (a cross-check of sign-off's figure) |
+| `make handoff`, `make handoff-check` | the hand-off views of both levels in build/handoff with their manifest, and the integrator's check of them |
+| `make feed-points`, `make feed-points-check` | the top's feed points written into its sign-off configuration from its grid, and the check that they are current |
+| `make kit-check`, `make instances`, `make hold-buffers-LEVEL` | the kit set-up against the installed platform; cells and instances of each level; hold buffers by path class |
 | `make model` | the two Murphi models (outside CI) |
 
 CI runs `.ci/run`, which calls `make ci`.
