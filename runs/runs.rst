@@ -456,3 +456,14 @@ overwritten by the next run.
      - 0 router, 0 drc
      - 2,448 cells
      - 2026-12-26-final-signoff
+   * - final layout: record runs, then release run of the top
+     - 26d35d7
+     - top
+     - sign-off --release: PASS (30 checks); drop 0.94% / 1.00%
+     - +82.3
+     - 0
+     - +2.2
+     - not kept
+     - 0 router, 0 drc
+     - 7,888 cells
+     - 2026-12-26-final-signoff
