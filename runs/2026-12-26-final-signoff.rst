@@ -138,8 +138,19 @@ R within 0.1% on M2 to M5), slack lost from the tree to sign-off PASS
 checks), the chain walk and scan shift PASS (28,811 bits at the top,
 0 errors). ``make ir-spread`` on the release run's power report reads 0.944% and 1.000% at the same context SRAMs, and ``make ir-spread-fails`` fails with the grid fed from the west end alone (29.3% and 30.6%). The hand-off views were made from this build (``make handoff``) and ``make handoff-check`` passes: the top's Liberty agrees with flat timing within 1.1 ps at the header inputs and the response outputs at every corner (tolerance 5 ps).
 
+Clean clone
+-----------
+
+``make signoff`` from a clean clone at 71cb0a5, empty HOME: exit 0 in
+55 min 1 s. Both GDS files equal those above byte for byte; slice SIGNOFF
+PASS (28 checks) and top SIGNOFF PASS (29 checks), the lock check having no
+lock to compare in the clone. With the RTL-only bench the top's mutant
+check caught 29 of 30 (survivor 27), 26 of 30 by the design's own bench.
+The own checks gave the figures above. ``make handoff`` in that clone,
+pulled to c939944, gave a manifest equal to the committed one.
+
 Not run
 -------
 
-These runs were made in the working build, not in a clean clone; the
-clean clone's ``make signoff`` is recorded in the release note.
+The release runs were made in the working build, not in the clean clone.
+``make handoff-check`` ran in the working build only.

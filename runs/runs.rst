@@ -467,3 +467,14 @@ overwritten by the next run.
      - 0 router, 0 drc
      - 7,888 cells
      - 2026-12-26-final-signoff
+   * - make signoff from a clean clone
+     - 71cb0a5
+     - both
+     - exit 0; SIGNOFF PASS at both levels; GDS byte for byte
+     - +45.2 / +82.3
+     - 0
+     - +9.7 / +2.2
+     - not kept
+     - 0 router, 0 drc
+     - 2,448 / 7,888 cells
+     - 2026-12-26-final-signoff

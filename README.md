@@ -16,7 +16,7 @@ The figures come from the layouts of 26d35d7 (RTL frozen at 2cc050a; outlines of
 | --- | --- | --- | --- |
 | sign-off (`signoff run --release`) | SIGNOFF PASS | **PASS** (29 checks) | **PASS** (30 checks) |
 | setup at SS, 5% OCV, 35 ps uncertainty | slack >= 0 at 1176 ps | +45.2 ps, TNS 0 | +82.3 ps, TNS 0; flat across the hierarchy +36.6 ps (a path inside a slice) |
-| hold at FF, 8 ps uncertainty | slack >= 0 | +9.7 ps (func and shift) | +2.2 ps; flat +0.5 ps (``hdr_data[243]`` into the header port's skid register) |
+| hold at FF, 8 ps uncertainty | slack >= 0 | +9.7 ps (func and shift) | +2.2 ps; flat +0.5 ps (`hdr_data[243]` into the header port's skid register) |
 | insertion delay | slice <= 350 ps; clk to any sink <= 595 ps | 221 / 165 / 134 ps at SS / TT / FF | at most 392 / 294 / 242 ps, flat, at SS / TT / FF |
 | header input / response output delay | 530 ps / 470 ps from mean clock arrival | (lane budgets of 650 ps and 800 ps kept by the top) | in the SDC; met in the slack check |
 | SLVT share | <= 25% of cells | 2.7% | 5.0% |
@@ -47,10 +47,10 @@ Closed:
 - Full-size RTL of both levels. **RTL freeze** is declared at 2cc050a, the last change to rtl/. After freeze an RTL change needs a reason from a report, a review finding or a failing test, named in its commit. The outlines were set once more on the frozen netlist, so that the slice meets 53%: they hold from 647a777 (the slice) and 857b66d (the top's width), and are in the specification (RTL freeze).
 - The top's static drop: the slice's M5 supply pins come in pieces of 10.8 um, each centred on one of the top's M8 straps of its net, so sign-off's model takes each piece's current in where the top lands on it (runs/2026-12-26-pin-pieces.rst). `make ir-spread` remains as a cross-check.
 - Scan: 8 chains per slice, 8 core chains and a timestamp chain at the top, no chain ending on a synchronizer. Chains visit their leaf groups in a walk down the clock tree, and hold repair before routing pads only failing ends (runs/2026-12-26-hold-buffers.rst). The chain walk and the scan shift simulation (`make scan-shift-LEVEL`) pass on both routed levels.
-- Both levels routed to GDS with no router marker and no deck marker beyond stock; flat timing, every target script and the floorplan check pass. `make signoff` runs the whole chain from a clean checkout and fails where a check fails.
+- Both levels routed to GDS with no router marker and no deck marker beyond stock; flat timing, every target script and the floorplan check pass. `make signoff` runs the whole chain from a clean checkout and fails where a check fails: from a clean clone at 71cb0a5 it exited 0 in 55 min, both levels SIGNOFF PASS, both GDS files byte for byte those of the release runs, and `make handoff` there gave the committed manifest.
 - The layer values and the slack lost from the tree to sign-off meet their bars on the final layouts.
 - The hand-off views (`make handoff`), their manifest and the integrator's check (`make handoff-check`); the kit set-up check (`make kit-check`); the flow note (doc/flow.rst); the planned size (`make instances`, specification, Planned size).
-- CI runs benches, coverage and mutants of both levels, the slice's flow with its equivalence proof, early sign-off of both levels, the kit check, the floorplan and scan check and the four-state check (CITIME).
+- CI runs benches, coverage and mutants of both levels, the slice's flow with its equivalence proof, early sign-off of both levels, the kit check, the floorplan and scan check and the four-state check (18 min 52 s from a clean clone at c99f183 with an empty HOME, beside a whole sign-off run).
 
 Open:
 
