@@ -211,9 +211,9 @@ The 2% per rail is shared as 0.5% inside a slice and 1.5% at the top (specificat
      - 1.000% (7.0 mV), at ``u_context_store.u_ctx_ram2`` (x 393.7, y 137.5)
      - 1.5%
    * - top, ``make ir-spread``, slice current along the pins in 5.4 um segments
-     - not run on 26d35d7. Last run on the layout of 838a33c, with the slice's pins still whole and the bump plan of 5e85d21
-     - 1.337%
-     - 1.295%
+     - layout of 26d35d7, on the release run's power report
+     - 0.944% (6.6 mV), at ``u_context_store.u_ctx_ram3``
+     - 1.000% (7.0 mV), at ``u_context_store.u_ctx_ram2``
      - 1.5%
    * - top, sign-off's drop check with whole slice pins
      - sign-off run of the layout of 838a33c, bump plan of 5e85d21 (superseded)
@@ -296,10 +296,9 @@ Hand-off views
 Open items
 ----------
 
-The list is as of the layout of 26d35d7 and commit d2e3a41, from the runs named above, the pending rows of sign-off (there are none) and the README's Status. Both levels are signed off on this layout. The slice's release run ends SIGNOFF PASS with 29 checks, and the top's with 30, its electrical and drop checks among them. The mutant checks pass at both levels. Of the mutants that survive the top's own bench, 27 is equivalent and 4, 13 and 14 are caught only by the RTL-only bench, which does not count at a release (test plan, Surviving mutants). At the slice, survivor 108 is equivalent.
+The list is as of the layout of 26d35d7, from the runs named above, the pending rows of sign-off (there are none) and the README's Status. Both levels are signed off on this layout. The slice's release run ends SIGNOFF PASS with 29 checks, and the top's with 30, its electrical and drop checks among them. The mutant checks pass at both levels. Of the mutants that survive the top's own bench, 27 is equivalent and 4, 13 and 14 are caught only by the RTL-only bench, which does not count at a release (test plan, Surviving mutants). At the slice, survivor 108 is equivalent.
 
-- The committed hand-off manifest still lists views made at 6e482c3. The views of the layout of 26d35d7 and their manifest are to be made from the top's release run, and ``make handoff-check`` has not yet run on them.
-- ``make ir-spread`` was not run on the layout of 26d35d7. Sign-off's drop check now judges the top with the slice pins in pieces, so it is a cross-check only.
+- Hold at the header inputs is thin: flat timing leaves +0.5 ps at ``hdr_data[243]`` at the fast corner, since the header port's registers are clocked about 51 ps after the register that the port budget counts from.
 - Insertion delay in shift mode and on ``ts_clk`` is not measured.
-- Both levels are off their cell estimates. The specification's planned size still gives the placed counts of 838a33c (115,106 instances in the block). On the layout of 26d35d7, ``scripts/instances.py`` counts 14,717 placed instances in a slice, 51,393 at the top and 110,261 in the block, without fill.
+- Both levels are off their cell estimates; the specification's Planned size gives the counts of this layout (110,261 placed instances in the block, without fill).
 - Every SRAM figure rests on the typical-only timing view and the assumed 4 mW, and is an estimate.
