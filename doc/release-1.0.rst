@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is the commit that adds this note. Its layouts are those of
+Release 1.0 is the commit that last changes this note, on main. Its layouts are those of
 the flow of 26d35d7, with the RTL frozen at 2cc050a, and its hand-off
 views are listed with their SHA-256 in handoff/manifest.sha256. It
 delivers the block (RTL, constraints, layouts and hand-off views of
