@@ -138,6 +138,13 @@ R within 0.1% on M2 to M5), slack lost from the tree to sign-off PASS
 checks), the chain walk and scan shift PASS (28,811 bits at the top,
 0 errors). ``make ir-spread`` on the release run's power report reads 0.944% and 1.000% at the same context SRAMs, and ``make ir-spread-fails`` fails with the grid fed from the west end alone (29.3% and 30.6%). The hand-off views were made from this build (``make handoff``) and ``make handoff-check`` passes: the top's Liberty agrees with flat timing within 1.1 ps at the header inputs and the response outputs at every corner (tolerance 5 ps).
 
+.. image:: img/lock_coordinator.png
+
+.. image:: img/lock_slice_routed.png
+
+The routed top and slice of 26d35d7 (``make routed_picture-LEVEL``, scaled
+with ImageMagick); the top's VDD drop map is in the pin pieces' record.
+
 Clean clone
 -----------
 
