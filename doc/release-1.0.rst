@@ -25,7 +25,7 @@ after the figures had been recorded in runs of their own
    * - lock_coordinator
      - SIGNOFF PASS, 30 checks passed; not applicable: frozen, antenna, rebuilt, faults
 
-Sign-off's pending list (signoff/pending) is empty. tb/pending lists the mutants that survive: slice 108 and top 27, which no test can catch, and top 4, 13 and 14, which the RTL-only bench catches but a release does not count.
+signoff/pending holds no row of a sign-off check; the release runs were made with it empty. Under the project's own keys it now lists the mutants that survive: slice 108 and top 27, which no test can catch, and top 4, 13 and 14, which the RTL-only bench catches but a release does not count.
 
 Targets
 -------

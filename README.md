@@ -6,7 +6,7 @@ The lock coordinator is the two-phase-locking engine of one pipeline of a databa
 
 The routed top of 26d35d7, drawn by `flow/picture.tcl` and scaled with ImageMagick: ingress at the west end, the four slices, the merge zone with its two stacks of context SRAMs at the east end, and the clock corridor along the south edge.
 
-This repository holds the RTL and its testbenches, the constraints by mode, the team's own Tcl flow from synthesis to GDS and hand-off views, the sign-off configuration, the documents and the run records. Release 1.0, the commit that last changes [doc/release-1.0.rst](doc/release-1.0.rst), is described there. Both levels are **signed off**: `signoff run --release` gives SIGNOFF PASS for the slice and for the top on the layouts of 26d35d7, and sign-off's pending list is empty. The mutants that still survive are listed in tb/pending, and what remains open is listed under Status.
+This repository holds the RTL and its testbenches, the constraints by mode, the team's own Tcl flow from synthesis to GDS and hand-off views, the sign-off configuration, the documents and the run records. Release 1.0, the commit that last changes [doc/release-1.0.rst](doc/release-1.0.rst), is described there. Both levels are **signed off**: `signoff run --release` gives SIGNOFF PASS for the slice and for the top on the layouts of 26d35d7, and signoff/pending holds no row of a sign-off check. It lists, under the project's own keys, the mutants that still survive, and what remains open is listed under Status.
 
 ## Targets and results
 
