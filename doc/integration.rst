@@ -296,7 +296,7 @@ Hand-off views
 Open items
 ----------
 
-The list is as of the layout of 26d35d7, from the runs named above, the pending rows of sign-off (there are none) and the README's Status. Both levels are signed off on this layout. The slice's release run ends SIGNOFF PASS with 29 checks, and the top's with 30, its electrical and drop checks among them. The mutant checks pass at both levels. Of the mutants that survive the top's own bench, 27 is equivalent and 4, 13 and 14 are caught only by the RTL-only bench, which does not count at a release (test plan, Surviving mutants). At the slice, survivor 108 is equivalent.
+The list is as of the layout of 26d35d7, from the runs named above, signoff/pending (no row of a sign-off check; the surviving mutants under the project's own keys) and the README's Status. Both levels are signed off on this layout. The slice's release run ends SIGNOFF PASS with 29 checks, and the top's with 30, its electrical and drop checks among them. The mutant checks pass at both levels. Of the mutants that survive the top's own bench, 27 is equivalent and 4, 13 and 14 are caught only by the RTL-only bench, which does not count at a release (test plan, Surviving mutants). At the slice, survivor 108 is equivalent.
 
 - Hold at the header inputs is thin: flat timing leaves +0.5 ps at ``hdr_data[243]`` at the fast corner, since the header port's registers are clocked about 51 ps after the register that the port budget counts from.
 - Insertion delay in shift mode and on ``ts_clk`` is not measured.

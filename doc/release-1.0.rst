@@ -107,8 +107,9 @@ exited 0 in 55 min 1 s, 10.3 GB at most:
   views whose manifest equals handoff/manifest.sha256.
 
 CI (``.ci/run``) passed from a clean clone at c99f183 with an empty HOME
-in 18 min 52 s, beside that sign-off run. The commits after c99f183
-change documents and run records only.
+in 18 min 52 s, beside that sign-off run, and again at 1134289, with the
+surviving mutants in signoff/pending, in 13 min 29 s. The commits after
+it change documents only.
 
 Known limits
 ------------

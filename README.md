@@ -50,7 +50,7 @@ Closed:
 - Both levels routed to GDS with no router marker and no deck marker beyond stock; flat timing, every target script and the floorplan check pass. `make signoff` runs the whole chain from a clean checkout and fails where a check fails: from a clean clone at 71cb0a5 it exited 0 in 55 min, both levels SIGNOFF PASS, both GDS files byte for byte those of the release runs, and `make handoff` there gave the committed manifest.
 - The layer values and the slack lost from the tree to sign-off meet their bars on the final layouts.
 - The hand-off views (`make handoff`), their manifest and the integrator's check (`make handoff-check`); the kit set-up check (`make kit-check`); the flow note (doc/flow.rst); the planned size (`make instances`, specification, Planned size).
-- CI runs benches, coverage and mutants of both levels, the slice's flow with its equivalence proof, early sign-off of both levels, the kit check, the floorplan and scan check and the four-state check (18 min 52 s from a clean clone at c99f183 with an empty HOME, beside a whole sign-off run).
+- CI runs benches, coverage and mutants of both levels, the slice's flow with its equivalence proof, early sign-off of both levels, the kit check, the floorplan and scan check and the four-state check (13 min 29 s from a clean clone at 1134289 with an empty HOME).
 
 Open:
 
