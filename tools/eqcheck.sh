@@ -7,8 +7,10 @@ libs=$4
 shift 4
 
 # eqcheck refuses paths through a link and inputs in its own folder, so it
-# runs in the real build folder with its inputs one folder below.
-work=$(realpath build)/$level/eqcheck
+# runs in the real build folder with its inputs one folder below. A failing
+# case names its own folder in EQUIVALENCE_DIR, so that it leaves the real
+# proof's report alone.
+work=$(realpath build)/$level/${EQUIVALENCE_DIR:-eqcheck}
 rm -rf "$work"
 mkdir -p "$work/in"
 lib_flags=""
@@ -62,4 +64,32 @@ report_json: report.json
 log_file: eqcheck.log
 JOB
 cd "$work"
-eqcheck --config job.yaml
+status=0
+eqcheck --config job.yaml || status=$?
+
+# VERDICT
+# One line of our own for make to read. Exit 1 stands only for differences
+# that the report lists, and a missing or unread report is never a pass.
+python3 - "$level" "$status" report.json <<'PY'
+import json, sys
+level, status, path = sys.argv[1], int(sys.argv[2]), sys.argv[3]
+try:
+    report = json.load(open(path))
+    verdict = report["verdict"]
+    differences = report["comparison"]["differences"]
+except (OSError, ValueError, KeyError, TypeError) as error:
+    print(f"EQUIVALENCE {level}: ERROR, exit {status}, report not read ({error})")
+    sys.exit(status if status > 1 else 5)
+if status == 0 and verdict == "EQUIVALENT" and not differences:
+    print(f"EQUIVALENCE {level}: PASS")
+    sys.exit(0)
+if status == 1 and verdict == "NOT-EQUIVALENT" and differences:
+    points = ", ".join(f"{point.get('golden')} in frame {point.get('frames')}" for point in differences[:8])
+    print(f"EQUIVALENCE {level}: FAIL, differs at {points}")
+    sys.exit(1)
+if status == 2:
+    print(f"EQUIVALENCE {level}: NO ANSWER ({report.get('why') or verdict})")
+    sys.exit(2)
+print(f"EQUIVALENCE {level}: ERROR, exit {status}, verdict {verdict}")
+sys.exit(status if status > 1 else 5)
+PY
