@@ -29,6 +29,7 @@ help:
 	@echo "make picture-LEVEL                layout picture of the placed level"
 	@echo "make flow                         both levels through detailed placement, with pictures"
 	@echo "make equivalence-lock_slice       placed netlist against the RTL"
+	@echo "make equivalence-fails            the same proof on a copy with one gate changed, which must fail"
 	@echo "make early-LEVEL                  signoff --early on the placed or synthesized level"
 	@echo "make clock_tree-LEVEL, global_route-LEVEL, detail_route-LEVEL, eco-LEVEL, final-LEVEL (fill and GDS)"
 	@echo "make flat-LEVEL, targets-LEVEL    flat timing and insertion delay, targets that sign-off does not measure"
@@ -178,6 +179,16 @@ flow: $(foreach name,$(LEVELS),picture-$(name))
 equivalence-lock_slice: build/lock_slice/4_gplace.odb
 	$(EQUIVALENCE) lock_slice build/lock_slice/4_gplace.v build/lock_slice/1_synth.stages \
 	    "$$(sed -n 's/^KIT_LIBS_SLOW := //p' build/kit/kit.mk)" $(call rtl_of,lock_slice)
+
+# The same proof on a copy of the placed slice with one gate changed by
+# tests/cases/gate_swap.awk must end in a difference. No answer, a refused
+# input or a crash fails the target as well.
+equivalence-fails: build/lock_slice/4_gplace.odb
+	awk -f tests/cases/gate_swap.awk build/lock_slice/4_gplace.v > build/lock_slice/equivalence_fault.v
+	! EQUIVALENCE_DIR=equivalence_fault $(EQUIVALENCE) lock_slice build/lock_slice/equivalence_fault.v build/lock_slice/1_synth.stages \
+	    "$$(sed -n 's/^KIT_LIBS_SLOW := //p' build/kit/kit.mk)" $(call rtl_of,lock_slice) > build/lock_slice/equivalence_fault.log 2>&1
+	grep '^EQUIVALENCE lock_slice: FAIL, differs at ' build/lock_slice/equivalence_fault.log
+	@echo "equivalence: the slice with one gate changed failed the proof, as it must"
 
 # EARLY SIGN-OFF
 early-lock_slice: build/lock_slice/4_gplace.odb
@@ -476,12 +487,13 @@ signoff:
 ci-flow:
 	time $(MAKE) global_place-lock_slice
 	time $(MAKE) equivalence-lock_slice
+	time $(MAKE) equivalence-fails
 	time $(MAKE) early-lock_slice
 	time $(MAKE) views-lock_slice
 	time $(MAKE) early-lock_coordinator
 	time $(MAKE) check-floorplan-lock_slice check-floorplan-fails
 
-.PHONY: equivalence-lock_slice early-lock_slice early-lock_coordinator
+.PHONY: equivalence-lock_slice equivalence-fails early-lock_slice early-lock_coordinator
 
 # SCAN CHAINS
 # Each chain of a routed level walked from scan_out back to scan_in, through

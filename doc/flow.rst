@@ -400,7 +400,9 @@ Sign-off judges timing, DRC, LVS, electrical rules, drop, equivalence, simulatio
      - ``ci``
      - ``xcheck-fails``: the run without reset
 
-``make signoff`` runs each level to GDS and its sign-off, then every check above that it lists, with every failing case, and continues past a failure but fails at the end. ``make ci`` runs the kit check, the benches, coverage and mutants, the slice's flow through its views with the equivalence proof of the placed slice, early sign-off of both levels, the slice's floorplan check and the four-state check. The top's floorplan check runs in neither, only as ``make check-floorplan``. The equivalence proof (``make equivalence-lock_slice``) passes only on a completed proof and has no failing case of its own, and the random-start reset run (``make random-start``) runs in neither target.
+``make signoff`` runs each level to GDS and its sign-off, then every check above that it lists, with every failing case, and continues past a failure but fails at the end. ``make ci`` runs the kit check, the benches, coverage and mutants, the slice's flow through its views with the equivalence proof of the placed slice, early sign-off of both levels, the slice's floorplan check and the four-state check. The top's floorplan check runs in neither, only as ``make check-floorplan``. The random-start reset run (``make random-start``) runs in neither target.
+
+The equivalence proof of the placed slice (``make equivalence-lock_slice``) passes only on a completed proof. Its failing case, ``make equivalence-fails``, runs the same proof on a copy of the placed netlist in which ``tests/cases/gate_swap.awk`` turns the AND at the D pin of ``u_grant_queue.output_valid`` into an OR, and must see it end in a difference. An undecided proof, a refused input or a missing report fails the target, and so does a swap that no longer finds its gate, whose name synthesis gave it. CI runs the case right after the proof. At the commit of this note, with four threads, the proof took 9 s and its failing case 38 s, in which the checker found the difference at ``gnt_valid``. The same target run once on an unchanged copy failed, as it should.
 
 ``make instances`` (``scripts/instances.py``) counts the synthesized cells and flops of each level and the placed instances of its final layout (logic cells, taps, clock, hold, repair and port buffers, fill apart) and of the whole block with its four slices. It gives no verdict and fails only on a missing or unreadable input. ``make signoff`` prints it at the end, and the specification's planned size (Planned size) comes from it.
 
