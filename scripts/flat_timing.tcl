@@ -67,20 +67,23 @@ foreach side {max min} {
 }
 
 # INSERTION DELAY
-# Latest arrival of the clock at any flop or SRAM clock pin, from the clock
-# port, in the functional mode.
-if {$mode eq "func"} {
-    with_output_to_variable text { report_clock_latency -clock clk -digits 1 }
+# Latest arrival of each clock at any flop or SRAM clock pin, from its port,
+# in every mode. The limit is that of clk; ts_clk has none of its own.
+foreach clock {clk ts_clk} {
+    if {![llength [get_clocks -quiet $clock]]} continue
+    with_output_to_variable text { report_clock_latency -clock $clock -digits 1 }
     set latest ""
     foreach line [split $text \n] {
         if {![regexp {^\s+(-?[0-9.]+)\s+network latency\s+(\S+)} $line -> value pin]} continue
         if {$latest eq "" || $value > [lindex $latest 0]} { set latest [list $value $pin] }
     }
-    if {$latest eq ""} { fail "no clock latency in the report" }
+    if {$latest eq ""} { fail "no latency of $clock in the report" }
     lassign $latest value pin
-    puts $report [format "func %s insertion %.1f ps at %s, limit %.0f" $corner $value $pin $insertion_limit($level)]
-    puts [format "FLAT func %s insertion %.1f ps at %s, limit %.0f" $corner $value $pin $insertion_limit($level)]
-    if {$value > $insertion_limit($level)} { incr failures }
+    set limit [expr {$clock eq "clk" ? [format %.0f $insertion_limit($level)] : "none"}]
+    set name [expr {$clock eq "clk" ? "insertion" : "insertion $clock"}]
+    puts $report [format "%s %s %s %.1f ps at %s, limit %s" $mode $corner $name $value $pin $limit]
+    puts [format "FLAT %s %s %s %.1f ps at %s, limit %s" $mode $corner $name $value $pin $limit]
+    if {$clock eq "clk" && $value > $insertion_limit($level)} { incr failures }
 }
 close $report
 
