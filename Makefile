@@ -5,6 +5,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include tools/handoff.mk
+include tools/checks.mk
 
 LEVELS := lock_slice lock_coordinator
 PYTHON ?= python3
@@ -34,6 +35,7 @@ help:
 	@echo "make clock_tree-LEVEL, global_route-LEVEL, detail_route-LEVEL, eco-LEVEL, final-LEVEL (fill and GDS)"
 	@echo "make flat-LEVEL, targets-LEVEL    flat timing and insertion delay, targets that sign-off does not measure"
 	@echo "make hold-buffers-LEVEL           hold buffers of the routed level by path class"
+	@echo "make port-arrivals                the top's port registers' clock arrival against the port budgets' reference"
 	@echo "make ir-spread                    static drop of the top with the slices' current along their pins"
 	@echo "make feed-points                  rewrite the top's feed points in its sign-off configuration from its grid"
 	@echo "make feed-points-check            fail where those feed points are stale"
@@ -235,6 +237,21 @@ flat-fails: build/lock_slice/10_final.odb
 	grep -q '^FLAT func slow insertion' build/lock_slice/flat_faults.log
 	grep -q '^FLAT FAIL' build/lock_slice/flat_faults.log
 	@echo "flat timing: the overloaded clock root was found"
+
+# PORT REGISTERS' CLOCK
+# The top's port registers by group, their clock arrival against the
+# register that the port budgets count from, and each group's worst setup
+# and hold, from both levels' routed netlists, one mode and corner a session.
+PORT_MODES := func shift
+PORT_CORNERS := slow fast
+port-arrivals: build/lock_coordinator/10_final.odb build/lock_slice/10_final.odb
+	status=0; \
+	for mode in $(PORT_MODES); do for corner in $(PORT_CORNERS); do \
+	    LEVEL=lock_coordinator MODE=$$mode CORNER=$$corner $(PORT_ARRIVALS) > build/lock_coordinator/port_arrivals_$${mode}_$$corner.log 2>&1 || status=1; \
+	    grep -q '^ARRIVALS DONE' build/lock_coordinator/port_arrivals_$${mode}_$$corner.log || { echo "ARRIVALS FAIL: no result in $$mode at $$corner"; status=1; }; \
+	    cat build/lock_coordinator/port_arrivals_$${mode}_$$corner.txt; \
+	done; done; exit $$status
+.PHONY: port-arrivals
 
 # HOLD BUFFERS
 # The routed level's hold buffers by the endpoint they serve, with the hold
