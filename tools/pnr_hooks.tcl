@@ -16,10 +16,13 @@ proc mend_route_markers {} {
 
 # Rounds of setup, hold and limit repair on extracted wires, each routed and
 # extracted again, and taken back if it loses.
-proc repair_routed {rounds setup_margin hold_margin slew_margin rules route_args} {
+# With missed_only, its hold repair pads only the ends under the margin, as
+# repair_hold does.
+proc repair_routed {rounds setup_margin hold_margin slew_margin rules route_args {missed_only 0}} {
+    set hold_args [expr {$missed_only ? {-hold_args -hold_missed_only} : {}}]
     repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
         -extract_args [list -ext_model_file $rules] -route_args $route_args \
-        -design_args [list -slew_margin $slew_margin]
+        -design_args [list -slew_margin $slew_margin] {*}$hold_args
 }
 
 proc stream_gds {technology cells empty out} {
