@@ -19,6 +19,8 @@ BLOCKS_lock_slice :=
 BLOCKS_lock_coordinator := lock_slice
 VIEWS_lock_slice :=
 VIEWS_lock_coordinator := build/lock_slice/lock_slice.lef $(foreach corner,slow typical fast,build/lock_slice/lock_slice_$(corner).lib)
+LATENCY_lock_slice :=
+LATENCY_lock_coordinator := $(foreach corner,slow typical fast,build/lock_slice/lock_slice_$(corner).latency)
 
 .PHONY: help kit flow check-floorplan check-floorplan-fails ci-flow FORCE
 FORCE:
@@ -124,7 +126,7 @@ build/$(1)/5_dplace.odb: $(STAMPS)/$(1).detail_place.sum
 	$(call pnr,$(1),detail_place) 2>&1 | tee build/$(1)/5_dplace.log
 detail_place-$(1): build/$(1)/5_dplace.odb
 
-$(call content,$(1).clock_tree,$(FLOW_COMMON) flow/$(1).tcl flow/clock_tree.tcl flow/scan_order.tcl $(wildcard constraints/$(1)/*.sdc) build/$(1)/5_dplace.odb)
+$(call content,$(1).clock_tree,$(FLOW_COMMON) flow/$(1).tcl flow/clock_tree.tcl flow/scan_order.tcl tools/sta_hooks.tcl $(wildcard constraints/$(1)/*.sdc) build/$(1)/5_dplace.odb $(LATENCY_$(1)))
 build/$(1)/6_cts.odb: $(STAMPS)/$(1).clock_tree.sum
 	$(call pnr,$(1),clock_tree) 2>&1 | tee build/$(1)/6_cts.log
 clock_tree-$(1): build/$(1)/6_cts.odb
@@ -166,9 +168,10 @@ endef
 $(foreach name,$(LEVELS),$(eval $(call level,$(name))))
 
 # VIEWS
-# The slice's abstract and timing views come from its routed layout.
+# The slice's abstract and timing views come from its routed layout, with
+# its registers' mean clock latency at each corner for the top's tree.
 $(eval $(call content,lock_slice.views,$(FLOW_COMMON) flow/lock_slice.tcl flow/views.tcl $(wildcard constraints/lock_slice/*.sdc) build/lock_slice/10_final.odb))
-build/lock_slice/lock_slice.lef build/lock_slice/lock_slice_slow.lib build/lock_slice/lock_slice_typical.lib build/lock_slice/lock_slice_fast.lib &: $(STAMPS)/lock_slice.views.sum
+build/lock_slice/lock_slice.lef $(foreach corner,slow typical fast,build/lock_slice/lock_slice_$(corner).lib build/lock_slice/lock_slice_$(corner).latency) &: $(STAMPS)/lock_slice.views.sum
 	for corner in slow typical fast; do \
 	    CORNER=$$corner $(call pnr,lock_slice,views) 2>&1 | tee build/lock_slice/views_$$corner.log; \
 	done
@@ -492,8 +495,8 @@ signoff:
 	$(SIGNOFF) signoff/lock_slice.toml || status=1; \
 	$(MAKE) final-lock_coordinator routed_picture-lock_coordinator feed-points-check || status=1; \
 	$(SIGNOFF) signoff/lock_coordinator.toml || status=1; \
-	for level in $(LEVELS); do $(MAKE) -k flat-$$level targets-$$level scan-shift-$$level || status=1; done; \
-	$(MAKE) -k ir-spread kit-check || status=1; \
+	for level in $(LEVELS); do $(MAKE) -k flat-$$level targets-$$level scan-shift-$$level hold-buffers-$$level || status=1; done; \
+	$(MAKE) -k port-arrivals ir-spread kit-check || status=1; \
 	$(MAKE) -k flat-fails targets-fails correlation-fails correlation-rc-fails scan-shift-fails ir-spread-fails feed-points-check-fails kit-check-fails || status=1; \
 	$(MAKE) -k correlation-rc $(foreach level,$(LEVELS),correlation-slack-$(level)) || status=1; \
 	$(MAKE) instances || status=1; \

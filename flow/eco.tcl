@@ -56,7 +56,8 @@ read_constraints_propagated -extracted
 # Each round repairs, routes the touched nets again and extracts, and a
 # round that loses is taken back.
 repair_routed $flow(eco_rounds) $flow(setup_margin) $flow(hold_margin) $flow(slew_margin) $kit(rcx_rules) \
-    [list -output_drc $build/9_eco.drc.rpt -droute_time_limit $flow(route_time_limit)]
+    [list -output_drc $build/9_eco.drc.rpt -droute_time_limit $flow(route_time_limit)] \
+    [expr {[info exists flow(eco_hold_missed_only)] && $flow(eco_hold_missed_only)}]
 
 # LEFTOVER MARKERS
 set markers [mend_route_markers]

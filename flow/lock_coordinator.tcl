@@ -115,10 +115,43 @@ set flow(clock_max_skew) 30
 set flow(clock_max_slew) 60
 # The tree stage keeps 40 ps of setup in hand, the most that routing and
 # extraction took from the slice's 500 worst endpoints after the tree; the
-# later stages keep 10.
+# later stages keep 10. Hold is repaired to 6 ps here, 1 ps over the
+# target, because the flow times the slices by their views and its port
+# budgets by the top's registers alone, and flat timing put ends that the
+# flow had left at 5.0 ps at 5.01 ps.
 set flow(cts_setup_margin) 40
 set flow(setup_margin) 10
-set flow(hold_margin) 5
+set flow(hold_margin) 6
+
+# PORT AND SLICE CLOCKS
+# The builder balances a slice by its view's longest clock path, which left
+# the slices' registers 7 ps (FF) and 9 ps (SS) before the top's on average
+# in flat timing, and so pulled the mean that the port budgets count from
+# below the top's own registers, which are all the flow sees. One BUFx12f
+# ahead of each slice's clock pin puts them within about 1 ps of the top's.
+# The slice's mean register latency comes from its views.
+set flow(block_clock_buffer) BUFx12f_ASAP7_75t_L
+# The header port's registers take a branch of their own from the root
+# buffer. At the budgets' reference each hdr_data bit still needed about
+# 12 ps of hold padding at FF (about 19 ps of derate on the two clock paths,
+# which share no credit, 8 ps of uncertainty and 7 ps of hold time against
+# a 27 ps input path), so the branch aims before the mean, by the tree
+# stage's estimate, at FF and SS. Routing put the branch another 6 ps (FF)
+# and 14 ps (SS) ahead, 24 and 29 ps before the mean in flat timing, within
+# the 30 ps skew target.
+set flow(port_groups) {
+    hdr_in    {hdr_valid hdr_data[*]}
+    hdr_ready {hdr_ready}
+    rsp_out   {rsp_valid rsp_data[*]}
+    rsp_ready {rsp_ready}
+}
+set flow(port_branches) {
+    hdr_in {hdr_valid hdr_data[*]} {-17 -14}
+}
+set flow(branch_buffer) BUFx12f_ASAP7_75t_L
+set flow(delay_buffers) {BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+set flow(delay_limit) 5
+set flow(aim_tolerance) 1
 
 # REPAIR
 # Repairs keep 5% of each slew limit in hand: sign-off's extraction reads
@@ -143,6 +176,9 @@ set flow(route_adjustments) {M2-M5 0.2 M6-M7 0.1}
 set flow(macro_pin_keepout) 1
 set flow(route_time_limit) 2400
 set flow(eco_rounds) 3
+# The ECO's hold repair pads only ends under the margin. By default it also
+# padded ends that met it, 536 buffers for 8 failing ends on one build.
+set flow(eco_hold_missed_only) 1
 
 # GDS
 set flow(block_gds) {build/lock_slice/lock_slice.gds}
