@@ -288,3 +288,43 @@ The first full pass (layout of 838a33c) was read against the specification and t
      - moderate
      - Both correlation figures are measured again on the final layouts. The layer values missed on the slice of 3a010d2 (M3 and M5 C) and were measured again there; on 26d35d7 C is within 1.8%, and the slack figures are 100% and 99.0%.
      - ``make correlation-rc``, ``make correlation-slack-LEVEL``; runs/2026-12-26-final-signoff.rst
+
+Reading of release 1.0
+----------------------
+
+Release 1.0 (550e83f) was read as a hand-off, and the cases G1 to G5 came out of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The header port's registers are clocked about 51 ps after the register that the port budgets count from (its early arrival against their late one at FF), so 1,839 of the top's 2,456 hold buffers pad the header inputs, and flat hold is +0.5 ps at ``hdr_data[243]``. The class moved by hundreds between rebuilds with no change to the constraints, so the tree sets it.
+     - moderate
+     - The header port's registers take a branch of their own from the root buffer, aimed before the mean at FF and SS, and each slice's clock pin gets one buffer so that the slices' registers no longer pull the mean below the top's. The ECO pads only failing hold ends. The minimum port delays stay the specification's. In flat timing the header registers stand 24 ps (FF) and 29 ps (SS) before the mean (21 and 17 ps after it before), and flat hold is +6.2 ps at FF in both modes.
+     - ``make port-arrivals``, ``make hold-buffers-lock_coordinator``, ``make flat-lock_coordinator``; runs/2026-12-26-port-clocks.rst
+   * - G2
+     - The top reads 26 of 30 mutants at a release, one from the 85% bar. Mutants 4, 13 and 14 are caught only by the RTL-only bench, which a release does not count.
+     - moderate
+     - Open. The 1.0 bench sources are locked, so new checks would go into new bench files.
+     - tb/README.rst, Surviving mutants
+   * - G3
+     - The hand-off timing views cover the functional mode only, so scan timing at the chip has no model.
+     - minor
+     - Open.
+     - doc/integration.rst
+   * - G4
+     - Insertion delay is reported in the functional mode only, and not for ``ts_clk``.
+     - minor
+     - Flat timing reports the insertion of ``clk`` and ``ts_clk`` in both modes at every corner, with the 595 ps limit on ``clk``.
+     - ``make flat-LEVEL``; README, Targets and results
+   * - G5
+     - The CI equivalence proof has never been seen to fail on a bad netlist.
+     - minor
+     - ``make equivalence-fails`` runs the same proof on the placed slice with one AND turned into an OR ahead of ``gnt_valid``'s register, and must see a difference. CI runs it after the proof.
+     - ``make equivalence-fails`` in ``make ci``

@@ -203,8 +203,24 @@ Settings of each level
      - sign-off's extraction reads about twice the flow's via resistance, and one pin of the top was 1.2 ps over its 320 ps limit
    * - ``hold_margin``
      - 5 ps
-     - 5 ps
-     - hold inside the slice reads a few picoseconds worse in flat timing with the top than alone. At 10 ps most hold buffers went on scan links that met hold by 6 to 9 ps.
+     - 6 ps
+     - hold inside the slice reads a few picoseconds worse in flat timing with the top than alone. At 10 ps most hold buffers went on scan links that met hold by 6 to 9 ps. The top times the slices by their views and its port budgets by its own registers, and flat timing read ends that the flow had left at 5.0 ps at 5.01 ps, so it keeps 1 ps more than the 5 ps that flat timing must show.
+   * - ``block_clock_buffer``
+     - not set
+     - BUFx12f
+     - one buffer ahead of each slice's clock pin. The tree builder balances a slice by the longest clock path of its view, which left the slices' registers 7 ps (FF) and 9 ps (SS) before the top's on average once the header port had its branch, and pulled the mean that the port budgets count from below the top's own registers.
+   * - ``port_branches``, ``port_groups``
+     - not set
+     - ``hdr_in``, aimed 17 ps (FF) and 14 ps (SS) before the mean
+     - the header port's registers on a branch of their own from the root buffer (see Clock tree). ``port_groups`` names the groups whose arrivals the tree stage reports.
+   * - ``branch_buffer``, ``delay_buffers``, ``delay_limit``, ``aim_tolerance``
+     - not set
+     - BUFx12f; BUFx8, BUFx4, BUFx2; 5; 1 ps
+     - the branch's cells. BUFx8 gives the small steps, and BUFx2, whose delay grows most from FF to SS, moves the slow corner's arrival alone.
+   * - ``eco_hold_missed_only``
+     - not set
+     - 1
+     - the ECO's hold repair pads only ends under the margin. By default it padded ends that met it too, 536 buffers for 8 failing ends on one build of the top.
    * - ``block_noise_repair``
      - not set
      - 0
@@ -239,7 +255,16 @@ Clock tree
 
 The tree is built after detailed placement, with the slow and fast corners loaded. The SRAMs' ``rclk`` and ``wclk`` are taken off the clock net first, because the tree builder would put them on a tree of their own, clocked well ahead of the flops that feed them. The tree is built from a BUFx12f root with LVT BUFx4, BUFx8 and BUFx12f, at most 30 ps of skew and 60 ps of slew, with a non-default rule on the root net only. Each SRAM then gets a BUFx12f at its clock pins, driven from the net ahead of the nearest ungated leaf buffer, so it is clocked with the flops around it. At the top the tree builder counts each slice's own insertion from its timing view, so the top's registers are balanced to the slices' registers.
 
-Once the tree stands, the scan chains are regrouped by leaf (see Scan), the constraints are read again with propagated clocks, since the port budgets count from the registers' mean clock arrival, and the tree is balanced again within the same skew bound. Clock wires are estimated on M5, where the tree is routed. The flat timing check holds the insertion to 350 ps inside a slice and 595 ps from ``clk`` to any sink.
+Once the tree stands, the constraints are read again with propagated clocks, since the port budgets count from the registers' mean clock arrival, and the tree is balanced again within the same skew bound. Clock wires are estimated on M5, where the tree is routed.
+
+At the top two changes follow, both against the mean that sign-off's port budgets count from, which takes in the slices' registers. The flow sees the slices as macros, so it estimates their registers' mean as the arrival at each slice's clock pin plus the slice's mean register latency, which the slice's views stage writes for each corner (``lock_slice_CORNER.latency``).
+
+- Each slice's clock pin gets one BUFx12f ahead of it (``block_clock_buffer``), which brings the slices' registers to within about 1 ps of the top's own.
+- The registers behind the header inputs (found by query as the ends of paths from ``hdr_valid`` and ``hdr_data``, 515 of them) get a branch of their own. Their leaves are driven from one BUFx12f at the leaves' centre, and the group's registers on other leaves move to the nearest of those. The branch takes the clock from the root buffer's net through a chain of delay buffers spread along an L from the root to the branch buffer. Every chain of up to five cells, with some BUFx8 first, BUFx4 in the middle and some BUFx2 last, is tried on placement parasitics, and the chain whose arrivals come nearest the aims at FF and SS is kept. Idle clock buffers are removed, and the constraints are read again, since the budgets' reference follows the tree.
+
+The port budgets have a minimum delay of 0 from the reference register, and the reference's early clock path and a port register's late one share no common-path credit. At the reference, each ``hdr_data`` bit therefore still needed about 12 ps of hold padding at FF (19 ps of derate, 8 ps of uncertainty and 7 ps of hold time against a 27 ps input path), 257 buffers at least. The branch is aimed 17 ps (FF) and 14 ps (SS) before the mean by the tree stage's estimate, and routing put it another 6 ps and 14 ps ahead. Flat timing then reads the header registers 24 ps (FF) and 29 ps (SS) before the mean, within the tree's 30 ps skew bound and well inside sign-off's port-skew limit of 5% of the period. The tree stage writes each port group's arrival against the mean to ``6_cts.port_clocks.txt``, and ``make port-arrivals`` measures it in flat timing.
+
+Then the scan chains are regrouped by leaf (see Scan). The flat timing check holds the insertion to 350 ps inside a slice and 595 ps from ``clk`` to any sink, in both modes, and reports that of ``ts_clk``.
 
 Scan
 ----
@@ -259,7 +284,7 @@ Repair
 Repair runs at four stages, with the measured layer values of ``flow/layer_rc.tcl`` in place of the platform's on M2 to M5:
 
 - detailed placement: port buffers, design repair (slew, load, fan-out) and setup repair on placement parasitics;
-- clock tree: design repair, setup repair keeping 40 ps and hold repair keeping 5 ps at the fast corner, which pads only the ends under that margin;
+- clock tree: design repair, setup repair keeping 40 ps and hold repair keeping 5 ps (6 at the top) at the fast corner, which pads only the ends under that margin;
 - global route: the same on global-route parasitics, keeping 10 ps of setup, then an incremental global route;
 - ECO: rounds on extracted wires (below).
 
@@ -270,7 +295,7 @@ The detailed placement, clock tree, global route and ECO stages check the SLVT s
 ECO
 ---
 
-The ECO stage works on the routed layout. It first mends the markers that the detailed route left. Where a marker lies at an SRAM pin, the router had dropped a via onto the pin at the macro's edge and left an M4 patch 24 nm from the SRAM's supply strip, and chose it again in every round, so that net is routed again with M5 blocked over its pin and enters on M4. The top keeps M5 off every SRAM pin during its detailed route for the same reason. Then up to three rounds of setup, hold and limit repair run on extracted parasitics, each routed and extracted again, and a round that loses is taken back. The stage ends by mending markers once more and checking the wiring, and fails on any marker left.
+The ECO stage works on the routed layout. It first mends the markers that the detailed route left. Where a marker lies at an SRAM pin, the router had dropped a via onto the pin at the macro's edge and left an M4 patch 24 nm from the SRAM's supply strip, and chose it again in every round, so that net is routed again with M5 blocked over its pin and enters on M4. The top keeps M5 off every SRAM pin during its detailed route for the same reason. Then up to three rounds of setup, hold and limit repair run on extracted parasitics, each routed and extracted again, and a round that loses is taken back. At the top the hold repair of these rounds pads only the ends under the margin (``eco_hold_missed_only``). The stage ends by mending markers once more and checking the wiring, and fails on any marker left.
 
 Fill and GDS
 ------------

@@ -215,6 +215,8 @@ Clocking
 
 The top's clock trunk runs from ``clk`` at the middle of the south edge along the south corridor to the four slice clock pins (each at the middle of its slice's south edge) and to both zones. Insertion delay is at most 350 ps inside a slice and at most 595 ps from ``clk`` to any flip-flop or SRAM, so the top's part up to a slice pin is at most 245 ps. The top's registers are balanced to the slices' registers, because every lane runs between them. SRAM clock pins are on the register tree.
 
+The port budgets count from the register nearest the mean clock arrival, with a minimum delay of 0, and the reference's clock path shares no common-path credit with a port register's. A header register clocked at the reference would still need about 12 ps of hold delay on each ``hdr_data`` bit at FF (19 ps of derate on the two clock paths, 8 ps of uncertainty and 7 ps of hold time against a 27 ps input path). The header port's registers are therefore clocked by a branch of their own from the root, 20 to 30 ps before the mean at every corner, within the tree's 30 ps skew bound. Their input paths keep over 100 ps of setup slack at SS, so the earlier clock costs little there. Each slice's clock pin has one buffer ahead of it so that the slices' registers, which the tree builder balances by their longest clock path, stand at the top's mean rather than before it. The response port's registers stay at the mean.
+
 Register banks that load rarely (lane queue slots, commit-table entries and grant queue entries) are clocked through ``lock_clock_gate``. Its output follows the high phase of ``clk`` in every cycle whose enable (or ``scan_en``) is 1 at the rising edge, and stays low otherwise. A gated register therefore loads only at a rising ``clk`` edge, and only when enabled.
 
 Floorplan
@@ -346,7 +348,7 @@ Both cores sit 0.54 um, two rows, inside the die. The slice's core was derived f
 Planned size
 ~~~~~~~~~~~~
 
-The plan estimated 24,000 cells for a slice and 16,000 for the top, which with four slices is the statement of work's block of about 112,000 instances plus 28 SRAM macros. Both estimates are off, and the frozen RTL at ``GRANT_QUEUE_DEPTH`` 24 sets the planned size instead. Synthesized cells are standard cells of the slow-corner netlist, SRAMs and slices aside. Placed instances are those of the final layouts of 26d35d7, without fill and decap cells, and ``make instances`` counts both again on any later layout.
+The plan estimated 24,000 cells for a slice and 16,000 for the top, which with four slices is the statement of work's block of about 112,000 instances plus 28 SRAM macros. Both estimates are off, and the frozen RTL at ``GRANT_QUEUE_DEPTH`` 24 sets the planned size instead. Synthesized cells are standard cells of the slow-corner netlist, SRAMs and slices aside. Placed instances are those of the layouts of release 1.1 (the slice as in 26d35d7, the top of 1febb15), without fill and decap cells, and ``make instances`` counts both again on any later layout.
 
 .. list-table::
    :header-rows: 1
@@ -369,45 +371,45 @@ The plan estimated 24,000 cells for a slice and 16,000 for the top, which with f
      - 28,211
    * - placed logic cells
      - 12,268
-     - 36,768
-     - 85,840
+     - 36,763
+     - 85,835
    * - taps and end caps
      - 1,235
      - 3,951
      - 8,891
    * - clock buffers
      - 197
-     - 1,043
-     - 1,831
+     - 1,052
+     - 1,840
    * - hold buffers
      - 273
-     - 2,456
-     - 3,548
+     - 683
+     - 1,775
    * - other repair buffers
      - 565
-     - 6,580
-     - 8,840
+     - 6,377
+     - 8,637
    * - port and scan-out buffers
      - 179
      - 595
      - 1,311
    * - placed instances
      - 14,717
-     - 51,393
-     - 110,261
+     - 49,421
+     - 108,289
    * - SRAM macros
      - 6
      - 4
      - 28
 
-Placed logic cells are the synthesized cells as placed, with scan flip-flops in place of plain ones, and the logic and tie cells that repair added (627 in a slice, 1,115 at the top). Clock buffers include the buffer of each SRAM. Other repair buffers are those of slew, load and setup repair.
+Placed logic cells are the synthesized cells as placed, with scan flip-flops in place of plain ones, and the logic and tie cells that repair added (627 in a slice, 1,047 at the top). Clock buffers include the buffer of each SRAM. Other repair buffers are those of slew, load and setup repair.
 
 Both estimates counted logic per operation, but the size of each level is set by the state that it keeps in flip-flops:
 
 - A slice keeps its rows and waiters in its six SRAMs, and the pipeline around them is small. Of its 4,171 flip-flops, 2,824 are in the grant queue (24 entries of 112 bits), 382 in the row pipeline, 330 in the statistics counters and 306 in the wait queue. With every function in place it comes to 49% of its estimate.
 - The top keeps its queues in flip-flops. Of its 11,527, 6,305 are in the merge (3,072 of them the commit table's 16 entries of eight 24-bit keys, 1,724 the four grant-lane FIFOs and 519 the fifth-lane FIFO), 3,758 in ingress (3,060 in the lane queues and 512 in the context free maps), and 544 and 515 in the response and header ports (a 256-bit register and its skid entry each). The flip-flops alone are 72% of the estimate, and the top comes to 2.3 times it.
 
-The block synthesizes to 75% of 112,000 cells. Placement adds 26,697 instances (taps, the clock tree, hold, repair and port buffers), 32% of the synthesized cells, so the placed block is 1.6% under the statement of work's figure. We neither pad the slice nor cut function to meet the estimates.
+The block synthesizes to 75% of 112,000 cells. Placement adds 24,725 instances (taps, the clock tree, hold, repair and port buffers), 30% of the synthesized cells, so the placed block is 3.3% under the statement of work's figure. Release 1.0 placed 1,972 more at the top, most of them hold buffers on the header inputs. We neither pad the slice nor cut function to meet the estimates.
 
 Port budgets
 ~~~~~~~~~~~~
