@@ -41,3 +41,14 @@ proc set_block_noise_repair {on} {
 proc repair_hold {margin} {
     repair_timing -hold -hold_margin $margin -hold_missed_only
 }
+
+# Setup repair. With few_cells it keeps to steps that change a few cells at a
+# time. Otherwise, where any end misses the margin, the router sizes every
+# cell together for slack and area, on paths that met too.
+proc repair_setup {margin few_cells} {
+    if {$few_cells} {
+        repair_timing -setup -setup_margin $margin -few_cells
+    } else {
+        repair_timing -setup -setup_margin $margin
+    }
+}
