@@ -221,6 +221,10 @@ Settings of each level
      - not set
      - 1
      - the ECO's hold repair pads only ends under the margin. By default it padded ends that met it too, 536 buffers for 8 failing ends on one build of the top.
+   * - ``groute_few_cells``
+     - not set
+     - 1
+     - the global route stage's setup repair changes only a few cells at a time. By default it sizes every cell for slack and area, and at the top it took back much of what the tree stage's repair had sized for 16 ends under its margin, so that 65 of the 500 worst ends lost more than 40 ps from the tree to sign-off (87.0%).
    * - ``block_noise_repair``
      - not set
      - 0
@@ -285,7 +289,7 @@ Repair runs at four stages, with the measured layer values of ``flow/layer_rc.tc
 
 - detailed placement: port buffers, design repair (slew, load, fan-out) and setup repair on placement parasitics;
 - clock tree: design repair, setup repair keeping 40 ps and hold repair keeping 5 ps (6 at the top) at the fast corner, which pads only the ends under that margin;
-- global route: the same on global-route parasitics, keeping 10 ps of setup, then an incremental global route;
+- global route: the same on global-route parasitics, keeping 10 ps of setup, then an incremental global route. At the top the setup repair here changes a few cells at a time (``groute_few_cells``), rather than sizing every cell for slack and area;
 - ECO: rounds on extracted wires (below).
 
 Every design repair keeps 5% of each slew limit in hand (``slew_margin``), since sign-off's extraction reads about twice the flow's via resistance. The routed stages extract with ``-for_timing``, without which the router's extraction reaches the timer only through a SPEF written and read back, and the slice's timing views were once written without wires.

@@ -14,7 +14,7 @@ global_route -verbose -congestion_report_file $build/7_groute.congestion.rpt
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
 repair_design -slew_margin $flow(slew_margin)
-repair_timing -setup -setup_margin $flow(setup_margin)
+repair_setup $flow(setup_margin) [expr {[info exists flow(groute_few_cells)] && $flow(groute_few_cells)}]
 repair_hold $flow(hold_margin)
 detailed_placement -max_displacement $flow(max_displacement)
 check_placement

@@ -122,6 +122,14 @@ set flow(clock_max_slew) 60
 set flow(cts_setup_margin) 40
 set flow(setup_margin) 10
 set flow(hold_margin) 6
+# With the header branch and the slices' buffers, 16 ends of the merge zone
+# and the lane queues came to the tree stage under its 40 ps margin, and
+# its repair sized 10,120 cells for slack and area, most on paths that met.
+# The global route stage's repair, which by default also sizes every cell
+# for area, took much of that back, and 65 of the 500 worst ends lost more
+# than the margin from the tree to sign-off. The global route stage's setup
+# repair therefore changes only a few cells at a time.
+set flow(groute_few_cells) 1
 
 # PORT AND SLICE CLOCKS
 # The builder balances a slice by its view's longest clock path, which left
