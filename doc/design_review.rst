@@ -306,7 +306,7 @@ Release 1.0 (550e83f) was read as a hand-off, and the cases G1 to G5 came out of
    * - G1
      - The header port's registers are clocked about 51 ps after the register that the port budgets count from (its early arrival against their late one at FF), so 1,839 of the top's 2,456 hold buffers pad the header inputs, and flat hold is +0.5 ps at ``hdr_data[243]``. The class moved by hundreds between rebuilds with no change to the constraints, so the tree sets it.
      - moderate
-     - The header port's registers take a branch of their own from the root buffer, aimed before the mean at FF and SS, and each slice's clock pin gets one buffer so that the slices' registers no longer pull the mean below the top's. The ECO pads only failing hold ends. The minimum port delays stay the specification's. In flat timing the header registers stand 24 ps (FF) and 29 ps (SS) before the mean (21 and 17 ps after it before), and flat hold is +6.2 ps at FF in both modes.
+     - The header port's registers take a branch of their own from the root buffer, aimed before the mean at FF and SS, and each slice's clock pin gets one buffer so that the slices' registers no longer pull the mean below the top's. The ECO pads only failing hold ends. The minimum port delays stay the specification's. The global route stage sizes only a few cells at a time, so that it keeps what the tree stage sized and the slack lost from the tree to sign-off stays within the margin. In flat timing the header registers stand 23 ps (FF) and 28 ps (SS) before the mean (21 and 17 ps after it before), and flat hold is +6.2 ps at FF in both modes.
      - ``make port-arrivals``, ``make hold-buffers-lock_coordinator``, ``make flat-lock_coordinator``; runs/2026-12-26-port-clocks.rst
    * - G2
      - The top reads 26 of 30 mutants at a release, one from the 85% bar. Mutants 4, 13 and 14 are caught only by the RTL-only bench, which a release does not count.

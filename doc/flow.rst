@@ -266,7 +266,7 @@ At the top two changes follow, both against the mean that sign-off's port budget
 - Each slice's clock pin gets one BUFx12f ahead of it (``block_clock_buffer``), which brings the slices' registers to within about 1 ps of the top's own.
 - The registers behind the header inputs (found by query as the ends of paths from ``hdr_valid`` and ``hdr_data``, 515 of them) get a branch of their own. Their leaves are driven from one BUFx12f at the leaves' centre, and the group's registers on other leaves move to the nearest of those. The branch takes the clock from the root buffer's net through a chain of delay buffers spread along an L from the root to the branch buffer. Every chain of up to five cells, with some BUFx8 first, BUFx4 in the middle and some BUFx2 last, is tried on placement parasitics, and the chain whose arrivals come nearest the aims at FF and SS is kept. Idle clock buffers are removed, and the constraints are read again, since the budgets' reference follows the tree.
 
-The port budgets have a minimum delay of 0 from the reference register, and the reference's early clock path and a port register's late one share no common-path credit. At the reference, each ``hdr_data`` bit therefore still needed about 12 ps of hold padding at FF (19 ps of derate, 8 ps of uncertainty and 7 ps of hold time against a 27 ps input path), 257 buffers at least. The branch is aimed 17 ps (FF) and 14 ps (SS) before the mean by the tree stage's estimate, and routing put it another 6 ps and 14 ps ahead. Flat timing then reads the header registers 24 ps (FF) and 29 ps (SS) before the mean, within the tree's 30 ps skew bound and well inside sign-off's port-skew limit of 5% of the period. The tree stage writes each port group's arrival against the mean to ``6_cts.port_clocks.txt``, and ``make port-arrivals`` measures it in flat timing.
+The port budgets have a minimum delay of 0 from the reference register, and the reference's early clock path and a port register's late one share no common-path credit. At the reference, each ``hdr_data`` bit therefore still needed about 12 ps of hold padding at FF (19 ps of derate, 8 ps of uncertainty and 7 ps of hold time against a 27 ps input path), 257 buffers at least. The branch is aimed 17 ps (FF) and 14 ps (SS) before the mean by the tree stage's estimate, and routing put it about another 6 ps and 13 ps ahead. Flat timing then reads the header registers 23 ps (FF) and 28 ps (SS) before the mean, within the tree's 30 ps skew bound and well inside sign-off's port-skew limit of 5% of the period. The tree stage writes each port group's arrival against the mean to ``6_cts.port_clocks.txt``, and ``make port-arrivals`` measures it in flat timing.
 
 Then the scan chains are regrouped by leaf (see Scan). The flat timing check holds the insertion to 350 ps inside a slice and 595 ps from ``clk`` to any sink, in both modes, and reports that of ``ts_clk``.
 

@@ -348,7 +348,7 @@ Both cores sit 0.54 um, two rows, inside the die. The slice's core was derived f
 Planned size
 ~~~~~~~~~~~~
 
-The plan estimated 24,000 cells for a slice and 16,000 for the top, which with four slices is the statement of work's block of about 112,000 instances plus 28 SRAM macros. Both estimates are off, and the frozen RTL at ``GRANT_QUEUE_DEPTH`` 24 sets the planned size instead. Synthesized cells are standard cells of the slow-corner netlist, SRAMs and slices aside. Placed instances are those of the layouts of release 1.1 (the slice as in 26d35d7, the top of 1febb15), without fill and decap cells, and ``make instances`` counts both again on any later layout.
+The plan estimated 24,000 cells for a slice and 16,000 for the top, which with four slices is the statement of work's block of about 112,000 instances plus 28 SRAM macros. Both estimates are off, and the frozen RTL at ``GRANT_QUEUE_DEPTH`` 24 sets the planned size instead. Synthesized cells are standard cells of the slow-corner netlist, SRAMs and slices aside. Placed instances are those of the layouts of release 1.1 (the slice as in 26d35d7, the top of 23380e1), without fill and decap cells, and ``make instances`` counts both again on any later layout.
 
 .. list-table::
    :header-rows: 1
@@ -371,8 +371,8 @@ The plan estimated 24,000 cells for a slice and 16,000 for the top, which with f
      - 28,211
    * - placed logic cells
      - 12,268
-     - 36,763
-     - 85,835
+     - 36,792
+     - 85,864
    * - taps and end caps
      - 1,235
      - 3,951
@@ -383,12 +383,12 @@ The plan estimated 24,000 cells for a slice and 16,000 for the top, which with f
      - 1,840
    * - hold buffers
      - 273
-     - 683
-     - 1,775
+     - 709
+     - 1,801
    * - other repair buffers
      - 565
-     - 6,377
-     - 8,637
+     - 6,322
+     - 8,582
    * - port and scan-out buffers
      - 179
      - 595
@@ -402,7 +402,7 @@ The plan estimated 24,000 cells for a slice and 16,000 for the top, which with f
      - 4
      - 28
 
-Placed logic cells are the synthesized cells as placed, with scan flip-flops in place of plain ones, and the logic and tie cells that repair added (627 in a slice, 1,047 at the top). Clock buffers include the buffer of each SRAM. Other repair buffers are those of slew, load and setup repair.
+Placed logic cells are the synthesized cells as placed, with scan flip-flops in place of plain ones, and the logic and tie cells that repair added (627 in a slice, 1,045 at the top). Clock buffers include the buffer of each SRAM. Other repair buffers are those of slew, load and setup repair.
 
 Both estimates counted logic per operation, but the size of each level is set by the state that it keeps in flip-flops:
 

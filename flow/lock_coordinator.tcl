@@ -144,9 +144,9 @@ set flow(block_clock_buffer) BUFx12f_ASAP7_75t_L
 # 12 ps of hold padding at FF (about 19 ps of derate on the two clock paths,
 # which share no credit, 8 ps of uncertainty and 7 ps of hold time against
 # a 27 ps input path), so the branch aims before the mean, by the tree
-# stage's estimate, at FF and SS. Routing put the branch another 6 ps (FF)
-# and 14 ps (SS) ahead, 24 and 29 ps before the mean in flat timing, within
-# the 30 ps skew target.
+# stage's estimate, at FF and SS. Routing put the branch about 6 ps (FF)
+# and 13 ps (SS) further ahead, 23 and 28 ps before the mean in flat timing,
+# within the 30 ps skew target.
 set flow(port_groups) {
     hdr_in    {hdr_valid hdr_data[*]}
     hdr_ready {hdr_ready}

@@ -7,7 +7,7 @@ The port budgets count from the register nearest the mean clock arrival,
 with a minimum input delay of 0, so every input path must cover the time
 by which its register is clocked after that reference. This record gives
 the arrivals before, the ideas tried at the tree stage and through
-routing, and the layout of 1febb15 that became release 1.1.
+routing, and the layout of 23380e1 that became release 1.1.
 
 All arrivals are midway between early and late, as the SDC's helper
 measures them, in flat timing of both routed netlists with the flow's
@@ -173,6 +173,11 @@ sign-off's.
      - 62
      - 683
      - 6.16
+   * - the same, with the global route stage's setup repair changing a few cells at a time (23380e1)
+     - -23.2 / -27.7
+     - 60
+     - 709
+     - 6.2
 
 What each step showed:
 
@@ -200,13 +205,30 @@ What each step showed:
   6 ps, and the aims moved 1 ps (FF) and 2 ps (SS) earlier to keep the
   functional ports under 150 buffers.
 
+The layout of 1febb15 met the release's targets, but its top lost more
+than the tree stage's 40 ps between the tree and sign-off on 65 of its 500
+worst ends (87.0% within, against the requirement's 95%; 99.0% on
+26d35d7). With the header branch and the slices' buffers, 16 ends of the
+merge zone and the lane queues came to the tree stage under its margin,
+and the tree stage's repair then sized 10,120 cells for slack and area,
+most on paths that met (worst setup 117.9 ps there). The global route
+stage's repair, which by default sizes every cell for slack and area
+too, took much of it back (worst 20.7 ps there), chiefly on the paths
+from the header port's registers to the lane queues' clock gate enables.
+Changing only a few cells at a time at the tree stage left those 16 ends
+failing (-20.0 ps) and was dropped. Changing a few cells at a time at the
+global route stage (``groute_few_cells``, 23380e1) keeps what the tree
+stage sized: worst setup 79.0 ps at global route, and all 500 ends within
+40 ps in flat timing's setup slack at SS (median -18.4 ps, worst +19.7 ps,
+against 85.2% on 1febb15 by the same count).
+
 After
 -----
 
-The layout of 1febb15, func mode (arrivals as above; shift mode gives the
-same hold). The reference at FF is ``u_ingress.g_lane[1].u_queue.g_slot[6].word[7]``
-(early 176.4 ps, late 204.5 ps, mean 190.5 ps; the top's registers 191.1
-ps, the slices' 190.0 ps). The tree stage chose two BUFx4 and two BUFx2
+The layout of 23380e1, func mode (arrivals as above; shift mode gives the
+same hold). The reference at FF is ``u_slice2/u_pipeline.last_word[21]``
+(early 175.7 ps, late 206.2 ps, mean 191.0 ps; the top's registers 191.6
+ps, the slices' 190.5 ps). The tree stage chose two BUFx8 and two BUFx2
 (172.5 and 303.3 ps against aims of 173.0 and 304.1 ps).
 
 .. list-table::
@@ -218,47 +240,48 @@ ps, the slices' 190.0 ps). The tree stage chose two BUFx4 and two BUFx2
      - setup SS (ps), before / after
      - hold FF (ps), before / after
    * - ``hdr_valid``, ``hdr_data``
-     - -23.9 / -29.2
-     - +5.2 / +23.9
-     - 163.1 / 141.6
-     - 0.5 / 10.4
+     - -23.2 / -27.7
+     - +7.1 / +27.3
+     - 163.1 / 202.1
+     - 0.5 / 8.6
    * - ``hdr_ready``
-     - -12.0 / -17.5
-     - +49.2 / +77.0
-     - 263.3 / 235.4
-     - 79.9 / 35.2
+     - -12.4 / -17.7
+     - +49.7 / +77.3
+     - 263.3 / 249.5
+     - 79.9 / 34.3
    * - ``rsp_valid``, ``rsp_data``
-     - -2.2 / -8.7
-     - +31.5 / +62.9
-     - 267.0 / 274.2
-     - 40.0 / 18.3
+     - -3.6 / -10.0
+     - +34.1 / +65.9
+     - 267.0 / 296.5
+     - 40.0 / 15.7
    * - ``rsp_ready``
-     - -2.3 / -8.8
-     - +29.8 / +50.5
-     - 140.6 / 213.7
-     - 21.8 / 6.2
+     - -3.7 / -10.1
+     - +29.4 / +50.5
+     - 140.6 / 214.4
+     - 21.8 / 7.9
    * - ``ts_value`` (``ts_clk``)
      - 0.0 / 0.0
      - +6.3 / +11.3
-     - 3035.7 / 3039.8
+     - 3035.7 / 3039.9
      - 8.3 / 6.2
    * - ``scan_in[0-7]``
-     - -0.3 / +1.4
-     - +29.9 / +58.2
-     - 276.0 / 273.7
-     - 64.4 / 60.5
+     - -0.6 / +0.8
+     - +30.7 / +59.3
+     - 276.0 / 265.8
+     - 64.4 / 55.3
    * - ``scan_out[0-7]``
-     - +0.4 / -2.3
-     - +49.7 / +78.9
-     - 309.6 / 311.5
-     - 76.9 / 54.5
+     - -0.7 / -3.3
+     - +50.2 / +79.1
+     - 309.6 / 314.6
+     - 76.9 / 52.1
 
-Flat timing of 1febb15 (``make flat-lock_coordinator``): setup +36.6 ps
+Flat timing of 23380e1 (``make flat-lock_coordinator``): setup +36.6 ps
 at SS (a path inside a slice, as before), hold +6.2 ps at FF in func and
-in shift (it was +0.5 ps), insertion 398.3 / 301.2 / 249.4 ps at SS / TT /
-FF in func and 398.0 / 300.9 / 249.0 ps in shift, and ``ts_clk`` 73.9 /
-52.9 / 41.2 ps. The insertion rose by 6.6 ps at SS with the slices'
-buffers.
+in shift (it was +0.5 ps), insertion 399.4 / 308.6 / 258.4 ps at SS / TT /
+FF in func and 398.9 / 308.3 / 258.0 ps in shift, and ``ts_clk`` 73.8 /
+52.8 / 41.1 ps in both modes. The insertion rose by 7.7 ps at SS with the
+slices' buffers. By flat timing's hold slacks the top has 709 hold
+buffers, 60 of them on functional ports.
 
 Not run
 -------
