@@ -438,7 +438,7 @@ The equivalence proof of the placed slice (``make equivalence-lock_slice``) pass
 Measured results of the flow
 ----------------------------
 
-These two results are measured on every ``make signoff``. The figures below are those of the final layouts, the flow of 26d35d7, whose layer values were measured on the routed slice of 3a010d2 (run record "Final layouts: record and release runs of both levels").
+These two results are measured on every ``make signoff``. The figures below are those of the layouts of release 1.1: the slice of 26d35d7, rebuilt byte for byte, whose layer values were measured on the routed slice of 3a010d2, and the top of 23380e1 (run records "Final layouts: record and release runs of both levels" and "Release 1.1: record and release runs").
 
 .. list-table::
    :header-rows: 1
@@ -446,7 +446,7 @@ These two results are measured on every ``make signoff``. The figures below are 
    * - result
      - bar
      - make target
-     - layout of 26d35d7
+     - layouts of release 1.1
    * - M2 pre-route R and C per um against OpenRCX, routed slice
      - within 5%
      - ``correlation-rc``
@@ -470,7 +470,7 @@ These two results are measured on every ``make signoff``. The figures below are 
    * - lock_coordinator: the same
      - at least 95%
      - ``correlation-slack-lock_coordinator``
-     - 99.0% (495 of 500; median -24.8 ps, worst +42.5 ps)
+     - 100% (500 of 500; median -22.7 ps, worst +5.5 ps) (99.0% on 26d35d7; 87.0% on 1febb15, before the global route stage changed a few cells at a time)
 
 The capacitance is measured from the extracted network node by node. The layer values of 838a33c missed on the slice of 3a010d2 (M3 C -7.7%, M5 C -16.0%), whose 53% outline and tree-ordered scan chains put more wire on each layer, so more neighbours raise each wire's capacitance; ``make layer-rc`` measured them again there, and the layout built with them meets the bar.
 

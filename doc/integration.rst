@@ -3,12 +3,12 @@ Integration notes
 
 The lock coordinator is delivered as one hard block, ``lock_coordinator``. It contains four placements of the hard partition ``lock_slice`` (``u_slice0`` to ``u_slice3``) and four context SRAMs, runs on ``clk`` at 850 MHz and takes the time of day on ``ts_clk``. These notes give what the chip needs to place, clock, reset, power, time and test it. Formats and behaviour at the ports are in the Lock coordinator interface, and the inside of the block is in the Lock coordinator specification.
 
-Unless a figure names an older run, it comes from the final layout of both levels, built by the flow of 26d35d7, and each names the run that gave it. These are the final DEF and LEF, the flat timing of that layout (``make flat-lock_coordinator``), the top's sign-off record runs, and the release runs of both levels. Figures that rest on the slice's abstract (its LEF and Liberty views) or on the SRAM's typical-only timing view are estimates, and are marked so.
+Unless a figure names an older run, it comes from the layouts of release 1.1, the top built by the flow of 23380e1 and the slice by that of 26d35d7 (the same flow rebuilds it byte for byte), and each names the run that gave it. These are the final DEF and LEF, the flat timing of that layout (``make flat-lock_coordinator``), the top's sign-off record runs, and the release runs of both levels. Figures that rest on the slice's abstract (its LEF and Liberty views) or on the SRAM's typical-only timing view are estimates, and are marked so.
 
 Outline and pins
 ----------------
 
-The die is 398.466 x 156.060 um (62,185 um2, 2.55:1) and the core 397.386 x 154.980 um, as the placement check of the top's record run on the layout of 26d35d7 measured them. The block routes signals on M1 to M7. M8 and M9 carry its power mesh, and the chip's grid joins it on M9. Signal pins sit on the die edge, on M4 along the west and east edges and on M3 along the north and south edges. Positions are pin centres in the final DEF of 26d35d7, measured from the die's lower left corner, and each row lists its pins in order along the edge, from south to north or from west to east. Every signal pin lies within its span of the specification's pin plan (Pins of the views).
+The die is 398.466 x 156.060 um (62,185 um2, 2.55:1) and the core 397.386 x 154.980 um, as the placement check of the top's record run on the layout of 26d35d7 measured them. The block routes signals on M1 to M7. M8 and M9 carry its power mesh, and the chip's grid joins it on M9. Signal pins sit on the die edge, on M4 along the west and east edges and on M3 along the north and south edges. Positions are pin centres in the final DEF of 23380e1, the same as in that of 26d35d7, measured from the die's lower left corner, and each row lists its pins in order along the edge, from south to north or from west to east. Every signal pin lies within its span of the specification's pin plan (Pins of the views).
 
 .. list-table::
    :header-rows: 1
@@ -70,17 +70,17 @@ Clocks
    * - ``clk``
      - 1176 ps (850 MHz)
      - 10 ns
-     - 391.7 / 294.1 / 242.4 ps, limit 595 ps
-     - 327.6 / 245.4 / 199.4 ps
+     - 399.4 / 308.6 / 258.4 ps (shift 398.9 / 308.3 / 258.0 ps), limit 595 ps
+     - 320.9 / 238.8 / 193.0 ps
    * - ``ts_clk``
      - 6400 ps (156.25 MHz), asynchronous to ``clk``
      - 10 ns
-     - not measured
-     - 64.1 / 46.5 / 36.7 ps
+     - 73.8 / 52.8 / 41.1 ps in both modes, no limit
+     - 64.0 / 46.5 / 36.8 ps
 
-The insertion column is the latest arrival of ``clk`` at any flip-flop or SRAM clock pin, timed flat across the hierarchy with the routed netlists and parasitics of the top and the slices, in the functional mode (flat timing of the layout of 26d35d7). At the slow and typical corners the latest sink is a commit-table flop of the merge zone (``u_merge.u_commit_table.g_entry[8]``), 203 ps inside the limit at the slow corner, and at the fast corner a lane-queue flop of the ingress zone. The flat timing does not report the insertion in shift mode, nor that of ``ts_clk``. The mean arrivals at the top's registers are the clock arrival figures of the clocks check in the top's release run on the same layout, the same in both modes. Both clocks take 35 ps of setup and 8 ps of hold uncertainty, and every cell and net takes a 5% derate early and late.
+The insertion column is the latest arrival of each clock at any flip-flop or SRAM clock pin, timed flat across the hierarchy with the routed netlists and parasitics of the top and the slices, in each mode (flat timing of the layout of 23380e1). The latest sink of ``clk`` is a lane-queue flop of the ingress zone at every corner, 196 ps inside the limit at the slow corner. Shift mode opens every clock gate and gives the same figures within 0.5 ps. The mean arrivals at the top's registers are the clock arrival figures of the clocks check in the top's release run on the same layout, the same in both modes. Both clocks take 35 ps of setup and 8 ps of hold uncertainty, and every cell and net takes a 5% derate early and late.
 
-Sign-off's slack check in the top's record run on the layout of 26d35d7 passes at every corner of both modes, with 82.3 ps of setup slack at the slow corner (from the header port's register to the clock gate enable of a lane-queue slot) and 2.2 ps of hold slack at the fast one (``hdr_data[0]`` into the header port's skid register). It times the slices by their Liberty views, so these are estimates on the abstract. Flat timing of the same layout gives 36.6 ps, on a path inside the wait queue of ``u_slice0``, and 0.5 ps, at ``hdr_data[243]``.
+Sign-off's slack check in the top's record run on the layout of 23380e1 passes at every corner of both modes, with 134.8 ps of setup slack at the slow corner (inside the top's error register) and 5.0 ps of hold slack at the fast one (into the write enable of a context SRAM). It times the slices by their Liberty views, so these are estimates on the abstract. Flat timing of the same layout gives 36.6 ps, on a path inside the wait queue of ``u_slice0``, and 6.2 ps, on a scan link between two flops of a lane queue.
 
 .. list-table::
    :header-rows: 1
@@ -91,24 +91,24 @@ Sign-off's slack check in the top's record run on the layout of 26d35d7 passes a
      - fast
    * - setup, functional, flat
      - 36.6 ps
-     - 277.7 ps
-     - 352.9 ps
+     - 315.1 ps
+     - 374.6 ps
    * - hold, functional, flat
-     - 28.1 ps
-     - 15.1 ps
-     - 0.5 ps
+     - 11.8 ps
+     - 12.4 ps
+     - 6.2 ps
    * - setup, functional, sign-off
-     - 82.3 ps
-     - 273.2 ps
-     - 347.4 ps
+     - 134.8 ps
+     - 306.7 ps
+     - 366.4 ps
    * - hold, functional, sign-off
-     - 29.0 ps
-     - 17.4 ps
-     - 2.2 ps
+     - 12.9 ps
+     - 10.1 ps
+     - 5.0 ps
 
 The port budgets (530 ps of input delay on ``hdr_valid``, ``hdr_data`` and ``rsp_ready``, 470 ps of output delay on ``hdr_ready``, ``rsp_valid`` and ``rsp_data``, driver BUFx4 and load 5 fF) count from the mean arrival of ``clk`` at the block's registers, because the specification plans the parser and deparser with the block's own insertion, at most 595 ps (Port budgets). The chip's tree must therefore bring ``clk`` to the parser's and deparser's registers at the mean arrival above, at every corner. Any difference counts against the budgets outside the block. The reference pin in the hand-off SDC names the register that stands for that arrival.
 
-The minimum delays at the stream ports are 0 ps from the same arrival, and hold at the header port is the tightest in the block. On the layout of 26d35d7, 1,349 of the top's 2,456 hold buffers sit on the ``hdr_data`` and ``hdr_valid`` inputs and 487 on the outputs to ``rsp_data`` (``make hold-buffers-lock_coordinator``), and flat timing still leaves only 0.5 ps at ``hdr_data[243]`` at the fast corner. The parser must therefore not change ``hdr_valid`` or ``hdr_data`` before the mean arrival of ``clk``, and a parser clock that arrives earlier than that mean costs hold slack inside the block.
+The minimum delays at the stream ports are 0 ps from the same arrival. The header port's registers are clocked by a branch of their own 23 ps (FF) and 28 ps (SS) before the mean (``make port-arrivals``), so that their inputs need almost no hold padding: on the layout of 23380e1, 44 of the top's 709 hold buffers sit on functional ports (``make hold-buffers-lock_coordinator``), against 1,839 of 2,456 in release 1.0, and flat timing leaves 8.6 ps at the header inputs at the fast corner. The parser must still not change ``hdr_valid`` or ``hdr_data`` before the mean arrival of ``clk``, and a parser clock that arrives earlier than that mean costs hold slack inside the block. The response port's registers stand within 4 ps (FF) and 10 ps (SS) of the mean.
 
 Timestamp crossing
 ~~~~~~~~~~~~~~~~~~
@@ -154,7 +154,7 @@ The host lock server must keep to the interface's host rule, so that a key is he
 Power
 -----
 
-The block's power at the workload is that of the top's release run on the layout of 26d35d7, at the typical corner and the kit's 0.7 V. The same current enters on VDD and leaves on VSS.
+The block's power at the workload is that of the top's release run on the layout of 23380e1, at the typical corner and the kit's 0.7 V. The same current enters on VDD and leaves on VSS.
 
 .. list-table::
    :header-rows: 1
@@ -164,20 +164,20 @@ The block's power at the workload is that of the top's release run on the layout
      - current at 0.7 V (mA)
      - source
    * - whole block, in on VDD and out on VSS
-     - 273.8
-     - 391.1
-     - top's release run, layout of 26d35d7, on the workload run from 3788 to 27309 ns
+     - 273.5
+     - 390.7
+     - top's release run, layout of 23380e1, on the workload run from 3788 to 27309 ns
    * - four slices
      - 224.8 (56.19 each)
      - 321.1 (80.3 each)
-     - slice's release run, layout of 26d35d7, on seeded random traffic
+     - slice's release run, layout of release 1.1 (that of 26d35d7), on seeded random traffic
    * - four context SRAMs
      - 34.9 (18.9 from Liberty, 16.0 assumed)
      - 49.8
      - top's release run, instance table
    * - top's own cells
-     - 14.1
-     - 20.2
+     - 13.8
+     - 19.8
      - top's release run, instance table
 
 Sign-off counts each slice with the power of the slice's own release run, and gives each of the 28 SRAMs 4 mW on top of its Liberty power (the figure of the specification's IR drop section, set in both levels' sign-off limits). The SRAM figures are therefore assumptions, and every power and drop figure rests on them and on the SRAM's typical-only view.
@@ -185,7 +185,7 @@ Sign-off counts each slice with the power of the slice's own release run, and gi
 Feed points
 ~~~~~~~~~~~
 
-The drop was analysed with bumps on a square grid of 28.28 um centred on the die, VDD and VSS alternating in both directions, so that each net has one bump per 1600 um2. Every site whose centre lies on the die counts, which on this die gives 15 columns by 6 rows, 45 sites for each net, with VSS on the two south corner sites and VDD on the two north ones. Each bump is a 16 um pad that feeds every M9 strap of its net under it, at three points 6 um apart along the strap. ``make feed-points`` writes these points into the ``[power]`` sources of the top's sign-off configuration from the grid (``scripts/feed_points.tcl``), 360 for VDD and 387 for VSS, and ``make feed-points-check`` fails where they are stale. The script finds the same points on the grid of the layout of 26d35d7 as the configuration holds. The chip's bumps must feed the M9 straps at least that densely.
+The drop was analysed with bumps on a square grid of 28.28 um centred on the die, VDD and VSS alternating in both directions, so that each net has one bump per 1600 um2. Every site whose centre lies on the die counts, which on this die gives 15 columns by 6 rows, 45 sites for each net, with VSS on the two south corner sites and VDD on the two north ones. Each bump is a 16 um pad that feeds every M9 strap of its net under it, at three points 6 um apart along the strap. ``make feed-points`` writes these points into the ``[power]`` sources of the top's sign-off configuration from the grid (``scripts/feed_points.tcl``), 360 for VDD and 387 for VSS, and ``make feed-points-check`` fails where they are stale. The script finds the same points on the grid of the layout of 23380e1 as the configuration holds. The chip's bumps must feed the M9 straps at least that densely.
 
 Slice supply pins
 ~~~~~~~~~~~~~~~~~
@@ -206,12 +206,12 @@ The 2% per rail is shared as 0.5% inside a slice and 1.5% at the top (specificat
      - VSS
      - limit
    * - top, sign-off's drop check, slice current at each pin piece's middle
-     - release run of the top, layout of 26d35d7
-     - 0.943% (6.6 mV), at ``u_context_store.u_ctx_ram3`` (x 393.7, y 101.2)
+     - release run of the top, layout of 23380e1
+     - 0.942% (6.6 mV), at ``u_context_store.u_ctx_ram3`` (x 393.7, y 101.2)
      - 1.000% (7.0 mV), at ``u_context_store.u_ctx_ram2`` (x 393.7, y 137.5)
      - 1.5%
    * - top, ``make ir-spread``, slice current along the pins in 5.4 um segments
-     - layout of 26d35d7, on the release run's power report
+     - layout of 26d35d7, on its release run's power report (not run again on 23380e1)
      - 0.944% (6.6 mV), at ``u_context_store.u_ctx_ram3``
      - 1.000% (7.0 mV), at ``u_context_store.u_ctx_ram2``
      - 1.5%
@@ -221,7 +221,7 @@ The 2% per rail is shared as 0.5% inside a slice and 1.5% at the top (specificat
      - 1.996%
      - 1.5%
    * - slice grid
-     - release run of the slice, layout of 26d35d7
+     - release run of the slice, layout of release 1.1 (that of 26d35d7)
      - 0.433% (3.0 mV)
      - 0.407% (2.9 mV)
      - 0.5%
@@ -251,9 +251,9 @@ The block has nine scan chains. In scan shift ``scan_en`` and ``test_mode`` are 
      - 66
      - in phase
 
-Every one of the 28,201 scan flops is on a chain. The ten flops of the reset and crossing synchronizers are plain flops and on no chain. These lengths come from the chain walk (``scripts/scan_chains.py``) on the routed netlists of the layout of 26d35d7. Flat timing of the shift mode on that layout leaves at least 768.8 ps of setup slack, on the ``rst_n`` bound, and 0.5 ps of hold slack, at the same header port flop as in the functional mode.
+Every one of the 28,201 scan flops is on a chain. The ten flops of the reset and crossing synchronizers are plain flops and on no chain. These lengths come from the chain walk (``scripts/scan_chains.py``) on the routed netlists of the layout of 23380e1. Flat timing of the shift mode on that layout leaves at least 758.5 ps of setup slack, on the ``rst_n`` bound, and 6.2 ps of hold slack, on the same scan link as in the functional mode.
 
-``make scan-shift-LEVEL`` checks the chains of a routed level in two steps. The chain walk follows each chain from ``scan_out`` back to ``scan_in``, through the slices at the top, and fails unless every scan flop is on exactly one chain and plain flops sit only in synchronizers. A simulation of the routed netlist in shift mode then shifts every chain and compares its length with the walk. ``make scan-shift-fails`` must fail on a slice with two scan inputs swapped. On the layout of 26d35d7 both steps pass at both levels. The shift simulation of the top checked 28,811 bits on its 9 chains with no error, and that of the slice 4,696 bits on its 8 chains (521 or 522 flops each).
+``make scan-shift-LEVEL`` checks the chains of a routed level in two steps. The chain walk follows each chain from ``scan_out`` back to ``scan_in``, through the slices at the top, and fails unless every scan flop is on exactly one chain and plain flops sit only in synchronizers. A simulation of the routed netlist in shift mode then shifts every chain and compares its length with the walk. ``make scan-shift-fails`` must fail on a slice with two scan inputs swapped. On the layouts of release 1.1 both steps pass at both levels. The shift simulation of the top checked 28,811 bits on its 9 chains with no error, and that of the slice 4,696 bits on its 8 chains (521 or 522 flops each).
 
 The hand-off's scan description file (``lock_coordinator_scan.txt``) lists each chain with its clock, length, scan ports and inversion, and then every flop in order from ``scan_in``.
 
@@ -265,7 +265,7 @@ The SRAM, ``fakeregfile_128x64``, has one timing view, at the typical corner. Th
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels into ``build/handoff/LEVEL/`` from the final databases and sign-off's reports, and their SHA-256 manifest into ``handoff/manifest.sha256``. Tool banners and dates are taken out, so that the same layout gives the same files. A level's layout and power views are written only from a sign-off report that read the same GDS, so the top's views of the layout of 26d35d7, and the manifest with them, are made from the top's release run.
+``make handoff`` writes the views of both levels into ``build/handoff/LEVEL/`` from the final databases and sign-off's reports, and their SHA-256 manifest into ``handoff/manifest.sha256``. Tool banners and dates are taken out, so that the same layout gives the same files. A level's layout and power views are written only from a sign-off report that read the same GDS, so the top's views of the layout of 23380e1, and the manifest with them, are made from the top's release run.
 
 .. list-table::
    :header-rows: 1
@@ -296,9 +296,8 @@ Hand-off views
 Open items
 ----------
 
-The list is as of the layout of 26d35d7, from the runs named above, signoff/pending (no row of a sign-off check; the surviving mutants under the project's own keys) and the README's Status. Both levels are signed off on this layout. The slice's release run ends SIGNOFF PASS with 29 checks, and the top's with 30, its electrical and drop checks among them. The mutant checks pass at both levels. Of the mutants that survive the top's own bench, 27 is equivalent and 4, 13 and 14 are caught only by the RTL-only bench, which does not count at a release (test plan, Surviving mutants). At the slice, survivor 108 is equivalent.
+The list is as of the layouts of release 1.1, from the runs named above, signoff/pending (no row of a sign-off check; the surviving mutants under the project's own keys) and the README's Status. Both levels are signed off on these layouts. The slice's release run ends SIGNOFF PASS with 29 checks, and the top's with 30, its electrical and drop checks among them. The mutant checks pass at both levels. Of the mutants that survive the top's own bench, 27 is equivalent and 4, 13 and 14 are caught only by the RTL-only bench, which does not count at a release (test plan, Surviving mutants). At the slice, survivor 108 is equivalent.
 
-- Hold at the header inputs is thin: flat timing leaves +0.5 ps at ``hdr_data[243]`` at the fast corner, since the header port's registers are clocked about 51 ps after the register that the port budget counts from.
-- Insertion delay in shift mode and on ``ts_clk`` is not measured.
-- Both levels are off their cell estimates; the specification's Planned size gives the counts of this layout (110,261 placed instances in the block, without fill).
+- The hand-off Liberty covers the functional mode only, so the chip has no timing model of scan shift.
+- Both levels are off their cell estimates; the specification's Planned size gives the counts of these layouts (108,289 placed instances in the block, without fill).
 - Every SRAM figure rests on the typical-only timing view and the assumed 4 mW, and is an estimate.

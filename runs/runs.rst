@@ -478,3 +478,47 @@ overwritten by the next run.
      - 0 router, 0 drc
      - 2,448 / 7,888 cells
      - 2026-12-26-final-signoff
+   * - header port branch, scratch builds from the placement of 26d35d7 (three attempts and nine variants)
+     - 550e83f+ (scratch)
+     - top
+     - final layout, flat timing
+     - +36.6 (flat)
+     - 0
+     - +1.2 to +6.2 (flat)
+     - not kept
+     - 0 router
+     - not kept
+     - 2026-12-26-port-clocks
+   * - header port branch: record runs, release run stopped
+     - 1febb15
+     - top
+     - sign-off --record: PASS; slack lost from the tree 87.0% within 40 ps, under the 95% bar
+     - +78.7
+     - 0
+     - +4.2
+     - not kept
+     - 0 router
+     - 7,726 cells
+     - 2026-12-26-port-clocks
+   * - slice rebuilt byte for byte: record run, then release run
+     - 1febb15
+     - slice
+     - sign-off --release: PASS (29 checks)
+     - +45.2
+     - 0
+     - +9.7
+     - not kept
+     - 0 router, 0 drc
+     - 2,448 cells
+     - 2026-12-26-release-1.1
+   * - global route stage a few cells at a time: record run, then release run of the top
+     - 23380e1
+     - top
+     - sign-off --release: PASS (30 checks); drop 0.94% / 1.00%
+     - +134.8
+     - 0
+     - +5.0
+     - not kept
+     - 0 router, 0 drc
+     - 7,726 cells
+     - 2026-12-26-release-1.1
