@@ -211,8 +211,8 @@ The 2% per rail is shared as 0.5% inside a slice and 1.5% at the top (specificat
      - 1.000% (7.0 mV), at ``u_context_store.u_ctx_ram2`` (x 393.7, y 137.5)
      - 1.5%
    * - top, ``make ir-spread``, slice current along the pins in 5.4 um segments
-     - layout of 26d35d7, on its release run's power report (not run again on 23380e1)
-     - 0.944% (6.6 mV), at ``u_context_store.u_ctx_ram3``
+     - layout of 23380e1, on the release run's power report
+     - 0.943% (6.6 mV), at ``u_context_store.u_ctx_ram3``
      - 1.000% (7.0 mV), at ``u_context_store.u_ctx_ram2``
      - 1.5%
    * - top, sign-off's drop check with whole slice pins

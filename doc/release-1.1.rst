@@ -176,7 +176,29 @@ Review findings
 Hand-off and reproduction
 -------------------------
 
-{REPRO}
+``make signoff`` ran from a clean clone at 54140ff, with an empty HOME,
+and exited 0 in 58 min 40 s:
+
+- both GDS files were rebuilt byte for byte equal to those of the release
+  runs;
+- the slice gave SIGNOFF PASS with 28 checks and the top SIGNOFF PASS with
+  29, the lock check having nothing to compare in the clone, and both record
+  checks passed against runs/signoff.csv (16 and 20 figures);
+- flat timing, the port arrivals, the hold buffer classes (709, 44 on
+  functional ports), the targets, the scan walk and shift, the drop
+  cross-check, the kit check, both correlations and every failing case
+  passed, with the figures of the README.
+
+``make handoff`` and ``make handoff-check`` on the working build of
+23380e1 wrote the views listed in handoff/manifest.sha256 and passed
+(Liberty within 1.0 ps of flat timing at ``hdr_*`` and ``rsp_*``), and
+``make handoff-check-fails`` saw each damaged view fail. In the clean clone,
+``make handoff`` (3 min 9 s) then wrote a manifest equal to the committed
+one.
+
+CI (``.ci/run``) passed from clean clones with an empty HOME at dd7f061
+in 18 min 37 s and at 54140ff in 16 min 53 s, each beside a sign-off run.
+The commits after 54140ff change documents only.
 
 Known limits
 ------------

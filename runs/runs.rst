@@ -522,3 +522,14 @@ overwritten by the next run.
      - 0 router, 0 drc
      - 7,726 cells
      - 2026-12-26-release-1.1
+   * - make signoff from a clean clone
+     - 54140ff
+     - both
+     - exit 0 in 58 min 40 s; SIGNOFF PASS at both levels; GDS byte for byte
+     - +45.2 / +134.8
+     - 0
+     - +9.7 / +5.0
+     - not kept
+     - 0 router, 0 drc
+     - 2,448 / 7,726 cells
+     - 2026-12-26-release-1.1

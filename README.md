@@ -24,7 +24,7 @@ The figures come from the layouts of release 1.1 (RTL frozen at 2cc050a; the top
 | die area (limits' goals) | slice 7,990 to 8,290 um2; top <= 62,200 um2 | 8,143.9 um2 (63.234 x 128.79 um) | 62,184.6 um2 (398.466 x 156.06 um) |
 | channels between slices | <= 12 um | | 10.10 um |
 | top aspect | about 2.5:1 | | 2.55:1 |
-| static IR drop | <= 2% per rail (0.5% slice, 1.5% top) | 0.433% (sign-off) | 0.94% VDD, 1.00% VSS, at the east context SRAMs (sign-off) |
+| static IR drop | <= 2% per rail (0.5% slice, 1.5% top) | 0.433% (sign-off) | 0.94% VDD, 1.00% VSS, at the east context SRAMs (sign-off); `make ir-spread` agrees |
 | layers | slice M1-M5, top M1-M7, M8-M9 power | M1-M5 (sign-off routing check) | M1-M7 signals, M8-M9 grid (sign-off routing check) |
 | router markers after detailed route | 0 | 0 | 0 |
 | throughput, same row | >= 1000 slots per 1000 cycles | 1000 | |
@@ -61,10 +61,10 @@ Closed:
 - The header port's clocking (release 1.1): its registers take a branch of their own from the root buffer, aimed before the mean that the port budgets count from, each slice's clock pin has one buffer so that the slices' registers stand at the top's mean, the ECO pads only failing hold ends, and the global route stage sizes only a few cells at a time. The top's hold buffers went from 2,456 to 709, and flat hold from +0.5 ps to +6.2 ps (runs/2026-12-26-port-clocks.rst).
 - The top's static drop: the slice's M5 supply pins come in pieces of 10.8 um, each centred on one of the top's M8 straps of its net, so sign-off's model takes each piece's current in where the top lands on it (runs/2026-12-26-pin-pieces.rst). `make ir-spread` remains as a cross-check.
 - Scan: 8 chains per slice, 8 core chains and a timestamp chain at the top, no chain ending on a synchronizer. Chains visit their leaf groups in a walk down the clock tree, and hold repair pads only failing ends (runs/2026-12-26-hold-buffers.rst). The chain walk and the scan shift simulation (`make scan-shift-LEVEL`) pass on both routed levels.
-- Both levels routed to GDS with no router marker and no deck marker beyond stock; flat timing, with insertion of both clocks in both modes, every target script and the floorplan check pass. `make signoff` runs the whole chain from a clean checkout and fails where a check fails: {CLONE}
+- Both levels routed to GDS with no router marker and no deck marker beyond stock; flat timing, with insertion of both clocks in both modes, every target script and the floorplan check pass. `make signoff` runs the whole chain from a clean checkout and fails where a check fails: from a clean clone at 54140ff with an empty HOME it exited 0 in 58 min 40 s, both levels SIGNOFF PASS (28 and 29 checks, the lock check having nothing to compare in the clone), both GDS files byte for byte those of the release runs, with the figures above, and `make handoff` there gave the committed manifest.
 - The layer values and the slack lost from the tree to sign-off meet their bars on the layouts of release 1.1.
 - The hand-off views (`make handoff`), their manifest and the integrator's check (`make handoff-check`); the kit set-up check (`make kit-check`); the flow note (doc/flow.rst); the planned size (`make instances`, specification, Planned size).
-- CI runs benches, coverage and mutants of both levels, the slice's flow with its equivalence proof and the proof's failing case (`make equivalence-fails`), early sign-off of both levels, the kit check, the floorplan and scan check and the four-state check ({CI}).
+- CI runs benches, coverage and mutants of both levels, the slice's flow with its equivalence proof and the proof's failing case (`make equivalence-fails`), early sign-off of both levels, the kit check, the floorplan and scan check and the four-state check (16 min 53 s from a clean clone at 54140ff with an empty HOME, beside a sign-off run).
 
 Open:
 
