@@ -275,6 +275,12 @@ ps, the slices' 190.5 ps). The tree stage chose two BUFx8 and two BUFx2
      - 309.6 / 314.6
      - 76.9 / 52.1
 
+.. image:: img/lock_coordinator_1.1.png
+
+The routed top of 23380e1. The header port's registers are in the west
+strip of the ingress zone, and the branch's delay buffers run along the
+corridor from the root buffer at the middle of the south edge.
+
 Flat timing of 23380e1 (``make flat-lock_coordinator``): setup +36.6 ps
 at SS (a path inside a slice, as before), hold +6.2 ps at FF in func and
 in shift (it was +0.5 ps), insertion 399.4 / 308.6 / 258.4 ps at SS / TT /
