@@ -539,6 +539,9 @@ include tools/sim.mk
 # make model runs the Murphi models; it needs the rumur package and stays out of CI.
 include model/model.mk
 
+# RELEASE 1.2
+include eco/eco.mk
+
 # CONTINUOUS INTEGRATION
 # The kit check, benches, coverage and mutants of both levels, the slice's flow
 # through global placement with its equivalence and early sign-off, and the

@@ -1,7 +1,7 @@
 Lock coordinator interface
 ==========================
 
-The lock coordinator takes lock headers from the parser on a 256-bit valid/ready stream and returns exactly one 256-bit response per header to the deparser. This note gives everything that is seen at the ports and registers, so that a testbench can be written from it. The inside of the block is described in the specification.
+The lock coordinator takes lock headers from the parser on a 256-bit valid/ready stream and returns exactly one 256-bit response per header to the deparser. This note gives everything that is seen at the ports and registers, so that a testbench can be written from it. The inside of the block is described in the specification. It describes revision 2 of the block (release 1.2, ID ``0x4C4F434B_00000002``). Revision 1 (release 1.1) differs only as listed under Revisions.
 
 Bits are numbered from 0. A field written ``[a:b]`` holds its most significant bit at ``a``. Every reserved or unused bit of a response is 0. Reserved header bits are ignored.
 
@@ -170,7 +170,7 @@ Response format
 
 BUSY status: 1 no free context, 2 no free waiter entry.
 
-CFG_DATA status: 0 OK, 1 ROW_TAKEN (install on a row that holds another key), 2 ALREADY_INSTALLED (install of a key that the row already holds), 3 NOT_INSTALLED (remove of a key that the row does not hold), 4 ROW_BUSY (remove of a row that has a holder or a waiter), 5 BAD_ADDRESS.
+CFG_DATA status: 0 OK, 1 ROW_TAKEN (install on a row that holds another key), 2 ALREADY_INSTALLED (install of a key that the row already holds), 3 NOT_INSTALLED (remove of a key that the row does not hold), 4 ROW_BUSY (remove of a row that has a holder or a waiter), 5 BAD_ADDRESS, 6 BAD_VALUE (a write of CONTEXT_RESERVE outside its range).
 
 Operations
 ----------
@@ -195,7 +195,7 @@ An ACQUIRE asks for key 0 in the given mode. The key is hashed to one row of one
      - the acquire is queued behind the row's waiters, and answered GRANT when its turn comes
    * - queued, but no waiter entry is free in the bank that the queue needs
      - BUSY with status 2
-   * - fewer than 17 contexts free when the header is taken
+   * - CONTEXT_RESERVE or fewer contexts free when the header is taken
      - BUSY with status 1, before the row is looked at
 
 A queued acquire holds its context until its GRANT is sent. A queue is never reordered: waiters are granted strictly in the order in which they were queued. The head waiter is granted once the holder count has fallen to 0. If the head waiter was shared, the shared waiters that follow it are granted with it, one per cycle, up to the first exclusive waiter or a holder count of 511. A request to a row that has waiters is queued even where it would be compatible with the holders.
@@ -226,7 +226,7 @@ Configuration requests use the address field. Row operations go through the key'
      - operation
    * - ``0x0000``
      - read
-     - ID, always ``0x4C4F434B_00000001``
+     - ID, always ``0x4C4F434B_00000002`` (revision 2)
    * - ``0x0001``
      - read, write
      - SCRATCH, 64 bits, 0 after reset
@@ -245,6 +245,9 @@ Configuration requests use the address field. Row operations go through the key'
    * - ``0x0006``
      - read
      - ERRORS, headers answered ERROR, 32 bits, wraps
+   * - ``0x0007``
+     - read, write
+     - CONTEXT_RESERVE, contexts kept from ACQUIRE, 10 bits, 16 after reset, 1 to 512
    * - ``0x0100``
      - write
      - INSTALL key 0 on its row
@@ -258,7 +261,9 @@ Configuration requests use the address field. Row operations go through the key'
      - read
      - statistic i of slice s (s from 0 to 3, i from 0 to 9), 32 bits, wraps
 
-Any other combination of address and opcode, a write to a read-only address and a statistic index above 9 included, is answered CFG_DATA with status BAD_ADDRESS and data 0, by ingress in header order. A successful write is answered CFG_DATA with status 0 and data 0. A top counter is read in the cycle after its header is taken. HEADERS then counts that header, and RESPONSES counts the responses transferred up to the cycle before.
+Any other combination of address and opcode, a write to a read-only address and a statistic index above 9 included, is answered CFG_DATA with status BAD_ADDRESS and data 0, by ingress in header order. A successful write is answered CFG_DATA with status 0 and data 0.
+
+A write of CONTEXT_RESERVE takes all 64 data bits. A value from 1 to 512 is written. Any other value, 0 and values of 513 and above included, is refused with status BAD_VALUE and data 0, and the register keeps its value. It is never clamped or cut to 10 bits. The new value holds for every header after the write in header order, the one taken in the next cycle included, and changes nothing for headers taken before it. A read returns the value in bits ``[9:0]`` of the data, with 0 above. A top counter is read in the cycle after its header is taken. HEADERS then counts that header, and RESPONSES counts the responses transferred up to the cycle before.
 
 INSTALL succeeds (status 0) only on a row that holds no key. The row then holds the key with no holder and no waiter. REMOVE succeeds only when the row holds the key with no holder and no waiter, and leaves it holding no key. READ_ROW returns the row word whatever key it holds.
 
@@ -324,14 +329,40 @@ A key is held either on chip or at the host, never in both. The block cannot see
 Contexts
 ~~~~~~~~
 
-The block holds 512 contexts. An ACQUIRE, a COMMIT and a row or statistic operation each hold one from the cycle after their header is taken until the cycle after their response's transfer. The free count seen by ingress lags that by one more cycle. An ACQUIRE that finds 16 or fewer contexts free is answered BUSY with status 1. A COMMIT or a slice operation may use the last 16, and when none is free the block lowers ``hdr_ready`` until one is freed. Responses BUSY, ERROR and those of top registers hold no context. Because every commit finishes, the block cannot run out of contexts for good.
+The block holds 512 contexts. An ACQUIRE, a COMMIT and a row or statistic operation each hold one from the cycle after their header is taken until the cycle after their response's transfer. The free count seen by ingress lags that by one more cycle. An ACQUIRE that finds CONTEXT_RESERVE or fewer contexts free (16 after reset) is answered BUSY with status 1. A COMMIT or a slice operation may use the last CONTEXT_RESERVE contexts, and when none is free the block lowers ``hdr_ready`` until one is freed. Responses BUSY, ERROR and those of top registers hold no context. Because every commit finishes, the block cannot run out of contexts for good.
+
+A reserve of 512 refuses every ACQUIRE while commits and slice operations go on, which drains the block's holders before host maintenance. A small reserve lowers the header rate while acquires are refused (see Timing).
 
 Timing
 ------
 
 Latency is counted from the header's transfer to its response's transfer, in ``clk`` cycles, with ``rsp_ready`` held at 1. Without contention, every ACQUIRE is answered in exactly 10 cycles. Without contention means that the acquire meets no full queue, no other response ready in the same cycle and no waiter ahead of it. BUSY for want of a context, ERROR and top-register responses take at most 10 cycles without contention. A COMMIT whose releases meet no contention is answered in at most 10 + n cycles, where n is the largest number of its keys on one slice.
 
-The block takes one header per cycle. ``hdr_ready`` falls only during a reset and the slice clearing after it, when a commit finds no context or no free commit-table entry (16 entries), when two or fewer contexts are free beyond those of the headers already taken (whatever the next header needs), when a commit's keys do not fit into the lane queues (16 entries each), or when the fifth lane or a slice has no credit left. Each slice handles one request per cycle, also back to back on one row. The response port sends one response per cycle.
+The block takes one header per cycle. ``hdr_ready`` falls only during a reset and the slice clearing after it, when a commit finds no context or no free commit-table entry (16 entries), when the free contexts as ingress counts them are no more than the headers waiting in the block's two-entry header port (counting a header transferred in that cycle, whatever the headers need), when a commit's keys do not fit into the lane queues (16 entries each), or when the fifth lane or a slice has no credit left. While refused acquires keep the free count at a reserve of 1 or 2, the header port therefore takes fewer than one header per cycle (the specification, Context reserve, gives the rates). Each slice handles one request per cycle, also back to back on one row. The response port sends one response per cycle.
+
+Revisions
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - revision 1 (release 1.1)
+     - revision 2 (release 1.2)
+   * - ID
+     - ``0x4C4F434B_00000001``
+     - ``0x4C4F434B_00000002``
+   * - address ``0x0007``
+     - read and write answered BAD_ADDRESS
+     - CONTEXT_RESERVE, read and write
+   * - contexts kept from ACQUIRE
+     - 16, fixed
+     - CONTEXT_RESERVE, 16 after reset
+   * - CFG_DATA status 6
+     - not used
+     - BAD_VALUE
+
+After reset revision 2 behaves as revision 1, except for the ID and address ``0x0007``.
 
 Order
 -----

@@ -94,7 +94,7 @@ In cycle 1 ingress decodes the header and decides one of three paths:
 
 A lane queue has 16 entries and takes up to eight writes in one cycle. Each lane sends at most one request per cycle to its slice, in order, while it holds a credit. A header waits in the skid buffer (``hdr_ready`` falls) when its entries do not fit, when a COMMIT or slice operation finds no context or no commit-table entry, or when the fifth lane has no credit.
 
-Contexts are allocated from any of the four context banks that has one free. A bank is a 128-bit free map, and one context is found per cycle. A context's ids (txn, client, seq) are registered in cycle 1 and written into the context SRAM word at the east end one or two cycles later, after crossing the block. The context is read no earlier than cycle 8. An ACQUIRE is answered BUSY once 16 or fewer contexts are free. The last 16 are kept for commits and slice operations, so a commit can always start, and a commit that finds none waits, since every earlier commit finishes and frees its context.
+Contexts are allocated from any of the four context banks that has one free. A bank is a 128-bit free map, and one context is found per cycle. A context's ids (txn, client, seq) are registered in cycle 1 and written into the context SRAM word at the east end one or two cycles later, after crossing the block. The context is read no earlier than cycle 8. An ACQUIRE is answered BUSY once CONTEXT_RESERVE or fewer contexts are free (16 after reset, a top register since revision 2). The reserved contexts are kept for commits and slice operations, so a commit can always start, and a commit that finds none waits, since every earlier commit finishes and frees its context. The compare takes the free count, the take still in flight and the register, all three flip-flops, so it stays off the header's decode. Its range is derived under Context reserve.
 
 Context store
 -------------
@@ -435,6 +435,16 @@ Sign-off's drop analysis takes a hardened block's current in at the middle of ea
 Each piece then carries 0.56 mA into a stack of 24 cuts a layer at its middle. With the pins whole, the pin's middle lay 2.5 um from the nearest VDD stack and on a VSS strap, which is why sign-off read 4.78% on VDD and only 2.00% on VSS.
 
 The feed points are those of a flip-chip bump grid of 28.28 um, VDD and VSS alternating in both directions and centred on the die. The grid runs on across the block's edges, so each site whose centre lies on the die counts, and a 16 um pad at an edge feeds only the M9 straps under it.
+
+Context reserve
+~~~~~~~~~~~~~~~
+
+CONTEXT_RESERVE (revision 2) is the number of contexts that ACQUIRE may not take. Ingress answers an ACQUIRE BUSY when its free count, less a take still in flight, is at most the reserve. Its range is 1 to 512, and the reset value is 16, the constant of revision 1.
+
+- The lower end is set by liveness. With a reserve of 0, queued acquires can hold every context, and the commit that would release their rows never gets one (the protocol model's counterexample T9, ``protocol_no_reserve``). The protocol model runs with a reserve of 1, the lower end, and passes.
+- A small reserve costs header rate, but only while acquires are refused. The header port keeps ``hdr_ready`` only while the free count exceeds the headers it holds, counting one taken in that cycle. Refused acquires need no context, but the port cannot tell them from others, so with the free count held at the reserve it takes headers at RESERVE_RATE_1 per 1000 cycles at a reserve of 1, RESERVE_RATE_2 at 2 and RESERVE_RATE_3 at 3 (the contexts run of the testbench). Since that is the rate of BUSY answers in overload, and a commit still gets a context, we set the end by liveness and leave the rate to the host.
+- The upper end is 512, all contexts. The free count never exceeds 512, so a reserve of 512 refuses every ACQUIRE while commits and slice operations go on, which drains the block before host maintenance. The compare adds the take in flight to the reserve, at most 513, which fits the count's 10 bits, so it cannot wrap at any legal value.
+- Values outside the range are refused with BAD_VALUE and leave the register unchanged, so the compare never sees 0 or a cut value.
 
 Grant queue depth
 ~~~~~~~~~~~~~~~~~

@@ -1,0 +1,207 @@
+diff -ru a/rtl/lock_context_alloc.v b/rtl/lock_context_alloc.v
+--- a/rtl/lock_context_alloc.v	2026-12-26 18:08:47.518902889 +0000
++++ b/rtl/lock_context_alloc.v	2026-12-26 18:08:54.730714117 +0000
+@@ -5,6 +5,7 @@
+     input        take,
+     input        release_valid,
+     input  [8:0] release_context,
++    input  [9:0] reserve,
+     output       available,
+     output [8:0] context_id,
+     output [9:0] free_count,
+@@ -134,6 +135,7 @@
+     assign available = next_valid;
+     assign context_id = next_context;
+     assign free_count = free_now;
+-    assign reserve_only = (count <= (taken ? 10'd17 : 10'd16));
++    // The reserve is at most 512, so reserve + 1 fits the count's width.
++    assign reserve_only = (count <= reserve + {9'd0, taken});
+ 
+ endmodule
+diff -ru a/rtl/lock_coordinator.v b/rtl/lock_coordinator.v
+--- a/rtl/lock_coordinator.v	2026-12-26 18:08:47.519027971 +0000
++++ b/rtl/lock_coordinator.v	2026-12-26 18:08:58.359761358 +0000
+@@ -75,6 +75,8 @@
+     wire         count_busy;
+     wire         count_error;
+     wire         scratch_write;
++    wire         reserve_write;
++    wire [9:0]   context_reserve;
+     wire [63:0]  register_data;
+ 
+     lock_ingress u_ingress (
+@@ -107,6 +109,8 @@
+         .count_busy            (count_busy),
+         .count_error           (count_error),
+         .scratch_write         (scratch_write),
++        .reserve_write         (reserve_write),
++        .context_reserve       (context_reserve),
+         .register_data         (register_data)
+     );
+ 
+@@ -114,17 +118,19 @@
+     wire response_sent;
+ 
+     lock_top_registers u_top_registers (
+-        .clk            (clk),
+-        .reset_n        (reset_n),
+-        .count_header   (count_header),
+-        .count_busy     (count_busy),
+-        .count_error    (count_error),
+-        .count_response (response_sent),
+-        .scratch_write  (scratch_write),
+-        .scratch_data   (head_data[191:128]),
+-        .contexts_free  (contexts_free),
+-        .select         (head_data[90:88]),
+-        .read_data      (register_data)
++        .clk             (clk),
++        .reset_n         (reset_n),
++        .count_header    (count_header),
++        .count_busy      (count_busy),
++        .count_error     (count_error),
++        .count_response  (response_sent),
++        .scratch_write   (scratch_write),
++        .scratch_data    (head_data[191:128]),
++        .reserve_write   (reserve_write),
++        .contexts_free   (contexts_free),
++        .select          (head_data[90:88]),
++        .read_data       (register_data),
++        .context_reserve (context_reserve)
+     );
+ 
+     // CONTEXT STORE
+diff -ru a/rtl/lock_ingress.v b/rtl/lock_ingress.v
+--- a/rtl/lock_ingress.v	2026-12-26 18:08:47.519275343 +0000
++++ b/rtl/lock_ingress.v	2026-12-26 18:08:54.733257557 +0000
+@@ -35,6 +35,8 @@
+     output         count_busy,
+     output         count_error,
+     output         scratch_write,
++    output         reserve_write,
++    input  [9:0]   context_reserve,
+     input  [63:0]  register_data
+ );
+ 
+@@ -45,6 +47,7 @@
+     wire [55:0]  ids = head_data[63:8];
+     wire [191:0] keys = head_data[255:64];
+     wire [15:0]  address = head_data[103:88];
++    wire [63:0]  write_data = head_data[191:128];
+ 
+     // OPCODES
+     wire is_acquire = (opcode == 3'd0);
+@@ -55,8 +58,9 @@
+     wire error = opcode[2] || (is_commit && !count_valid);
+ 
+     // CONFIGURATION ADDRESSES
+-    wire top_address = (address[15:3] == 13'd0) && (address[2:0] != 3'd7);
++    wire top_address = (address[15:3] == 13'd0);
+     wire scratch_address = (address == 16'h0001);
++    wire reserve_address = (address == 16'h0007);
+     wire statistic_address = (address[15:6] == 10'd8) && (address[3:0] <= 4'd9);
+     wire slice_install = is_write && (address == 16'h0100);
+     wire slice_remove = is_write && (address == 16'h0101);
+@@ -64,9 +68,15 @@
+     wire slice_statistic = is_read && statistic_address;
+     wire row_operation = slice_install || slice_remove || slice_row_read;
+     wire register_read = is_read && top_address;
+-    wire register_write = is_write && scratch_address;
++    wire register_write = is_write && (scratch_address || reserve_address);
+     wire bad_address = (is_read || is_write) && !row_operation && !slice_statistic && !register_read && !register_write;
+ 
++    // RESERVE RANGE
++    // A reserve of 0 lets queued acquires hold every context, and a reserve
++    // of 512 refuses every acquire, which drains the block.
++    wire reserve_legal = (write_data[63:10] == 54'd0) && (write_data[9:0] != 10'd0) && (write_data[9:0] <= 10'd512);
++    wire bad_value = is_write && reserve_address && !reserve_legal;
++
+     // ROUTES
+     wire context_ready;
+     wire reserve_only;
+@@ -194,6 +204,7 @@
+         .take            (consume && needs_context),
+         .release_valid   (context_release),
+         .release_context (context_release_index),
++        .reserve         (context_reserve),
+         .available       (context_ready),
+         .context_id      (context_id),
+         .free_count      (contexts_free),
+@@ -217,7 +228,7 @@
+     reg [127:0] fifth_word;
+ 
+     wire [2:0]  fifth_kind = busy_acquire ? 3'd2 : (error ? 3'd6 : 3'd5);
+-    wire [3:0]  fifth_status = busy_acquire ? 4'd1 : (bad_address ? 4'd5 : 4'd0);
++    wire [3:0]  fifth_status = busy_acquire ? 4'd1 : (bad_address ? 4'd5 : (bad_value ? 4'd6 : 4'd0));
+     wire [63:0] fifth_payload = busy_acquire ? {40'd0, keys[23:0]} : (register_read ? register_data : 64'd0);
+     wire        fifth_take = consume && to_fifth;
+ 
+@@ -244,7 +255,8 @@
+     assign count_header = consume;
+     assign count_busy = consume && busy_acquire;
+     assign count_error = consume && error;
+-    assign scratch_write = consume && register_write;
++    assign scratch_write = consume && is_write && scratch_address;
++    assign reserve_write = consume && is_write && reserve_address && reserve_legal;
+ 
+     // INITIALIZATION
+     // The header port opens once every slice has cleared its rows and
+diff -ru a/rtl/lock_top_registers.v b/rtl/lock_top_registers.v
+--- a/rtl/lock_top_registers.v	2026-12-26 18:08:47.520497923 +0000
++++ b/rtl/lock_top_registers.v	2026-12-26 18:08:54.730185059 +0000
+@@ -1,4 +1,4 @@
+-// Identification, scratch and event counters of the top level.
++// Identification, scratch, context reserve and event counters of the top level.
+ module lock_top_registers (
+     input         clk,
+     input         reset_n,
+@@ -8,14 +8,17 @@
+     input         count_response,
+     input         scratch_write,
+     input  [63:0] scratch_data,
++    input         reserve_write,
+     input  [9:0]  contexts_free,
+     input  [2:0]  select,
+-    output [63:0] read_data
++    output [63:0] read_data,
++    output [9:0]  context_reserve
+ );
+ 
+-    localparam [63:0] IDENTITY = 64'h4C4F434B_00000001;
++    localparam [63:0] IDENTITY = 64'h4C4F434B_00000002;
+ 
+     reg [63:0] scratch;
++    reg [9:0]  reserve;
+     reg [31:0] headers;
+     reg [31:0] responses;
+     reg        response_pending;
+@@ -34,6 +37,7 @@
+     always @(posedge clk) begin
+         if (!reset_n) begin
+             scratch <= 64'd0;
++            reserve <= 10'd16;
+             headers <= 32'd0;
+             responses <= 32'd0;
+             response_pending <= 1'b0;
+@@ -43,6 +47,9 @@
+             if (scratch_write) begin
+                 scratch <= scratch_data;
+             end
++            if (reserve_write) begin
++                reserve <= scratch_data[9:0];
++            end
+             if (count_header) begin
+                 headers <= headers_next;
+             end
+@@ -67,10 +74,11 @@
+             3'd4: selected = {32'd0, busy_contexts};
+             3'd5: selected = {54'd0, contexts_free};
+             3'd6: selected = {32'd0, errors};
+-            default: selected = 64'd0;
++            default: selected = {54'd0, reserve};
+         endcase
+     end
+ 
+     assign read_data = selected;
++    assign context_reserve = reserve;
+ 
+ endmodule
