@@ -6,6 +6,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include tools/handoff.mk
 include tools/checks.mk
+include tools/eco.mk
 
 LEVELS := lock_slice lock_coordinator
 PYTHON ?= python3

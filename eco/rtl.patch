@@ -1,21 +1,68 @@
 diff -ru a/rtl/lock_context_alloc.v b/rtl/lock_context_alloc.v
 --- a/rtl/lock_context_alloc.v	2026-12-26 18:08:47.518902889 +0000
-+++ b/rtl/lock_context_alloc.v	2026-12-26 18:08:54.730714117 +0000
-@@ -5,6 +5,7 @@
++++ b/rtl/lock_context_alloc.v	2026-12-26 18:29:16.657255651 +0000
+@@ -5,6 +5,9 @@
      input        take,
      input        release_valid,
      input  [8:0] release_context,
 +    input  [9:0] reserve,
++    input        reserve_write,
++    input  [9:0] reserve_value,
      output       available,
      output [8:0] context_id,
      output [9:0] free_count,
-@@ -134,6 +135,7 @@
+@@ -119,6 +122,7 @@
+     // the cycle. The outputs subtract the take still in flight.
+     reg        taken;
+     wire [9:0] free_now = count - {9'd0, taken};
++    wire [9:0] count_next = free_now + {9'd0, release_valid};
+ 
+     always @(posedge clk) begin
+         if (!reset_n) begin
+@@ -126,14 +130,43 @@
+             count <= 10'd512;
+         end else begin
+             taken <= take;
+-            count <= free_now + {9'd0, release_valid};
++            count <= count_next;
+         end
+     end
+ 
++    // RESERVE
++    // The compares with the reserve are made a cycle ahead, on the next
++    // count, both for the kept reserve and for the value of the header in
++    // the port, and a write of the reserve is registered beside them. The
++    // write and the take then only select between flip-flops. The reserve is
++    // at most 512, so reserve + 1 fits the count's width.
++    reg at_kept;
++    reg near_kept;
++    reg at_written;
++    reg near_written;
++    reg written;
++
++    always @(posedge clk) begin
++        if (!reset_n) begin
++            at_kept <= 1'b0;
++            near_kept <= 1'b0;
++            written <= 1'b0;
++        end else begin
++            at_kept <= (count_next <= reserve);
++            near_kept <= (count_next <= reserve + 10'd1);
++            written <= reserve_write;
++        end
++    end
++
++    always @(posedge clk) begin
++        at_written <= (count_next <= reserve_value);
++        near_written <= (count_next <= reserve_value + 10'd1);
++    end
++
+     // OUTPUTS
      assign available = next_valid;
      assign context_id = next_context;
      assign free_count = free_now;
 -    assign reserve_only = (count <= (taken ? 10'd17 : 10'd16));
-+    // The reserve is at most 512, so reserve + 1 fits the count's width.
-+    assign reserve_only = (count <= reserve + {9'd0, taken});
++    assign reserve_only = written ? (taken ? near_written : at_written) : (taken ? near_kept : at_kept);
  
  endmodule
 diff -ru a/rtl/lock_coordinator.v b/rtl/lock_coordinator.v
@@ -72,7 +119,7 @@ diff -ru a/rtl/lock_coordinator.v b/rtl/lock_coordinator.v
      // CONTEXT STORE
 diff -ru a/rtl/lock_ingress.v b/rtl/lock_ingress.v
 --- a/rtl/lock_ingress.v	2026-12-26 18:08:47.519275343 +0000
-+++ b/rtl/lock_ingress.v	2026-12-26 18:08:54.733257557 +0000
++++ b/rtl/lock_ingress.v	2026-12-26 18:24:29.082696684 +0000
 @@ -35,6 +35,8 @@
      output         count_busy,
      output         count_error,
@@ -118,15 +165,17 @@ diff -ru a/rtl/lock_ingress.v b/rtl/lock_ingress.v
      // ROUTES
      wire context_ready;
      wire reserve_only;
-@@ -194,6 +204,7 @@
+@@ -194,6 +204,9 @@
          .take            (consume && needs_context),
          .release_valid   (context_release),
          .release_context (context_release_index),
 +        .reserve         (context_reserve),
++        .reserve_write   (reserve_write),
++        .reserve_value   (write_data[9:0]),
          .available       (context_ready),
          .context_id      (context_id),
          .free_count      (contexts_free),
-@@ -217,7 +228,7 @@
+@@ -217,7 +230,7 @@
      reg [127:0] fifth_word;
  
      wire [2:0]  fifth_kind = busy_acquire ? 3'd2 : (error ? 3'd6 : 3'd5);
@@ -135,13 +184,16 @@ diff -ru a/rtl/lock_ingress.v b/rtl/lock_ingress.v
      wire [63:0] fifth_payload = busy_acquire ? {40'd0, keys[23:0]} : (register_read ? register_data : 64'd0);
      wire        fifth_take = consume && to_fifth;
  
-@@ -244,7 +255,8 @@
+@@ -244,7 +257,11 @@
      assign count_header = consume;
      assign count_busy = consume && busy_acquire;
      assign count_error = consume && error;
 -    assign scratch_write = consume && register_write;
 +    assign scratch_write = consume && is_write && scratch_address;
-+    assign reserve_write = consume && is_write && reserve_address && reserve_legal;
++    // A register write waits only for a fifth-lane credit, so the reserve's
++    // write enable is decoded without consume, which carries the reserve's
++    // own compare.
++    assign reserve_write = head_valid && !fifth_full && is_write && reserve_address && reserve_legal;
  
      // INITIALIZATION
      // The header port opens once every slice has cleared its rows and
