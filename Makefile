@@ -488,7 +488,8 @@ handoff-check-fails: handoff-check-lock_coordinator
 
 # SIGN-OFF
 # Every level from its sources to GDS and its sign-off, the slice first, then
-# the project's own checks. Each step runs even where an earlier one failed,
+# the project's own checks, and then release 1.2's ECO on release 1.1's top
+# with its sign-off and checks. Each step runs even where an earlier one failed,
 # and the target fails if any of them failed.
 signoff:
 	status=0; \
@@ -501,6 +502,9 @@ signoff:
 	$(MAKE) -k flat-fails targets-fails correlation-fails correlation-rc-fails scan-shift-fails ir-spread-fails feed-points-check-fails kit-check-fails || status=1; \
 	$(MAKE) -k correlation-rc $(foreach level,$(LEVELS),correlation-slack-$(level)) || status=1; \
 	$(MAKE) instances || status=1; \
+	$(MAKE) eco || status=1; \
+	$(SIGNOFF) signoff/lock_coordinator_eco.toml || status=1; \
+	$(MAKE) eco-checks || status=1; \
 	exit $$status
 .PHONY: signoff flat-fails targets-fails correlation-rc correlation-fails
 

@@ -261,9 +261,9 @@ Configuration requests use the address field. Row operations go through the key'
      - read
      - statistic i of slice s (s from 0 to 3, i from 0 to 9), 32 bits, wraps
 
-Any other combination of address and opcode, a write to a read-only address and a statistic index above 9 included, is answered CFG_DATA with status BAD_ADDRESS and data 0, by ingress in header order. A successful write is answered CFG_DATA with status 0 and data 0.
+Any other combination of address and opcode, a write to a read-only address and a statistic index above 9 included, is answered CFG_DATA with status BAD_ADDRESS and data 0, by ingress in header order. A successful write is answered CFG_DATA with status 0 and data 0. A top counter is read in the cycle after its header is taken. HEADERS then counts that header, and RESPONSES counts the responses transferred up to the cycle before.
 
-A write of CONTEXT_RESERVE takes all 64 data bits. A value from 1 to 512 is written. Any other value, 0 and values of 513 and above included, is refused with status BAD_VALUE and data 0, and the register keeps its value. It is never clamped or cut to 10 bits. The new value holds for every header after the write in header order, the one taken in the next cycle included, and changes nothing for headers taken before it. A read returns the value in bits ``[9:0]`` of the data, with 0 above. A top counter is read in the cycle after its header is taken. HEADERS then counts that header, and RESPONSES counts the responses transferred up to the cycle before.
+A write of CONTEXT_RESERVE takes all 64 data bits. A value from 1 to 512 is written. Any other value, 0 and values of 513 and above included, is refused with status BAD_VALUE and data 0, and the register keeps its value. It is never clamped or cut to 10 bits. The new value holds for every header after the write in header order, the one taken in the next cycle included, and changes nothing for headers taken before it. A read returns the value in bits ``[9:0]`` of the data, with 0 above.
 
 INSTALL succeeds (status 0) only on a row that holds no key. The row then holds the key with no holder and no waiter. REMOVE succeeds only when the row holds the key with no holder and no waiter, and leaves it holding no key. READ_ROW returns the row word whatever key it holds.
 
@@ -329,6 +329,8 @@ A key is held either on chip or at the host, never in both. The block cannot see
 Contexts
 ~~~~~~~~
 
+A header is taken when ingress takes it from the block's two-entry header port: in the cycle after its transfer, or later while a header ahead of it waits on one of the conditions under Timing. The reserve test, the context and the reads of CONTEXTS_FREE and HEADERS all belong to that cycle, not to the transfer.
+
 The block holds 512 contexts. An ACQUIRE, a COMMIT and a row or statistic operation each hold one from the cycle after their header is taken until the cycle after their response's transfer. The free count seen by ingress lags that by one more cycle. An ACQUIRE that finds CONTEXT_RESERVE or fewer contexts free (16 after reset) is answered BUSY with status 1. A COMMIT or a slice operation may use the last CONTEXT_RESERVE contexts, and when none is free the block lowers ``hdr_ready`` until one is freed. Responses BUSY, ERROR and those of top registers hold no context. Because every commit finishes, the block cannot run out of contexts for good.
 
 A reserve of 512 refuses every ACQUIRE while commits and slice operations go on, which drains the block's holders before host maintenance. A small reserve lowers the header rate while acquires are refused (see Timing).
@@ -392,7 +394,7 @@ Each reset is sampled by two flip-flops of its own clock, for assertion and rele
      - effect
    * - ``rst_n`` alone
      - 8 ``clk`` cycles, with ``clk`` running
-     - every core register, FIFO, queue, context and commit-table entry is cleared, and headers in flight get no response. ``hdr_ready`` stays 0 until the slices have cleared their 512 rows, at most 140 cycles after ``rst_n`` rises. Statistics, counters and SCRATCH read 0. The timestamp copy reads 0 until the next sample arrives. The timestamp domain is unaffected.
+     - every core register, FIFO, queue, context and commit-table entry is cleared, and headers in flight get no response. ``hdr_ready`` stays 0 until the slices have cleared their 512 rows, at most 140 cycles after ``rst_n`` rises. Statistics, counters and SCRATCH read 0, and CONTEXT_RESERVE reads 16, so a drain set up before the reset ends with it. The timestamp copy reads 0 until the next sample arrives. The timestamp domain is unaffected.
    * - ``ts_rst_n`` alone
      - 4 ``ts_clk`` cycles, with ``ts_clk`` running
      - the timestamp domain stops sampling. The core runs on and grants carry the last timestamp taken before the reset. Sampling resumes after the reset ends.

@@ -94,7 +94,7 @@ In cycle 1 ingress decodes the header and decides one of three paths:
 
 A lane queue has 16 entries and takes up to eight writes in one cycle. Each lane sends at most one request per cycle to its slice, in order, while it holds a credit. A header waits in the skid buffer (``hdr_ready`` falls) when its entries do not fit, when a COMMIT or slice operation finds no context or no commit-table entry, or when the fifth lane has no credit.
 
-Contexts are allocated from any of the four context banks that has one free. A bank is a 128-bit free map, and one context is found per cycle. A context's ids (txn, client, seq) are registered in cycle 1 and written into the context SRAM word at the east end one or two cycles later, after crossing the block. The context is read no earlier than cycle 8. An ACQUIRE is answered BUSY once CONTEXT_RESERVE or fewer contexts are free (16 after reset, a top register since revision 2). The reserved contexts are kept for commits and slice operations, so a commit can always start, and a commit that finds none waits, since every earlier commit finishes and frees its context. The compares are made a cycle ahead, on the next free count, into four flip-flops: at the kept reserve and one above it, and at the value of the header in the port and one above it. A flip-flop beside them records a reserve write, which is decoded from the header port and the fifth lane's credits, not from the header's take. The header's decode then only selects among them by that flip-flop and the take still in flight. Its range is derived under Context reserve.
+Contexts are allocated from any of the four context banks that has one free. A bank is a 128-bit free map, and one context is found per cycle. A context's ids (txn, client, seq) are registered in cycle 1 and written into the context SRAM word at the east end one or two cycles later, after crossing the block. The context is read no earlier than cycle 8. An ACQUIRE is answered BUSY once CONTEXT_RESERVE or fewer contexts are free (16 after reset, a top register since revision 2). The reserved contexts are kept for commits and slice operations, so a commit can always start, and a commit that finds none waits, since every earlier commit finishes and frees its context. The compares are made a cycle ahead, on the next free count, into three flip-flops: at the kept reserve and one above it, and at the value of the header in the port. A flip-flop beside them records a reserve write, which is decoded from the header port and the fifth lane's credits, not from the header's take. The header's decode then only selects among them by that flip-flop and the take still in flight. A write takes no context, so in the cycle after a write no take is in flight and the compare at the written value needs no second flip-flop. Its range is derived under Context reserve.
 
 Context store
 -------------
@@ -442,7 +442,7 @@ Context reserve
 CONTEXT_RESERVE (revision 2) is the number of contexts that ACQUIRE may not take. Ingress answers an ACQUIRE BUSY when its free count, less a take still in flight, is at most the reserve. Its range is 1 to 512, and the reset value is 16, the constant of revision 1.
 
 - The lower end is set by liveness. With a reserve of 0, queued acquires can hold every context, and the commit that would release their rows never gets one (the protocol model's counterexample T9, ``protocol_no_reserve``). The protocol model runs with a reserve of 1, the lower end, and passes.
-- A small reserve costs header rate, but only while acquires are refused. The header port keeps ``hdr_ready`` only while the free count exceeds the headers it holds, counting one taken in that cycle. Refused acquires need no context, but the port cannot tell them from others, so with the free count held at the reserve it takes headers at RESERVE_RATE_1 per 1000 cycles at a reserve of 1, RESERVE_RATE_2 at 2 and RESERVE_RATE_3 at 3 (the contexts run of the testbench). Since that is the rate of BUSY answers in overload, and a commit still gets a context, we set the end by liveness and leave the rate to the host.
+- A small reserve costs header rate, but only while acquires are refused. The header port keeps ``hdr_ready`` only while the free count exceeds the headers it holds, counting one taken in that cycle. Refused acquires need no context, but the port cannot tell them from others, so with the free count held at the reserve it takes one header in three cycles at a reserve of 1, two in three at 2, and one every cycle from 3 on. The contexts run of the testbench measures 333, 666 and 1000 headers per 1000 cycles at reserves of 1, 2 and 3 (1000 at 4 as well). Since that is the rate of BUSY answers in overload, and a commit still gets a context, we set the end by liveness and leave the rate to the host.
 - The upper end is 512, all contexts. The free count never exceeds 512, so a reserve of 512 refuses every ACQUIRE while commits and slice operations go on, which drains the block before host maintenance. The compare adds the take in flight to the reserve, at most 513, which fits the count's 10 bits, so it cannot wrap at any legal value.
 - Values outside the range are refused with BAD_VALUE and leave the register unchanged, so the compare never sees 0 or a cut value.
 

@@ -60,3 +60,64 @@ $(ECO)/10_final.odb $(ECO)/lock_coordinator.gds &: $(STAMPS)/eco.final.sum
 	$(call eco_pnr,final,placement routed) 2>&1 | tee $(ECO)/10_final.log
 eco: $(ECO)/lock_coordinator.gds
 .PHONY: eco eco-edit
+
+# CHECKS ON THE ECO'S LAYOUT
+# The project's own checks of release 1.1, run on the ECO's top with the
+# slice of release 1.1: flat timing and insertion in both modes at every
+# corner, the chain walk and scan shift, hold buffers by class, the port
+# registers' clock, the targets that sign-off does not measure, and the
+# slack kept from release 1.1's tree stage to the ECO's sign-off.
+ECO_SIGNOFF := $(SIGNOFF_OUT)/lock_coordinator_eco
+
+eco-flat: $(ECO)/lock_coordinator.gds build/lock_slice/10_final.odb
+	status=0; \
+	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	    LEVEL_DIR=$(ECO) $(call flat,lock_coordinator,$$mode,$$corner) > $(ECO)/flat_$${mode}_$$corner.log 2>&1 || status=1; \
+	    grep '^FLAT' $(ECO)/flat_$${mode}_$$corner.log || { echo "FLAT FAIL: no result in $$mode at $$corner"; status=1; }; \
+	done; done; exit $$status
+
+$(ECO)/scan/lock_coordinator.chains $(ECO)/scan/lock_coordinator.order &: scripts/scan_chains.py $(ECO)/lock_coordinator.gds build/lock_slice/10_final.v
+	mkdir -p $(ECO)/scan
+	$(PYTHON) scripts/scan_chains.py lock_coordinator $(ECO)/scan/lock_coordinator.chains $(ECO)/10_final.v build/lock_slice/10_final.v \
+	    --order $(ECO)/scan/lock_coordinator.order --models $(SCAN_MODELS) models/fakeregfile_128x64.v \
+	    --synchronizers $(ECO)/1_synth.sync.txt 2>&1 | tee $(ECO)/scan/chains.log
+
+eco-scan-shift: $(ECO)/scan/lock_coordinator.chains $(SCAN_CELLS)
+	$(SCAN_SIM) $(ECO)/10_final.v build/lock_slice/10_final.v tb/scan_shift.sv --top scan_shift_tb -G 'LEVEL="lock_coordinator"' --seed 1 \
+	    +chains=$(ECO)/scan/lock_coordinator.chains 2>&1 | tee $(ECO)/scan/shift.log
+	tail -n 1 $(ECO)/scan/shift.log | grep -qx 'BENCH PASS'
+
+eco-hold-buffers: $(ECO)/lock_coordinator.gds
+	LEVEL=lock_coordinator LEVEL_DIR=$(ECO) OUT=$(ECO)/hold_buffers.tsv openroad -no_init -exit scripts/hold_buffers.tcl 2>&1 | tee $(ECO)/hold_buffers.log
+	$(PYTHON) scripts/hold_classes.py $(ECO)/hold_buffers.tsv $(or $(HOLD_TIMING),$(ECO_SIGNOFF)/timing) --detail $(ECO)/hold_classes.tsv
+
+eco-port-arrivals: $(ECO)/lock_coordinator.gds build/lock_slice/10_final.odb
+	status=0; \
+	for mode in $(PORT_MODES); do for corner in $(PORT_CORNERS); do \
+	    LEVEL=lock_coordinator LEVEL_DIR=$(ECO) MODE=$$mode CORNER=$$corner $(PORT_ARRIVALS) > $(ECO)/port_arrivals_$${mode}_$$corner.log 2>&1 || status=1; \
+	    grep -q '^ARRIVALS DONE' $(ECO)/port_arrivals_$${mode}_$$corner.log || { echo "ARRIVALS FAIL: no result in $$mode at $$corner"; status=1; }; \
+	    cat $(ECO)/port_arrivals_$${mode}_$$corner.txt; \
+	done; done; exit $$status
+
+eco-targets: $(ECO)/lock_coordinator.gds
+	LEVEL_DIR=$(ECO) $(call targets,lock_coordinator) 2>&1 | tee $(ECO)/targets.log
+
+eco-correlation-slack: build/lock_coordinator/6_cts.odb
+	$(PYTHON) scripts/slack_correlation.py build/lock_coordinator/6_cts.endpoints.txt $(ECO_SIGNOFF)/timing/func/SS/sta.tsv \
+	    "$$(sed -n 's/^set flow(cts_setup_margin) \([0-9.]*\).*/\1/p' flow/lock_coordinator.tcl)"
+
+# The spliced links' hold in shift mode at the fast corner, from sign-off's
+# timing. A link under 0 and a link with no figure must each fail.
+eco-splice: $(ECO)/9_eco.odb
+	$(PYTHON) eco/splice_slack.py $(ECO)/9_eco.splice.txt $(ECO_SIGNOFF)/timing/shift/FF/sta.tsv
+
+eco-splice-fails:
+	mkdir -p $(ECO)
+	! $(PYTHON) eco/splice_slack.py tests/cases/splice.txt tests/cases/splice_slacks.tsv > $(ECO)/splice_fails.log 2>&1
+	grep -q 'new\[1\].* -3.0 ps: FAIL' $(ECO)/splice_fails.log
+	grep -q 'no hold slack for u_b.next' $(ECO)/splice_fails.log
+	@echo "splice check: the link under 0 and the link with no figure failed"
+
+eco-checks:
+	$(MAKE) -k eco-flat eco-scan-shift eco-hold-buffers eco-port-arrivals eco-targets eco-correlation-slack eco-splice eco-splice-fails
+.PHONY: eco-flat eco-scan-shift eco-hold-buffers eco-port-arrivals eco-targets eco-correlation-slack eco-splice eco-splice-fails eco-checks

@@ -119,21 +119,24 @@ puts "edits: $result"
 global_route -end_incremental
 
 # TIMING REPAIR
-# Release 1.1 met the flow's margins at every end (setup 10 ps, hold 6 ps),
-# so an end under them now is one that the change made fail. Repair pads
-# and sizes only ends under the margins.
+# Release 1.1's worst ends had 128 ps of setup and 6.2 ps of hold here, so
+# an end under the margins below is one that the change made fail, and
+# repair pads and sizes only those. Setup takes the tree stage's margin of
+# 40 ps rather than the route's 10, since flat timing read the new compare
+# 14 ps below the router on the first ECO.
+set setup_margin $flow(cts_setup_margin)
 read_constraints_propagated -extracted
 report_slacks $build/9_eco.edit_slack.txt
 set failing 0
 set channel [open $build/9_eco.edit_slack.txt]
 foreach line [split [read $channel] \n] {
     if {![regexp {^\S+ (setup|hold) worst (-?[0-9.]+)} $line -> side worst]} continue
-    set margin [expr {$side eq "setup" ? $flow(setup_margin) : $flow(hold_margin)}]
+    set margin [expr {$side eq "setup" ? $setup_margin : $flow(hold_margin)}]
     if {$worst < $margin} { incr failing }
 }
 close $channel
 if {$failing} {
-    repair_routed $flow(eco_rounds) $flow(setup_margin) $flow(hold_margin) $flow(slew_margin) $kit(rcx_rules) \
+    repair_routed $flow(eco_rounds) $setup_margin $flow(hold_margin) $flow(slew_margin) $kit(rcx_rules) \
         [list -output_drc $build/9_eco.repair_drc.rpt -droute_time_limit $flow(route_time_limit)] 1
 }
 

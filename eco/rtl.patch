@@ -1,6 +1,6 @@
 diff -ru a/rtl/lock_context_alloc.v b/rtl/lock_context_alloc.v
 --- a/rtl/lock_context_alloc.v	2026-12-26 18:08:47.518902889 +0000
-+++ b/rtl/lock_context_alloc.v	2026-12-26 18:29:16.657255651 +0000
++++ b/rtl/lock_context_alloc.v	2026-12-26 18:54:09.359406742 +0000
 @@ -5,6 +5,9 @@
      input        take,
      input        release_valid,
@@ -19,7 +19,7 @@ diff -ru a/rtl/lock_context_alloc.v b/rtl/lock_context_alloc.v
  
      always @(posedge clk) begin
          if (!reset_n) begin
-@@ -126,14 +130,43 @@
+@@ -126,14 +130,42 @@
              count <= 10'd512;
          end else begin
              taken <= take;
@@ -32,12 +32,12 @@ diff -ru a/rtl/lock_context_alloc.v b/rtl/lock_context_alloc.v
 +    // The compares with the reserve are made a cycle ahead, on the next
 +    // count, both for the kept reserve and for the value of the header in
 +    // the port, and a write of the reserve is registered beside them. The
-+    // write and the take then only select between flip-flops. The reserve is
-+    // at most 512, so reserve + 1 fits the count's width.
++    // write and the take then only select between flip-flops. A write takes
++    // no context, so no take is in flight in the cycle after it. The reserve
++    // is at most 512, so reserve + 1 fits the count's width.
 +    reg at_kept;
 +    reg near_kept;
 +    reg at_written;
-+    reg near_written;
 +    reg written;
 +
 +    always @(posedge clk) begin
@@ -54,7 +54,6 @@ diff -ru a/rtl/lock_context_alloc.v b/rtl/lock_context_alloc.v
 +
 +    always @(posedge clk) begin
 +        at_written <= (count_next <= reserve_value);
-+        near_written <= (count_next <= reserve_value + 10'd1);
 +    end
 +
      // OUTPUTS
@@ -62,7 +61,7 @@ diff -ru a/rtl/lock_context_alloc.v b/rtl/lock_context_alloc.v
      assign context_id = next_context;
      assign free_count = free_now;
 -    assign reserve_only = (count <= (taken ? 10'd17 : 10'd16));
-+    assign reserve_only = written ? (taken ? near_written : at_written) : (taken ? near_kept : at_kept);
++    assign reserve_only = written ? at_written : (taken ? near_kept : at_kept);
  
  endmodule
 diff -ru a/rtl/lock_coordinator.v b/rtl/lock_coordinator.v

@@ -3,6 +3,7 @@ set corner $::env(CORNER)
 set mode $::env(MODE)
 source build/kit/kit.tcl
 source flow/$level.tcl
+set dir [expr {[info exists ::env(LEVEL_DIR)] ? $::env(LEVEL_DIR) : "build/$level"}]
 
 # LIMITS
 set insertion_limit(lock_slice) 350.0
@@ -28,13 +29,13 @@ foreach lef [concat $kit(cell_lefs) $kit(macro_lefs)] { read_lef [need $lef] }
 foreach lib $kit(libs,$corner) { read_liberty [need $lib] }
 set inner [lindex $blocks($level) 0]
 if {$inner ne ""} { read_verilog [need build/$inner/10_final.v] }
-read_verilog [need build/$level/10_final.v]
+read_verilog [need $dir/10_final.v]
 # The hierarchy is kept: a slice's parasitics are read by its instance path,
 # and its nets, the clock among them, leave it by its ports.
 link_design -hier $level
 
 # PARASITICS
-read_spef [need build/$level/10_final.spef]
+read_spef [need $dir/10_final.spef]
 foreach instance [lrange $blocks($level) 1 end] {
     read_spef -path $instance [need build/$inner/10_final.spef]
 }
@@ -47,7 +48,7 @@ set_propagated_clock [all_clocks]
 if {[info exists ::env(FAULTS)] && $::env(FAULTS) ne ""} { source $::env(FAULTS) }
 
 # SLACK
-set report [open build/$level/flat_${mode}_$corner.txt w]
+set report [open $dir/flat_${mode}_$corner.txt w]
 set failures 0
 foreach side {max min} {
     with_output_to_variable text { report_checks -path_delay $side -format end -group_path_count 1 -digits 1 }

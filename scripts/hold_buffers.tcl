@@ -3,11 +3,12 @@ set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "10_final"}]
 set out $::env(OUT)
 source build/kit/kit.tcl
 source flow/$level.tcl
+set dir [expr {[info exists ::env(LEVEL_DIR)] ? $::env(LEVEL_DIR) : "build/$level"}]
 
 read_lef $kit(tech_lef)
 foreach lef [concat $kit(cell_lefs) $kit(macro_lefs) $flow(block_lefs)] { read_lef $lef }
-if {![file isfile build/$level/$stage.def]} { puts "HOLD FAIL: missing build/$level/$stage.def"; exit 1 }
-read_def build/$level/$stage.def
+if {![file isfile $dir/$stage.def]} { puts "HOLD FAIL: missing $dir/$stage.def"; exit 1 }
+read_def $dir/$stage.def
 set block [ord::get_db_block]
 
 proc passes {inst} {

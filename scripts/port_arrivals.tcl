@@ -7,7 +7,8 @@ set level $::env(LEVEL)
 set corner $::env(CORNER)
 set mode $::env(MODE)
 set stage [expr {[info exists ::env(STAGE)] && $::env(STAGE) ne "" ? $::env(STAGE) : "10_final"}]
-set out [expr {[info exists ::env(OUT)] && $::env(OUT) ne "" ? $::env(OUT) : "build/$level/port_arrivals_${mode}_$corner.txt"}]
+set dir [expr {[info exists ::env(LEVEL_DIR)] ? $::env(LEVEL_DIR) : "build/$level"}]
+set out [expr {[info exists ::env(OUT)] && $::env(OUT) ne "" ? $::env(OUT) : "$dir/port_arrivals_${mode}_$corner.txt"}]
 source build/kit/kit.tcl
 source flow/$level.tcl
 source tools/sta_hooks.tcl
@@ -42,9 +43,9 @@ read_lef [need $kit(tech_lef)]
 foreach lef [concat $kit(cell_lefs) $kit(macro_lefs)] { read_lef [need $lef] }
 foreach lib $kit(libs,$corner) { read_liberty [need $lib] }
 read_verilog [need build/lock_slice/10_final.v]
-read_verilog [need build/$level/$stage.v]
+read_verilog [need $dir/$stage.v]
 link_design -hier $level
-read_spef [need build/$level/$stage.spef]
+read_spef [need $dir/$stage.spef]
 foreach instance {u_slice0 u_slice1 u_slice2 u_slice3} {
     read_spef -path $instance [need build/lock_slice/10_final.spef]
 }

@@ -2,6 +2,7 @@ set level $::env(LEVEL)
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "10_final"}]
 source build/kit/kit.tcl
 source flow/$level.tcl
+set dir [expr {[info exists ::env(LEVEL_DIR)] ? $::env(LEVEL_DIR) : "build/$level"}]
 
 # TARGETS
 set target(utilization) 0.53
@@ -19,8 +20,8 @@ proc result {name ok text} {
 
 read_lef $kit(tech_lef)
 foreach lef [concat $kit(cell_lefs) $kit(macro_lefs) $flow(block_lefs)] { read_lef $lef }
-if {![file isfile build/$level/$stage.def]} { puts "TARGET FAIL: missing build/$level/$stage.def"; exit 1 }
-read_def build/$level/$stage.def
+if {![file isfile $dir/$stage.def]} { puts "TARGET FAIL: missing $dir/$stage.def"; exit 1 }
+read_def $dir/$stage.def
 # FAULTS names a script that damages the design, for the check's own test.
 if {[info exists ::env(FAULTS)] && $::env(FAULTS) ne ""} { source $::env(FAULTS) }
 set block [ord::get_db_block]
