@@ -1,6 +1,7 @@
 # Simulator command lines of the project's own checks. The sign-off runs its
 # own benches, so only the four-state check of the port controls, the
-# random-start reset run and the scan shift of the routed levels stand here.
+# random-start reset run, the scan shift of the routed levels and the top
+# bench on sources other than design.json's stand here.
 
 SIM_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 SIM_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -31,6 +32,13 @@ random-start:
 	done
 
 .PHONY: xcheck xcheck-fails random-start
+
+# TOP BENCH ON GIVEN SOURCES
+# $(call sim_top_bench,FILES,PLUSARGS) runs one run of the top bench on the
+# RTL and bench files given, which need not be those of design.json, on one
+# thread.
+sim_top_bench = poppy sim -nospecify --threads 1 --build-threads 1 $(SIM_CELLS) models/fakeregfile_128x64.v $(1) \
+	--top lock_coordinator_tb --seed 1 $(2) +period_ns=1.176
 
 # SCAN SHIFT
 # Every chain of a routed level shifted in shift mode, against the lengths
