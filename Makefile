@@ -49,6 +49,8 @@ help:
 	@echo "make handoff                      hand-off views of both levels in build/handoff, manifest in handoff/"
 	@echo "make handoff-check                the views as an integrator takes them: load, pins, Liberty against flat timing"
 	@echo "make ci-flow                      the flow's part of CI"
+	@echo "make eco-sources                  release 1.2's patched RTL and bench in build/eco/src"
+	@echo "make eco-bench-fails              the patched bench's new checks on release 1.1's RTL, each of which must fail"
 	@echo "LEVEL is one of: $(LEVELS)"
 
 # CONTENT STAMPS
@@ -543,14 +545,17 @@ include model/model.mk
 include eco/eco.mk
 
 # CONTINUOUS INTEGRATION
-# The kit check, benches, coverage and mutants of both levels, the slice's flow
-# through global placement with its equivalence and early sign-off, and the
-# four-state check.
+# The kit check, benches, coverage and mutants of both levels and of release
+# 1.2's patched top, the patched bench's new checks failing on release 1.1's
+# RTL, the slice's flow through global placement with its equivalence and
+# early sign-off, and the four-state check.
 ci:
 	mkdir -p build/ci
 	$(MAKE) kit-check kit-check-fails
 	$(SIGNOFF) signoff/lock_slice.toml --only lock,design,bench,coverage,mutants --out build/ci/lock_slice
 	$(SIGNOFF) signoff/lock_coordinator.toml --only lock,design,bench,coverage,mutants --out build/ci/lock_coordinator
+	$(MAKE) eco-sources eco-bench-fails
+	$(SIGNOFF) signoff/lock_coordinator_eco.toml --only lock,design,bench,coverage,mutants --out build/ci/lock_coordinator_eco
 	$(MAKE) ci-flow
 	$(MAKE) xcheck xcheck-fails
 .PHONY: ci
