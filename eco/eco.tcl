@@ -14,9 +14,15 @@ report_slacks $build/9_eco.start_slack.txt
 # NETLIST
 # The design takes on the patched netlist with release 1.1's scan. Cells
 # that still serve stay in place with their wires.
+set kept {}
+foreach inst [$block getInsts] { dict set kept [$inst getName] 1 }
 begin_edits
 set changed [take_netlist $build/target.v]
-puts "netlist: $changed nets with other pins"
+set added_cells {}
+foreach inst [$block getInsts] {
+    if {![dict exists $kept [$inst getName]]} { lappend added_cells $inst }
+}
+puts "netlist: $changed nets with other pins, [llength $added_cells] cells added"
 
 # CLOCK SOURCE
 # The port that a clock pin traces to through buffers and inverters, or
@@ -48,35 +54,48 @@ proc distance {a b} {
     expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
 
+proc mean {points} {
+    set x 0
+    set y 0
+    foreach point $points {
+        incr x [lindex $point 0]
+        incr y [lindex $point 1]
+    }
+    list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
+}
+
 # NEW SCAN FLOPS
 # The flops that the patch adds are scan flops with no scan source yet.
 set added {}
-foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    if {[[$inst findITerm SI] getNet] eq "NULL"} { lappend added $inst }
+foreach inst $added_cells {
+    if {[string match SDFH* [[$inst getMaster] getName]]} { lappend added $inst }
 }
 if {![llength $added]} { fail "no new scan flop" }
-set x 0
-set y 0
 foreach inst $added {
-    lassign [centre $inst] cx cy
-    incr x $cx
-    incr y $cy
+    if {[[$inst findITerm SI] getNet] ne "NULL"} { fail "[$inst getName] has a scan source" }
     if {[clock_source [$inst findITerm CLK]] ne "clk"} { fail "[$inst getName] is not clocked by clk alone" }
 }
-set middle [list [expr {$x / [llength $added]}] [expr {$y / [llength $added]}]]
 
 # SPLICE
-# The new flops go into the one existing link, X to Y, whose flop Y lies
-# nearest to them on an ungated leaf of clk, and take Y's leaf net. Each
-# link inverts, so ten more flops keep the chain's inversion.
+# The new flops compare the context allocator's free count with the reserve
+# or hold the reserve, which the allocator and the top registers read at the
+# east end. They go into the existing link, X to Y, whose flop Y lies nearest
+# to the allocator's count on an ungated leaf of clk, are placed at Y and take
+# Y's leaf and scan enable. Each link inverts, so the chain's inversion
+# changes with an odd number of new flops.
+set count {}
+foreach inst [$block getInsts] {
+    if {[string match {u_ingress.u_context_alloc.count*} [$inst getName]]} { lappend count [centre $inst] }
+}
+if {![llength $count]} { fail "no flop of the allocator's count" }
+set anchor [mean $count]
 set nearest ""
 foreach inst [$block getInsts] {
     if {$inst in $added || ![string match SDFH* [[$inst getMaster] getName]]} continue
     set source [[$inst findITerm SI] getNet]
-    if {[llength [$source getBTerms]]} continue
+    if {$source eq "NULL" || [llength [$source getBTerms]]} continue
     if {[clock_source [$inst findITerm CLK]] ne "clk"} continue
-    set gap [distance [centre $inst] $middle]
+    set gap [distance [centre $inst] $anchor]
     if {$nearest eq "" || $gap < $best} {
         set nearest $inst
         set best $gap
@@ -84,32 +103,49 @@ foreach inst [$block getInsts] {
 }
 if {$nearest eq ""} { fail "no link to splice into" }
 set leaf [[$nearest findITerm CLK] getNet]
+set enable [[$nearest findITerm SE] getNet]
 set previous [[$nearest findITerm SI] getNet]
-set here [centre $nearest]
-set order {}
-set left $added
-while {[llength $left]} {
-    set next [lindex $left 0]
-    foreach inst $left {
-        if {[distance [centre $inst] $here] > [distance [centre $next] $here]} { set next $inst }
-    }
-    set order [linsert $order 0 $next]
-    set here [centre $next]
-    set left [lsearch -all -inline -not -exact $left $next]
-}
+set location [$nearest getLocation]
 [$nearest findITerm SI] disconnect
-foreach inst $order {
-    [$inst findITerm CLK] disconnect
-    [$inst findITerm CLK] connect $leaf
-    [$inst findITerm SI] connect $previous
+foreach inst $added {
+    $inst setLocation [lindex $location 0] [lindex $location 1]
+    foreach {pin net} [list CLK $leaf SE $enable SI $previous] {
+        [$inst findITerm $pin] disconnect
+        [$inst findITerm $pin] connect $net
+    }
     set previous [[$inst findITerm QN] getNet]
 }
 [$nearest findITerm SI] connect $previous
-puts "splice: [llength $order] flops ahead of [$nearest getName] on [$leaf getName], [format %.1f [expr {double($best) / $dbu}]] um from their centre"
+puts "splice: [llength $added] flops ahead of [$nearest getName] on [$leaf getName], [format %.1f [expr {double($best) / $dbu}]] um from the allocator's count"
 set splice [open $build/9_eco.splice.txt w]
-foreach inst $order { puts $splice [$inst getName] }
+foreach inst $added { puts $splice [$inst getName] }
 puts $splice [$nearest getName]
 close $splice
+
+# NEW LOGIC
+# Each new gate starts at the mean place of the cells that it shares a net
+# with, the moved flops included, before it is legalised. Nets of more than
+# 32 pins (clock, scan enable, reset) are left out of the mean.
+set gates {}
+foreach inst $added_cells {
+    if {$inst ni $added} { lappend gates $inst }
+}
+for {set pass 0} {$pass < 3} {incr pass} {
+    foreach inst $gates {
+        set points {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 32} continue
+            foreach other [$net getITerms] {
+                if {[$other getInst] ne $inst} { lappend points [centre [$other getInst]] }
+            }
+        }
+        if {[llength $points]} {
+            lassign [mean $points] x y
+            $inst setLocation $x $y
+        }
+    }
+}
 
 # PLACE AND ROUTE THE EDITS
 # Only the changed cells are legalised, and only the nets whose pins changed
