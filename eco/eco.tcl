@@ -76,76 +76,80 @@ foreach inst $added {
     if {[clock_source [$inst findITerm CLK]] ne "clk"} { fail "[$inst getName] is not clocked by clk alone" }
 }
 
-# SPLICE
-# The new flops compare the context allocator's free count with the reserve
-# or hold the reserve, which the allocator and the top registers read at the
-# east end. They go into the existing link, X to Y, whose flop Y lies nearest
-# to the allocator's count on an ungated leaf of clk, are placed at Y and take
-# Y's leaf and scan enable. Each link inverts, so the chain's inversion
-# changes with an odd number of new flops.
-set count {}
-foreach inst [$block getInsts] {
-    if {[string match {u_ingress.u_context_alloc.count*} [$inst getName]]} { lappend count [centre $inst] }
-}
-if {![llength $count]} { fail "no flop of the allocator's count" }
-set anchor [mean $count]
-set nearest ""
+# CLOCK LEAF AND SCAN ENABLE
+# The router places each new flop near the logic that it joins. It takes the
+# leaf net of clk and the scan enable net of the nearest flop on an ungated
+# leaf, so that it joins the tree where it stands.
+set candidates {}
 foreach inst [$block getInsts] {
     if {$inst in $added || ![string match SDFH* [[$inst getMaster] getName]]} continue
     set source [[$inst findITerm SI] getNet]
     if {$source eq "NULL" || [llength [$source getBTerms]]} continue
     if {[clock_source [$inst findITerm CLK]] ne "clk"} continue
-    set gap [distance [centre $inst] $anchor]
-    if {$nearest eq "" || $gap < $best} {
-        set nearest $inst
-        set best $gap
-    }
+    lappend candidates $inst
 }
-if {$nearest eq ""} { fail "no link to splice into" }
-set leaf [[$nearest findITerm CLK] getNet]
-set enable [[$nearest findITerm SE] getNet]
-set previous [[$nearest findITerm SI] getNet]
-set location [$nearest getLocation]
-[$nearest findITerm SI] disconnect
+proc nearest_flop {point candidates} {
+    set nearest ""
+    foreach inst $candidates {
+        set gap [distance [centre $inst] $point]
+        if {$nearest eq "" || $gap < $best} {
+            set nearest $inst
+            set best $gap
+        }
+    }
+    return $nearest
+}
+set leaves {}
 foreach inst $added {
-    $inst setLocation [lindex $location 0] [lindex $location 1]
-    foreach {pin net} [list CLK $leaf SE $enable SI $previous] {
+    set neighbour [nearest_flop [centre $inst] $candidates]
+    if {$neighbour eq ""} { fail "no flop on an ungated leaf of clk" }
+    set leaf [[$neighbour findITerm CLK] getNet]
+    foreach {pin net} [list CLK $leaf SE [[$neighbour findITerm SE] getNet]] {
         [$inst findITerm $pin] disconnect
         [$inst findITerm $pin] connect $net
     }
+    dict lappend leaves [$leaf getName] $inst
+}
+
+# SPLICE
+# The new flops go into the one existing link, X to Y, whose flop Y lies
+# nearest to them on the leaf that most of them take. Each link inverts, so
+# the chain's inversion changes with an odd number of new flops.
+set major ""
+dict for {name members} $leaves {
+    if {$major eq "" || [llength $members] > [llength [dict get $leaves $major]]} { set major $name }
+}
+set middle [mean [lmap inst $added {centre $inst}]]
+set on_leaf {}
+foreach inst $candidates {
+    if {[[[$inst findITerm CLK] getNet] getName] eq $major} { lappend on_leaf $inst }
+}
+set nearest [nearest_flop $middle $on_leaf]
+set previous [[$nearest findITerm SI] getNet]
+set here [centre $nearest]
+set order {}
+set left $added
+while {[llength $left]} {
+    set next [lindex $left 0]
+    foreach inst $left {
+        if {[distance [centre $inst] $here] > [distance [centre $next] $here]} { set next $inst }
+    }
+    set order [linsert $order 0 $next]
+    set here [centre $next]
+    set left [lsearch -all -inline -not -exact $left $next]
+}
+[$nearest findITerm SI] disconnect
+foreach inst $order {
+    [$inst findITerm SI] connect $previous
     set previous [[$inst findITerm QN] getNet]
 }
 [$nearest findITerm SI] connect $previous
-puts "splice: [llength $added] flops ahead of [$nearest getName] on [$leaf getName], [format %.1f [expr {double($best) / $dbu}]] um from the allocator's count"
+puts "splice: [llength $order] flops ahead of [$nearest getName] on $major, [format %.1f [expr {double([distance [centre $nearest] $middle]) / $dbu}]] um from their centre"
+dict for {name members} $leaves { puts "leaf $name: [llength $members] new flops" }
 set splice [open $build/9_eco.splice.txt w]
-foreach inst $added { puts $splice [$inst getName] }
+foreach inst $order { puts $splice [$inst getName] }
 puts $splice [$nearest getName]
 close $splice
-
-# NEW LOGIC
-# Each new gate starts at the mean place of the cells that it shares a net
-# with, the moved flops included, before it is legalised. Nets of more than
-# 32 pins (clock, scan enable, reset) are left out of the mean.
-set gates {}
-foreach inst $added_cells {
-    if {$inst ni $added} { lappend gates $inst }
-}
-for {set pass 0} {$pass < 3} {incr pass} {
-    foreach inst $gates {
-        set points {}
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 32} continue
-            foreach other [$net getITerms] {
-                if {[$other getInst] ne $inst} { lappend points [centre [$other getInst]] }
-            }
-        }
-        if {[llength $points]} {
-            lassign [mean $points] x y
-            $inst setLocation $x $y
-        }
-    }
-}
 
 # PLACE AND ROUTE THE EDITS
 # Only the changed cells are legalised, and only the nets whose pins changed
