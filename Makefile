@@ -47,7 +47,7 @@ help:
 	@echo "make kit-check, kit-check-fails   the kit set-up against the installed platform, and its failing cases"
 	@echo "make instances                    synthesized cells, flops and placed instances of each level and the block"
 	@echo "make handoff                      hand-off views of both levels in build/handoff, manifest in handoff/"
-	@echo "make handoff-check                the views as an integrator takes them: load, pins, Liberty against flat timing"
+	@echo "make handoff-check                the views as an integrator takes them: load, pins, Liberty against flat timing, both modes"
 	@echo "make ci-flow                      the flow's part of CI"
 	@echo "LEVEL is one of: $(LEVELS)"
 
@@ -355,28 +355,44 @@ correlation-fails:
 HANDOFF := build/handoff
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
+# What each level is handed off from: the folder of its final database, DEF
+# and GDS (10_final.odb, 10_final.def, LEVEL.gds), the folder of its scan
+# chains (LEVEL.chains, LEVEL.order) and the folder of the sign-off run whose
+# report read that layout. Another layout of a level, an ECO's for example,
+# is handed off by setting them on the command line, e.g.
+# make handoff HANDOFF_SOURCE_lock_coordinator=build/eco HANDOFF_SCAN_lock_coordinator=build/eco/scan \
+#     HANDOFF_SIGNOFF_lock_coordinator=build/eco/signoff
+HANDOFF_SOURCE_lock_slice := build/lock_slice
+HANDOFF_SOURCE_lock_coordinator := build/lock_coordinator
+HANDOFF_SCAN_lock_slice := build/scan
+HANDOFF_SCAN_lock_coordinator := build/scan
+HANDOFF_SIGNOFF_lock_slice := $(SIGNOFF_OUT)/lock_slice
+HANDOFF_SIGNOFF_lock_coordinator := $(SIGNOFF_OUT)/lock_coordinator
 HANDOFF_BLOCKS_lock_slice :=
 HANDOFF_BLOCKS_lock_coordinator := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lock_slice/lock_slice_$(corner).lib)
+HANDOFF_SHIFT_BLOCKS_lock_slice :=
+HANDOFF_SHIFT_BLOCKS_lock_coordinator := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lock_slice/lock_slice_shift_$(corner).lib)
 HANDOFF_EXTRA_lock_coordinator := _feed_points.csv
 handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .def .lef .v _supply.v .spef \
-    $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) \
+    $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _shift_$(corner).lib) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) \
     _scan.txt _power.txt $(HANDOFF_EXTRA_$(1)))
 HANDOFF_INPUTS := handoff/assemble.py tools/handoff.mk
 handoff_session = $(HANDOFF_INPUTS) flow/setup.tcl flow/$(1).tcl build/kit/kit.tcl \
-    $(wildcard constraints/$(1)/*.sdc) build/$(1)/10_final.odb $(HANDOFF)/$(1)/$(1).spef $(HANDOFF_BLOCKS_$(1))
+    $(wildcard constraints/$(1)/*.sdc) $(HANDOFF_SOURCE_$(1))/10_final.odb $(HANDOFF)/$(1)/$(1).spef
 
 define handoff_level
 # Parasitics from OpenRCX with the platform's rules, as the flow extracts.
 # ASAP7 has one set of rules, so one SPEF serves every corner.
-$(call content,$(1).handoff_spef,handoff/extract.tcl $(HANDOFF_INPUTS) build/kit/kit.tcl flow/$(1).tcl build/$(1)/10_final.def $(VIEWS_$(1)))
+$(call content,$(1).handoff_spef,handoff/extract.tcl $(HANDOFF_INPUTS) build/kit/kit.tcl flow/$(1).tcl $(HANDOFF_SOURCE_$(1))/10_final.def $(VIEWS_$(1)))
 $(HANDOFF)/$(1)/$(1).spef: $(STAMPS)/$(1).handoff_spef.sum
 	mkdir -p $(HANDOFF)/$(1) $(HANDOFF)/work/$(1)
-	LEVEL=$(1) OUT=$(HANDOFF)/work/$(1)/$(1).spef openroad -no_init -threads 1 -exit handoff/extract.tcl > $(HANDOFF)/work/$(1)/extract.log 2>&1
+	LEVEL=$(1) SOURCE=$(HANDOFF_SOURCE_$(1)) OUT=$(HANDOFF)/work/$(1)/$(1).spef openroad -no_init -threads 1 -exit handoff/extract.tcl \
+	    > $(HANDOFF)/work/$(1)/extract.log 2>&1
 	$(PYTHON) handoff/assemble.py text $(HANDOFF)/work/$(1)/$(1).spef $$@
 
 # The timing model of each corner, one session a corner, from an SDC copy
 # without drivers and with the SPEF above, and the abstract.
-$(call content,$(1).handoff_views,handoff/views.tcl $(call handoff_session,$(1)))
+$(call content,$(1).handoff_views,handoff/views.tcl $(call handoff_session,$(1)) $(HANDOFF_BLOCKS_$(1)))
 $(HANDOFF)/$(1)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib) &: $(STAMPS)/$(1).handoff_views.sum
 	mkdir -p $(HANDOFF)/$(1) $(HANDOFF)/work/$(1)/views
 	$(foreach sdc,$(wildcard constraints/$(1)/*.sdc),sed '/^\s*set_driving_cell/d' $(sdc) > $(HANDOFF)/work/$(1)/views/$(notdir $(sdc));)
@@ -384,9 +400,21 @@ $(HANDOFF)/$(1)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1
 	    || { tail -n 3 $(HANDOFF)/work/$(1)/views_*.log; exit 1; }
 	$(foreach file,$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib),$(PYTHON) handoff/assemble.py text $(HANDOFF)/work/$(1)/$(file) $(HANDOFF)/$(1)/$(file);)
 
+# The shift mode's timing model of each corner, LEVEL_shift_CORNER.lib with
+# the library LEVEL_shift_CORNER and the cell LEVEL, written the same way
+# from the shift SDC. The top reads the slices' shift views, since its
+# scan_in[0] to scan_in[7] end at the first slice's scan pins.
+$(call content,$(1).handoff_shift_views,handoff/views.tcl $(call handoff_session,$(1)) $(HANDOFF_SHIFT_BLOCKS_$(1)))
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_shift_$(corner).lib) &: $(STAMPS)/$(1).handoff_shift_views.sum
+	mkdir -p $(HANDOFF)/$(1) $(HANDOFF)/work/$(1)/views
+	$(foreach sdc,$(wildcard constraints/$(1)/*.sdc),sed '/^\s*set_driving_cell/d' $(sdc) > $(HANDOFF)/work/$(1)/views/$(notdir $(sdc));)
+	printf '%s\n' $(HANDOFF_CORNERS) | xargs -P 3 -I @ sh -c '$(call handoff_views,$(1),@,shift) > $(HANDOFF)/work/$(1)/views_shift_@.log 2>&1' \
+	    || { tail -n 3 $(HANDOFF)/work/$(1)/views_shift_*.log; exit 1; }
+	$(foreach corner,$(HANDOFF_CORNERS),$(PYTHON) handoff/assemble.py text $(HANDOFF)/work/$(1)/$(1)_shift_$(corner).lib $(HANDOFF)/$(1)/$(1)_shift_$(corner).lib;)
+
 # Both netlists and the SDC of each mode, with the reference pins of its
 # port budgets written out.
-$(call content,$(1).handoff_design,handoff/design.tcl $(call handoff_session,$(1)))
+$(call content,$(1).handoff_design,handoff/design.tcl $(call handoff_session,$(1)) $(HANDOFF_BLOCKS_$(1)))
 $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_supply.v $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1)_$(mode).sdc) &: $(STAMPS)/$(1).handoff_design.sum
 	mkdir -p $(HANDOFF)/$(1) $(HANDOFF)/work/$(1)
 	printf '%s\n' $(HANDOFF_MODES) | xargs -P 2 -I @ sh -c '$(call handoff_design,$(1),@) > $(HANDOFF)/work/$(1)/design_@.log 2>&1' \
@@ -397,25 +425,25 @@ $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_supply.v $(foreach mode,$(HANDOFF_MO
 	    --references $(HANDOFF)/work/$(1)/reference_$(mode).txt;)
 
 # Layout, scan chains and power, as the flow and sign-off wrote them.
-$(call content,$(1).handoff_files,$(HANDOFF_INPUTS) build/$(1)/$(1).gds build/$(1)/10_final.def \
-    build/scan/$(1).chains build/scan/$(1).order $(SIGNOFF_OUT)/$(1)/report.json $(SIGNOFF_OUT)/$(1)/power/instances.tsv)
+$(call content,$(1).handoff_files,$(HANDOFF_INPUTS) $(HANDOFF_SOURCE_$(1))/$(1).gds $(HANDOFF_SOURCE_$(1))/10_final.def \
+    $(HANDOFF_SCAN_$(1))/$(1).chains $(HANDOFF_SCAN_$(1))/$(1).order $(HANDOFF_SIGNOFF_$(1))/report.json $(HANDOFF_SIGNOFF_$(1))/power/instances.tsv)
 $(addprefix $(HANDOFF)/$(1)/$(1),.gds .def _scan.txt _power.txt) &: $(STAMPS)/$(1).handoff_files.sum
 	mkdir -p $(HANDOFF)/$(1)
-	$(PYTHON) handoff/assemble.py gds build/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).gds $(1)
-	$(PYTHON) handoff/assemble.py text build/$(1)/10_final.def $(HANDOFF)/$(1)/$(1).def
-	$(PYTHON) handoff/assemble.py scan build/scan/$(1).chains build/scan/$(1).order $(HANDOFF)/$(1)/$(1)_scan.txt
-	$(PYTHON) handoff/assemble.py power $(SIGNOFF_OUT)/$(1)/report.json $(SIGNOFF_OUT)/$(1)/power/instances.tsv \
-	    $(HANDOFF)/$(1)/$(1)_power.txt --layout build/$(1)/10_final.def build/$(1)/$(1).gds
+	$(PYTHON) handoff/assemble.py gds $(HANDOFF_SOURCE_$(1))/$(1).gds $(HANDOFF)/$(1)/$(1).gds $(1)
+	$(PYTHON) handoff/assemble.py text $(HANDOFF_SOURCE_$(1))/10_final.def $(HANDOFF)/$(1)/$(1).def
+	$(PYTHON) handoff/assemble.py scan $(HANDOFF_SCAN_$(1))/$(1).chains $(HANDOFF_SCAN_$(1))/$(1).order $(HANDOFF)/$(1)/$(1)_scan.txt
+	$(PYTHON) handoff/assemble.py power $(HANDOFF_SIGNOFF_$(1))/report.json $(HANDOFF_SIGNOFF_$(1))/power/instances.tsv \
+	    $(HANDOFF)/$(1)/$(1)_power.txt --layout $(HANDOFF_SOURCE_$(1))/10_final.def $(HANDOFF_SOURCE_$(1))/$(1).gds
 endef
 $(foreach name,$(LEVELS),$(eval $(call handoff_level,$(name))))
 
 # The feed points that sign-off analyses the top's drop with, which must be
 # those that the feed point script finds on the final grid.
 $(eval $(call content,lock_coordinator.handoff_feed,$(HANDOFF_INPUTS) scripts/feed_points.tcl flow/lock_coordinator.tcl \
-    signoff/lock_coordinator.toml build/lock_coordinator/10_final.def))
+    signoff/lock_coordinator.toml $(HANDOFF_SOURCE_lock_coordinator)/10_final.def))
 $(HANDOFF)/lock_coordinator/lock_coordinator_feed_points.csv: $(STAMPS)/lock_coordinator.handoff_feed.sum
 	mkdir -p $(HANDOFF)/lock_coordinator $(HANDOFF)/work/lock_coordinator
-	STAGE=10_final OUT=$(HANDOFF)/work/lock_coordinator/feed_points.toml openroad -no_init -exit scripts/feed_points.tcl \
+	SOURCE=$(HANDOFF_SOURCE_lock_coordinator) STAGE=10_final OUT=$(HANDOFF)/work/lock_coordinator/feed_points.toml openroad -no_init -exit scripts/feed_points.tcl \
 	    > $(HANDOFF)/work/lock_coordinator/feed_points.log 2>&1
 	$(PYTHON) handoff/assemble.py feed signoff/lock_coordinator.toml $(HANDOFF)/work/lock_coordinator/feed_points.toml $@
 
@@ -434,36 +462,66 @@ handoff: handoff/manifest.sha256
 # since the shell has no register to take a mean arrival from.
 HANDOFF_PORTS_lock_slice := req_* gnt_*
 HANDOFF_PORTS_lock_coordinator := hdr_* rsp_*
-handoff_load = LEVEL=$(1) LEF=$(2) LIBERTY=$(3) SHELL=$(4)/shell.v SDC=$(4)/shell.sdc openroad -no_init -exit handoff/check_views.tcl
-handoff_shell = LEVEL=$(1) CORNER=$(2) LIBERTY=$(3) SHELL=$(4)/shell.v SDC=$(4)/shell.sdc OUT=$(5) PORTS="$(HANDOFF_PORTS_$(1))" \
-	sta -no_init -exit handoff/shell_ports.tcl
+# Shift mode compares every port that its SDC times. scan_en and test_mode
+# are held by case analysis, so they must have no path on either side. The
+# top's rst_n and ts_rst_n are left out: their bound ignores clock latency,
+# which the model folds into its setup arcs.
+HANDOFF_SHIFT_PORTS_lock_slice := scan_in* scan_out* scan_en test_mode rst_n req_* gnt_*
+HANDOFF_SHIFT_PORTS_lock_coordinator := scan_in* scan_out* scan_en test_mode ts_value* hdr_* rsp_*
+handoff_ports = $(if $(filter shift,$(2)),$(HANDOFF_SHIFT_PORTS_$(1)),$(HANDOFF_PORTS_$(1)))
+handoff_suffix = $(if $(filter-out func,$(1)),_$(1))
+# $(call handoff_load,LEVEL,LEF,LIBERTY,FOLDER[,MODE]) and
+# $(call handoff_shell,LEVEL,CORNER,LIBERTY,FOLDER,OUT[,MODE])
+handoff_load = LEVEL=$(1) LEF=$(2) LIBERTY=$(3) SHELL=$(4)/shell.v SDC=$(4)/shell$(call handoff_suffix,$(5)).sdc MODE=$(or $(5),func) \
+	openroad -no_init -exit handoff/check_views.tcl
+handoff_shell = LEVEL=$(1) CORNER=$(2) LIBERTY=$(3) SHELL=$(4)/shell.v SDC=$(4)/shell$(call handoff_suffix,$(6)).sdc OUT=$(5) \
+	PORTS="$(call handoff_ports,$(1),$(6))" sta -no_init -exit handoff/shell_ports.tcl
 
+# $(call handoff_check_mode,LEVEL,MODE): the views of one mode loaded and
+# their port slacks against flat timing at every corner, in the shell
+# recipe's status
+define handoff_check_mode
+$(PYTHON) handoff/assemble.py sdc constraints/$(1)/$(2).sdc $(HANDOFF)/check/$(1)/flat$(call handoff_suffix,$(2)).sdc --port-edge; \
+	$(PYTHON) handoff/assemble.py sdc constraints/$(1)/$(2).sdc $(HANDOFF)/check/$(1)/shell$(call handoff_suffix,$(2)).sdc --port-edge --drop-lib-cells; \
+	$(call handoff_load,$(1),$(HANDOFF)/$(1)/$(1).lef,$(HANDOFF)/$(1)/$(1)$(call handoff_suffix,$(2))_@.lib,$(HANDOFF)/check/$(1),$(2)) \
+	    > $(HANDOFF)/check/$(1)/views$(call handoff_suffix,$(2)).log 2>&1 || status=1; \
+	grep '^HANDOFF' $(HANDOFF)/check/$(1)/views$(call handoff_suffix,$(2)).log \
+	    || { echo "HANDOFF FAIL: no result in $(HANDOFF)/check/$(1)/views$(call handoff_suffix,$(2)).log"; status=1; }; \
+	printf '%s\n' $(HANDOFF_CORNERS) | xargs -P 3 -I @ sh -c '$(call handoff_flat,$(1),@,$(HANDOFF)/check/$(1)/flat$(call handoff_suffix,$(2)).sdc,$(HANDOFF)/check/$(1)/flat$(call handoff_suffix,$(2))_@.txt,$(2)) \
+	    > $(HANDOFF)/check/$(1)/flat$(call handoff_suffix,$(2))_@.log 2>&1' || status=1; \
+	printf '%s\n' $(HANDOFF_CORNERS) | xargs -P 3 -I @ sh -c '$(call handoff_shell,$(1),@,$(HANDOFF)/$(1)/$(1)$(call handoff_suffix,$(2))_@.lib,$(HANDOFF)/check/$(1),$(HANDOFF)/check/$(1)/shell$(call handoff_suffix,$(2))_@.txt,$(2)) \
+	    > $(HANDOFF)/check/$(1)/shell$(call handoff_suffix,$(2))_@.log 2>&1' || status=1; \
+	for corner in $(HANDOFF_CORNERS); do \
+	    grep '^HANDOFF' $(HANDOFF)/check/$(1)/flat$(call handoff_suffix,$(2))_$$corner.log \
+	        || { echo "HANDOFF FAIL: no result in flat$(call handoff_suffix,$(2))_$$corner.log"; status=1; }; \
+	    $(PYTHON) handoff/check.py compare $(1) $$corner --mode $(2) $(HANDOFF)/check/$(1)/flat$(call handoff_suffix,$(2))_$$corner.txt \
+	        $(HANDOFF)/check/$(1)/shell$(call handoff_suffix,$(2))_$$corner.txt $(foreach group,$(call handoff_ports,$(1),$(2)),'$(group)') || status=1; \
+	done
+endef
+
+# Both modes are checked, each with its own SDC and views, and the target
+# fails at the end if either failed.
 handoff-check: $(foreach level,$(LEVELS),handoff-check-$(level))
 handoff-check-%: handoff/manifest.sha256
 	mkdir -p $(HANDOFF)/check/$*
 	$(PYTHON) handoff/check.py shell $* $(HANDOFF)/$*/$*.lef $(HANDOFF)/check/$*/shell.v
-	$(PYTHON) handoff/assemble.py sdc constraints/$*/func.sdc $(HANDOFF)/check/$*/flat.sdc --port-edge
-	$(PYTHON) handoff/assemble.py sdc constraints/$*/func.sdc $(HANDOFF)/check/$*/shell.sdc --port-edge --drop-lib-cells
 	status=0; \
-	$(call handoff_load,$*,$(HANDOFF)/$*/$*.lef,$(HANDOFF)/$*/$*_@.lib,$(HANDOFF)/check/$*) > $(HANDOFF)/check/$*/views.log 2>&1 || status=1; \
-	grep '^HANDOFF' $(HANDOFF)/check/$*/views.log || { echo "HANDOFF FAIL: no result in $(HANDOFF)/check/$*/views.log"; status=1; }; \
-	printf '%s\n' $(HANDOFF_CORNERS) | xargs -P 3 -I @ sh -c '$(call handoff_flat,$*,@,$(HANDOFF)/check/$*/flat.sdc,$(HANDOFF)/check/$*/flat_@.txt) \
-	    > $(HANDOFF)/check/$*/flat_@.log 2>&1' || status=1; \
-	printf '%s\n' $(HANDOFF_CORNERS) | xargs -P 3 -I @ sh -c '$(call handoff_shell,$*,@,$(HANDOFF)/$*/$*_@.lib,$(HANDOFF)/check/$*,$(HANDOFF)/check/$*/shell_@.txt) \
-	    > $(HANDOFF)/check/$*/shell_@.log 2>&1' || status=1; \
-	for corner in $(HANDOFF_CORNERS); do \
-	    grep '^HANDOFF' $(HANDOFF)/check/$*/flat_$$corner.log || { echo "HANDOFF FAIL: no result in flat_$$corner.log"; status=1; }; \
-	    $(PYTHON) handoff/check.py compare $* $$corner $(HANDOFF)/check/$*/flat_$$corner.txt $(HANDOFF)/check/$*/shell_$$corner.txt \
-	        $(foreach group,$(HANDOFF_PORTS_$*),'$(group)') || status=1; \
-	done; \
+	$(call handoff_check_mode,$*,func); \
+	$(call handoff_check_mode,$*,shift); \
 	exit $$status
 
 # Damaged copies of the top's views must each fail their comparison: the slow
 # Liberty with 40 ps more setup at hdr_data[7] and 40 ps more clock to output
-# at rsp_valid, a LEF with hdr_valid on the north edge and rsp_data[3] on M5,
-# and a LEF without rsp_ready.
-handoff-check-fails: handoff-check-lock_coordinator
+# at rsp_valid, the fast shift Liberty with 40 ps more hold at scan_in[8] and
+# 40 ps more clock to output at scan_out[5], a LEF with hdr_valid on the north
+# edge and rsp_data[3] on M5, and a LEF without rsp_ready. The top's own check
+# is run for its flat slacks and shell files, and its verdict is left to
+# handoff-check, since its shift views miss at scan_in[3] on the layout of
+# 23380e1. The shift fault is therefore judged by the port that each line names.
+handoff-check-fails: handoff/manifest.sha256
 	mkdir -p $(HANDOFF)/faults
+	$(MAKE) handoff-check-lock_coordinator > $(HANDOFF)/faults/check.log 2>&1 \
+	    || echo "integration check: the top's own check failed, see $(HANDOFF)/faults/check.log"
 	$(PYTHON) tests/cases/view_faults.py $(HANDOFF) $(HANDOFF)/faults
 	$(call handoff_shell,lock_coordinator,slow,$(HANDOFF)/faults/timing/lock_coordinator_slow.lib,$(HANDOFF)/check/lock_coordinator,$(HANDOFF)/faults/timing/shell_slow.txt) \
 	    > $(HANDOFF)/faults/timing/shell_slow.log 2>&1
@@ -471,6 +529,12 @@ handoff-check-fails: handoff-check-lock_coordinator
 	    $(HANDOFF)/faults/timing/shell_slow.txt 'hdr_*' 'rsp_*' > $(HANDOFF)/faults/timing.log 2>&1
 	grep -q "^HANDOFF lock_coordinator slow hdr_\* setup: FAIL.*at hdr_data\[7\]" $(HANDOFF)/faults/timing.log
 	grep -q "^HANDOFF lock_coordinator slow rsp_\* setup: FAIL.*at rsp_valid" $(HANDOFF)/faults/timing.log
+	$(call handoff_shell,lock_coordinator,fast,$(HANDOFF)/faults/timing/lock_coordinator_shift_fast.lib,$(HANDOFF)/check/lock_coordinator,$(HANDOFF)/faults/timing/shell_shift_fast.txt,shift) \
+	    > $(HANDOFF)/faults/timing/shell_shift_fast.log 2>&1
+	! $(PYTHON) handoff/check.py compare lock_coordinator fast --mode shift $(HANDOFF)/check/lock_coordinator/flat_shift_fast.txt \
+	    $(HANDOFF)/faults/timing/shell_shift_fast.txt 'scan_in*' 'scan_out*' > $(HANDOFF)/faults/shift_timing.log 2>&1
+	grep -q "^HANDOFF lock_coordinator shift fast scan_in\* hold: FAIL.*at scan_in\[8\]" $(HANDOFF)/faults/shift_timing.log
+	grep -q "^HANDOFF lock_coordinator shift fast scan_out\* setup: FAIL.*at scan_out\[5\]" $(HANDOFF)/faults/shift_timing.log
 	$(PYTHON) handoff/check.py shell lock_coordinator $(HANDOFF)/faults/pins/lock_coordinator.lef $(HANDOFF)/faults/pins/shell.v
 	cp $(HANDOFF)/check/lock_coordinator/shell.sdc $(HANDOFF)/faults/pins/
 	! $(call handoff_load,lock_coordinator,$(HANDOFF)/faults/pins/lock_coordinator.lef,$(HANDOFF)/lock_coordinator/lock_coordinator_@.lib,$(HANDOFF)/faults/pins) \
@@ -482,7 +546,7 @@ handoff-check-fails: handoff-check-lock_coordinator
 	! $(call handoff_load,lock_coordinator,$(HANDOFF)/faults/agreement/lock_coordinator.lef,$(HANDOFF)/lock_coordinator/lock_coordinator_@.lib,$(HANDOFF)/faults/agreement) \
 	    > $(HANDOFF)/faults/agreement.log 2>&1
 	grep -q "^HANDOFF lock_coordinator agreement slow: FAIL.*rsp_ready" $(HANDOFF)/faults/agreement.log
-	@echo "integration check: the damaged Liberty, pins and abstract each failed"
+	@echo "integration check: the damaged Liberty of each mode, pins and abstract each failed"
 .PHONY: handoff handoff-check handoff-check-fails
 
 # SIGN-OFF

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import fnmatch
+import math
 import os
 import re
 import sys
@@ -61,25 +62,37 @@ def read_slacks(path):
 def compare(arguments):
     flat = read_slacks(arguments.flat)
     model = read_slacks(arguments.liberty)
+    label = "%s %s" % (arguments.level, arguments.corner) if arguments.mode == "func" else \
+        "%s %s %s" % (arguments.level, arguments.mode, arguments.corner)
     failures = 0
     for group in arguments.groups:
         names = sorted(name for name in flat if fnmatch.fnmatchcase(name, group))
         others = sorted(name for name in model if fnmatch.fnmatchcase(name, group))
         if not names or names != others:
-            print("HANDOFF %s %s %s: FAIL the ports differ, %d in flat timing, %d with the Liberty" % (
-                arguments.level, arguments.corner, group, len(names), len(others)))
+            print("HANDOFF %s %s: FAIL the ports differ, %d in flat timing, %d with the Liberty" % (
+                label, group, len(names), len(others)))
             failures += 1
             continue
         for side, column in (("setup", 0), ("hold", 1)):
+            # Ports held by case analysis have no path on either side.
+            untimed = [name for name in names if math.isinf(flat[name][column]) or math.isinf(model[name][column])]
+            if untimed:
+                ok = all(math.isinf(flat[name][column]) and math.isinf(model[name][column]) for name in names)
+                failures += not ok
+                print("HANDOFF %s %s %s: %s no path through %d of %d ports in flat timing, %d with the Liberty" % (
+                    label, group, side, "PASS" if ok else "FAIL",
+                    sum(math.isinf(flat[name][column]) for name in names), len(names),
+                    sum(math.isinf(model[name][column]) for name in names)))
+                continue
             worst = min(names, key=lambda name: flat[name][column])
             modelled = min(names, key=lambda name: model[name][column])
             farthest = max(names, key=lambda name: abs(flat[name][column] - model[name][column]))
             difference = model[farthest][column] - flat[farthest][column]
             ok = abs(difference) <= TOLERANCE_PS
             failures += not ok
-            print("HANDOFF %s %s %s %s: %s worst slack %.1f ps flat, %.1f ps with the Liberty; "
+            print("HANDOFF %s %s %s: %s worst slack %.1f ps flat, %.1f ps with the Liberty; "
                   "largest difference %+.1f ps at %s (at most %.0f), %d ports" % (
-                      arguments.level, arguments.corner, group, side, "PASS" if ok else "FAIL",
+                      label, group, side, "PASS" if ok else "FAIL",
                       flat[worst][column], model[modelled][column], difference, farthest, TOLERANCE_PS, len(names)))
     sys.exit(1 if failures else 0)
 
@@ -97,6 +110,7 @@ def main():
     command.add_argument("flat")
     command.add_argument("liberty")
     command.add_argument("groups", nargs="+")
+    command.add_argument("--mode", default="func")
     arguments = parser.parse_args()
     if arguments.command == "shell":
         write_shell(arguments)

@@ -1,11 +1,14 @@
 set level $::env(LEVEL)
 set lef $::env(LEF)
 set corners {slow typical fast}
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+set suffix [expr {$mode eq "func" ? "" : "_$mode"}]
 source build/kit/kit.tcl
 
 set failures 0
 proc result {name ok text} {
-    global failures level
+    global failures level mode
+    if {$mode ne "func"} { set name "$mode $name" }
     if {$ok} { puts "HANDOFF $level $name: PASS $text" } else { puts "HANDOFF $level $name: FAIL $text"; incr failures }
 }
 
@@ -52,7 +55,7 @@ foreach term [$master getMTerms] {
     dict set lef_pins [$term getName] [string tolower [$term getIoType]]
 }
 foreach corner $corners {
-    set cell [get_lib_cells ${level}_$corner/$level]
+    set cell [get_lib_cells ${level}${suffix}_$corner/$level]
     set lib_pins {}
     foreach pin [get_lib_pins -of_objects $cell] {
         if {![$pin is_bus]} { dict set lib_pins [get_name $pin] [get_property $pin direction] }
@@ -141,5 +144,6 @@ foreach corner $corners {
     }
 }
 
-if {$failures} { puts "HANDOFF FAIL: $failures checks of the $level views failed"; exit 1 }
-puts "HANDOFF PASS: $level views"
+set views [expr {$mode eq "func" ? "views" : "$mode views"}]
+if {$failures} { puts "HANDOFF FAIL: $failures checks of the $level $views failed"; exit 1 }
+puts "HANDOFF PASS: $level $views"

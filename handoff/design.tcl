@@ -1,9 +1,10 @@
 source flow/setup.tcl
 set mode $::env(MODE)
+set source [expr {[info exists ::env(SOURCE)] ? $::env(SOURCE) : $build}]
 set work $::env(HANDOFF)/work/$level
 set flow(block_libs) [string map [list build/ $::env(HANDOFF)/] $flow(block_libs)]
 read_views {slow typical fast}
-read_db $build/10_final.odb
+read_db $source/10_final.odb
 
 # NETLISTS
 if {$mode eq "func"} {

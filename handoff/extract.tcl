@@ -3,7 +3,8 @@ source build/kit/kit.tcl
 source flow/$level.tcl
 read_lef $kit(tech_lef)
 foreach lef [concat $kit(cell_lefs) $kit(macro_lefs) $flow(block_lefs)] { read_lef $lef }
-read_def build/$level/10_final.def
+set source [expr {[info exists ::env(SOURCE)] ? $::env(SOURCE) : "build/$level"}]
+read_def $source/10_final.def
 
 # PARASITICS
 # OpenRCX with the platform's rules, the one set that ASAP7 has and that

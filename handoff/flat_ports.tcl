@@ -1,5 +1,7 @@
 set level $::env(LEVEL)
 set corner $::env(CORNER)
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+set label [expr {$mode eq "func" ? "$level $corner" : "$level $mode $corner"}]
 set views $::env(HANDOFF)
 source build/kit/kit.tcl
 source flow/$level.tcl
@@ -45,4 +47,4 @@ foreach {match pattern} [regexp -all -inline {\-reference_pin \[get_pins \{([^\}
     incr found
 }
 if {!$found} { puts "HANDOFF FAIL: $::env(DELIVERED_SDC) has no reference pin"; exit 1 }
-puts "HANDOFF $level $corner sdc: PASS every reference pin of the delivered SDC ($found) is in the netlist"
+puts "HANDOFF $label sdc: PASS every reference pin of the delivered SDC ($found) is in the netlist"

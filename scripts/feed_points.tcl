@@ -16,7 +16,10 @@ source build/kit/kit.tcl
 source flow/$level.tcl
 read_lef $kit(tech_lef)
 foreach lef [concat $kit(cell_lefs) $kit(macro_lefs) $flow(block_lefs)] { read_lef $lef }
-read_def build/$level/[expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "3_pdn"}].def
+# SOURCE names the folder of the layout, build/$level unless the hand-off
+# reads another.
+set source [expr {[info exists ::env(SOURCE)] ? $::env(SOURCE) : "build/$level"}]
+read_def $source/[expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "3_pdn"}].def
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

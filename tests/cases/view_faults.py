@@ -53,6 +53,15 @@ os.makedirs(os.path.join(out, "timing"), exist_ok=True)
 with open(os.path.join(out, "timing", "%s_slow.lib" % level), "w") as target:
     target.write(liberty)
 
+# 40 ps more hold at scan_in[8] and 40 ps more clock to output at scan_out[5]
+# in shift mode.
+with open(os.path.join(views, level, "%s_shift_fast.lib" % level)) as source:
+    liberty = source.read()
+liberty = shift_groups(liberty, "scan_in[8]", "hold_rising", ("rise_constraint", "fall_constraint"), 40.0)
+liberty = shift_groups(liberty, "scan_out[5]", "rising_edge", ("cell_rise", "cell_fall"), 40.0)
+with open(os.path.join(out, "timing", "%s_shift_fast.lib" % level), "w") as target:
+    target.write(liberty)
+
 # LEF
 # hdr_valid moved to the north edge on M3, rsp_data[3] drawn on M5.
 with open(os.path.join(views, level, "%s.lef" % level)) as source:
