@@ -306,6 +306,35 @@ Fill and GDS
 
 The final stage places the fill and decap cells of all three threshold flavours, since each flavour's implant needs fill of its own beside its cells, checks the placement and streams the GDS with the kit's cell layouts and, at the top, the slice's GDS. The SRAM has no layout in the kit, so its cell stays empty in the stream. The stage then writes the SPEF from the extracted layout. The slice's views are written from its final layout, one corner a session, with the SDC without its input drivers, which the timing model would count into every arc.
 
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels into ``build/handoff/LEVEL`` and their SHA-256 manifest into ``handoff/manifest.sha256``. Each level is handed off from three folders, set by make variables so that a later layout, such as an ECO's, can be handed off from a build folder of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - default
+     - what it holds
+   * - ``HANDOFF_SOURCE_LEVEL``
+     - ``build/LEVEL``
+     - ``10_final.odb``, ``10_final.def`` and ``LEVEL.gds``
+   * - ``HANDOFF_SCAN_LEVEL``
+     - ``build/scan``
+     - ``LEVEL.chains`` and ``LEVEL.order``
+   * - ``HANDOFF_SIGNOFF_LEVEL``
+     - ``build/signoff/LEVEL``
+     - ``report.json`` and ``power/instances.tsv`` of the sign-off run that read that layout
+
+Every hand-off step has a content stamp like the stages, with these paths among its inputs, so a step is redone when its source or the content of any input changes. The top's extraction still reads the slice's abstract from the flow's views in ``build/lock_slice``, the one that the top was built with.
+
+The timing models are written one corner a session, since with several corners loaded the fast view got the slow delays and hid hold misses at the top. Each mode's model comes from its own SDC with the ``set_driving_cell`` lines removed, because the model would count the clock port's driver into every arc. The functional views are ``LEVEL_CORNER.lib`` with the library ``LEVEL_CORNER``, and the shift views ``LEVEL_shift_CORNER.lib`` with the library ``LEVEL_shift_CORNER``. Both keep the cell name ``LEVEL``, so an integrator can load the two modes side by side. The top reads the slice's hand-off views of the same mode, because its ``scan_in[0]`` to ``scan_in[7]`` end at the scan pins of ``u_slice0``. On the layouts of release 1.1 the two modes' views differ by at most 0.05 ps at the slice and 0.3 ps at the top (in the arcs of ``clk``, whose gates shift opens). The kit's scan flops check SI whatever ``scan_en`` holds, so the functional views already carry scan arcs.
+
+The top's sign-off in shift mode reads the slice's functional views, so the slice's scan pins are timed at the top by flat timing alone.
+
+``make handoff-check`` checks the views of each mode as the integration notes describe (Hand-off views). It compares their port slacks with flat timing of the delivered netlists and SPEF, within 5 ps in both modes. The shift views are compared on every port group that the shift SDC times. Ports that it holds by case analysis (``scan_en``, ``test_mode``) must show no path on either side, and the top's ``rst_n`` and ``ts_rst_n`` are left out, because their bound ignores clock latency, which the model folds into its setup arcs. A port with no path through it reads INF on both sides, since the timer otherwise gives a port held by case analysis a slack of its own. At 8d40cc2 the check fails at the top's ``scan_in[3]`` at every corner and at ``scan_in[0]`` and ``scan_in[1]`` at the slow corner, up to 9.9 ps off, and passes everywhere else within 1.0 ps. The integration notes give the cause.
+
 Kit set-up
 ----------
 
@@ -428,8 +457,13 @@ Sign-off judges timing, DRC, LVS, electrical rules, drop, equivalence, simulatio
      - no control output of the top unknown after reset
      - ``ci``
      - ``xcheck-fails``: the run without reset
+   * - hand-off views (``handoff-check``)
+     - ``handoff/check_views.tcl``, ``handoff/flat_ports.tcl``, ``handoff/shell_ports.tcl``, ``handoff/check.py``
+     - abstract and Liberty of each mode load and agree, pins on the specification's plan, each mode's Liberty port slacks within 5 ps of flat timing of the delivered netlists and SPEF at three corners
+     - neither (fails at the top's ``scan_in[0]``, ``scan_in[1]`` and ``scan_in[3]`` in shift, see Hand-off views)
+     - ``handoff-check-fails``: 40 ps at two ports of the slow functional and of the fast shift Liberty of the top, two pins off their edge or layer, an abstract without ``rsp_ready``
 
-``make signoff`` runs each level to GDS and its sign-off, then every check above that it lists, with every failing case, and continues past a failure but fails at the end. ``make ci`` runs the kit check, the benches, coverage and mutants, the slice's flow through its views with the equivalence proof of the placed slice, early sign-off of both levels, the slice's floorplan check and the four-state check. The top's floorplan check runs in neither, only as ``make check-floorplan``. The random-start reset run (``make random-start``) runs in neither target.
+``make signoff`` runs each level to GDS and its sign-off, then every check above that it lists, with every failing case, and continues past a failure but fails at the end. ``make ci`` runs the kit check, the benches, coverage and mutants, the slice's flow through its views with the equivalence proof of the placed slice, early sign-off of both levels, the slice's floorplan check and the four-state check. The top's floorplan check runs in neither, only as ``make check-floorplan``, and the hand-off check only as ``make handoff-check``. The random-start reset run (``make random-start``) runs in neither target.
 
 The equivalence proof of the placed slice (``make equivalence-lock_slice``) passes only on a completed proof. Its failing case, ``make equivalence-fails``, runs the same proof on a copy of the placed netlist in which ``tests/cases/gate_swap.awk`` turns the AND at the D pin of ``u_grant_queue.output_valid`` into an OR, and must see it end in a difference. An undecided proof, a refused input or a missing report fails the target, and so does a swap that no longer finds its gate, whose name synthesis gave it. CI runs the case right after the proof. At the commit of this note, with four threads, the proof took 9 s and its failing case 38 s, in which the checker found the difference at ``gnt_valid``. The same target run once on an unchanged copy failed, as it should.
 
