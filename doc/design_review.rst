@@ -328,3 +328,38 @@ Release 1.0 (550e83f) was read as a hand-off, and the cases G1 to G5 came out of
      - minor
      - ``make equivalence-fails`` runs the same proof on the placed slice with one AND turned into an OR ahead of ``gnt_valid``'s register, and must see a difference. CI runs it after the proof.
      - ``make equivalence-fails`` in ``make ci``
+
+Review of revision 2
+--------------------
+
+Revision 2 (release 1.2, the CONTEXT_RESERVE register) changes the architecture, so it was reviewed in the same way, from the requirements, the specification and interface as changed, and the RTL patch. The review worked the order rules, both ends of the range, resets and the 64-bit write data through the patched RTL in simulation of its own, and compared the compare flip-flops with the rule over 400,000 random cycles without a mismatch. The cases H1 to H4 came out of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - The interface says that the reserve is tested "when the header is taken", but never says that this is when ingress takes the header from the header port, which can be many cycles after its transfer. With the reserve at 510, two acquires held, the fifth lane out of credits and ``rsp_ready`` low, an ACQUIRE transferred with 510 contexts free is answered FORWARD, since both acquires have left by the time ingress takes it.
+     - moderate
+     - The interface's Contexts section now says when a header is taken (in the cycle after its transfer, or later while a header ahead of it waits), and that the reserve test, the context and the reads of CONTEXTS_FREE and HEADERS belong to that cycle. Revision 1 behaved the same; with the reserve at 16 the case needed 496 held contexts.
+     - the interface, Contexts; the contexts run of the revision 2 bench (``reserve_edge``, ``reserve_next_cycle``), whose model applies the test when ingress takes the header
+   * - H2
+     - The specification gave the header rate at small reserves as placeholders.
+     - moderate
+     - The rates follow from the room rule: one header in three cycles at a reserve of 1, two in three at 2, one a cycle from 3 on. The contexts run measures 333, 666 and 1000 headers per 1000 cycles at 1, 2 and 3.
+     - the specification, Context reserve; ``FIGURE reserve_rate_R`` of the contexts run, checked against the derived values
+   * - H3
+     - A compare flip-flop at one above the written reserve is never selected: a reserve write takes no context, so in the cycle after it no take is in flight.
+     - minor
+     - Removed from the RTL patch before the ECO's layout; the specification names three compare flip-flops.
+     - the ECO's equivalence check (``equiv``) against the patched netlist; the contexts run's ``reserve_next_cycle``
+   * - H4
+     - The interface's Resets table lists what a core reset clears but not that CONTEXT_RESERVE returns to 16, so a drain set before a reset silently ends.
+     - minor
+     - The table says that CONTEXT_RESERVE reads 16 after a core reset.
+     - the reset run's ``reserve_after_reset``

@@ -151,6 +151,30 @@ foreach inst $order { puts $splice [$inst getName] }
 puts $splice [$nearest getName]
 close $splice
 
+# SCAN INPUT BUFFERS
+# Each scan input gets a buffer at its pin, so that the wire to its first
+# cell is inside the hand-off's timing model. Without it the shift-mode views
+# put up to 14 fF of wire at the pin as one load, which read up to 10 ps off
+# flat timing at scan_in[3].
+set buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+foreach bterm [$block getBTerms] {
+    if {![string match scan_in* [$bterm getName]]} continue
+    set port [$bterm getNet]
+    set name [regsub -all {\W} [$bterm getName] _]
+    set loads [odb::dbNet_create $block ${name}buffered]
+    foreach iterm [$port getITerms] {
+        $iterm disconnect
+        $iterm connect $loads
+    }
+    set inst [odb::dbInst_create $block $buffer ${name}buffer]
+    [$inst findITerm A] connect $port
+    [$inst findITerm Y] connect $loads
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    $inst setLocation [expr {max([$pin xMin], 0)}] [expr {max([$pin yMin], 0)}]
+    $inst setPlacementStatus PLACED
+}
+global_connect
+
 # PLACE AND ROUTE THE EDITS
 # Only the changed cells are legalised, and only the nets whose pins changed
 # are routed again, globally and in detail.
