@@ -76,6 +76,40 @@ foreach inst $added {
     if {[clock_source [$inst findITerm CLK]] ne "clk"} { fail "[$inst getName] is not clocked by clk alone" }
 }
 
+# ALLOCATOR'S NEW FLOPS
+# The allocator's new flops replace revision 1's compare of the count with
+# a constant, whose result the take path reads at the allocator, so they are
+# placed at its take flop. The first ECOs left them
+# where the router put them, 90 to 130 um west, and the reserve test then
+# ran there and back on the take path. The reserve itself and the new gates
+# keep the router's place by the logic that they join, and each new gate
+# then starts at the mean place of the cells on its nets.
+set taken ""
+foreach inst [$block getInsts] {
+    if {[string match {u_ingress.u_context_alloc.taken*} [$inst getName]]} { set taken $inst }
+}
+if {$taken eq ""} { fail "no take flop in the allocator" }
+foreach inst $added {
+    if {[string match {u_ingress.u_context_alloc.*} [$inst getName]]} { $inst setLocation {*}[$taken getLocation] }
+}
+set gates {}
+foreach inst $added_cells {
+    if {$inst ni $added} { lappend gates $inst }
+}
+for {set pass 0} {$pass < 3} {incr pass} {
+    foreach inst $gates {
+        set points {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 32} continue
+            foreach other [$net getITerms] {
+                if {[$other getInst] ne $inst} { lappend points [centre [$other getInst]] }
+            }
+        }
+        if {[llength $points]} { $inst setLocation {*}[mean $points] }
+    }
+}
+
 # CLOCK LEAF AND SCAN ENABLE
 # The router places each new flop near the logic that it joins. It takes the
 # leaf net of clk and the scan enable net of the nearest flop on an ungated
