@@ -79,35 +79,37 @@ foreach inst $added {
 # ALLOCATOR'S NEW FLOPS
 # The allocator's new flops replace revision 1's compare of the count with
 # a constant, whose result the take path reads at the allocator, so they are
-# placed at its take flop. The first ECOs left them
-# where the router put them, 90 to 130 um west, and the reserve test then
-# ran there and back on the take path. The reserve itself and the new gates
-# keep the router's place by the logic that they join, and each new gate
-# then starts at the mean place of the cells on its nets.
+# placed at its take flop, and the new gates on their nets at the mean place
+# of those nets' cells. Where the router had put them, 90 to 130 um west,
+# the reserve test ran there and back on the take path (setup -14.3 ps after
+# repair). The reserve itself and the other new gates keep the router's
+# place by the logic that they join; moving every new gate to its nets'
+# mean crowded them at the allocator (overflow on 422 edges).
 set taken ""
 foreach inst [$block getInsts] {
     if {[string match {u_ingress.u_context_alloc.taken*} [$inst getName]]} { set taken $inst }
 }
 if {$taken eq ""} { fail "no take flop in the allocator" }
+set moved {}
 foreach inst $added {
-    if {[string match {u_ingress.u_context_alloc.*} [$inst getName]]} { $inst setLocation {*}[$taken getLocation] }
-}
-set gates {}
-foreach inst $added_cells {
-    if {$inst ni $added} { lappend gates $inst }
-}
-for {set pass 0} {$pass < 3} {incr pass} {
-    foreach inst $gates {
-        set points {}
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 32} continue
-            foreach other [$net getITerms] {
-                if {[$other getInst] ne $inst} { lappend points [centre [$other getInst]] }
-            }
-        }
-        if {[llength $points]} { $inst setLocation {*}[mean $points] }
+    if {[string match {u_ingress.u_context_alloc.*} [$inst getName]]} {
+        $inst setLocation {*}[$taken getLocation]
+        lappend moved $inst
     }
+}
+foreach inst $added_cells {
+    if {$inst in $added} continue
+    set points {}
+    set joined 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 32} continue
+        foreach other [$net getITerms] {
+            if {[$other getInst] in $moved} { set joined 1 }
+            if {[$other getInst] ne $inst} { lappend points [centre [$other getInst]] }
+        }
+    }
+    if {$joined} { $inst setLocation {*}[mean $points] }
 }
 
 # CLOCK LEAF AND SCAN ENABLE
