@@ -618,13 +618,21 @@ include eco/eco.mk
 # 1.2's patched top, the patched bench's new checks failing on release 1.1's
 # RTL, the slice's flow through global placement with its equivalence and
 # early sign-off, and the four-state check.
+# The three function runs are independent and run side by side, each with
+# its own log, so that the patched top's run adds little to CI's time.
+CI_FUNCTION := lock_slice lock_coordinator lock_coordinator_eco
 ci:
 	mkdir -p build/ci
 	$(MAKE) kit-check kit-check-fails
-	$(SIGNOFF) signoff/lock_slice.toml --only lock,design,bench,coverage,mutants --out build/ci/lock_slice
-	$(SIGNOFF) signoff/lock_coordinator.toml --only lock,design,bench,coverage,mutants --out build/ci/lock_coordinator
 	$(MAKE) eco-sources eco-bench-fails
-	$(SIGNOFF) signoff/lock_coordinator_eco.toml --only lock,design,bench,coverage,mutants --out build/ci/lock_coordinator_eco
+	status=0; pids=""; \
+	for name in $(CI_FUNCTION); do \
+	    $(SIGNOFF) signoff/$$name.toml --only lock,design,bench,coverage,mutants --out build/ci/$$name > build/ci/$$name.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for name in $(CI_FUNCTION); do cat build/ci/$$name.log; done; \
+	exit $$status
 	$(MAKE) ci-flow
 	$(MAKE) xcheck xcheck-fails
 .PHONY: ci
