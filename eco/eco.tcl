@@ -76,27 +76,22 @@ foreach inst $added {
     if {[clock_source [$inst findITerm CLK]] ne "clk"} { fail "[$inst getName] is not clocked by clk alone" }
 }
 
-# ALLOCATOR'S NEW FLOPS
-# The allocator's new flops replace revision 1's compare of the count with
-# a constant, whose result the take path reads at the allocator, so they are
-# placed at its take flop, and the new gates on their nets at the mean place
-# of those nets' cells. Where the router had put them, 90 to 130 um west,
-# the reserve test ran there and back on the take path (setup -14.3 ps after
-# repair). The reserve itself and the other new gates keep the router's
+# NEW FLOPS
+# The new flops replace revision 1's compare of the allocator's count with a
+# constant, or hold the reserve that the allocator and the top registers
+# read, all at the east end. They are placed at the allocator's take flop,
+# on its clock leaf, and the new gates on their nets at the mean place of
+# those nets' cells. Where the router had put them, 50 to 130 um west, the
+# reserve test ran there and back on the take path, and their clock wires
+# broke the 60 ps slew limit at TT. The other new gates keep the router's
 # place by the logic that they join; moving every new gate to its nets'
-# mean crowded them at the allocator (overflow on 422 edges).
+# mean crowded the allocator (overflow on 422 edges).
 set taken ""
 foreach inst [$block getInsts] {
     if {[string match {u_ingress.u_context_alloc.taken*} [$inst getName]]} { set taken $inst }
 }
 if {$taken eq ""} { fail "no take flop in the allocator" }
-set moved {}
-foreach inst $added {
-    if {[string match {u_ingress.u_context_alloc.*} [$inst getName]]} {
-        $inst setLocation {*}[$taken getLocation]
-        lappend moved $inst
-    }
-}
+foreach inst $added { $inst setLocation {*}[$taken getLocation] }
 foreach inst $added_cells {
     if {$inst in $added} continue
     set points {}
@@ -105,11 +100,24 @@ foreach inst $added_cells {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 32} continue
         foreach other [$net getITerms] {
-            if {[$other getInst] in $moved} { set joined 1 }
+            if {[$other getInst] in $added} { set joined 1 }
             if {[$other getInst] ne $inst} { lappend points [centre [$other getInst]] }
         }
     }
     if {$joined} { $inst setLocation {*}[mean $points] }
+}
+
+# CELLS THAT STAY
+# Release 1.1's cells, fillers aside, are locked while the edits are placed
+# and repaired, so that only new cells are legalised and moved.
+set fillers {}
+foreach name $kit(fill_cells) { dict set fillers $name 1 }
+set locked {}
+foreach inst [$block getInsts] {
+    if {![dict exists $kept [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[dict exists $fillers [[$inst getMaster] getName]]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
 }
 
 # CLOCK LEAF AND SCAN ENABLE
@@ -241,6 +249,9 @@ if {$failing} {
 }
 
 # MARKERS
+foreach inst $locked {
+    if {[$inst isPlaced]} { $inst setPlacementStatus PLACED }
+}
 set markers [mend_route_markers]
 puts "router markers left: $markers"
 check_routed_wiring
