@@ -94,7 +94,7 @@ In cycle 1 ingress decodes the header and decides one of three paths:
 
 A lane queue has 16 entries and takes up to eight writes in one cycle. Each lane sends at most one request per cycle to its slice, in order, while it holds a credit. A header waits in the skid buffer (``hdr_ready`` falls) when its entries do not fit, when a COMMIT or slice operation finds no context or no commit-table entry, or when the fifth lane has no credit.
 
-Contexts are allocated from any of the four context banks that has one free. A bank is a 128-bit free map, and one context is found per cycle. A context's ids (txn, client, seq) are registered in cycle 1 and written into the context SRAM word at the east end one or two cycles later, after crossing the block. The context is read no earlier than cycle 8. An ACQUIRE is answered BUSY once CONTEXT_RESERVE or fewer contexts are free (16 after reset, a top register since revision 2). The reserved contexts are kept for commits and slice operations, so a commit can always start, and a commit that finds none waits, since every earlier commit finishes and frees its context. The compares are made a cycle ahead, on the next free count, into three flip-flops: at the kept reserve and one above it, and at the value of the header in the port. A flip-flop beside them records a reserve write, which is decoded from the header port and the fifth lane's credits, not from the header's take. The header's decode then only selects among them by that flip-flop and the take still in flight. A write takes no context, so in the cycle after a write no take is in flight and the compare at the written value needs no second flip-flop. Its range is derived under Context reserve.
+Contexts are allocated from any of the four context banks that has one free. A bank is a 128-bit free map, and one context is found per cycle. A context's ids (txn, client, seq) are registered in cycle 1 and written into the context SRAM word at the east end one or two cycles later, after crossing the block. The context is read no earlier than cycle 8. An ACQUIRE is answered BUSY once CONTEXT_RESERVE or fewer contexts are free (16 after reset, a top register since revision 2). The reserved contexts are kept for commits and slice operations, so a commit can always start, and a commit that finds none waits, since every earlier commit finishes and frees its context. The register stands in the allocator. A write is decoded from the header port and the fifth lane's credits, not from the header's take, into one flip-flop, beside a copy of the header's value, and the kept reserve takes that value one cycle later, so the reserve in force is the copy while the write flag is set. The compares are made a cycle ahead, on the next free count, into three flip-flops: at the reserve in force and one above it, and at the value of the header in the port. The header's decode then only selects among them by the write flag and the take still in flight. A write takes no context, so in the cycle after a write no take is in flight and the compare at the written value needs no second flip-flop. Its range is derived under Context reserve.
 
 Context store
 -------------

@@ -77,15 +77,14 @@ foreach inst $added {
 }
 
 # NEW FLOPS
-# The new flops replace revision 1's compare of the allocator's count with a
-# constant, or hold the reserve that the allocator and the top registers
-# read, all at the east end. They are placed at the allocator's take flop,
-# on its clock leaf, and the new gates on their nets at the mean place of
-# those nets' cells. Where the router had put them, 50 to 130 um west, the
-# reserve test ran there and back on the take path, and their clock wires
-# broke the 60 ps slew limit at TT. The other new gates keep the router's
-# place by the logic that they join; moving every new gate to its nets'
-# mean crowded the allocator (overflow on 422 edges).
+# The new flops hold the reserve and replace revision 1's compare of the
+# allocator's count with a constant, at the east end. They are placed at the
+# allocator's take flop, on its clock leaf, and the new gates on their nets
+# at the mean place of those nets' cells. Where the router had put them, 50
+# to 130 um west, the reserve test ran there and back on the take path, and
+# their clock wires broke the 60 ps slew limit at TT. The other new gates
+# keep the router's place by the logic that they join; moving every new gate
+# to its nets' mean crowded the allocator (overflow on 422 edges).
 set taken ""
 foreach inst [$block getInsts] {
     if {[string match {u_ingress.u_context_alloc.taken*} [$inst getName]]} { set taken $inst }
@@ -108,8 +107,9 @@ foreach inst $added_cells {
 }
 
 # CELLS THAT STAY
-# Release 1.1's cells, fillers aside, are locked while the edits are placed
-# and repaired, so that only new cells are legalised and moved.
+# Release 1.1's cells, fillers aside, are locked while the edits are placed,
+# so that only new cells are legalised. Repair may size and move them again,
+# since locked cells left 644 ends short.
 set fillers {}
 foreach name $kit(fill_cells) { dict set fillers $name 1 }
 set locked {}
@@ -225,6 +225,9 @@ global_connect
 set result [follow_routed_edits $kit(rcx_rules) [list -output_drc $build/9_eco.drc.rpt -droute_time_limit $flow(route_time_limit)]]
 puts "edits: $result"
 global_route -end_incremental
+foreach inst $locked {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
 
 # TIMING REPAIR
 # Release 1.1's worst ends had 128 ps of setup and 6.2 ps of hold here, so
@@ -249,9 +252,6 @@ if {$failing} {
 }
 
 # MARKERS
-foreach inst $locked {
-    if {[$inst isPlaced]} { $inst setPlacementStatus PLACED }
-}
 set markers [mend_route_markers]
 puts "router markers left: $markers"
 check_routed_wiring

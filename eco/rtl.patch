@@ -1,13 +1,13 @@
 diff -ru a/rtl/lock_context_alloc.v b/rtl/lock_context_alloc.v
 --- a/rtl/lock_context_alloc.v	2026-12-26 18:08:47.518902889 +0000
-+++ b/rtl/lock_context_alloc.v	2026-12-26 18:54:09.359406742 +0000
++++ b/rtl/lock_context_alloc.v	2026-12-26 19:52:37.833024947 +0000
 @@ -5,6 +5,9 @@
      input        take,
      input        release_valid,
      input  [8:0] release_context,
-+    input  [9:0] reserve,
 +    input        reserve_write,
 +    input  [9:0] reserve_value,
++    output [9:0] reserve,
      output       available,
      output [8:0] context_id,
      output [9:0] free_count,
@@ -19,7 +19,7 @@ diff -ru a/rtl/lock_context_alloc.v b/rtl/lock_context_alloc.v
  
      always @(posedge clk) begin
          if (!reset_n) begin
-@@ -126,14 +130,42 @@
+@@ -126,14 +130,52 @@
              count <= 10'd512;
          end else begin
              taken <= take;
@@ -29,30 +29,39 @@ diff -ru a/rtl/lock_context_alloc.v b/rtl/lock_context_alloc.v
      end
  
 +    // RESERVE
-+    // The compares with the reserve are made a cycle ahead, on the next
-+    // count, both for the kept reserve and for the value of the header in
-+    // the port, and a write of the reserve is registered beside them. The
-+    // write and the take then only select between flip-flops. A write takes
-+    // no context, so no take is in flight in the cycle after it. The reserve
-+    // is at most 512, so reserve + 1 fits the count's width.
-+    reg at_kept;
-+    reg near_kept;
-+    reg at_written;
-+    reg written;
++    // A write is registered with the value of its header, and the kept
++    // reserve takes that value one cycle later, so that the write's decode
++    // drives one flip-flop. The compares with the reserve are made a cycle
++    // ahead, on the next count, both for the reserve in force and for the
++    // value of the header in the port. The write and the take then only
++    // select between flip-flops. A write takes no context, so no take is in
++    // flight in the cycle after it. The reserve is at most 512, so
++    // reserve + 1 fits the count's width.
++    reg [9:0] kept_reserve;
++    reg [9:0] pending;
++    reg       written;
++    reg       at_kept;
++    reg       near_kept;
++    reg       at_written;
++
++    wire [9:0] reserve_now = written ? pending : kept_reserve;
 +
 +    always @(posedge clk) begin
 +        if (!reset_n) begin
++            kept_reserve <= 10'd16;
++            written <= 1'b0;
 +            at_kept <= 1'b0;
 +            near_kept <= 1'b0;
-+            written <= 1'b0;
 +        end else begin
-+            at_kept <= (count_next <= reserve);
-+            near_kept <= (count_next <= reserve + 10'd1);
++            kept_reserve <= reserve_now;
 +            written <= reserve_write;
++            at_kept <= (count_next <= reserve_now);
++            near_kept <= (count_next <= reserve_now + 10'd1);
 +        end
 +    end
 +
 +    always @(posedge clk) begin
++        pending <= reserve_value;
 +        at_written <= (count_next <= reserve_value);
 +    end
 +
@@ -62,30 +71,29 @@ diff -ru a/rtl/lock_context_alloc.v b/rtl/lock_context_alloc.v
      assign free_count = free_now;
 -    assign reserve_only = (count <= (taken ? 10'd17 : 10'd16));
 +    assign reserve_only = written ? at_written : (taken ? near_kept : at_kept);
++    assign reserve = reserve_now;
  
  endmodule
 diff -ru a/rtl/lock_coordinator.v b/rtl/lock_coordinator.v
 --- a/rtl/lock_coordinator.v	2026-12-26 18:08:47.519027971 +0000
-+++ b/rtl/lock_coordinator.v	2026-12-26 18:08:58.359761358 +0000
-@@ -75,6 +75,8 @@
++++ b/rtl/lock_coordinator.v	2026-12-26 19:52:37.834675496 +0000
+@@ -75,6 +75,7 @@
      wire         count_busy;
      wire         count_error;
      wire         scratch_write;
-+    wire         reserve_write;
 +    wire [9:0]   context_reserve;
      wire [63:0]  register_data;
  
      lock_ingress u_ingress (
-@@ -107,6 +109,8 @@
+@@ -107,6 +108,7 @@
          .count_busy            (count_busy),
          .count_error           (count_error),
          .scratch_write         (scratch_write),
-+        .reserve_write         (reserve_write),
 +        .context_reserve       (context_reserve),
          .register_data         (register_data)
      );
  
-@@ -114,17 +118,19 @@
+@@ -114,17 +116,18 @@
      wire response_sent;
  
      lock_top_registers u_top_registers (
@@ -108,27 +116,25 @@ diff -ru a/rtl/lock_coordinator.v b/rtl/lock_coordinator.v
 +        .count_response  (response_sent),
 +        .scratch_write   (scratch_write),
 +        .scratch_data    (head_data[191:128]),
-+        .reserve_write   (reserve_write),
 +        .contexts_free   (contexts_free),
 +        .select          (head_data[90:88]),
-+        .read_data       (register_data),
-+        .context_reserve (context_reserve)
++        .context_reserve (context_reserve),
++        .read_data       (register_data)
      );
  
      // CONTEXT STORE
 diff -ru a/rtl/lock_ingress.v b/rtl/lock_ingress.v
 --- a/rtl/lock_ingress.v	2026-12-26 18:08:47.519275343 +0000
-+++ b/rtl/lock_ingress.v	2026-12-26 18:24:29.082696684 +0000
-@@ -35,6 +35,8 @@
++++ b/rtl/lock_ingress.v	2026-12-26 19:52:45.358286048 +0000
+@@ -35,6 +35,7 @@
      output         count_busy,
      output         count_error,
      output         scratch_write,
-+    output         reserve_write,
-+    input  [9:0]   context_reserve,
++    output [9:0]   context_reserve,
      input  [63:0]  register_data
  );
  
-@@ -45,6 +47,7 @@
+@@ -45,6 +46,7 @@
      wire [55:0]  ids = head_data[63:8];
      wire [191:0] keys = head_data[255:64];
      wire [15:0]  address = head_data[103:88];
@@ -136,7 +142,7 @@ diff -ru a/rtl/lock_ingress.v b/rtl/lock_ingress.v
  
      // OPCODES
      wire is_acquire = (opcode == 3'd0);
-@@ -55,8 +58,9 @@
+@@ -55,8 +57,9 @@
      wire error = opcode[2] || (is_commit && !count_valid);
  
      // CONFIGURATION ADDRESSES
@@ -147,7 +153,7 @@ diff -ru a/rtl/lock_ingress.v b/rtl/lock_ingress.v
      wire statistic_address = (address[15:6] == 10'd8) && (address[3:0] <= 4'd9);
      wire slice_install = is_write && (address == 16'h0100);
      wire slice_remove = is_write && (address == 16'h0101);
-@@ -64,9 +68,15 @@
+@@ -64,9 +67,17 @@
      wire slice_statistic = is_read && statistic_address;
      wire row_operation = slice_install || slice_remove || slice_row_read;
      wire register_read = is_read && top_address;
@@ -161,20 +167,22 @@ diff -ru a/rtl/lock_ingress.v b/rtl/lock_ingress.v
 +    wire reserve_legal = (write_data[63:10] == 54'd0) && (write_data[9:0] != 10'd0) && (write_data[9:0] <= 10'd512);
 +    wire bad_value = is_write && reserve_address && !reserve_legal;
 +
++    wire reserve_write;
++
      // ROUTES
      wire context_ready;
      wire reserve_only;
-@@ -194,6 +204,9 @@
+@@ -194,6 +205,9 @@
          .take            (consume && needs_context),
          .release_valid   (context_release),
          .release_context (context_release_index),
-+        .reserve         (context_reserve),
 +        .reserve_write   (reserve_write),
 +        .reserve_value   (write_data[9:0]),
++        .reserve         (context_reserve),
          .available       (context_ready),
          .context_id      (context_id),
          .free_count      (contexts_free),
-@@ -217,7 +230,7 @@
+@@ -217,7 +231,7 @@
      reg [127:0] fifth_word;
  
      wire [2:0]  fifth_kind = busy_acquire ? 3'd2 : (error ? 3'd6 : 3'd5);
@@ -183,12 +191,13 @@ diff -ru a/rtl/lock_ingress.v b/rtl/lock_ingress.v
      wire [63:0] fifth_payload = busy_acquire ? {40'd0, keys[23:0]} : (register_read ? register_data : 64'd0);
      wire        fifth_take = consume && to_fifth;
  
-@@ -244,7 +257,11 @@
+@@ -244,7 +258,12 @@
      assign count_header = consume;
      assign count_busy = consume && busy_acquire;
      assign count_error = consume && error;
 -    assign scratch_write = consume && register_write;
 +    assign scratch_write = consume && is_write && scratch_address;
++
 +    // A register write waits only for a fifth-lane credit, so the reserve's
 +    // write enable is decoded without consume, which carries the reserve's
 +    // own compare.
@@ -198,61 +207,32 @@ diff -ru a/rtl/lock_ingress.v b/rtl/lock_ingress.v
      // The header port opens once every slice has cleared its rows and
 diff -ru a/rtl/lock_top_registers.v b/rtl/lock_top_registers.v
 --- a/rtl/lock_top_registers.v	2026-12-26 18:08:47.520497923 +0000
-+++ b/rtl/lock_top_registers.v	2026-12-26 18:08:54.730185059 +0000
++++ b/rtl/lock_top_registers.v	2026-12-26 19:52:37.833663267 +0000
 @@ -1,4 +1,4 @@
 -// Identification, scratch and event counters of the top level.
 +// Identification, scratch, context reserve and event counters of the top level.
  module lock_top_registers (
      input         clk,
      input         reset_n,
-@@ -8,14 +8,17 @@
-     input         count_response,
-     input         scratch_write,
+@@ -10,10 +10,11 @@
      input  [63:0] scratch_data,
-+    input         reserve_write,
      input  [9:0]  contexts_free,
      input  [2:0]  select,
--    output [63:0] read_data
-+    output [63:0] read_data,
-+    output [9:0]  context_reserve
++    input  [9:0]  context_reserve,
+     output [63:0] read_data
  );
  
 -    localparam [63:0] IDENTITY = 64'h4C4F434B_00000001;
 +    localparam [63:0] IDENTITY = 64'h4C4F434B_00000002;
  
      reg [63:0] scratch;
-+    reg [9:0]  reserve;
      reg [31:0] headers;
-     reg [31:0] responses;
-     reg        response_pending;
-@@ -34,6 +37,7 @@
-     always @(posedge clk) begin
-         if (!reset_n) begin
-             scratch <= 64'd0;
-+            reserve <= 10'd16;
-             headers <= 32'd0;
-             responses <= 32'd0;
-             response_pending <= 1'b0;
-@@ -43,6 +47,9 @@
-             if (scratch_write) begin
-                 scratch <= scratch_data;
-             end
-+            if (reserve_write) begin
-+                reserve <= scratch_data[9:0];
-+            end
-             if (count_header) begin
-                 headers <= headers_next;
-             end
-@@ -67,10 +74,11 @@
+@@ -67,7 +68,7 @@
              3'd4: selected = {32'd0, busy_contexts};
              3'd5: selected = {54'd0, contexts_free};
              3'd6: selected = {32'd0, errors};
 -            default: selected = 64'd0;
-+            default: selected = {54'd0, reserve};
++            default: selected = {54'd0, context_reserve};
          endcase
      end
  
-     assign read_data = selected;
-+    assign context_reserve = reserve;
- 
- endmodule
