@@ -361,16 +361,16 @@ HANDOFF_MODES := func shift
 # What each level is handed off from: the folder of its final database, DEF
 # and GDS (10_final.odb, 10_final.def, LEVEL.gds), the folder of its scan
 # chains (LEVEL.chains, LEVEL.order) and the folder of the sign-off run whose
-# report read that layout. Another layout of a level, an ECO's for example,
-# is handed off by setting them on the command line, e.g.
-# make handoff HANDOFF_SOURCE_lock_coordinator=build/eco HANDOFF_SCAN_lock_coordinator=build/eco/scan \
-#     HANDOFF_SIGNOFF_lock_coordinator=build/eco/signoff
+# report read that layout. Release 1.2 hands off the ECO's top with release
+# 1.1's slice. Release 1.1's top is handed off by setting them on the
+# command line, e.g. make handoff HANDOFF_SOURCE_lock_coordinator=build/lock_coordinator
+# HANDOFF_SCAN_lock_coordinator=build/scan HANDOFF_SIGNOFF_lock_coordinator=build/signoff/lock_coordinator
 HANDOFF_SOURCE_lock_slice := build/lock_slice
-HANDOFF_SOURCE_lock_coordinator := build/lock_coordinator
+HANDOFF_SOURCE_lock_coordinator := build/eco
 HANDOFF_SCAN_lock_slice := build/scan
-HANDOFF_SCAN_lock_coordinator := build/scan
+HANDOFF_SCAN_lock_coordinator := build/eco/scan
 HANDOFF_SIGNOFF_lock_slice := $(SIGNOFF_OUT)/lock_slice
-HANDOFF_SIGNOFF_lock_coordinator := $(SIGNOFF_OUT)/lock_coordinator
+HANDOFF_SIGNOFF_lock_coordinator := $(SIGNOFF_OUT)/lock_coordinator_eco
 HANDOFF_BLOCKS_lock_slice :=
 HANDOFF_BLOCKS_lock_coordinator := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lock_slice/lock_slice_$(corner).lib)
 HANDOFF_SHIFT_BLOCKS_lock_slice :=

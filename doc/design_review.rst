@@ -311,13 +311,13 @@ Release 1.0 (550e83f) was read as a hand-off, and the cases G1 to G5 came out of
    * - G2
      - The top reads 26 of 30 mutants at a release, one from the 85% bar. Mutants 4, 13 and 14 are caught only by the RTL-only bench, which a release does not count.
      - moderate
-     - Open. The 1.0 bench sources are locked, so new checks would go into new bench files.
-     - tb/README.rst, Surviving mutants
+     - Open. The 1.0 bench sources are locked, and release 1.2's bench patch did not take these checks in: sign-off's design check refuses a design bench that binds into kit cells and macros, which the checks for 4 and 14 need, and the run that catches 13 takes about 533,000 cycles, which gate simulation would repeat on two netlists from four starts. The patched top reads 26 of 30 at a release, as before, with no new survivor.
+     - tb/README.rst, Surviving mutants and Revision 2
    * - G3
      - The hand-off timing views cover the functional mode only, so scan timing at the chip has no model.
      - minor
-     - Open.
-     - doc/integration.rst
+     - Release 1.2 hands off shift-mode views of both levels (``LEVEL_shift_CORNER.lib``), checked against flat timing in shift mode as the functional views are. The first check found the top's view up to 9.9 ps off at ``scan_in[3]``, whose 14 fF of wire the model takes as one load at the pin, so the ECO buffers each scan input at its pin. The top's sign-off in shift mode reads the slice's functional views, so the slice's scan pins are timed at the top by flat timing alone.
+     - ``make handoff-check``, ``make handoff-check-fails``; doc/integration.rst, Hand-off views
    * - G4
      - Insertion delay is reported in the functional mode only, and not for ``ts_clk``.
      - minor

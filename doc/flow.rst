@@ -306,6 +306,18 @@ Fill and GDS
 
 The final stage places the fill and decap cells of all three threshold flavours, since each flavour's implant needs fill of its own beside its cells, checks the placement and streams the GDS with the kit's cell layouts and, at the top, the slice's GDS. The SRAM has no layout in the kit, so its cell stays empty in the stream. The stage then writes the SPEF from the extracted layout. The slice's views are written from its final layout, one corner a session, with the SDC without its input drivers, which the timing model would count into every arc.
 
+Functional ECO of release 1.2
+-----------------------------
+
+Release 1.2 changes the top after release 1.1 as an ECO on release 1.1's final top database, in ``build/eco``, and leaves the slice as it is. ``eco/rtl.patch`` and ``eco/tb.patch`` are applied to a copy of ``rtl/`` and ``tb/`` in ``build/eco/src`` (``make eco-sources``), and the patched RTL is synthesized as release 1.1's was (``make eco-synth``). Its netlist is sign-off's synthesized netlist for the ECO. The steps that follow are scripts of ``eco/``, each with a content stamp, and ``make eco`` runs them:
+
+- ``scan_links.tcl`` writes the scan source of every scan flop and scan output of the start database, traced back through the hold and repair buffers on the links.
+- ``target.tcl`` gives the patched netlist that scan: every flop that was a scan flop gets the same master, ``scan_en`` and the same scan source, each scan output the same last flop, and the flops that the patch adds become scan flops with no scan source yet.
+- ``eco.tcl`` loads the start database and has it take on the target netlist. The router keeps every cell and wire that still serves and brings the rest (about 210 cells and 480 nets with other pins). The new flops are placed at the allocator's take flop, where revision 1's compare stood, on its clock leaf and scan enable, and the new gates on their nets at the mean place of those nets' cells. The new flops are spliced into the one link that ends at the flop nearest them on that leaf. Each scan input gets a buffer at its pin. Release 1.1's cells are then locked while only the new cells are legalised, and only the nets whose pins changed are routed again, globally and in detail. Fillers go where a new cell needs room. Repair then works on the ends under 40 ps of setup or 6 ps of hold, which at release 1.1 had 128 ps and 6.2 ps at worst, so it touches only ends that the change made fail.
+- ``final.tcl`` fills the gaps again, streams the GDS and writes the SPEF.
+
+The sign-off configuration ``signoff/lock_coordinator_eco.toml`` includes the top's locked limits, reads the patched RTL and bench (``eco/design.json``), and holds ports, pin shapes, pin order and outline against release 1.1's final DEF (``[frozen]``), with the ECO's own bounds on cells added, removed, resized and moved and on nets routed again as goals. ``make eco-checks`` runs the project's own checks of release 1.1 on the ECO's layout, and ``make eco-splice`` the spliced links' hold in shift mode at the fast corner from sign-off's timing, with its failing case (``make eco-splice-fails``). ``make eco-bench-fails`` runs the patched bench's new checks on release 1.1's RTL, each of which must fail with its own message.
+
 Hand-off views
 --------------
 
