@@ -238,9 +238,13 @@ The block has nine scan chains. In scan shift ``scan_en`` and ``test_mode`` are 
      - clock
      - flops each
      - data out
-   * - 0, 1, 3, 4, 6
+   * - 0, 1, 4, 6
      - ``clk``
      - 3,515
+     - inverted
+   * - 3
+     - ``clk``
+     - 3,539
      - inverted
    * - 2, 5, 7
      - ``clk``
@@ -251,9 +255,9 @@ The block has nine scan chains. In scan shift ``scan_en`` and ``test_mode`` are 
      - 66
      - in phase
 
-Every one of the 28,201 scan flops is on a chain. The ten flops of the reset and crossing synchronizers are plain flops and on no chain. These lengths come from the chain walk (``scripts/scan_chains.py``) on the routed netlists of the layout of 23380e1. Flat timing of the shift mode on that layout leaves at least 758.5 ps of setup slack, on the ``rst_n`` bound, and 6.2 ps of hold slack, on the same scan link as in the functional mode.
+Every one of the 28,225 scan flops is on a chain. The ten flops of the reset and crossing synchronizers are plain flops and on no chain. These lengths come from the chain walk (``scripts/scan_chains.py``) on the routed netlists of release 1.2 (``make eco-scan-shift``). Release 1.2's ECO spliced its 24 new flops into chain 3, ahead of ``u_ingress.u_context_alloc.taken``, so chain 3 grew from 3,515 to 3,539 flops and still gives its data out inverted. Release 1.1's other chains are unchanged. Flat timing of the shift mode on release 1.2's layout leaves at least 762.0 ps of setup slack, on the ``rst_n`` bound, and 6.2 ps of hold slack, on the same scan link as in the functional mode.
 
-``make scan-shift-LEVEL`` checks the chains of a routed level in two steps. The chain walk follows each chain from ``scan_out`` back to ``scan_in``, through the slices at the top, and fails unless every scan flop is on exactly one chain and plain flops sit only in synchronizers. A simulation of the routed netlist in shift mode then shifts every chain and compares its length with the walk. ``make scan-shift-fails`` must fail on a slice with two scan inputs swapped. On the layouts of release 1.1 both steps pass at both levels. The shift simulation of the top checked 28,811 bits on its 9 chains with no error, and that of the slice 4,696 bits on its 8 chains (521 or 522 flops each).
+``make scan-shift-LEVEL`` checks the chains of a routed level in two steps. The chain walk follows each chain from ``scan_out`` back to ``scan_in``, through the slices at the top, and fails unless every scan flop is on exactly one chain and plain flops sit only in synchronizers. A simulation of the routed netlist in shift mode then shifts every chain and compares its length with the walk. ``make scan-shift-fails`` must fail on a slice with two scan inputs swapped. On the layouts of release 1.2 both steps pass at both levels. The shift simulation of the top checked 28,963 bits on its 9 chains with no error, and that of the slice 4,696 bits on its 8 chains (521 or 522 flops each).
 
 The hand-off's scan description file (``lock_coordinator_scan.txt``) lists each chain with its clock, length, scan ports and inversion, and then every flop in order from ``scan_in``.
 
