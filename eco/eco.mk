@@ -92,6 +92,12 @@ $(ECO)/10_final.odb $(ECO)/lock_coordinator.gds &: $(STAMPS)/eco.final.sum
 eco: $(ECO)/lock_coordinator.gds
 .PHONY: eco eco-edit
 
+# PICTURE
+$(ECO)/lock_coordinator_routed.png: flow/picture.tcl $(ECO)/lock_coordinator.gds
+	LEVEL_DIR=$(ECO) WIDTH=900 $(call picture,lock_coordinator,10_final,lock_coordinator_routed) > $(ECO)/routed_picture.log 2>&1
+eco-picture: $(ECO)/lock_coordinator_routed.png
+.PHONY: eco-picture
+
 # CHECKS ON THE ECO'S LAYOUT
 # The project's own checks of release 1.1, run on the ECO's top with the
 # slice of release 1.1: flat timing and insertion in both modes at every
