@@ -3,7 +3,7 @@ Integration notes
 
 The lock coordinator is delivered as one hard block, ``lock_coordinator``. It contains four placements of the hard partition ``lock_slice`` (``u_slice0`` to ``u_slice3``) and four context SRAMs, runs on ``clk`` at 850 MHz and takes the time of day on ``ts_clk``. These notes give what the chip needs to place, clock, reset, power, time and test it. Formats and behaviour at the ports are in the Lock coordinator interface, and the inside of the block is in the Lock coordinator specification.
 
-Unless a figure names an older run, it comes from the layouts of release 1.1, the top built by the flow of 23380e1 and the slice by that of 26d35d7 (the same flow rebuilds it byte for byte), and each names the run that gave it. These are the final DEF and LEF, the flat timing of that layout (``make flat-lock_coordinator``), the top's sign-off record runs, and the release runs of both levels. Figures that rest on the slice's abstract (its LEF and Liberty views) or on the SRAM's typical-only timing view are estimates, and are marked so.
+Unless a figure names an older run, it comes from release 1.2: the top of its ECO on release 1.1's top of 23380e1 (``make eco``), and the slice of release 1.1, that of 26d35d7 (the same flow rebuilds it byte for byte). Each figure names the run that gave it. These are the final DEF and LEF, the flat timing of that layout (``make eco-flat``), the ECO's sign-off record and release runs, and the slice's release run. Release 1.2 is revision 2 of the block, which adds the CONTEXT_RESERVE register (interface, Revisions). The ECO kept every port, pin shape, pin order and the outline of release 1.1 (sign-off's frozen check), so the pin tables below hold for both releases. Figures that rest on the slice's abstract (its LEF and Liberty views) or on the SRAM's typical-only timing view are estimates, and are marked so.
 
 Outline and pins
 ----------------
@@ -70,17 +70,17 @@ Clocks
    * - ``clk``
      - 1176 ps (850 MHz)
      - 10 ns
-     - 399.4 / 308.6 / 258.4 ps (shift 398.9 / 308.3 / 258.0 ps), limit 595 ps
-     - 320.9 / 238.8 / 193.0 ps
+     - 401.8 / 310.6 / 258.6 ps (shift 401.3 / 310.3 / 258.3 ps), limit 595 ps
+     - 321.5 / 239.2 / 193.3 ps
    * - ``ts_clk``
      - 6400 ps (156.25 MHz), asynchronous to ``clk``
      - 10 ns
      - 73.8 / 52.8 / 41.1 ps in both modes, no limit
      - 64.0 / 46.5 / 36.8 ps
 
-The insertion column is the latest arrival of each clock at any flip-flop or SRAM clock pin, timed flat across the hierarchy with the routed netlists and parasitics of the top and the slices, in each mode (flat timing of the layout of 23380e1). The latest sink of ``clk`` is a lane-queue flop of the ingress zone at every corner, 196 ps inside the limit at the slow corner. Shift mode opens every clock gate and gives the same figures within 0.5 ps. The mean arrivals at the top's registers are the clock arrival figures of the clocks check in the top's release run on the same layout, the same in both modes. Both clocks take 35 ps of setup and 8 ps of hold uncertainty, and every cell and net takes a 5% derate early and late.
+The insertion column is the latest arrival of each clock at any flip-flop or SRAM clock pin, timed flat across the hierarchy with the routed netlists and parasitics of the top and the slices, in each mode (flat timing of release 1.2's layout). The latest sink of ``clk`` is a lane-queue flop of the ingress zone at every corner, 193 ps inside the limit at the slow corner. Shift mode opens every clock gate and gives the same figures within 0.5 ps. The mean arrivals at the top's registers are the clock arrival figures of the clocks check in the top's release run on the same layout, the same in both modes. Both clocks take 35 ps of setup and 8 ps of hold uncertainty, and every cell and net takes a 5% derate early and late.
 
-Sign-off's slack check in the top's record run on the layout of 23380e1 passes at every corner of both modes, with 134.8 ps of setup slack at the slow corner (inside the top's error register) and 5.0 ps of hold slack at the fast one (into the write enable of a context SRAM). It times the slices by their Liberty views, so these are estimates on the abstract. Flat timing of the same layout gives 36.6 ps, on a path inside the wait queue of ``u_slice0``, and 6.2 ps, on a scan link between two flops of a lane queue.
+Sign-off's slack check in the ECO's release run passes at every corner of both modes, with 73.0 ps of setup slack at the slow corner (the read of CONTEXT_RESERVE into the fifth lane's word) and 4.9 ps of hold slack at the fast one (a scan link of a lane queue). Release 1.1 had 134.8 ps and 5.0 ps. It times the slices by their Liberty views, so these are estimates on the abstract. Flat timing of the same layout gives 36.6 ps, on a path inside the wait queue of ``u_slice0``, and 6.2 ps, on a scan link between two flops of a lane queue.
 
 .. list-table::
    :header-rows: 1
@@ -91,24 +91,24 @@ Sign-off's slack check in the top's record run on the layout of 23380e1 passes a
      - fast
    * - setup, functional, flat
      - 36.6 ps
-     - 315.1 ps
-     - 374.6 ps
+     - 312.0 ps
+     - 375.9 ps
    * - hold, functional, flat
-     - 11.8 ps
-     - 12.4 ps
+     - 16.2 ps
+     - 10.5 ps
      - 6.2 ps
    * - setup, functional, sign-off
-     - 134.8 ps
-     - 306.7 ps
-     - 366.4 ps
+     - 73.0 ps
+     - 305.9 ps
+     - 366.8 ps
    * - hold, functional, sign-off
-     - 12.9 ps
-     - 10.1 ps
-     - 5.0 ps
+     - 12.0 ps
+     - 10.3 ps
+     - 4.9 ps
 
 The port budgets (530 ps of input delay on ``hdr_valid``, ``hdr_data`` and ``rsp_ready``, 470 ps of output delay on ``hdr_ready``, ``rsp_valid`` and ``rsp_data``, driver BUFx4 and load 5 fF) count from the mean arrival of ``clk`` at the block's registers, because the specification plans the parser and deparser with the block's own insertion, at most 595 ps (Port budgets). The chip's tree must therefore bring ``clk`` to the parser's and deparser's registers at the mean arrival above, at every corner. Any difference counts against the budgets outside the block. The reference pin in the hand-off SDC names the register that stands for that arrival.
 
-The minimum delays at the stream ports are 0 ps from the same arrival. The header port's registers are clocked by a branch of their own 23 ps (FF) and 28 ps (SS) before the mean (``make port-arrivals``), so that their inputs need almost no hold padding: on the layout of 23380e1, 44 of the top's 709 hold buffers sit on functional ports (``make hold-buffers-lock_coordinator``), against 1,839 of 2,456 in release 1.0, and flat timing leaves 8.6 ps at the header inputs at the fast corner. The parser must still not change ``hdr_valid`` or ``hdr_data`` before the mean arrival of ``clk``, and a parser clock that arrives earlier than that mean costs hold slack inside the block. The response port's registers stand within 4 ps (FF) and 10 ps (SS) of the mean.
+The minimum delays at the stream ports are 0 ps from the same arrival. The header port's registers are clocked by a branch of their own 23.5 ps (FF) and 28.1 ps (SS) before the mean (``make eco-port-arrivals``), so that their inputs need almost no hold padding: on release 1.2's layout, 44 of the top's 711 hold buffers sit on functional ports (``make eco-hold-buffers``), against 1,839 of 2,456 in release 1.0, and flat timing leaves 10.6 ps at the header inputs at the fast corner. The parser must still not change ``hdr_valid`` or ``hdr_data`` before the mean arrival of ``clk``, and a parser clock that arrives earlier than that mean costs hold slack inside the block. The response port's registers stand within 4 ps (FF) and 10 ps (SS) of the mean.
 
 Timestamp crossing
 ~~~~~~~~~~~~~~~~~~
@@ -150,11 +150,12 @@ The host lock server must keep to the interface's host rule, so that a key is he
 - Install a key only when it has no holder and no waiter at the host, and stop granting it before the INSTALL is sent. Forwards of that key that arrive afterwards go back to the block as new acquires once the INSTALL is answered OK. If the INSTALL is refused, the host serves them itself.
 - Until a REMOVE is answered OK, take no forward of the key as the host's own. After it, the host owns the key.
 - Serve at the host every ACQUIRE answered FORWARD, and release at the host every key that a COMMIT_FWD lists.
+- CONTEXT_RESERVE (revision 2) holds how many contexts ACQUIRE may not take, 16 after a core reset. Writing 512 refuses every ACQUIRE while commits go on, which drains the block's holders before maintenance; a core reset ends the drain. Below 3 the header port takes fewer than one header per cycle while acquires are refused (interface, Contexts and Timing).
 
 Power
 -----
 
-The block's power at the workload is that of the top's release run on the layout of 23380e1, at the typical corner and the kit's 0.7 V. The same current enters on VDD and leaves on VSS.
+The block's power at the workload is that of the ECO's release run on release 1.2's layout, at the typical corner and the kit's 0.7 V. The same current enters on VDD and leaves on VSS.
 
 .. list-table::
    :header-rows: 1
@@ -164,9 +165,9 @@ The block's power at the workload is that of the top's release run on the layout
      - current at 0.7 V (mA)
      - source
    * - whole block, in on VDD and out on VSS
-     - 273.5
-     - 390.7
-     - top's release run, layout of 23380e1, on the workload run from 3788 to 27309 ns
+     - 273.6
+     - 390.8
+     - the ECO's release run, release 1.2's layout, on the workload run from 3788 to 27309 ns
    * - four slices
      - 224.8 (56.19 each)
      - 321.1 (80.3 each)
@@ -174,11 +175,11 @@ The block's power at the workload is that of the top's release run on the layout
    * - four context SRAMs
      - 34.9 (18.9 from Liberty, 16.0 assumed)
      - 49.8
-     - top's release run, instance table
+     - the ECO's release run, instance table
    * - top's own cells
-     - 13.8
-     - 19.8
-     - top's release run, instance table
+     - 13.9
+     - 19.9
+     - the ECO's release run, instance table (13.8 in release 1.1)
 
 Sign-off counts each slice with the power of the slice's own release run, and gives each of the 28 SRAMs 4 mW on top of its Liberty power (the figure of the specification's IR drop section, set in both levels' sign-off limits). The SRAM figures are therefore assumptions, and every power and drop figure rests on them and on the SRAM's typical-only view.
 
@@ -206,12 +207,17 @@ The 2% per rail is shared as 0.5% inside a slice and 1.5% at the top (specificat
      - VSS
      - limit
    * - top, sign-off's drop check, slice current at each pin piece's middle
-     - release run of the top, layout of 23380e1
+     - the ECO's release run, release 1.2's layout
+     - 0.943% (6.6 mV)
+     - 1.000% (7.0 mV)
+     - 1.5%
+   * - top, sign-off's drop check, as above
+     - release run of the top, layout of 23380e1 (release 1.1)
      - 0.942% (6.6 mV), at ``u_context_store.u_ctx_ram3`` (x 393.7, y 101.2)
      - 1.000% (7.0 mV), at ``u_context_store.u_ctx_ram2`` (x 393.7, y 137.5)
      - 1.5%
    * - top, ``make ir-spread``, slice current along the pins in 5.4 um segments
-     - layout of 23380e1, on the release run's power report
+     - layout of 23380e1 (release 1.1), on the release run's power report
      - 0.943% (6.6 mV), at ``u_context_store.u_ctx_ram3``
      - 1.000% (7.0 mV), at ``u_context_store.u_ctx_ram2``
      - 1.5%

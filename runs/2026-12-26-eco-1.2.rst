@@ -110,3 +110,142 @@ changed nets routed, before repair.
 Attempt 10 is the release. Attempts 11 and 12 tried to route fewer nets
 again, and are not used: 11 gave up flat setup margin for 90 fewer nets,
 and 12 changed nothing.
+
+What the ECO changed
+--------------------
+
+The update toward the patched netlist kept every cell and wire of release
+1.1 that still served. In attempt 10 it brought 212 cells (24 flops, the
+rest gates of the range check, the compares and the read) and gave 478
+nets other pins. The 24 new flops are ``u_ingress.u_context_alloc``'s
+``kept_reserve[9:0]``, ``pending[9:0]``, ``written``, ``at_kept``,
+``near_kept`` and ``at_written``. They stand at the allocator's take flop
+on its clock leaf (``clknet_leaf_59_clk``, 60 sinks, 72.8 ps of slew at
+SS) and were spliced into chain 3 ahead of
+``u_ingress.u_context_alloc.taken``. Chain 3 grew from 3,515 to 3,539
+flops, an even number more, so its inversion is unchanged. Each scan
+input got a buffer at its pin. Repair then ran two rounds on the ends
+under 40 ps of setup or 6 ps of hold.
+
+The frozen check of the record run compares the final layout with release
+1.1's final DEF, and holds ports, pin shapes, pin order and outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ECO goal
+     - record run
+   * - cells added
+     - at most 600
+     - 287
+   * - cells removed
+     - at most 400
+     - 52
+   * - cells resized
+     - at most 50
+     - 26
+   * - cells moved
+     - at most 25
+     - 10
+   * - nets routed again
+     - at most 800
+     - 1,577 (missed)
+
+The nets routed again are 1,256 nets whose wiring changed, 278 new nets
+and 43 that went. The goal came from the first patch's trial update (360
+nets with other pins), before the patch grew to meet timing, and counted
+no neighbour. The router moved about 450 neighbouring wires, and the
+update and repair account for the rest. Routing the incremental global
+route with overflow allowed (attempt 12) gave the same layout, and
+repairing to 10 ps of setup (attempt 11) saved 90 nets for 28 ps of flat
+setup. The goal stays missed, in signoff/pending with these figures.
+
+Timing and figures before and after
+-----------------------------------
+
+Release 1.1 is the top of 23380e1 with its release and record runs; release
+1.2 is attempt 10 with the ECO's record run and ``make eco-checks``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - setup at SS, sign-off
+     - +134.8 ps
+     - +73.0 ps
+   * - hold at FF, sign-off
+     - +5.0 ps
+     - +4.9 ps
+   * - setup, flat, func SS / TT / FF
+     - +36.6 / +315.1 / +374.6 ps
+     - +36.6 / +312.0 / +375.9 ps
+   * - setup, flat, shift SS / TT / FF
+     - +758.5 / +874.7 / +935.2 ps
+     - +762.0 / +871.8 / +936.6 ps
+   * - hold, flat, func and shift SS / TT / FF
+     - +11.8 / +12.4 / +6.2 ps
+     - +16.2 / +10.5 / +6.2 ps
+   * - insertion of ``clk``, flat, func SS / TT / FF
+     - 399.4 / 308.6 / 258.4 ps
+     - 401.8 / 310.6 / 258.6 ps
+   * - insertion of ``ts_clk``, flat, SS / TT / FF
+     - 73.8 / 52.8 / 41.1 ps
+     - 73.8 / 52.8 / 41.1 ps
+   * - header registers against the mean, flat, FF / SS
+     - -23.2 / -27.7 ps
+     - -23.5 / -28.1 ps
+   * - header inputs, flat setup at SS / hold at FF
+     - 202.1 / 8.6 ps
+     - 205.3 / 10.6 ps
+   * - hold buffers, all / on functional ports
+     - 709 / 44
+     - 711 / 44
+   * - top cell area, sign-off
+     - 7,726.2 um2
+     - 7,754.6 um2
+   * - top power, sign-off, typical
+     - 273.49 mW
+     - 273.59 mW
+   * - top wire length, sign-off
+     - 654,150 um
+     - 670,454 um
+   * - synthesized cells / flops at the top
+     - 36,312 / 11,527
+     - 36,441 / 11,551
+   * - placed instances, top / block
+     - 49,421 / 108,289
+     - 49,656 / 108,524
+   * - SLVT share at the top
+     - 3.4%
+     - 3.5%
+   * - router markers / deck markers beyond stock
+     - 0 / 0
+     - 0 / 0
+
+The sign-off setup slack fell by 62 ps, to the read of the new register
+into the fifth lane's word (``u_ingress.fifth_word[67]``), whose select
+and data cross the die from the header port. Flat setup is still set by
+the path inside ``u_slice0``'s wait queue. Sign-off's worst hold, +4.9 ps
+at FF, is a scan input of a lane queue flop, and the worst flat hold stays
++6.2 ps at FF, on the ingress scan link of release 1.1. The spliced links hold 33.8 to 42.5 ps in shift mode at FF
+(``make eco-splice``, 25 scan inputs).
+
+What failed or was not checked
+------------------------------
+
+- The slack kept from release 1.1's tree stage (``make
+  eco-correlation-slack``): 283 of the 500 worst ends (56.6%) lost at most
+  40 ps, median +13.1 ps, worst +127.4 ps, against the 95% bar. The 217
+  others are the top registers (59 of SCRATCH, 88 of the counters), 26 of
+  the lane queues, 22 of the commit table, 14 of the allocator and 8 of the
+  fifth lane, whose sign-off slack fell by 61 to 153 ps from release 1.1's
+  own sign-off, which kept all 500 within the margin.
+
+- The ECO's goal on nets routed again, as above.
+- Sign-off's hold at FF fell from +5.0 to +4.9 ps, on a lane queue's scan
+  link; the flow repairs hold to 6 ps on its own extraction.
+- Release 1.1's slice and top were not changed. The slice's release run was
+  made again on this commit's sources (SIGNOFF PASS, 29 checks).

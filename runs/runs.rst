@@ -533,3 +533,47 @@ overwritten by the next run.
      - 0 router, 0 drc
      - 2,448 / 7,726 cells
      - 2026-12-26-release-1.1
+   * - release 1.2 ECO on the top of 23380e1, twelve attempts (four forms of the RTL patch, placement of the new cells, locking, repair margin)
+     - a45cc05+ to f5015b9
+     - top
+     - ECO stage and final; sign-off in parts on attempts 4, 8 and 10
+     - -867.4 to +59.6
+     - down to 0
+     - +0.2 to +6.2
+     - 17 to 448 edges after the edits
+     - 0 router
+     - not kept
+     - 2026-12-26-eco-1.2
+   * - release 1.2 ECO: record run of ``lock_coordinator_eco``
+     - 8e3ac25
+     - top
+     - sign-off --record: FAIL on the goal nets_rerouted (1,577, at most 800), 29 checks passed
+     - +73.0
+     - 0
+     - +4.9
+     - 17 edges after the edits
+     - 0 router, 0 drc
+     - 7,755 cells
+     - 2026-12-26-eco-1.2
+   * - release runs on the sources of release 1.2: slice and release 1.1's top
+     - 139aa85
+     - both
+     - sign-off --release: PASS (slice 29 checks, top 30 checks)
+     - +45.2 / +134.8
+     - 0
+     - +9.7 / +5.0
+     - not kept
+     - 0 router, 0 drc
+     - 2,448 / 7,726 cells
+     - 2026-12-26-release-1.2
+   * - release 1.2 ECO: release run of ``lock_coordinator_eco``
+     - 139aa85
+     - top
+     - sign-off --release: FAIL on the goal nets_rerouted alone, 30 checks passed; drop 0.94% / 1.00%
+     - +73.0
+     - 0
+     - +4.9
+     - 17 edges after the edits
+     - 0 router, 0 drc
+     - 7,755 cells
+     - 2026-12-26-release-1.2

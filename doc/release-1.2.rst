@@ -1,0 +1,157 @@
+Release 1.2
+===========
+
+Release 1.2 is the commit that last changes this note, on main. It is
+revision 2 of the block: release 1.1's top with the CONTEXT_RESERVE
+register added by an ECO on release 1.1's final top database, and release
+1.1's slice unchanged. Release 1.1 builds from the same checkout as the
+ECO's start (RTL frozen at 2cc050a, the top's flow of 23380e1, the slice
+of release 1.0 rebuilt byte for byte, and the locked testbench of release
+1.0). ``make signoff`` builds release 1.1, then the ECO, and runs sign-off
+on all three. The hand-off views are listed with their SHA-256 in
+handoff/manifest.sha256.
+
+What changed
+------------
+
+- The top register CONTEXT_RESERVE at ``0x0007`` sets how many contexts
+  ACQUIRE may not take, from 1 to 512, 16 after reset (revision 1's
+  constant). A write outside the range is refused with CFG_DATA status 6
+  (BAD_VALUE) and leaves the register as it was. The ID reads revision 2.
+  The interface's Revisions section lists what revision 1 does instead,
+  and the specification's Context reserve section derives the range: 1 for
+  liveness (the protocol model's counterexample T9 at 0), with the header
+  rate at small reserves (333, 666 and 1000 headers per 1000 cycles at 1, 2
+  and 3 while acquires are refused), and 512 as a drain of the block.
+- The interface now states the header port's room rule as the RTL has it,
+  when a header counts as taken, and that a core reset sets the reserve to
+  16 (review of revision 2, H1 to H4).
+- The RTL change is ``eco/rtl.patch``, and the testbench and reference
+  model change is ``eco/tb.patch``; both are applied to a copy of the
+  frozen sources in ``build/eco/src``. The locked testbench is not
+  touched.
+- The ECO (``make eco``, runs/2026-12-26-eco-1.2.rst) has the routed top
+  take on the patched netlist with release 1.1's scan, places the 24 new
+  flops at the allocator on its clock leaf, splices them into chain 3,
+  routes only the changed nets and repairs only ends under the flow's
+  margins. Each scan input gets a buffer at its pin.
+- The hand-off adds shift-mode timing views of both levels,
+  ``LEVEL_shift_CORNER.lib``, checked against flat timing in shift mode as
+  the functional views are (review row G3).
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - ``signoff run --release``
+   * - lock_slice (release 1.1's slice)
+     - SIGNOFF PASS, 29 checks passed, on this commit's sources
+   * - lock_coordinator_eco (release 1.2's top)
+     - SIGNOFF FAIL: 30 checks passed; failed: goals (nets_rerouted, 1,577 against at most 800); not applicable: antenna, rebuilt, faults
+   * - lock_coordinator (release 1.1's top)
+     - SIGNOFF PASS, 30 checks passed, on this commit's sources (the layout of 23380e1)
+
+The ECO's own goal on nets routed again is missed: 1,577 against at most
+800, set before the first ECO run from the first patch's trial update. It
+stands in signoff/pending with its attempts. Every other check of the
+ECO's configuration passes, among them frozen (ports, pins, pin order and
+outline held), equiv against the patched netlist, gatesim, DRC, LVS, the
+drop and the slack in both modes at every corner.
+
+Figures before and after
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - setup at SS, sign-off / flat
+     - +134.8 / +36.6 ps
+     - +73.0 / +36.6 ps
+   * - hold at FF, sign-off / flat (func and shift)
+     - +5.0 / +6.2 ps
+     - +4.9 / +6.2 ps
+   * - insertion of ``clk``, flat, SS / TT / FF
+     - 399.4 / 308.6 / 258.4 ps
+     - 401.8 / 310.6 / 258.6 ps
+   * - insertion of ``ts_clk``, flat, SS / TT / FF
+     - 73.8 / 52.8 / 41.1 ps
+     - 73.8 / 52.8 / 41.1 ps
+   * - static drop VDD / VSS, sign-off
+     - 0.94% / 1.00%
+     - 0.94% / 1.00%
+   * - SLVT share at the top
+     - 3.4%
+     - 3.5%
+   * - router / deck markers
+     - 0 / 0
+     - 0 / 0
+   * - top power, sign-off
+     - 273.49 mW
+     - 273.59 mW
+   * - top cell area, sign-off
+     - 7,726.2 um2
+     - 7,754.6 um2
+   * - hold buffers, all / on functional ports
+     - 709 / 44
+     - 711 / 44
+   * - placed instances, top / block
+     - 49,421 / 108,289
+     - 49,656 / 108,524
+   * - scan flops, chain 3
+     - 28,201, 3,515 flops
+     - 28,225, 3,539 flops
+   * - slack kept from the tree stage to sign-off, 500 worst ends
+     - 100%
+     - 56.6% (missed, see below)
+
+The ECO's changes, counted by sign-off's frozen check against release
+1.1's final DEF: 287 cells added, 52 removed, 26 resized, 10 moved and
+1,577 nets routed again.
+
+Slack kept from the tree stage
+------------------------------
+
+``make eco-correlation-slack`` compares the 500 worst ends of release
+1.1's tree stage with the ECO's sign-off: 283 of them (56.6%) lost at most
+the stage's 40 ps, against the 95% that the statement of work asks of a
+flow. The 217 others are the top registers (SCRATCH and the counters), the
+lane queues, the commit table and the allocator, the ends of the take path
+and of the register writes, whose logic the ECO changed. There sign-off's
+slack fell by 61 to 153 ps (median 84 ps) from release 1.1's, and stays
+above 73 ps. Release 1.1's own sign-off keeps all 500 within the margin.
+The figure measures the change, not the flow's estimate, and stands as a
+miss.
+
+Tests
+-----
+
+The patched testbench keeps the twelve runs of design.json and adds its
+checks to config, contexts and reset (tb/README.rst, Revision 2). Each new
+check fails on release 1.1's RTL with its own message (``make
+eco-bench-fails``). The workload and peak figures stay at 1000 and 1000
+headers per 1000 cycles. Coverage is 99.7% of lines and 99.6% of branches,
+and the mutants stand at 26 of 30 by the design's own bench (86.7%, bar
+85%) and 20 of 20 in control logic, with the same survivors as release
+1.1 and no new one.
+
+Known limits
+------------
+
+- The ECO's goal on nets routed again is missed, as above.
+- The slack kept from release 1.1's tree stage to the ECO's sign-off is
+  56.6% within 40 ps, under the 95% bar, on the ends whose logic the ECO
+  changed.
+- Top mutants 4, 13 and 14 are still killed only by the RTL-only bench
+  (review row G2).
+- The top's sign-off in shift mode reads the slice's functional views, so
+  the slice's scan pins are timed at the top by flat timing alone.
+- The SRAM model has a typical timing view only, and a power figure of
+  4 mW from the limits. Every figure that touches an SRAM is an estimate.
+- Lockup latches were not tried; 197 hold buffers sit on scan links
+  between leaf groups. The top's floorplan check is not in CI.
