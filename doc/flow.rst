@@ -345,7 +345,7 @@ The timing models are written one corner a session, since with several corners l
 
 The top's sign-off in shift mode reads the slice's functional views, so the slice's scan pins are timed at the top by flat timing alone.
 
-``make handoff-check`` checks the views of each mode as the integration notes describe (Hand-off views). It compares their port slacks with flat timing of the delivered netlists and SPEF, within 5 ps in both modes. The shift views are compared on every port group that the shift SDC times. Ports that it holds by case analysis (``scan_en``, ``test_mode``) must show no path on either side, and the top's ``rst_n`` and ``ts_rst_n`` are left out, because their bound ignores clock latency, which the model folds into its setup arcs. A port with no path through it reads INF on both sides, since the timer otherwise gives a port held by case analysis a slack of its own. At 8d40cc2 the check fails at the top's ``scan_in[3]`` at every corner and at ``scan_in[0]`` and ``scan_in[1]`` at the slow corner, up to 9.9 ps off, and passes everywhere else within 1.0 ps. The integration notes give the cause.
+``make handoff-check`` checks the views of each mode as the integration notes describe (Hand-off views). It compares their port slacks with flat timing of the delivered netlists and SPEF, within 5 ps in both modes. The shift views are compared on every port group that the shift SDC times. Ports that it holds by case analysis (``scan_en``, ``test_mode``) must show no path on either side, and the top's ``rst_n`` and ``ts_rst_n`` are left out, because their bound ignores clock latency, which the model folds into its setup arcs. A port with no path through it reads INF on both sides, since the timer otherwise gives a port held by case analysis a slack of its own. On release 1.1's top the check failed at ``scan_in[3]`` at every corner and at ``scan_in[0]`` and ``scan_in[1]`` at the slow corner, up to 9.9 ps off, since the model lumps each scan input's long wire at its pin; release 1.2's ECO buffers each scan input at its pin, and the check passes within 1.0 ps everywhere.
 
 Kit set-up
 ----------
@@ -469,10 +469,20 @@ Sign-off judges timing, DRC, LVS, electrical rules, drop, equivalence, simulatio
      - no control output of the top unknown after reset
      - ``ci``
      - ``xcheck-fails``: the run without reset
+   * - ECO's layout (``eco-checks``)
+     - the checks above with the ECO's folder, ``eco/splice_slack.py``
+     - flat timing, chain walk and shift, hold buffers, port clocks, targets and the slack kept from release 1.1's tree stage on the ECO's top; the spliced links' shift hold at FF
+     - ``signoff``
+     - ``eco-splice-fails``: a spliced link under 0 and one with no figure; the others share the failing cases above
+   * - patched bench on release 1.1 (``eco-bench-fails``)
+     - ``eco/eco.mk``, ``eco/bench_fails.tsv``
+     - each check that revision 2's bench adds fails on release 1.1's RTL with its own message, and the checks where the revisions agree hold
+     - ``ci``
+     - the target itself is the failing case; it also fails when given the patched RTL
    * - hand-off views (``handoff-check``)
      - ``handoff/check_views.tcl``, ``handoff/flat_ports.tcl``, ``handoff/shell_ports.tcl``, ``handoff/check.py``
      - abstract and Liberty of each mode load and agree, pins on the specification's plan, each mode's Liberty port slacks within 5 ps of flat timing of the delivered netlists and SPEF at three corners
-     - neither (fails at the top's ``scan_in[0]``, ``scan_in[1]`` and ``scan_in[3]`` in shift, see Hand-off views)
+     - neither
      - ``handoff-check-fails``: 40 ps at two ports of the slow functional and of the fast shift Liberty of the top, two pins off their edge or layer, an abstract without ``rsp_ready``
 
 ``make signoff`` runs each level to GDS and its sign-off, then every check above that it lists, with every failing case, and continues past a failure but fails at the end. ``make ci`` runs the kit check, the benches, coverage and mutants, the slice's flow through its views with the equivalence proof of the placed slice, early sign-off of both levels, the slice's floorplan check and the four-state check. The top's floorplan check runs in neither, only as ``make check-floorplan``, and the hand-off check only as ``make handoff-check``. The random-start reset run (``make random-start``) runs in neither target.

@@ -267,7 +267,7 @@ Every one of the 28,225 scan flops is on a chain. The ten flops of the reset and
 
 The hand-off's scan description file (``lock_coordinator_scan.txt``) lists each chain with its clock, length, scan ports and inversion, and then every flop in order from ``scan_in``.
 
-Scan shift has timing views of its own, ``lock_coordinator_shift_CORNER.lib``, written from the shift SDC (Hand-off views below). Their arcs at the scan inputs ``scan_in[0]`` to ``scan_in[7]`` read up to 9.9 ps later than flat timing with the SDC's BUFx4 driver, so at these eight pins the chip must keep 9 ps of hold margin beyond what the view shows, or time them flat with the delivered netlists and SPEF.
+Scan shift has timing views of its own, ``lock_coordinator_shift_CORNER.lib``, written from the shift SDC (Hand-off views below). On release 1.2 they agree with flat timing within 1.0 ps at every port that the shift SDC times, the scan inputs included, since each scan input now has a buffer at its pin.
 
 SRAM timing view
 ----------------
@@ -309,7 +309,7 @@ Hand-off views
 
 The shift views are checked the same way with the shift SDC, within the same 5 ps, on every port group that the shift SDC times. These are ``scan_in*``, ``scan_out*``, ``scan_en`` and ``test_mode`` at both levels, with ``rst_n``, ``req_*`` and ``gnt_*`` at the slice and ``ts_value*``, ``hdr_*`` and ``rsp_*`` at the top. Shift holds ``scan_en`` and ``test_mode`` at 1 by case analysis, so neither side may show a path through them. The top's ``rst_n`` and ``ts_rst_n`` are left out of the comparison. Their bound ignores clock latency, which the model has folded into its setup arcs, so with the Liberty they read 273 ps and 51 ps better than flat timing at the slow corner. The chip must time these two wires flat or against the bound alone.
 
-The check of the shift views on the layouts of release 1.1 (hand-off of 8d40cc2) gave the following largest differences between the Liberty and flat timing, over every compared port. Negative means the Liberty gives less slack.
+The check of the shift views on the layouts of release 1.2 (the hand-off of this release) gave the following largest differences between the Liberty and flat timing, over every compared port. Negative means the Liberty gives less slack.
 
 .. list-table::
    :header-rows: 1
@@ -327,33 +327,33 @@ The check of the shift views on the layouts of release 1.1 (hand-off of 8d40cc2)
      - -0.1 ps (``scan_in[5]``)
      - pass
    * - ``lock_slice``, fast
-     - -0.3 ps (``gnt_data[3]``)
-     - -0.1 ps (``gnt_data[91]``)
+     - -0.3 ps (``scan_out[0]``)
+     - -0.1 ps (``scan_in[0]``)
      - pass
    * - ``lock_coordinator``, slow
-     - -9.9 ps (``scan_in[3]``); -1.0 ps elsewhere
-     - +8.8 ps (``scan_in[3]``); -0.3 ps elsewhere
-     - fail at ``scan_in[0]``, ``scan_in[1]``, ``scan_in[3]``
+     - -1.0 ps (``scan_out[7]``)
+     - -0.3 ps (``scan_in[2]``)
+     - pass
    * - ``lock_coordinator``, typical
-     - -8.3 ps (``scan_in[3]``); -0.7 ps elsewhere
-     - +7.4 ps (``scan_in[3]``); -0.3 ps elsewhere
-     - fail at ``scan_in[3]``
+     - -0.8 ps (``rsp_valid``)
+     - -0.3 ps (``scan_in[0]``)
+     - pass
    * - ``lock_coordinator``, fast
-     - -6.4 ps (``scan_in[3]``); -0.6 ps elsewhere
-     - +5.7 ps (``scan_in[3]``); -0.2 ps elsewhere
-     - fail at ``scan_in[3]``
+     - -0.6 ps (``rsp_data[159]``)
+     - -0.3 ps (``scan_in[5]``)
+     - pass
 
-The top's scan inputs miss because the model takes each input's wire as a lumped load. ``scan_in[0]`` to ``scan_in[7]`` have long wires to their first cell, so their pins carry 6.0 to 14.3 fF (``scan_in[3]`` the most), against at most 3.8 fF at the stream inputs. In the shell the BUFx4 driver charges that whole load, while flat timing sees the wire's resistance shield part of it, so the data arrives up to 10 ps later with the Liberty and the hold check it feeds is up to 8.8 ps optimistic. With no driver on either side the two agreed within 0.1 ps at these pins (slow corner). The functional views gave the same differences there (fast corner, run once), but their check compares the stream ports alone. A port buffer at each of these pins in a later layout would shorten the nets that the model lumps.
+On release 1.1's top the same check missed at the scan inputs by up to 9.9 ps (``scan_in[3]``), because the model takes each input's wire as a lumped load, and ``scan_in[0]`` to ``scan_in[7]`` had long wires to their first cell (6.0 to 14.3 fF at the pin). Release 1.2's ECO puts a buffer at each scan input's pin, so that wire now lies inside the model. The functional views stay within 1.0 ps of flat timing at ``hdr_*`` and ``rsp_*``.
 
-``make handoff-check-fails`` must fail on the slow functional Liberty with 40 ps added at two ports, on the fast shift Liberty with 40 ps more hold at ``scan_in[8]`` and 40 ps more clock to output at ``scan_out[5]``, on an abstract with two pins moved off their edge or layer, and on an abstract without ``rsp_ready``. Since the clean shift views already miss at ``scan_in[3]``, the damaged one is judged by the port that each failing line names.
+``make handoff-check-fails`` must fail on the slow functional Liberty with 40 ps added at two ports, on the fast shift Liberty with 40 ps more hold at ``scan_in[8]`` and 40 ps more clock to output at ``scan_out[5]``, on an abstract with two pins moved off their edge or layer, and on an abstract without ``rsp_ready``. The damaged shift view is judged by the port that each failing line names.
 
 Open items
 ----------
 
-The list is as of the layouts of release 1.1, from the runs named above, signoff/pending (no row of a sign-off check; the surviving mutants under the project's own keys) and the README's Status. Both levels are signed off on these layouts. The slice's release run ends SIGNOFF PASS with 29 checks, and the top's with 30, its electrical and drop checks among them. The mutant checks pass at both levels. Of the mutants that survive the top's own bench, 27 is equivalent and 4, 13 and 14 are caught only by the RTL-only bench, which does not count at a release (test plan, Surviving mutants). At the slice, survivor 108 is equivalent.
+The list is as of the layouts of release 1.2, from the runs named above, signoff/pending (the ECO's goal on nets routed again, and the surviving mutants under the project's own keys) and the README's Status. The slice's release run ends SIGNOFF PASS with 29 checks. The ECO's release run passes 30 checks, its electrical, drop, clocks, frozen and equivalence checks among them, and fails on the ECO's own goal alone. Release 1.1's top still ends SIGNOFF PASS with 30 checks. The mutant checks pass at both levels. Of the mutants that survive the top's own bench, 27 is equivalent and 4, 13 and 14 are caught only by the RTL-only bench, which does not count at a release (test plan, Surviving mutants). At the slice, survivor 108 is equivalent.
 
-- The top's timing views of both modes are up to 9.9 ps off flat timing at ``scan_in[0]`` to ``scan_in[7]`` with the SDC's driver, and up to 8.8 ps optimistic in hold, so ``make handoff-check`` fails at ``scan_in[3]`` at every corner and at ``scan_in[0]`` and ``scan_in[1]`` at the slow corner (Hand-off views).
+- The ECO's own goal on nets routed again is missed (1,577 against at most 800), so release 1.2's top is not signed off at a release; every other check of its release run passes (runs/2026-12-26-eco-1.2.rst).
 - The Liberty views can't carry the bound on ``rst_n`` and ``ts_rst_n``, which ignores clock latency, and are not compared there.
 - The top's sign-off in shift mode reads the slice's functional views, so the slice's scan pins are timed at the top by flat timing alone.
-- Both levels are off their cell estimates; the specification's Planned size gives the counts of these layouts (108,289 placed instances in the block, without fill).
+- Both levels are off their cell estimates; the specification's Planned size gives the counts of release 1.1's layouts (108,289 placed instances in the block, without fill); release 1.2 has 108,524.
 - Every SRAM figure rests on the typical-only timing view and the assumed 4 mW, and is an estimate.
