@@ -140,6 +140,19 @@ and the mutants stand at 26 of 30 by the design's own bench (86.7%, bar
 85%) and 20 of 20 in control logic, with the same survivors as release
 1.1 and no new one.
 
+Reproduction
+------------
+
+``make signoff`` from a clean clone at 139aa85 with an empty HOME rebuilt
+all three GDS files byte for byte in 128 min 30 s, gave SIGNOFF PASS for
+the slice and release 1.1's top, and passed every own check but ``make
+eco-correlation-slack``; it exited 2, since the ECO's sign-off also failed
+on its goal, whose pending row had a key that sign-off does not read there
+(mended since, not run again). ``make handoff``, ``make handoff-check`` and
+``make handoff-check-fails`` pass on release 1.2's views. CI passed at
+4b2bd1e in 13 min 41 s and at ebba94b in 21 min 54 s, beside two sign-off
+runs.
+
 Known limits
 ------------
 

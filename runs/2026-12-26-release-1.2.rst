@@ -69,3 +69,31 @@ The first release run of the ECO's configuration was killed by the kernel
 for want of memory while a release run of release 1.1's top and the
 clean-clone ``make signoff`` ran beside it; it was run again alone beside
 the clean clone.
+
+Reproduction
+------------
+
+``make signoff`` ran from a clean clone at 139aa85 with an empty HOME, in
+128 min 30 s, beside the ECO's release run:
+
+- all three GDS files (the slice, release 1.1's top and release 1.2's top)
+  came out byte for byte equal to those of the release runs;
+- the slice and release 1.1's top gave SIGNOFF PASS (28 and 29 checks; the
+  lock check has nothing to compare in a clone), and the ECO's configuration
+  29 checks passed and goals failed on nets_rerouted;
+- every own check passed, ``make eco-checks`` among them (flat timing,
+  chain walk and shift of 28,963 bits, hold buffers, port clocks, targets,
+  the spliced links), but ``make eco-correlation-slack`` at 56.6%;
+- make exited 2.
+
+The ECO's row in signoff/pending had the key ``goals:nets_rerouted`` at
+139aa85, which sign-off takes as the project's own key, so the miss read
+SIGNOFF FAIL there rather than SIGNOFF OPEN. The row now has the key
+``lock_coordinator_eco:goals:nets_rerouted``. The clean clone was not run
+again after that change.
+
+``make handoff`` wrote the views of release 1.2 (the ECO's top and the
+slice, in both modes) and the manifest, whose slice lines did not change;
+``make handoff-check`` and ``make handoff-check-fails`` passed. CI passed at
+4b2bd1e in 13 min 41 s and at ebba94b in 21 min 54 s (beside two sign-off
+runs), from clean clones with an empty HOME.

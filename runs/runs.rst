@@ -577,3 +577,14 @@ overwritten by the next run.
      - 0 router, 0 drc
      - 7,755 cells
      - 2026-12-26-release-1.2
+   * - make signoff from a clean clone, release 1.1 and the ECO
+     - 139aa85
+     - all three
+     - exit 2 in 128 min 30 s: slice and release 1.1's top SIGNOFF PASS; the ECO SIGNOFF FAIL on its goal alone (29 checks passed); eco-correlation-slack 56.6%; all three GDS byte for byte
+     - +45.2 / +134.8 / +73.0
+     - 0
+     - +9.7 / +5.0 / +4.9
+     - not kept
+     - 0 router, 0 drc
+     - 2,448 / 7,726 / 7,755 cells
+     - 2026-12-26-release-1.2
