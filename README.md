@@ -12,7 +12,7 @@ Release 1.1 ([doc/release-1.1.rst](doc/release-1.1.rst)) is the ECO's start and 
 
 ## Targets and results
 
-The slice's figures come from release 1.1's slice, judged by its release run on this commit's sources. The top's figures come from release 1.2's layout (the ECO of runs/2026-12-26-eco-1.2.rst on release 1.1's top of 23380e1), judged by the release run of its configuration `signoff/lock_coordinator_eco.toml`, whose figures were recorded first in a run of its own (runs/2026-12-26-release-1.2.rst), and by the project's own scripts on the same build (`make eco-checks`). Every SRAM figure rests on the SRAM's typical-only timing view and is an estimate.
+The slice's figures come from release 1.1's slice, judged by its release run on this commit's sources. The top's figures come from release 1.2's layout (the ECO of runs/2026-12-26-eco-1.2.rst on release 1.1's top of 23380e1, built by the scripts of 139aa85, which the clean clone rebuilt byte for byte), judged by the release run of its configuration `signoff/lock_coordinator_eco.toml`, whose figures were recorded first in a run of its own (runs/2026-12-26-release-1.2.rst), and by the project's own scripts on the same build (`make eco-checks`). Every SRAM figure rests on the SRAM's typical-only timing view and is an estimate.
 
 | target | required | lock_slice | lock_coordinator (release 1.2) |
 | --- | --- | --- | --- |
@@ -59,12 +59,12 @@ Closed:
 - Two Murphi models (`make model`), the reference model and self-checking benches at both levels, passing in sign-off's simulator with their three figures.
 - Full-size RTL of both levels. **RTL freeze** is declared at 2cc050a, the last change to rtl/; revision 2 is a patch of it in `eco/rtl.patch`, whose reason is the change request and whose review stands in the review table.
 - Release 1.1: the header port's clocking, the top's static drop, scan with chains walked down the clock tree, both levels routed to GDS, layer values and slack correlation, the hand-off views, the kit check and the flow note, as its release note gives them.
-- `make signoff` runs release 1.1, the ECO and all sign-offs and own checks from a clean checkout: from a clean clone at 139aa85 with an empty HOME it ran in 128 min 30 s and rebuilt all three GDS files (slice, release 1.1's top, release 1.2's top) byte for byte. The slice and release 1.1's top gave SIGNOFF PASS (28 and 29 checks, the lock check having nothing to compare in the clone), and every own check of release 1.1 and of the ECO passed with the figures above, but make exited 2: the ECO's sign-off failed on its goal nets_rerouted, whose pending row had a key that sign-off does not read (mended after that commit), and `make eco-correlation-slack` failed at 56.6%, as below.
 - CI runs benches, coverage and mutants of both levels and of release 1.2's patched top, side by side, the patched bench's failing cases on release 1.1's RTL, the slice's flow with its equivalence proof and its failing case, early sign-off of both levels, the kit check, the floorplan and scan check and the four-state check (21 min 54 s from a clean clone at ebba94b with an empty HOME, beside two sign-off runs; 13 min 41 s at 4b2bd1e beside one).
 
 Open:
 
 - The ECO's own goal on nets routed again is missed: 1,577 against at most 800, which was set from the first patch's trial update before the patch grew to meet timing and counted no neighbouring wire that the router moves. It stands in signoff/pending, so the top's release run cannot say SIGNOFF PASS (runs/2026-12-26-eco-1.2.rst).
+- `make signoff` runs release 1.1, the ECO and all sign-offs and own checks from a clean checkout, but does not yet exit 0: from a clean clone at 139aa85 with an empty HOME it ran in 128 min 30 s and rebuilt all three GDS files (slice, release 1.1's top, release 1.2's top) byte for byte. The slice and release 1.1's top gave SIGNOFF PASS (28 and 29 checks, the lock check having nothing to compare in the clone), and every own check of release 1.1 and of the ECO passed with the figures above, but make exited 2: the ECO's sign-off failed on its goal nets_rerouted, whose pending row had a key that sign-off does not read (mended after that commit), and `make eco-correlation-slack` failed at 56.6%, as below.
 - The slack kept from release 1.1's tree stage to the ECO's sign-off is 56.6% within the 40 ps margin (`make eco-correlation-slack`), under the 95% bar: the 217 other ends are those of the take path and the register writes, whose logic the ECO changed, and their sign-off slack fell by 61 to 153 ps while staying above 73 ps (doc/release-1.2.rst).
 - Two mutants survive and are listed as equivalent, since they change no port and no register that is used: slice 108 and top 27 (tb/README.rst, Surviving mutants). Top mutants 4, 13 and 14 are killed only by the RTL-only bench, which sign-off does not count at a release, so the top reads 26 of 30 there, one from the bar (review row G2).
 - The top's sign-off in shift mode reads the slice's functional views, so the slice's scan pins are timed at the top by flat timing alone.
