@@ -150,8 +150,8 @@ eco-correlation-slack``; it exited 2, since the ECO's sign-off also failed
 on its goal, whose pending row had a key that sign-off does not read there
 (mended since, not run again). ``make handoff``, ``make handoff-check`` and
 ``make handoff-check-fails`` pass on release 1.2's views. CI passed at
-4b2bd1e in 13 min 41 s and at ebba94b in 21 min 54 s, beside two sign-off
-runs.
+3758671 in 14 min 59 s, and at ebba94b in 21 min 54 s beside two sign-off
+runs; the commits after 3758671 change documents only.
 
 Known limits
 ------------
