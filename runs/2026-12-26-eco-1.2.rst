@@ -114,6 +114,20 @@ and 12 changed nothing.
 What the ECO changed
 --------------------
 
+.. image:: img/lock_coordinator_1.2.png
+
+The routed top of attempt 10, release 1.2 (``make eco-picture``). The new
+cells sit by the allocator at the east end.
+
+Lines of the ECO stage's log (``build/eco/9_eco.log``)::
+
+    netlist: 478 nets with other pins, 212 cells added
+    splice: 24 flops ahead of u_ingress.u_context_alloc.taken$_SDFF_PP0_ on clknet_leaf_59_clk, 0.0 um from their centre
+    edits: overflow 17.0 edges 17 violations 46 setup -314.28 hold 6.157
+    [INFO RCX-0911] Round 1 kept: setup slack 27.592, total 0.000, hold slack 6.156, pins at or over limits 0.
+    [INFO RCX-0911] Round 2 kept: setup slack 56.120, total 0.000, hold slack 6.156, pins at or over limits 0.
+    router markers left: 0
+
 The update toward the patched netlist kept every cell and wire of release
 1.1 that still served. In attempt 10 it brought 212 cells (24 flops, the
 rest gates of the range check, the compares and the read) and gave 478
