@@ -251,6 +251,55 @@ if {$failing} {
         [list -output_drc $build/9_eco.repair_drc.rpt -droute_time_limit $flow(route_time_limit)] 1
 }
 
+# NEW CELLS ALONE
+# Then repair that may change only the ECO's own cells and nets: release
+# 1.1's cells are locked and under dont_touch, and so are the nets that
+# join only them, so that no end of release 1.1 is touched where the change
+# does not reach it. Its setup margin comes from release 1.1's tree stage:
+# the 500 worst ends there had 118 to 225 ps, and the slack correlation
+# keeps 95% of them within the tree margin of 40 ps at sign-off, so up to
+# 185 ps, which the router reads about 15 ps low on this layout. Area spent
+# on the new cells alone counts for little, so this repair may spend more of
+# it than by default, at high effort: at normal effort, at the default
+# price and at 20, it stopped at +101.8 ps (RSZ-9933), and ends of the
+# commit table and the fifth lane still lost over 40 ps from the tree stage.
+set new_cells_margin 170
+set held {}
+foreach inst [$block getInsts] {
+    if {![dict exists $kept [$inst getName]] || [dict exists $fillers [[$inst getMaster] getName]]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held [list status $inst]
+    }
+    if {![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held [list touch $inst]
+    }
+}
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch] || [$net isSpecial]} continue
+    set own 1
+    foreach iterm [$net getITerms] {
+        if {![dict exists $kept [[$iterm getInst] getName]]} { set own 0; break }
+    }
+    if {$own} {
+        $net setDoNotTouch 1
+        lappend held [list touch $net]
+    }
+}
+set_opt_config -area_per_period 20
+set_effort high
+repair_routed $flow(eco_rounds) $new_cells_margin $flow(hold_margin) $flow(slew_margin) $kit(rcx_rules) \
+    [list -output_drc $build/9_eco.new_cells_drc.rpt -droute_time_limit $flow(route_time_limit)] 1
+foreach item $held {
+    lassign $item kind object
+    if {$kind eq "status"} {
+        if {[$object getPlacementStatus] eq "LOCKED"} { $object setPlacementStatus PLACED }
+    } else {
+        $object setDoNotTouch 0
+    }
+}
+
 # MARKERS
 set markers [mend_route_markers]
 puts "router markers left: $markers"
