@@ -6,7 +6,8 @@ interface) as an ECO on release 1.1's final top database, and leaves the
 slice as it is. This record gives the attempts that led to the layout of
 the release, what the ECO changed, the frozen check's figures, and the
 timing before and after. The release runs are in
-runs/2026-12-26-release-1.2.rst.
+runs/2026-12-26-release-1.2.rst. Attempt 10 was the first layout of
+release 1.2; attempt 15 of runs/2026-12-27-eco-1.2.rst replaced it.
 
 The change
 ----------

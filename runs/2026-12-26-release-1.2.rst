@@ -6,7 +6,8 @@ The top of release 1.2 is the ECO of runs/2026-12-26-eco-1.2.rst (attempt
 configuration, ``signoff/lock_coordinator_eco.toml``, was run first with
 ``--record``, and runs/signoff.csv took its 22 figures (commit 139aa85).
 The release runs of all three configurations followed on this commit's
-sources, each with its own folder.
+sources, each with its own folder. Attempt 15 of runs/2026-12-27-eco-1.2.rst
+replaced attempt 10 as the top of release 1.2 (runs/2026-12-27-release-1.2.rst).
 
 Runs
 ----

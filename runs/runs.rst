@@ -588,3 +588,25 @@ overwritten by the next run.
      - 0 router, 0 drc
      - 2,448 / 7,726 / 7,755 cells
      - 2026-12-26-release-1.2
+   * - release 1.2 ECO on the top of 23380e1, attempts 13 to 15 (changed nets routed among held wires; repair of the new cells alone)
+     - 14bb6fc+ to 126f86a
+     - top
+     - ECO stage and final; sign-off's frozen check alone on a trial layout of attempt 13
+     - +23.7 to +130.9
+     - 0
+     - +2.4 to +6.2
+     - 17 edges after the edits
+     - 0 router
+     - not kept
+     - 2026-12-27-eco-1.2
+   * - release 1.2 ECO, attempt 15: record run of ``lock_coordinator_eco``
+     - 126f86a
+     - top
+     - sign-off --record: OPEN, 29 checks passed, goals open on nets_rerouted (1,764, at most 800); eco-correlation-slack 100%
+     - +137.3
+     - 0
+     - +5.0
+     - 17 edges after the edits
+     - 0 router, 0 drc
+     - 7,768 cells
+     - 2026-12-27-eco-1.2

@@ -26,19 +26,19 @@ lock_coordinator_eco,bench_reserve_rate_3,1000
 lock_coordinator_eco,bench_reserve_rate_4,1000
 lock_coordinator_eco,bench_workload_from_ns,3788
 lock_coordinator_eco,bench_workload_to_ns,27309
-lock_coordinator_eco,cell_area_um2,7754.61
+lock_coordinator_eco,cell_area_um2,7768.12
 lock_coordinator_eco,core_area_um2,61586.9
 lock_coordinator_eco,die_area_um2,62184.6
 lock_coordinator_eco,excepted_endpoints,276
 lock_coordinator_eco,exceptions,12
-lock_coordinator_eco,hold_slack_ns,0.004857
+lock_coordinator_eco,hold_slack_ns,0.005017
 lock_coordinator_eco,max_delays_ns,1.176
 lock_coordinator_eco,period_ns,1.176
-lock_coordinator_eco,power_mw,273.594
-lock_coordinator_eco,setup_slack_ns,0.072995
+lock_coordinator_eco,power_mw,273.611
+lock_coordinator_eco,setup_slack_ns,0.137296
 lock_coordinator_eco,synth_cells,36441
 lock_coordinator_eco,timed_endpoints,47904
-lock_coordinator_eco,wire_length_um,670454
+lock_coordinator_eco,wire_length_um,671611
 lock_slice,bench_cycles,9264
 lock_slice,bench_same_row_ops_per_kcycle,1000
 lock_slice,cell_area_um2,2448.26
