@@ -80,7 +80,7 @@ Clocks
 
 The insertion column is the latest arrival of each clock at any flip-flop or SRAM clock pin, timed flat across the hierarchy with the routed netlists and parasitics of the top and the slices, in each mode (flat timing of release 1.2's layout). The latest sink of ``clk`` is a lane-queue flop of the ingress zone at every corner, 193 ps inside the limit at the slow corner. Shift mode opens every clock gate and gives the same figures within 0.5 ps. The mean arrivals at the top's registers are the clock arrival figures of the clocks check in the top's release run on the same layout, the same in both modes. Both clocks take 35 ps of setup and 8 ps of hold uncertainty, and every cell and net takes a 5% derate early and late.
 
-Sign-off's slack check in the ECO's release run passes at every corner of both modes, with 73.0 ps of setup slack at the slow corner (the read of CONTEXT_RESERVE into the fifth lane's word) and 4.9 ps of hold slack at the fast one (a scan link of a lane queue). Release 1.1 had 134.8 ps and 5.0 ps. It times the slices by their Liberty views, so these are estimates on the abstract. Flat timing of the same layout gives 36.6 ps, on a path inside the wait queue of ``u_slice0``, and 6.2 ps, on a scan link between two flops of a lane queue.
+Sign-off's slack check in the ECO's release run passes at every corner of both modes, with 137.3 ps of setup slack at the slow corner (the top registers' error counter) and 5.0 ps of hold slack at the fast one (the write enable of a context SRAM from the allocator). Release 1.1 had 134.8 ps and 5.0 ps; the first layout of release 1.2 (attempt 10) had 73.0 ps and 4.9 ps. It times the slices by their Liberty views, so these are estimates on the abstract. Flat timing of the same layout gives 36.6 ps, on a path inside the wait queue of ``u_slice0``, and 6.2 ps, on a scan link between two flops of a lane queue.
 
 .. list-table::
    :header-rows: 1
@@ -91,20 +91,20 @@ Sign-off's slack check in the ECO's release run passes at every corner of both m
      - fast
    * - setup, functional, flat
      - 36.6 ps
-     - 312.0 ps
+     - 313.7 ps
      - 375.9 ps
    * - hold, functional, flat
-     - 16.2 ps
-     - 10.5 ps
+     - 13.9 ps
+     - 12.2 ps
      - 6.2 ps
    * - setup, functional, sign-off
-     - 73.0 ps
+     - 137.3 ps
      - 305.9 ps
-     - 366.8 ps
+     - 365.7 ps
    * - hold, functional, sign-off
-     - 12.0 ps
-     - 10.3 ps
-     - 4.9 ps
+     - 14.0 ps
+     - 10.4 ps
+     - 5.0 ps
 
 The port budgets (530 ps of input delay on ``hdr_valid``, ``hdr_data`` and ``rsp_ready``, 470 ps of output delay on ``hdr_ready``, ``rsp_valid`` and ``rsp_data``, driver BUFx4 and load 5 fF) count from the mean arrival of ``clk`` at the block's registers, because the specification plans the parser and deparser with the block's own insertion, at most 595 ps (Port budgets). The chip's tree must therefore bring ``clk`` to the parser's and deparser's registers at the mean arrival above, at every corner. Any difference counts against the budgets outside the block. The reference pin in the hand-off SDC names the register that stands for that arrival.
 
@@ -177,7 +177,7 @@ The block's power at the workload is that of the ECO's release run on release 1.
      - 49.8
      - the ECO's release run, instance table
    * - top's own cells
-     - 13.9
+     - 14.0
      - 19.9
      - the ECO's release run, instance table (13.8 in release 1.1)
 
@@ -208,7 +208,7 @@ The 2% per rail is shared as 0.5% inside a slice and 1.5% at the top (specificat
      - limit
    * - top, sign-off's drop check, slice current at each pin piece's middle
      - the ECO's release run, release 1.2's layout
-     - 0.943% (6.6 mV)
+     - 0.942% (6.6 mV)
      - 1.000% (7.0 mV)
      - 1.5%
    * - top, sign-off's drop check, as above
@@ -261,7 +261,7 @@ The block has nine scan chains. In scan shift ``scan_en`` and ``test_mode`` are 
      - 66
      - in phase
 
-Every one of the 28,225 scan flops is on a chain. The ten flops of the reset and crossing synchronizers are plain flops and on no chain. These lengths come from the chain walk (``scripts/scan_chains.py``) on the routed netlists of release 1.2 (``make eco-scan-shift``). Release 1.2's ECO spliced its 24 new flops into chain 3, ahead of ``u_ingress.u_context_alloc.taken``, so chain 3 grew from 3,515 to 3,539 flops and still gives its data out inverted. Release 1.1's other chains are unchanged. Flat timing of the shift mode on release 1.2's layout leaves at least 762.0 ps of setup slack, on the ``rst_n`` bound, and 6.2 ps of hold slack, on the same scan link as in the functional mode.
+Every one of the 28,225 scan flops is on a chain. The ten flops of the reset and crossing synchronizers are plain flops and on no chain. These lengths come from the chain walk (``scripts/scan_chains.py``) on the routed netlists of release 1.2 (``make eco-scan-shift``). Release 1.2's ECO spliced its 24 new flops into chain 3, ahead of ``u_ingress.u_context_alloc.taken``, so chain 3 grew from 3,515 to 3,539 flops and still gives its data out inverted. Release 1.1's other chains are unchanged. Flat timing of the shift mode on release 1.2's layout leaves at least 759.7 ps of setup slack, on the ``rst_n`` bound, and 6.2 ps of hold slack, on the same scan link as in the functional mode.
 
 ``make scan-shift-LEVEL`` checks the chains of a routed level in two steps. The chain walk follows each chain from ``scan_out`` back to ``scan_in``, through the slices at the top, and fails unless every scan flop is on exactly one chain and plain flops sit only in synchronizers. A simulation of the routed netlist in shift mode then shifts every chain and compares its length with the walk. ``make scan-shift-fails`` must fail on a slice with two scan inputs swapped. On the layouts of release 1.2 both steps pass at both levels. The shift simulation of the top checked 28,963 bits on its 9 chains with no error, and that of the slice 4,696 bits on its 8 chains (521 or 522 flops each).
 
@@ -352,8 +352,8 @@ Open items
 
 The list is as of the layouts of release 1.2, from the runs named above, signoff/pending (the ECO's goal on nets routed again, and the surviving mutants under the project's own keys) and the README's Status. The slice's release run ends SIGNOFF PASS with 29 checks. The ECO's release run passes 30 checks, its electrical, drop, clocks, frozen and equivalence checks among them, and fails on the ECO's own goal alone. Release 1.1's top still ends SIGNOFF PASS with 30 checks. The mutant checks pass at both levels. Of the mutants that survive the top's own bench, 27 is equivalent and 4, 13 and 14 are caught only by the RTL-only bench, which does not count at a release (test plan, Surviving mutants). At the slice, survivor 108 is equivalent.
 
-- The ECO's own goal on nets routed again is missed (1,577 against at most 800), so release 1.2's top is not signed off at a release; every other check of its release run passes (runs/2026-12-26-eco-1.2.rst).
+- The ECO's own goal on nets routed again is missed (1,764 against at most 800), so release 1.2's top is not signed off at a release; every other check of its release run passes (runs/2026-12-27-eco-1.2.rst).
 - The Liberty views can't carry the bound on ``rst_n`` and ``ts_rst_n``, which ignores clock latency, and are not compared there.
 - The top's sign-off in shift mode reads the slice's functional views, so the slice's scan pins are timed at the top by flat timing alone.
-- Both levels are off their cell estimates; the specification's Planned size gives the counts of release 1.1's layouts (108,289 placed instances in the block, without fill); release 1.2 has 108,524.
+- Both levels are off their cell estimates; the specification's Planned size gives the counts of release 1.1's layouts (108,289 placed instances in the block, without fill); release 1.2 has 108,668.
 - Every SRAM figure rests on the typical-only timing view and the assumed 4 mW, and is an estimate.
