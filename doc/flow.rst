@@ -313,7 +313,7 @@ Release 1.2 changes the top after release 1.1 as an ECO on release 1.1's final t
 
 - ``scan_links.tcl`` writes the scan source of every scan flop and scan output of the start database, traced back through the hold and repair buffers on the links.
 - ``target.tcl`` gives the patched netlist that scan: every flop that was a scan flop gets the same master, ``scan_en`` and the same scan source, each scan output the same last flop, and the flops that the patch adds become scan flops with no scan source yet.
-- ``eco.tcl`` loads the start database and has it take on the target netlist. The router keeps every cell and wire that still serves and brings the rest (about 210 cells and 480 nets with other pins). The new flops are placed at the allocator's take flop, where revision 1's compare stood, on its clock leaf and scan enable, and the new gates on their nets at the mean place of those nets' cells. The new flops are spliced into the one link that ends at the flop nearest them on that leaf. Each scan input gets a buffer at its pin. Release 1.1's cells are then locked while only the new cells are legalised, and only the nets whose pins changed are routed again, globally and in detail. Fillers go where a new cell needs room. Repair then works on the ends under 40 ps of setup or 6 ps of hold, which at release 1.1 had 128 ps and 6.2 ps at worst, so it touches only ends that the change made fail.
+- ``eco.tcl`` loads the start database and has it take on the target netlist. The router keeps every cell and wire that still serves and brings the rest (about 210 cells and 480 nets with other pins). The new flops are placed at the allocator's take flop, where revision 1's compare stood, on its clock leaf and scan enable, and the new gates on their nets at the mean place of those nets' cells. The new flops are spliced into the one link that ends at the flop nearest them on that leaf. Each scan input gets a buffer at its pin. Release 1.1's cells are then locked while only the new cells are legalised, and only the nets whose pins changed are routed again, globally and in detail. Fillers go where a new cell needs room. Repair then works on the ends under 40 ps of setup or 6 ps of hold, which at release 1.1 had 128 ps and 6.2 ps at worst, so it touches only ends that the change made fail. A second repair follows that may change only the ECO's own cells and the nets that reach them: release 1.1's cells are locked and under dont_touch, and so are the nets that join only them. It aims at 170 ps of setup, the slack that release 1.1's tree stage gave its 500 worst ends less the tree margin, as the router reads it here, at high effort and with area priced at 20 times the default, since the new cells' area counts for little. Without it, 217 of those ends, all behind the new gates, lost 61 to 153 ps from the tree stage (runs/2026-12-27-eco-1.2.rst).
 - ``final.tcl`` fills the gaps again, streams the GDS and writes the SPEF.
 
 The sign-off configuration ``signoff/lock_coordinator_eco.toml`` includes the top's locked limits, reads the patched RTL and bench (``eco/design.json``), and holds ports, pin shapes, pin order and outline against release 1.1's final DEF (``[frozen]``), with the ECO's own bounds on cells added, removed, resized and moved and on nets routed again as goals. ``make eco-checks`` runs the project's own checks of release 1.1 on the ECO's layout, and ``make eco-splice`` the spliced links' hold in shift mode at the fast corner from sign-off's timing, with its failing case (``make eco-splice-fails``). ``make eco-bench-fails`` runs the patched bench's new checks on release 1.1's RTL, each of which must fail with its own message.
@@ -527,6 +527,10 @@ These two results are measured on every ``make signoff``. The figures below are 
      - at least 95%
      - ``correlation-slack-lock_coordinator``
      - 100% (500 of 500; median -22.7 ps, worst +5.5 ps) (99.0% on 26d35d7; 87.0% on 1febb15, before the global route stage changed a few cells at a time)
+   * - lock_coordinator, release 1.2's ECO: release 1.1's tree stage against the ECO's sign-off
+     - at least 95%
+     - ``eco-correlation-slack``
+     - 100% (500 of 500; median -16.7 ps, worst +30.1 ps), record run of attempt 15 (56.6% on attempt 10, before the repair of the new cells)
 
 The capacitance is measured from the extracted network node by node. The layer values of 838a33c missed on the slice of 3a010d2 (M3 C -7.7%, M5 C -16.0%), whose 53% outline and tree-ordered scan chains put more wire on each layer, so more neighbours raise each wire's capacitance; ``make layer-rc`` measured them again there, and the layout built with them meets the bar.
 

@@ -30,11 +30,16 @@ What changed
   model change is ``eco/tb.patch``; both are applied to a copy of the
   frozen sources in ``build/eco/src``. The locked testbench is not
   touched.
-- The ECO (``make eco``, runs/2026-12-26-eco-1.2.rst) has the routed top
-  take on the patched netlist with release 1.1's scan, places the 24 new
-  flops at the allocator on its clock leaf, splices them into chain 3,
-  routes only the changed nets and repairs only ends under the flow's
-  margins. Each scan input gets a buffer at its pin.
+- The ECO (``make eco``, runs/2026-12-26-eco-1.2.rst and
+  runs/2026-12-27-eco-1.2.rst) has the routed top take on the patched
+  netlist with release 1.1's scan, places the 24 new flops at the allocator
+  on its clock leaf, splices them into chain 3, routes only the changed
+  nets and repairs only ends under the flow's margins. A second repair then
+  changes only the ECO's own cells, with release 1.1's cells locked and
+  under dont_touch, until the ends behind the new gates keep release 1.1's
+  tree-stage slack within 40 ps. Each scan input gets a buffer at its pin.
+  The layout of the release is attempt 15; the first layout of release 1.2
+  (attempt 10, commit 1efd99f) did without the second repair.
 - The hand-off adds shift-mode timing views of both levels,
   ``LEVEL_shift_CORNER.lib``, checked against flat timing in shift mode as
   the functional views are (review row G3).
@@ -48,15 +53,15 @@ Verdicts
    * - configuration
      - ``signoff run --release``
    * - lock_slice (release 1.1's slice)
-     - SIGNOFF PASS, 29 checks passed, on this commit's sources
+     - SIGNOFF PASS, 29 checks passed, on the sources of 139aa85, whose slice is unchanged here
    * - lock_coordinator_eco (release 1.2's top)
-     - SIGNOFF FAIL: 30 checks passed; failed: goals (nets_rerouted, 1,577 against at most 800); not applicable: antenna, rebuilt, faults
+     - SIGNOFF FAIL: 30 checks passed; failed: goals (nets_rerouted, 1,764 against at most 800); not applicable: antenna, rebuilt, faults
    * - lock_coordinator (release 1.1's top)
-     - SIGNOFF PASS, 30 checks passed, on this commit's sources (the layout of 23380e1)
+     - SIGNOFF PASS, 30 checks passed, on the sources of 139aa85 (the layout of 23380e1), unchanged here
 
-The ECO's own goal on nets routed again is missed: 1,577 against at most
+The ECO's own goal on nets routed again is missed: 1,764 against at most
 800, set before the first ECO run from the first patch's trial update. It
-stands in signoff/pending with its attempts. Every other check of the
+stands in signoff/pending with its fifteen attempts. Every other check of the
 ECO's configuration passes, among them frozen (ports, pins, pin order and
 outline held), equiv against the patched netlist, gatesim, DRC, LVS, the
 drop and the slack in both modes at every corner.
@@ -72,13 +77,13 @@ Figures before and after
      - release 1.2
    * - setup at SS, sign-off / flat
      - +134.8 / +36.6 ps
-     - +73.0 / +36.6 ps
+     - +137.3 / +36.6 ps
    * - hold at FF, sign-off / flat (func and shift)
      - +5.0 / +6.2 ps
-     - +4.9 / +6.2 ps
+     - +5.0 / +6.2 ps
    * - insertion of ``clk``, flat, SS / TT / FF
      - 399.4 / 308.6 / 258.4 ps
-     - 401.8 / 310.6 / 258.6 ps
+     - 401.9 / 310.7 / 258.6 ps
    * - insertion of ``ts_clk``, flat, SS / TT / FF
      - 73.8 / 52.8 / 41.1 ps
      - 73.8 / 52.8 / 41.1 ps
@@ -87,46 +92,42 @@ Figures before and after
      - 0.94% / 1.00%
    * - SLVT share at the top
      - 3.4%
-     - 3.5%
+     - 3.9%
    * - router / deck markers
      - 0 / 0
      - 0 / 0
    * - top power, sign-off
      - 273.49 mW
-     - 273.59 mW
+     - 273.61 mW
    * - top cell area, sign-off
      - 7,726.2 um2
-     - 7,754.6 um2
+     - 7,768.1 um2
    * - hold buffers, all / on functional ports
      - 709 / 44
      - 711 / 44
    * - placed instances, top / block
      - 49,421 / 108,289
-     - 49,656 / 108,524
+     - 49,800 / 108,668
    * - scan flops, chain 3
      - 28,201, 3,515 flops
      - 28,225, 3,539 flops
    * - slack kept from the tree stage to sign-off, 500 worst ends
      - 100%
-     - 56.6% (missed, see below)
+     - 100%
 
 The ECO's changes, counted by sign-off's frozen check against release
-1.1's final DEF: 287 cells added, 52 removed, 26 resized, 10 moved and
-1,577 nets routed again.
+1.1's final DEF: 431 cells added, 52 removed, 26 resized, 10 moved and
+1,764 nets routed again.
 
 Slack kept from the tree stage
 ------------------------------
 
 ``make eco-correlation-slack`` compares the 500 worst ends of release
-1.1's tree stage with the ECO's sign-off: 283 of them (56.6%) lost at most
-the stage's 40 ps, against the 95% that the statement of work asks of a
-flow. The 217 others are the top registers (SCRATCH and the counters), the
-lane queues, the commit table and the allocator, the ends of the take path
-and of the register writes, whose logic the ECO changed. There sign-off's
-slack fell by 61 to 153 ps (median 84 ps) from release 1.1's, and stays
-above 73 ps. Release 1.1's own sign-off keeps all 500 within the margin.
-The figure measures the change, not the flow's estimate, and stands as a
-miss.
+1.1's tree stage with the ECO's sign-off: all 500 lost at most the stage's
+40 ps (median -16.7 ps, worst +30.1 ps; record run of attempt 15). On
+attempt 10, before the repair of the new cells, 217 of them, all behind
+the new gates on the take path and the register writes, had lost 61 to 153
+ps, and the share was 56.6%.
 
 Tests
 -----
@@ -143,23 +144,12 @@ and the mutants stand at 26 of 30 by the design's own bench (86.7%, bar
 Reproduction
 ------------
 
-``make signoff`` from a clean clone at 139aa85 with an empty HOME rebuilt
-all three GDS files byte for byte in 128 min 30 s, gave SIGNOFF PASS for
-the slice and release 1.1's top, and passed every own check but ``make
-eco-correlation-slack``; it exited 2, since the ECO's sign-off also failed
-on its goal, whose pending row had a key that sign-off does not read there
-(mended since, not run again). ``make handoff``, ``make handoff-check`` and
-``make handoff-check-fails`` pass on release 1.2's views. CI passed at
-3758671 in 14 min 59 s, and at ebba94b in 21 min 54 s beside two sign-off
-runs; the commits after 3758671 change documents only.
+REPRO
 
 Known limits
 ------------
 
 - The ECO's goal on nets routed again is missed, as above.
-- The slack kept from release 1.1's tree stage to the ECO's sign-off is
-  56.6% within 40 ps, under the 95% bar, on the ends whose logic the ECO
-  changed.
 - Top mutants 4, 13 and 14 are still killed only by the RTL-only bench
   (review row G2).
 - The top's sign-off in shift mode reads the slice's functional views, so
