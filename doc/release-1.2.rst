@@ -144,7 +144,17 @@ and the mutants stand at 26 of 30 by the design's own bench (86.7%, bar
 Reproduction
 ------------
 
-REPRO
+``make signoff`` from a clean clone at 139aa85 with an empty HOME rebuilt
+all three GDS files of that commit (slice, release 1.1's top and attempt
+10's top) byte for byte in 128 min 30 s, gave SIGNOFF PASS for the slice
+and release 1.1's top, and exited 2 on the ECO's goal and on ``make
+eco-correlation-slack``. It has not yet been made again on the scripts of
+attempt 15 (126f86a). ``make eco`` at eight threads built attempt 15's
+DEF and GDS byte for byte alike in two build folders. ``make handoff``,
+``make handoff-check`` and ``make handoff-check-fails`` pass on release
+1.2's views of attempt 15. CI passed at 3758671 in 14 min 59 s; the
+commits since change the ECO's script, documents, records and the
+manifest.
 
 Known limits
 ------------

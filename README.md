@@ -65,7 +65,7 @@ Closed:
 Open:
 
 - The ECO's own goal on nets routed again is missed: 1,764 against at most 800, which was set from the first patch's trial update before the patch grew to meet timing and counted no neighbouring wire that the router moves. Fifteen attempts are recorded; routing the changed nets among release 1.1's held wires still moved 843 to 883 nets, since the new cells stand under release 1.1's M2 wires, and lost 70 ps of setup. It stands in signoff/pending, so the top's release run cannot say SIGNOFF PASS (runs/2026-12-26-eco-1.2.rst, runs/2026-12-27-eco-1.2.rst).
-- `make signoff` runs release 1.1, the ECO and all sign-offs and own checks from a clean checkout, but does not yet exit 0: from a clean clone at 139aa85 with an empty HOME it ran in 128 min 30 s and rebuilt all three GDS files (slice, release 1.1's top, release 1.2's top) byte for byte. The slice and release 1.1's top gave SIGNOFF PASS (28 and 29 checks, the lock check having nothing to compare in the clone), and every own check of release 1.1 and of the ECO passed with the figures above, but make exited 2: the ECO's sign-off failed on its goal nets_rerouted, whose pending row had a key that sign-off does not read (mended after that commit), and `make eco-correlation-slack` failed at 56.6%, as below.
+- `make signoff` runs release 1.1, the ECO and all sign-offs and own checks from a clean checkout, but does not exit 0 while the ECO's goal is missed. From a clean clone at 139aa85 (attempt 10's scripts) with an empty HOME it ran in 128 min 30 s, rebuilt all three GDS files byte for byte, and gave SIGNOFF PASS for the slice and release 1.1's top (28 and 29 checks, the lock check having nothing to compare in the clone); it exited 2 on the ECO's goal and on `make eco-correlation-slack` (56.6% then). It has not yet been made again on attempt 15's scripts (126f86a); two builds of `make eco` there gave the same DEF and GDS.
 - Two mutants survive and are listed as equivalent, since they change no port and no register that is used: slice 108 and top 27 (tb/README.rst, Surviving mutants). Top mutants 4, 13 and 14 are killed only by the RTL-only bench, which sign-off does not count at a release, so the top reads 26 of 30 there, one from the bar (review row G2).
 - The top's sign-off in shift mode reads the slice's functional views, so the slice's scan pins are timed at the top by flat timing alone.
 - Both levels are off the plan's cell estimates (slice 49%, top 2.3 times); the specification records the planned size instead (Planned size).
