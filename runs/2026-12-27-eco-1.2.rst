@@ -40,7 +40,7 @@ Attempts
      - 1,764 (sign-off's frozen check, record run)
      - 500 of 500 (``make eco-correlation-slack`` on the record run)
 
-The nets were counted by a script of this record's own on the DEF files,
+The nets were counted by a short script on the DEF files, not kept,
 as new nets, nets that went, nets with other pins and nets whose wires
 differ; on attempt 10 it read 1,585 where sign-off's frozen check read
 1,577, and on a trial layout of attempt 13 864 where the check read 843.
@@ -82,8 +82,8 @@ Attempts 14 and 15: repair of the new cells alone
 The ends that lost more than 40 ps from release 1.1's tree stage all run
 through the ECO's new gates: the reserve's select flip-flop ``written``
 drives 13 loads through one buffer and 12 through an INVx1, then an
-OA331x2 into release 1.1's take path (attempt 10 at SS: 314 ps for those
-four stages). The repair of failing ends stops at 40 ps of setup and sizes
+OA331x2 into release 1.1's take path (attempt 10 at SS, in the router's
+timing on its final layout: 314 ps for those four stages). The repair of failing ends stops at 40 ps of setup and sizes
 release 1.1's cells where it helps. Attempts 14 and 15 add a second repair
 after it, which may change only the ECO's own cells and the nets that
 reach them: release 1.1's cells are locked and under dont_touch, and so are
