@@ -144,17 +144,28 @@ and the mutants stand at 26 of 30 by the design's own bench (86.7%, bar
 Reproduction
 ------------
 
-``make signoff`` from a clean clone at 139aa85 with an empty HOME rebuilt
-all three GDS files of that commit (slice, release 1.1's top and attempt
-10's top) byte for byte in 128 min 30 s, gave SIGNOFF PASS for the slice
-and release 1.1's top, and exited 2 on the ECO's goal and on ``make
-eco-correlation-slack``. It has not yet been made again on the scripts of
-attempt 15 (126f86a). ``make eco`` at eight threads built attempt 15's
-DEF and GDS byte for byte alike in two build folders. ``make handoff``,
-``make handoff-check`` and ``make handoff-check-fails`` pass on release
-1.2's views of attempt 15. CI passed at 3758671 in 14 min 59 s; the
-commits since change the ECO's script, documents, records and the
-manifest.
+``make signoff`` from a clean clone of 886c43f with an empty HOME rebuilt
+all three GDS files byte for byte: the slice, release 1.1's top and
+attempt 15's top. The run was disturbed. An earlier start in the same
+folder, without the flow's environment, left a sign-off of the slice
+writing into the clone's sign-off folder. The slice's sign-off in ``make
+signoff`` then refused that folder, and the top's sign-off failed on levels
+and record for want of it. The run was stopped at the ECO, the stray folder
+removed, and the remaining steps of ``make signoff`` run by hand in the
+same clone:
+
+- slice: SIGNOFF PASS, 28 checks;
+- release 1.1's top: SIGNOFF PASS, 29 checks;
+- the ECO: SIGNOFF OPEN, 29 checks passed, goals open on nets_rerouted;
+- every own check of release 1.1 and of the ECO passed, ``make
+  eco-correlation-slack`` at 100% among them.
+
+The lock check has nothing to compare in a clone. No single uninterrupted
+run, and so no total time, stands for this commit; the last one was at
+139aa85 (128 min 30 s, attempt 10's scripts). ``make handoff``, ``make
+handoff-check`` and ``make handoff-check-fails`` pass on release 1.2's
+views of attempt 15. CI passed from a clean clone of 886c43f with an empty
+HOME in 18 min 32 s, beside the ``make signoff`` run.
 
 Known limits
 ------------

@@ -74,3 +74,40 @@ Own checks on the same build (``make eco-checks``)::
 Worst ends at sign-off: setup +137.3 ps at SS on
 ``u_top_registers.errors[31]`` (the error counter), hold +5.0 ps at FF on
 the write enable of ``u_context_store.u_ctx_ram0`` from the allocator.
+
+Clean clone
+-----------
+
+``make signoff`` was started from a clean clone of 886c43f with an empty
+HOME. An earlier start in the same folder had lacked the flow's
+environment (FLOW_HOME); it was stopped, but a sign-off of the slice that
+it had begun went on and wrote into the new clone's
+``build/signoff/lock_slice``. The slice's sign-off of ``make signoff``
+then ended with SIGNOFF ERROR ("holds files that signoff did not write"),
+and the top's sign-off after it failed on levels (no run had judged the
+slice's GDS) and record (the slices' power missing: 48.7 mW). The run was
+stopped during ``make eco``; the stray folder and ``build/eco`` were
+removed, and the steps of ``make signoff`` from the slice's sign-off on were
+run by hand in the same clone, in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - builds of the slice and release 1.1's top (in ``make signoff``)
+     - both GDS byte for byte with the release build
+   * - ``signoff run signoff/lock_slice.toml``
+     - SIGNOFF PASS: 28 passed (lock not applicable in a clone), 7 min 57 s
+   * - ``make eco``
+     - DEF and GDS byte for byte with the release build
+   * - ``signoff run signoff/lock_coordinator_eco.toml``
+     - SIGNOFF OPEN: 29 passed; open: goals (nets_rerouted), 27 min 45 s
+   * - ``signoff run signoff/lock_coordinator.toml``
+     - SIGNOFF PASS: 29 passed, 27 min 40 s
+   * - own checks of ``make signoff`` (flat, targets, scan shift, hold buffers, port arrivals, drop spread, kit, correlation, instances and every failing case)
+     - all passed
+   * - ``make eco-checks``
+     - all passed; slack kept from release 1.1's tree stage 100%
+
+The lines above stand in for one run; its total time was not measured.

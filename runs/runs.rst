@@ -610,3 +610,25 @@ overwritten by the next run.
      - 0 router, 0 drc
      - 7,768 cells
      - 2026-12-27-eco-1.2
+   * - release 1.2 ECO, attempt 15: release run of ``lock_coordinator_eco``
+     - 126f86a
+     - top
+     - sign-off --release: FAIL on the goal nets_rerouted alone (1,764, at most 800), 30 checks passed; record 24 of 24
+     - +137.3
+     - 0
+     - +5.0
+     - 17 edges after the edits
+     - 0 router, 0 drc
+     - 7,768 cells
+     - 2026-12-27-release-1.2
+   * - make signoff from a clean clone of 886c43f, disturbed and finished by hand in the same clone
+     - 886c43f
+     - all three
+     - all three GDS byte for byte; slice and release 1.1's top SIGNOFF PASS (28, 29 checks); the ECO SIGNOFF OPEN (29 passed, goals open); every own check passed
+     - +45.2 / +134.8 / +137.3
+     - 0
+     - +9.7 / +5.0 / +5.0
+     - not kept
+     - 0 router, 0 drc
+     - 2,448 / 7,726 / 7,768 cells
+     - 2026-12-27-release-1.2

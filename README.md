@@ -60,12 +60,12 @@ Closed:
 - Two Murphi models (`make model`), the reference model and self-checking benches at both levels, passing in sign-off's simulator with their three figures.
 - Full-size RTL of both levels. **RTL freeze** is declared at 2cc050a, the last change to rtl/; revision 2 is a patch of it in `eco/rtl.patch`, whose reason is the change request and whose review stands in the review table.
 - Release 1.1: the header port's clocking, the top's static drop, scan with chains walked down the clock tree, both levels routed to GDS, layer values and slack correlation, the hand-off views, the kit check and the flow note, as its release note gives them.
-- CI runs benches, coverage and mutants of both levels and of release 1.2's patched top, side by side, the patched bench's failing cases on release 1.1's RTL, the slice's flow with its equivalence proof and its failing case, early sign-off of both levels, the kit check, the floorplan and scan check and the four-state check (14 min 59 s from a clean clone at 3758671 with an empty HOME; 21 min 54 s at ebba94b beside two sign-off runs).
+- CI runs benches, coverage and mutants of both levels and of release 1.2's patched top, side by side, the patched bench's failing cases on release 1.1's RTL, the slice's flow with its equivalence proof and its failing case, early sign-off of both levels, the kit check, the floorplan and scan check and the four-state check (18 min 32 s from a clean clone at 886c43f with an empty HOME, beside a `make signoff` run; 14 min 59 s at 3758671 alone).
 
 Open:
 
 - The ECO's own goal on nets routed again is missed: 1,764 against at most 800, which was set from the first patch's trial update before the patch grew to meet timing and counted no neighbouring wire that the router moves. Fifteen attempts are recorded; routing the changed nets among release 1.1's held wires still moved 843 to 883 nets, since the new cells stand under release 1.1's M2 wires, and lost 70 ps of setup. It stands in signoff/pending, so the top's release run cannot say SIGNOFF PASS (runs/2026-12-26-eco-1.2.rst, runs/2026-12-27-eco-1.2.rst).
-- `make signoff` runs release 1.1, the ECO and all sign-offs and own checks from a clean checkout, but does not exit 0 while the ECO's goal is missed. From a clean clone at 139aa85 (attempt 10's scripts) with an empty HOME it ran in 128 min 30 s, rebuilt all three GDS files byte for byte, and gave SIGNOFF PASS for the slice and release 1.1's top (28 and 29 checks, the lock check having nothing to compare in the clone); it exited 2 on the ECO's goal and on `make eco-correlation-slack` (56.6% then). It has not yet been made again on attempt 15's scripts (126f86a); two builds of `make eco` there gave the same DEF and GDS.
+- `make signoff` runs release 1.1, the ECO and all sign-offs and own checks from a clean checkout. Its ECO sign-off ends OPEN on the missed goal, which `signoff run` counts as exit 0; only the release run fails on it. From a clean clone of 886c43f with an empty HOME, `make signoff` rebuilt all three GDS files byte for byte (the slice, release 1.1's top and attempt 15's top). The run was disturbed: an earlier start in the same folder, without the flow's environment, left a sign-off of the slice writing into the clone's sign-off folder. The slice's sign-off in `make signoff` then refused that folder, and the top's sign-off failed on levels and record for want of it. So the run was stopped at the ECO, the stray folder removed, and the remaining steps of `make signoff` run by hand in the same clone. Results: slice SIGNOFF PASS (28 checks); release 1.1's top SIGNOFF PASS (29 checks); the ECO SIGNOFF OPEN (29 checks passed, goals open); every own check of release 1.1 and of the ECO passed, `make eco-correlation-slack` at 100% among them. No single uninterrupted run, and so no total time, stands for this commit.
 - Two mutants survive and are listed as equivalent, since they change no port and no register that is used: slice 108 and top 27 (tb/README.rst, Surviving mutants). Top mutants 4, 13 and 14 are killed only by the RTL-only bench, which sign-off does not count at a release, so the top reads 26 of 30 there, one from the bar (review row G2).
 - The top's sign-off in shift mode reads the slice's functional views, so the slice's scan pins are timed at the top by flat timing alone.
 - Both levels are off the plan's cell estimates (slice 49%, top 2.3 times); the specification records the planned size instead (Planned size).
