@@ -165,7 +165,9 @@ run, and so no total time, stands for this commit; the last one was at
 139aa85 (128 min 30 s, attempt 10's scripts). ``make handoff``, ``make
 handoff-check`` and ``make handoff-check-fails`` pass on release 1.2's
 views of attempt 15. CI passed from a clean clone of 886c43f with an empty
-HOME in 18 min 32 s, beside the ``make signoff`` run.
+HOME in 18 min 32 s, beside the ``make signoff`` run, and from a clean
+clone of c7634de in 14 min 45 s; the commit after it changes documents
+only.
 
 Known limits
 ------------

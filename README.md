@@ -60,7 +60,7 @@ Closed:
 - Two Murphi models (`make model`), the reference model and self-checking benches at both levels, passing in sign-off's simulator with their three figures.
 - Full-size RTL of both levels. **RTL freeze** is declared at 2cc050a, the last change to rtl/; revision 2 is a patch of it in `eco/rtl.patch`, whose reason is the change request and whose review stands in the review table.
 - Release 1.1: the header port's clocking, the top's static drop, scan with chains walked down the clock tree, both levels routed to GDS, layer values and slack correlation, the hand-off views, the kit check and the flow note, as its release note gives them.
-- CI runs benches, coverage and mutants of both levels and of release 1.2's patched top, side by side, the patched bench's failing cases on release 1.1's RTL, the slice's flow with its equivalence proof and its failing case, early sign-off of both levels, the kit check, the floorplan and scan check and the four-state check (18 min 32 s from a clean clone at 886c43f with an empty HOME, beside a `make signoff` run; 14 min 59 s at 3758671 alone).
+- CI runs benches, coverage and mutants of both levels and of release 1.2's patched top, side by side, the patched bench's failing cases on release 1.1's RTL, the slice's flow with its equivalence proof and its failing case, early sign-off of both levels, the kit check, the floorplan and scan check and the four-state check (14 min 45 s from a clean clone at c7634de with an empty HOME; 18 min 32 s at 886c43f beside a `make signoff` run).
 
 Open:
 
