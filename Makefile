@@ -50,8 +50,7 @@ help:
 	@echo "make handoff                      hand-off views of both levels in build/handoff, manifest in handoff/"
 	@echo "make handoff-check                the views as an integrator takes them: load, pins, Liberty against flat timing, both modes"
 	@echo "make ci-flow                      the flow's part of CI"
-	@echo "make eco-sources                  release 1.2's patched RTL and bench in build/eco/src"
-	@echo "make eco-bench-fails              the patched bench's new checks on release 1.1's RTL, each of which must fail"
+	@echo "make revision2-fails              revision 2's new bench checks on release 1.1's RTL, each of which must fail"
 	@echo "LEVEL is one of: $(LEVELS)"
 
 # CONTENT STAMPS
@@ -361,16 +360,13 @@ HANDOFF_MODES := func shift
 # What each level is handed off from: the folder of its final database, DEF
 # and GDS (10_final.odb, 10_final.def, LEVEL.gds), the folder of its scan
 # chains (LEVEL.chains, LEVEL.order) and the folder of the sign-off run whose
-# report read that layout. Release 1.2 hands off the ECO's top with release
-# 1.1's slice. Release 1.1's top is handed off by setting them on the
-# command line, e.g. make handoff HANDOFF_SOURCE_lock_coordinator=build/lock_coordinator
-# HANDOFF_SCAN_lock_coordinator=build/scan HANDOFF_SIGNOFF_lock_coordinator=build/signoff/lock_coordinator
+# report read that layout.
 HANDOFF_SOURCE_lock_slice := build/lock_slice
-HANDOFF_SOURCE_lock_coordinator := build/eco
+HANDOFF_SOURCE_lock_coordinator := build/lock_coordinator
 HANDOFF_SCAN_lock_slice := build/scan
-HANDOFF_SCAN_lock_coordinator := build/eco/scan
+HANDOFF_SCAN_lock_coordinator := build/scan
 HANDOFF_SIGNOFF_lock_slice := $(SIGNOFF_OUT)/lock_slice
-HANDOFF_SIGNOFF_lock_coordinator := $(SIGNOFF_OUT)/lock_coordinator_eco
+HANDOFF_SIGNOFF_lock_coordinator := $(SIGNOFF_OUT)/lock_coordinator
 HANDOFF_BLOCKS_lock_slice :=
 HANDOFF_BLOCKS_lock_coordinator := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lock_slice/lock_slice_$(corner).lib)
 HANDOFF_SHIFT_BLOCKS_lock_slice :=
@@ -554,8 +550,7 @@ handoff-check-fails: handoff/manifest.sha256
 
 # SIGN-OFF
 # Every level from its sources to GDS and its sign-off, the slice first, then
-# the project's own checks, and then release 1.2's ECO on release 1.1's top
-# with its sign-off and checks. Each step runs even where an earlier one failed,
+# the project's own checks. Each step runs even where an earlier one failed,
 # and the target fails if any of them failed.
 signoff:
 	status=0; \
@@ -568,9 +563,6 @@ signoff:
 	$(MAKE) -k flat-fails targets-fails correlation-fails correlation-rc-fails scan-shift-fails ir-spread-fails feed-points-check-fails kit-check-fails || status=1; \
 	$(MAKE) -k correlation-rc $(foreach level,$(LEVELS),correlation-slack-$(level)) || status=1; \
 	$(MAKE) instances || status=1; \
-	$(MAKE) eco || status=1; \
-	$(SIGNOFF) signoff/lock_coordinator_eco.toml || status=1; \
-	$(MAKE) eco-checks || status=1; \
 	exit $$status
 .PHONY: signoff flat-fails targets-fails correlation-rc correlation-fails
 
@@ -610,21 +602,21 @@ include tools/sim.mk
 # make model runs the Murphi models; it needs the rumur package and stays out of CI.
 include model/model.mk
 
-# RELEASE 1.2
+# REVISION 2 AGAINST RELEASE 1.1
 include eco/eco.mk
 
 # CONTINUOUS INTEGRATION
-# The kit check, benches, coverage and mutants of both levels and of release
-# 1.2's patched top, the patched bench's new checks failing on release 1.1's
-# RTL, the slice's flow through global placement with its equivalence and
-# early sign-off, and the four-state check.
-# The three function runs are independent and run side by side, each with
-# its own log, so that the patched top's run adds little to CI's time.
-CI_FUNCTION := lock_slice lock_coordinator lock_coordinator_eco
+# The kit check, benches, coverage and mutants of both levels, revision 2's
+# new bench checks failing on release 1.1's RTL, the slice's flow through
+# global placement with its equivalence and early sign-off, and the
+# four-state check.
+# The two function runs are independent and run side by side, each with its
+# own log.
+CI_FUNCTION := lock_slice lock_coordinator
 ci:
 	mkdir -p build/ci
 	$(MAKE) kit-check kit-check-fails
-	$(MAKE) eco-sources eco-bench-fails
+	$(MAKE) revision2-fails
 	status=0; pids=""; \
 	for name in $(CI_FUNCTION); do \
 	    $(SIGNOFF) signoff/$$name.toml --only lock,design,bench,coverage,mutants --out build/ci/$$name > build/ci/$$name.log 2>&1 & \

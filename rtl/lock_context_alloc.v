@@ -5,6 +5,9 @@ module lock_context_alloc (
     input        take,
     input        release_valid,
     input  [8:0] release_context,
+    input        reserve_write,
+    input  [9:0] reserve_value,
+    output [9:0] reserve,
     output       available,
     output [8:0] context_id,
     output [9:0] free_count,
@@ -119,6 +122,7 @@ module lock_context_alloc (
     // the cycle. The outputs subtract the take still in flight.
     reg        taken;
     wire [9:0] free_now = count - {9'd0, taken};
+    wire [9:0] count_next = free_now + {9'd0, release_valid};
 
     always @(posedge clk) begin
         if (!reset_n) begin
@@ -126,14 +130,52 @@ module lock_context_alloc (
             count <= 10'd512;
         end else begin
             taken <= take;
-            count <= free_now + {9'd0, release_valid};
+            count <= count_next;
         end
+    end
+
+    // RESERVE
+    // A write is registered with the value of its header, and the kept
+    // reserve takes that value one cycle later, so that the write's decode
+    // drives one flip-flop. The compares with the reserve are made a cycle
+    // ahead, on the next count, both for the reserve in force and for the
+    // value of the header in the port. The write and the take then only
+    // select between flip-flops. A write takes no context, so no take is in
+    // flight in the cycle after it. The reserve is at most 512, so
+    // reserve + 1 fits the count's width.
+    reg [9:0] kept_reserve;
+    reg [9:0] pending;
+    reg       written;
+    reg       at_kept;
+    reg       near_kept;
+    reg       at_written;
+
+    wire [9:0] reserve_now = written ? pending : kept_reserve;
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            kept_reserve <= 10'd16;
+            written <= 1'b0;
+            at_kept <= 1'b0;
+            near_kept <= 1'b0;
+        end else begin
+            kept_reserve <= reserve_now;
+            written <= reserve_write;
+            at_kept <= (count_next <= reserve_now);
+            near_kept <= (count_next <= reserve_now + 10'd1);
+        end
+    end
+
+    always @(posedge clk) begin
+        pending <= reserve_value;
+        at_written <= (count_next <= reserve_value);
     end
 
     // OUTPUTS
     assign available = next_valid;
     assign context_id = next_context;
     assign free_count = free_now;
-    assign reserve_only = (count <= (taken ? 10'd17 : 10'd16));
+    assign reserve_only = written ? at_written : (taken ? near_kept : at_kept);
+    assign reserve = reserve_now;
 
 endmodule

@@ -75,6 +75,7 @@ module lock_coordinator (
     wire         count_busy;
     wire         count_error;
     wire         scratch_write;
+    wire [9:0]   context_reserve;
     wire [63:0]  register_data;
 
     lock_ingress u_ingress (
@@ -107,6 +108,7 @@ module lock_coordinator (
         .count_busy            (count_busy),
         .count_error           (count_error),
         .scratch_write         (scratch_write),
+        .context_reserve       (context_reserve),
         .register_data         (register_data)
     );
 
@@ -114,17 +116,18 @@ module lock_coordinator (
     wire response_sent;
 
     lock_top_registers u_top_registers (
-        .clk            (clk),
-        .reset_n        (reset_n),
-        .count_header   (count_header),
-        .count_busy     (count_busy),
-        .count_error    (count_error),
-        .count_response (response_sent),
-        .scratch_write  (scratch_write),
-        .scratch_data   (head_data[191:128]),
-        .contexts_free  (contexts_free),
-        .select         (head_data[90:88]),
-        .read_data      (register_data)
+        .clk             (clk),
+        .reset_n         (reset_n),
+        .count_header    (count_header),
+        .count_busy      (count_busy),
+        .count_error     (count_error),
+        .count_response  (response_sent),
+        .scratch_write   (scratch_write),
+        .scratch_data    (head_data[191:128]),
+        .contexts_free   (contexts_free),
+        .select          (head_data[90:88]),
+        .context_reserve (context_reserve),
+        .read_data       (register_data)
     );
 
     // CONTEXT STORE

@@ -35,6 +35,7 @@ module lock_ingress (
     output         count_busy,
     output         count_error,
     output         scratch_write,
+    output [9:0]   context_reserve,
     input  [63:0]  register_data
 );
 
@@ -45,6 +46,7 @@ module lock_ingress (
     wire [55:0]  ids = head_data[63:8];
     wire [191:0] keys = head_data[255:64];
     wire [15:0]  address = head_data[103:88];
+    wire [63:0]  write_data = head_data[191:128];
 
     // OPCODES
     wire is_acquire = (opcode == 3'd0);
@@ -55,8 +57,9 @@ module lock_ingress (
     wire error = opcode[2] || (is_commit && !count_valid);
 
     // CONFIGURATION ADDRESSES
-    wire top_address = (address[15:3] == 13'd0) && (address[2:0] != 3'd7);
+    wire top_address = (address[15:3] == 13'd0);
     wire scratch_address = (address == 16'h0001);
+    wire reserve_address = (address == 16'h0007);
     wire statistic_address = (address[15:6] == 10'd8) && (address[3:0] <= 4'd9);
     wire slice_install = is_write && (address == 16'h0100);
     wire slice_remove = is_write && (address == 16'h0101);
@@ -64,8 +67,16 @@ module lock_ingress (
     wire slice_statistic = is_read && statistic_address;
     wire row_operation = slice_install || slice_remove || slice_row_read;
     wire register_read = is_read && top_address;
-    wire register_write = is_write && scratch_address;
+    wire register_write = is_write && (scratch_address || reserve_address);
     wire bad_address = (is_read || is_write) && !row_operation && !slice_statistic && !register_read && !register_write;
+
+    // RESERVE RANGE
+    // A reserve of 0 lets queued acquires hold every context, and a reserve
+    // of 512 refuses every acquire, which drains the block.
+    wire reserve_legal = (write_data[63:10] == 54'd0) && (write_data[9:0] != 10'd0) && (write_data[9:0] <= 10'd512);
+    wire bad_value = is_write && reserve_address && !reserve_legal;
+
+    wire reserve_write;
 
     // ROUTES
     wire context_ready;
@@ -194,6 +205,9 @@ module lock_ingress (
         .take            (consume && needs_context),
         .release_valid   (context_release),
         .release_context (context_release_index),
+        .reserve_write   (reserve_write),
+        .reserve_value   (write_data[9:0]),
+        .reserve         (context_reserve),
         .available       (context_ready),
         .context_id      (context_id),
         .free_count      (contexts_free),
@@ -217,7 +231,7 @@ module lock_ingress (
     reg [127:0] fifth_word;
 
     wire [2:0]  fifth_kind = busy_acquire ? 3'd2 : (error ? 3'd6 : 3'd5);
-    wire [3:0]  fifth_status = busy_acquire ? 4'd1 : (bad_address ? 4'd5 : 4'd0);
+    wire [3:0]  fifth_status = busy_acquire ? 4'd1 : (bad_address ? 4'd5 : (bad_value ? 4'd6 : 4'd0));
     wire [63:0] fifth_payload = busy_acquire ? {40'd0, keys[23:0]} : (register_read ? register_data : 64'd0);
     wire        fifth_take = consume && to_fifth;
 
@@ -244,7 +258,12 @@ module lock_ingress (
     assign count_header = consume;
     assign count_busy = consume && busy_acquire;
     assign count_error = consume && error;
-    assign scratch_write = consume && register_write;
+    assign scratch_write = consume && is_write && scratch_address;
+
+    // A register write waits only for a fifth-lane credit, so the reserve's
+    // write enable is decoded without consume, which carries the reserve's
+    // own compare.
+    assign reserve_write = head_valid && !fifth_full && is_write && reserve_address && reserve_legal;
 
     // INITIALIZATION
     // The header port opens once every slice has cleared its rows and

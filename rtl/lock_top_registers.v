@@ -1,4 +1,4 @@
-// Identification, scratch and event counters of the top level.
+// Identification, scratch, context reserve and event counters of the top level.
 module lock_top_registers (
     input         clk,
     input         reset_n,
@@ -10,10 +10,11 @@ module lock_top_registers (
     input  [63:0] scratch_data,
     input  [9:0]  contexts_free,
     input  [2:0]  select,
+    input  [9:0]  context_reserve,
     output [63:0] read_data
 );
 
-    localparam [63:0] IDENTITY = 64'h4C4F434B_00000001;
+    localparam [63:0] IDENTITY = 64'h4C4F434B_00000002;
 
     reg [63:0] scratch;
     reg [31:0] headers;
@@ -67,7 +68,7 @@ module lock_top_registers (
             3'd4: selected = {32'd0, busy_contexts};
             3'd5: selected = {54'd0, contexts_free};
             3'd6: selected = {32'd0, errors};
-            default: selected = 64'd0;
+            default: selected = {54'd0, context_reserve};
         endcase
     end
 

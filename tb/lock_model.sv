@@ -5,7 +5,8 @@ package lock_model_pkg;
   localparam int ROWS = 512;
   localparam int BANK_SIZE = 128;
   localparam int CONTEXTS = 512;
-  localparam int RESERVE = 16;
+  localparam int RESERVE = 16;          // CONTEXT_RESERVE after reset
+  localparam int RESERVE_MAX = 512;
   localparam int MAX_SHARED = 511;
   localparam int STATS = 10;
 
@@ -31,6 +32,7 @@ package lock_model_pkg;
   localparam int ST_NOT_INSTALLED = 3;
   localparam int ST_ROW_BUSY = 4;
   localparam int ST_BAD_ADDRESS = 5;
+  localparam int ST_BAD_VALUE = 6;
 
   // SLICE OPERATIONS
   localparam int SOP_ACQUIRE = 0;
@@ -62,7 +64,7 @@ package lock_model_pkg;
   localparam int STAT_REMOVED = 9;
 
   // TOP REGISTERS
-  localparam bit [63:0] ID_VALUE = 64'h4C4F434B_00000001;
+  localparam bit [63:0] ID_VALUE = 64'h4C4F434B_00000002;
   localparam int ADDR_ID = 16'h0000;
   localparam int ADDR_SCRATCH = 16'h0001;
   localparam int ADDR_HEADERS = 16'h0002;
@@ -70,6 +72,7 @@ package lock_model_pkg;
   localparam int ADDR_BUSY_CONTEXT = 16'h0004;
   localparam int ADDR_CONTEXTS_FREE = 16'h0005;
   localparam int ADDR_ERRORS = 16'h0006;
+  localparam int ADDR_RESERVE = 16'h0007;
   localparam int ADDR_INSTALL = 16'h0100;
   localparam int ADDR_REMOVE = 16'h0101;
   localparam int ADDR_READ_ROW = 16'h0102;
@@ -85,6 +88,13 @@ package lock_model_pkg;
       $display("BENCH FAIL @%0t: %s", $realtime, text);
     if (errors == 40)
       $display("BENCH FAIL: further failures are counted only");
+  endfunction
+
+  // A named check of the bench. Its failure is always printed, so that it can
+  // be found in a run with many other failures.
+  function automatic void fail_check(string check, string text);
+    errors++;
+    $display("BENCH FAIL @%0t: check %s: %s", $realtime, check, text);
   endfunction
 
   function automatic void note(string text);
@@ -723,6 +733,55 @@ package lock_model_pkg;
         dequeue_run(row, null);
     endfunction
 
+    // BUSY with status 1 seen where the model gave the acquire to the slice.
+    // The slice never saw it, so its outcome is taken back.
+    function void withdraw_acquire(slice_outcome outcome);
+      row_state row;
+      waiter entry;
+      row = rows[outcome.row_index];
+      entry = outcome.entry;
+      case (outcome.kind)
+        RES_FORWARD: stat[STAT_FORWARDED]--;
+        RES_BUSY: stat[STAT_BUSY]--;
+        default: begin
+          if (outcome.busy_possible)
+            busy_open--;
+          if (outcome.ambiguous) begin
+            stat[STAT_GRANTED]--;
+            row.unresolved--;
+            unresolved_total--;
+            free_entry(entry, 1, 1);
+            row.count--;
+          end else if (outcome.queued) begin
+            stat[STAT_QUEUED]--;
+            if (entry.granted) begin
+              foreach (row.pending[i])
+                if (row.pending[i] == entry) begin
+                  row.pending.delete(i);
+                  pending_total--;
+                  break;
+                end
+              row.count--;
+              stat[STAT_DEQUEUED]--;
+            end else begin
+              foreach (row.queue[i])
+                if (row.queue[i] == entry) begin
+                  row.queue.delete(i);
+                  break;
+                end
+              waiting--;
+            end
+            free_entry(entry, 1, 1);
+          end else begin
+            stat[STAT_GRANTED]--;
+            row.count--;
+          end
+          if (row.count == 0 && row.queue.size() > 0)
+            dequeue_run(row, null);
+        end
+      endcase
+    endfunction
+
     // A release sent blind into a dequeue run found the row still free: it was dropped.
     function void undo_release(slice_outcome outcome);
       row_state row;
@@ -945,6 +1004,9 @@ package lock_model_pkg;
     bit fifth_lane;
     int fifth_order;
     bit busy1_possible;
+    int free_low_seen;
+    int free_high_seen;
+    int reserve_seen;
     // slice work
     int slice;
     int slice_order;
@@ -1032,6 +1094,7 @@ package lock_model_pkg;
     int context_slack;
     // top registers
     bit [63:0] scratch;
+    int reserve;
     longint headers;
     longint responses;
     longint busy_context_taken;
@@ -1074,6 +1137,7 @@ package lock_model_pkg;
       contexts_low = 0;
       contexts_high = 0;
       scratch = 0;
+      reserve = RESERVE;
       headers = 0;
       responses = 0;
       busy_context_taken = 0;
@@ -1107,6 +1171,7 @@ package lock_model_pkg;
       contexts_low = 0;
       contexts_high = 0;
       scratch = 0;
+      reserve = RESERVE;
       headers = 0;
       responses = 0;
       busy_context_taken = 0;
@@ -1164,7 +1229,7 @@ package lock_model_pkg;
 
     // An acquire taken now might be answered BUSY with status 1.
     function bit busy1_band();
-      return free_low() <= RESERVE + 1;
+      return free_low() <= reserve + 1;
     endfunction
 
     function void expect_common(request item, int kind);
@@ -1229,7 +1294,10 @@ package lock_model_pkg;
       expect_common(item, RSP_GRANT);
       item.expect_bits[7] = item.exclusive;
       item.expect_bits[87:64] = item.key;
-      if (free_high() <= RESERVE) begin
+      item.free_low_seen = free_low();
+      item.free_high_seen = free_high();
+      item.reserve_seen = reserve;
+      if (free_high() <= reserve) begin
         item.kind = RSP_BUSY;
         item.expect_bits[2:0] = RSP_BUSY;
         item.expect_bits[91:88] = 1;
@@ -1239,7 +1307,7 @@ package lock_model_pkg;
         busy_context_taken++;
         return;
       end
-      if (free_low() <= RESERVE) begin
+      if (free_low() <= reserve) begin
         // Either BUSY with status 1 or the slice's answer. The bench offers only forwards here.
         item.busy1_possible = 1;
         item.maybe_context = 1;
@@ -1383,6 +1451,14 @@ package lock_model_pkg;
             item.range_low = errors_sent;
             item.range_high = errors_taken;
           end else bad_address(item);
+          ADDR_RESERVE: begin
+            if (!write)
+              item.expect_bits[191:128] = 64'(reserve);
+            else if (item.header[191:128] >= 1 && item.header[191:128] <= RESERVE_MAX)
+              reserve = int'(item.header[191:128]);
+            else
+              item.expect_bits[91:88] = ST_BAD_VALUE;
+          end
           default: bad_address(item);
         endcase
         if (item.range_check)
@@ -1500,8 +1576,23 @@ package lock_model_pkg;
       if (item.kind == RSP_ERROR)
         errors_sent++;
 
-      // BUSY 2 in place of a grant
-      if (item.outcome != null && item.outcome.busy_possible && bits[2:0] == RSP_BUSY && bits[91:88] == 2) begin
+      // BUSY 1 in place of the slice's answer. The model follows the block
+      // after this failure, so that the run's later checks still judge it.
+      if (item.opcode == OP_ACQUIRE && item.outcome != null && bits[2:0] == RSP_BUSY && bits[91:88] == 1) begin
+        fail($sformatf("%s: answered BUSY with status 1, but the model had %0d to %0d contexts free against a reserve of %0d",
+                       item.name(), item.free_low_seen, item.free_high_seen, item.reserve_seen));
+        slices[item.slice].withdraw_acquire(item.outcome);
+        if (item.outcome.queued)
+          queued_acquires--;
+        item.outcome = null;
+        item.kind = RSP_BUSY;
+        item.expect_bits[2:0] = RSP_BUSY;
+        item.expect_bits[91:88] = 1;
+        item.expect_mask[255:192] = '1;
+        item.slice_immediate = 0;
+        busy_context_taken++;
+        busy_context_sent++;
+      end else if (item.outcome != null && item.outcome.busy_possible && bits[2:0] == RSP_BUSY && bits[91:88] == 2) begin
         slices[item.slice].undo_acquire(item.outcome);
         item.kind = RSP_BUSY;
         item.expect_bits[2:0] = RSP_BUSY;
