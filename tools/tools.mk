@@ -10,6 +10,7 @@ SYNTH = THREADS=$(THREADS) gatesyn tools/synth.tcl
 PNR_CHECKS_floorplan = clocked
 PNR_CHECKS_pdn = power_grid
 PNR_CHECKS_global_place = clocked timed
+PNR_CHECKS_spares = clocked timed
 PNR_CHECKS_detail_place = placement clocked timed
 PNR_CHECKS_clock_tree = placement clocked timed
 PNR_CHECKS_global_route = placement clocked timed
