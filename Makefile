@@ -28,7 +28,7 @@ FORCE:
 
 help:
 	@echo "make kit                          kit set-up in build/kit"
-	@echo "make synth-LEVEL, floorplan-LEVEL, pdn-LEVEL, global_place-LEVEL, detail_place-LEVEL"
+	@echo "make synth-LEVEL, floorplan-LEVEL, pdn-LEVEL, global_place-LEVEL, spares-LEVEL, detail_place-LEVEL"
 	@echo "make views-lock_slice             abstract and timing views of the routed slice"
 	@echo "make picture-LEVEL                layout picture of the placed level"
 	@echo "make flow                         both levels through detailed placement, with pictures"
@@ -108,7 +108,7 @@ build/$(1)/1_synth.v: $(STAMPS)/$(1).synth.sum
 	$(SYNTH) $(1) constraints/$(1)/func.sdc build/$(1) "$(BLOCKS_$(1))" $(call rtl_of,$(1)) 2>&1 | tee build/$(1)/1_synth.log
 synth-$(1): build/$(1)/1_synth.v
 
-$(call content,$(1).floorplan,$(FLOW_COMMON) flow/$(1).tcl flow/floorplan.tcl flow/scan_swap.tcl $(wildcard constraints/$(1)/*.sdc) build/$(1)/1_synth.v $(VIEWS_$(1)))
+$(call content,$(1).floorplan,$(FLOW_COMMON) flow/$(1).tcl flow/floorplan.tcl flow/scan_swap.tcl $(wildcard constraints/$(1)/*.sdc) $(wildcard constraints/$(1)/pins.tcl) build/$(1)/1_synth.v $(VIEWS_$(1)))
 build/$(1)/2_floorplan.odb: $(STAMPS)/$(1).floorplan.sum
 	$(call pnr,$(1),floorplan) 2>&1 | tee build/$(1)/2_floorplan.log
 floorplan-$(1): build/$(1)/2_floorplan.odb
@@ -123,12 +123,17 @@ build/$(1)/4_gplace.odb: $(STAMPS)/$(1).global_place.sum
 	$(call pnr,$(1),global_place) 2>&1 | tee build/$(1)/4_gplace.log
 global_place-$(1): build/$(1)/4_gplace.odb
 
-$(call content,$(1).detail_place,$(FLOW_COMMON) flow/$(1).tcl flow/detail_place.tcl $(wildcard constraints/$(1)/*.sdc) build/$(1)/4_gplace.odb)
+$(call content,$(1).spares,$(FLOW_COMMON) flow/$(1).tcl flow/spares.tcl $(wildcard constraints/$(1)/*.sdc) build/$(1)/4_gplace.odb)
+build/$(1)/4_spares.odb: $(STAMPS)/$(1).spares.sum
+	$(call pnr,$(1),spares) 2>&1 | tee build/$(1)/4_spares.log
+spares-$(1): build/$(1)/4_spares.odb
+
+$(call content,$(1).detail_place,$(FLOW_COMMON) flow/$(1).tcl flow/detail_place.tcl $(wildcard constraints/$(1)/*.sdc) build/$(1)/4_spares.odb)
 build/$(1)/5_dplace.odb: $(STAMPS)/$(1).detail_place.sum
 	$(call pnr,$(1),detail_place) 2>&1 | tee build/$(1)/5_dplace.log
 detail_place-$(1): build/$(1)/5_dplace.odb
 
-$(call content,$(1).clock_tree,$(FLOW_COMMON) flow/$(1).tcl flow/clock_tree.tcl flow/scan_order.tcl tools/sta_hooks.tcl $(wildcard constraints/$(1)/*.sdc) build/$(1)/5_dplace.odb $(LATENCY_$(1)))
+$(call content,$(1).clock_tree,$(FLOW_COMMON) flow/$(1).tcl flow/clock_tree.tcl flow/scan_order.tcl flow/scan_latches.tcl tools/sta_hooks.tcl $(wildcard constraints/$(1)/*.sdc) build/$(1)/5_dplace.odb $(LATENCY_$(1)))
 build/$(1)/6_cts.odb: $(STAMPS)/$(1).clock_tree.sum
 	$(call pnr,$(1),clock_tree) 2>&1 | tee build/$(1)/6_cts.log
 clock_tree-$(1): build/$(1)/6_cts.odb
@@ -165,7 +170,7 @@ build/$(1)/$(1).png: $(STAMPS)/$(1).picture.sum
 	$(call picture,$(1),5_dplace) > build/$(1)/picture.log 2>&1
 picture-$(1): build/$(1)/$(1).png
 
-.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) global_place-$(1) detail_place-$(1) picture-$(1)
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) global_place-$(1) spares-$(1) detail_place-$(1) picture-$(1)
 endef
 $(foreach name,$(LEVELS),$(eval $(call level,$(name))))
 

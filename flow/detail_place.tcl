@@ -1,6 +1,6 @@
 source flow/setup.tcl
 read_views
-read_db $build/4_gplace.odb
+read_db $build/4_spares.odb
 read_constraints
 block_noise_repair
 set_routing_layers -signal [join $kit(signal_layers,$level) -] -clock [join $kit(clock_layers,$level) -]
@@ -14,6 +14,37 @@ foreach port $flow(held_inputs) {
     if {![llength [get_pins -of_objects $net -filter "direction == input"]]} continue
     insert_buffer -net $net -buffer_cell $flow(port_buffer) -buffer_name ${port}_buffer -net_name ${port}_buffered
 }
+
+# SCAN INPUT BUFFERS
+# Each scan input meets a buffer at its pin, so that the wire to its first
+# cell is inside the hand-off's timing model. At the top buffer_ports leaves
+# the scan inputs, which go straight to the first slice's pins, and without a
+# buffer the shift-mode views put up to 14 fF of wire at the pin as one load,
+# 9.9 ps off flat timing at scan_in[3] on release 1.1's top; release 1.2's
+# ECO added these buffers by hand.
+set block [ord::get_db_block]
+set buffered 0
+foreach bterm [$block getBTerms] {
+    if {![string match scan_in* [$bterm getName]]} continue
+    set net [$bterm getNet]
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} continue
+    set name [regsub -all {\W} [$bterm getName] _]
+    set buffered_net [odb::dbNet_create $block ${name}buffered]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $buffered_net
+    }
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $flow(scan_in_buffer)] ${name}buffer]
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $buffered_net
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    $inst setLocation [expr {max([$pin xMin], 0)}] [expr {max([$pin yMin], 0)}]
+    $inst setPlacementStatus PLACED
+    incr buffered
+}
+global_connect
+puts "scan input buffers: $buffered added"
 
 # REPAIR
 estimate_parasitics -placement

@@ -164,6 +164,54 @@ lassign $flow(pin_layers) horizontal vertical
 place_pin -pin_name $flow(clock_port) -layer $vertical -location [list $middle $die_bottom] -force_to_die_boundary
 place_pins -hor_layers $horizontal -ver_layers $vertical -min_distance 2 -min_distance_in_tracks
 
+# PIN PLAN
+# From release 1.3 on, the pins stand where release 1.2's final DEF put them
+# (constraints/LEVEL/pins.tcl, written by scripts/pin_plan.py), so that ports,
+# shapes, order and outline stay, whatever order synthesis gives the bus
+# bits. The placer's pins above are replaced shape for shape.
+set pin_plan constraints/$level/pins.tcl
+if {[file exists $pin_plan]} {
+    set tech [[ord::get_db] getTech]
+    proc pin_outline {x0 y0 x1 y1} {
+        set die [[ord::get_db_block] getDieArea]
+        if {[list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] ne [list $x0 $y0 $x1 $y1]} {
+            fail "the pin plan's outline $x0 $y0 $x1 $y1 is not the die's"
+        }
+    }
+    proc pin_shape {name layer x0 y0 x1 y1 status} {
+        global tech planned
+        set bterm [[ord::get_db_block] findBTerm $name]
+        if {$bterm eq "NULL"} { fail "the pin plan names $name, which is no port" }
+        # A pin may not be set FIXED here, and place_pin writes its pin FIRM, which
+        # the DEF calls FIXED: such a pin (the clock's) must be where place_pin
+        # put it.
+        if {$status eq "FIXED"} {
+            set bpins [$bterm getBPins]
+            set box [expr {[llength $bpins] == 1 ? [lindex [[lindex $bpins 0] getBoxes] 0] : "NULL"}]
+            if {$box eq "NULL" || [[$box getTechLayer] getName] ne $layer || \
+                [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] ne [list $x0 $y0 $x1 $y1] || \
+                [[lindex $bpins 0] getPlacementStatus] ni {FIRM FIXED LOCKED}} {
+                fail "the fixed pin $name is not where the plan has it"
+            }
+            incr planned
+            return
+        }
+        foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [$tech findLayer $layer] $x0 $y0 $x1 $y1
+        $bpin setPlacementStatus $status
+        incr planned
+    }
+    set planned 0
+    source $pin_plan
+    set ports 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND}} { incr ports }
+    }
+    if {$planned != $ports} { fail "the pin plan places $planned pins of $ports ports" }
+    puts "pin plan: $planned pins from $pin_plan"
+}
+
 # SCAN SWAP
 source flow/scan_swap.tcl
 

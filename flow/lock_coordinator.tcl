@@ -98,6 +98,7 @@ set flow(density) 0.65
 set flow(overflow) 0.05
 set flow(port_buffer) BUFx4_ASAP7_75t_L
 set flow(held_inputs) {scan_en test_mode}
+set flow(scan_in_buffer) BUFx2_ASAP7_75t_L
 set flow(max_displacement) 120
 
 # SCAN
@@ -190,3 +191,22 @@ set flow(eco_hold_missed_only) 1
 
 # GDS
 set flow(block_gds) {build/lock_slice/lock_slice.gds}
+
+# SPARE CELLS
+# As in the slice, with at least fourteen islands at the top, in the
+# ingress and merge zones, clear of the slices, channels, corridor and strip.
+set flow(spare_prefix) eco_spare_
+set flow(spare_island) {
+    SDFHx1_ASAP7_75t_L 8 BUFx2_ASAP7_75t_L 7 BUFx4_ASAP7_75t_L 3 INVx1_ASAP7_75t_L 4 INVx2_ASAP7_75t_L 2
+    NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 2 AOI22x1_ASAP7_75t_L 1 OAI22x1_ASAP7_75t_L 1 AO21x1_ASAP7_75t_L 1
+    XOR2x1_ASAP7_75t_L 1
+}
+set flow(spare_islands) 14
+set flow(spare_rows) 4
+set flow(spare_bound) 36
+set flow(spare_clearance) 1.0
+set flow(spare_free_layers) {M3}
+
+# LOCKUP LATCHES
+# A latch on each scan link between two leaf nets (flow/scan_latches.tcl).
+set flow(lockup_latch) DLLx1_ASAP7_75t_L

@@ -74,6 +74,7 @@ set flow(density) 0.62
 set flow(overflow) 0.1
 set flow(port_buffer) BUFx4_ASAP7_75t_L
 set flow(held_inputs) {scan_en test_mode}
+set flow(scan_in_buffer) BUFx2_ASAP7_75t_L
 set flow(max_displacement) 20
 
 # SCAN
@@ -95,3 +96,24 @@ set flow(setup_margin) 10
 # Hold inside the slice reads a few picoseconds worse in flat timing with the
 # top than alone, so the slice keeps that much in hand.
 set flow(hold_margin) 5
+
+# SPARE CELLS
+# The specification's Spare cells section derives these: islands of 32
+# cells in four rows, each row with its own tie-low cell, at least four
+# islands in the slice and every register within 36 um of an island's
+# centre; M3 is kept free over each island.
+set flow(spare_prefix) eco_spare_
+set flow(spare_island) {
+    SDFHx1_ASAP7_75t_L 8 BUFx2_ASAP7_75t_L 7 BUFx4_ASAP7_75t_L 3 INVx1_ASAP7_75t_L 4 INVx2_ASAP7_75t_L 2
+    NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 2 AOI22x1_ASAP7_75t_L 1 OAI22x1_ASAP7_75t_L 1 AO21x1_ASAP7_75t_L 1
+    XOR2x1_ASAP7_75t_L 1
+}
+set flow(spare_islands) 4
+set flow(spare_rows) 4
+set flow(spare_bound) 36
+set flow(spare_clearance) 1.0
+set flow(spare_free_layers) {M3}
+
+# LOCKUP LATCHES
+# A latch on each scan link between two leaf nets (flow/scan_latches.tcl).
+set flow(lockup_latch) DLLx1_ASAP7_75t_L

@@ -1,0 +1,399 @@
+source flow/setup.tcl
+read_views
+read_db $build/4_gplace.odb
+read_constraints
+
+# SPARE CELLS
+# Islands of spare cells for metal-only changes, as the specification's
+# Spare cells section plans them: flow(spare_island) gives the cells of one
+# island, flow(spare_islands) how many islands a level has at least, and
+# flow(spare_bound) the distance within which every register of the level
+# must find an island. The islands stand where the placed logic is dense,
+# clear of macro halos and, at the top, of the slices, their channels, the
+# corridor and the strip above them.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} { expr {$value / double($::dbu)} }
+proc dbu {value} { expr {round($value * $::dbu)} }
+set prefix $flow(spare_prefix)
+foreach inst [$block getInsts] {
+    if {[string match $prefix* [$inst getName]]} { fail "[$inst getName] already carries the spare prefix" }
+}
+
+# KEEP-OUTS
+# Boxes in microns that no island may touch: every macro and block with its
+# halo and the island clearance, the span of the slices from the first's west
+# edge to the last's east edge over the whole core height, and the regions.
+set core [$block getCoreArea]
+set core_box [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
+lassign $flow(macro_halo) halo_x halo_y
+set clear $flow(spare_clearance)
+set keepouts {}
+set blocks_left Inf
+set blocks_right -Inf
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    set box [$inst getBBox]
+    lappend keepouts [list [expr {[um [$box xMin]] - $halo_x - $clear}] [expr {[um [$box yMin]] - $halo_y - $clear}] \
+        [expr {[um [$box xMax]] + $halo_x + $clear}] [expr {[um [$box yMax]] + $halo_y + $clear}]]
+    if {[info exists flow(block_master)] && [$master getName] eq $flow(block_master)} {
+        set blocks_left [expr {min($blocks_left, [um [$box xMin]])}]
+        set blocks_right [expr {max($blocks_right, [um [$box xMax]])}]
+    }
+}
+if {$blocks_left < $blocks_right} {
+    lappend keepouts [list [expr {$blocks_left - $clear}] [lindex $core_box 1] [expr {$blocks_right + $clear}] [lindex $core_box 3]]
+}
+if {[info exists flow(regions)]} {
+    foreach {name patterns box} $flow(regions) {
+        lassign $box x0 y0 x1 y1
+        lappend keepouts [list [expr {$x0 - $clear}] [expr {$y0 - $clear}] [expr {$x1 + $clear}] [expr {$y1 + $clear}]]
+    }
+}
+proc kept_out {x0 y0 x1 y1} {
+    foreach box $::keepouts {
+        lassign $box a b c d
+        if {$x0 < $c && $a < $x1 && $y0 < $d && $b < $y1} { return 1 }
+    }
+    lassign $::core_box a b c d
+    expr {$x0 < $a + $::clear || $y0 < $b + $::clear || $x1 > $c - $::clear || $y1 > $d - $::clear}
+}
+
+# PLACED LOGIC
+# Standard cells with their centre and area, and the registers among them,
+# as global placement left them. Cells inside a keep-out do not count.
+set points {}
+set registers {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst isFixed] || [$master getType] ne "CORE"} continue
+    set box [$inst getBBox]
+    set x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}]
+    set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2}]
+    if {[kept_out $x $y $x $y]} continue
+    lappend points [list $x $y [expr {[um [$master getWidth]] * [um [$master getHeight]]}]]
+    if {[$master isSequential]} { lappend registers [list $x $y] }
+}
+if {![llength $points]} { fail "no placed logic outside the keep-outs" }
+puts "spares: [llength $points] cells, [llength $registers] registers outside the keep-outs"
+
+# CENTRES
+# Weighted k-means over the cells' area puts the islands where the logic is
+# dense. The start is the cells in order of x and y, cut in equal area.
+set points [lsort -real -index 0 [lsort -real -index 1 $points]]
+set total 0.0
+foreach point $points { set total [expr {$total + [lindex $point 2]}] }
+set count $flow(spare_islands)
+set centres {}
+set sum 0.0
+set next 0
+foreach point $points {
+    set sum [expr {$sum + [lindex $point 2]}]
+    if {$next < $count && $sum >= ($next + 0.5) * $total / $count} {
+        lappend centres [lrange $point 0 1]
+        incr next
+    }
+}
+for {set round 0} {$round < 40} {incr round} {
+    for {set k 0} {$k < $count} {incr k} { set sx($k) 0.0; set sy($k) 0.0; set sw($k) 0.0 }
+    foreach point $points {
+        lassign $point x y w
+        set best 0
+        set best_d Inf
+        set k 0
+        foreach centre $centres {
+            lassign $centre cx cy
+            set d [expr {($x - $cx) * ($x - $cx) + ($y - $cy) * ($y - $cy)}]
+            if {$d < $best_d} { set best_d $d; set best $k }
+            incr k
+        }
+        set sx($best) [expr {$sx($best) + $w * $x}]
+        set sy($best) [expr {$sy($best) + $w * $y}]
+        set sw($best) [expr {$sw($best) + $w}]
+    }
+    set moved 0.0
+    set new {}
+    for {set k 0} {$k < $count} {incr k} {
+        lassign [lindex $centres $k] cx cy
+        if {$sw($k) > 0} { set cx [expr {$sx($k) / $sw($k)}]; set cy [expr {$sy($k) / $sw($k)}] }
+        set moved [expr {max($moved, abs($cx - [lindex $centres $k 0]) + abs($cy - [lindex $centres $k 1]))}]
+        lappend new [list $cx $cy]
+    }
+    set centres $new
+    if {$moved < 0.1} break
+}
+puts "spares: k-means settled after [expr {$round + 1}] rounds"
+
+# COVER
+# Every register must lie within the bound of an island's centre. Where one
+# does not, an island is added at the middle of the registers left uncovered
+# within the bound of the first of them, until none is left. The cover is
+# taken 2 um inside the bound, for the island's own extent.
+set reach [expr {$flow(spare_bound) - 2.0}]
+proc nearest {x y} {
+    set best Inf
+    foreach centre $::centres {
+        lassign $centre cx cy
+        set best [expr {min($best, abs($x - $cx) + abs($y - $cy))}]
+    }
+    return $best
+}
+for {set added 0} {$added < 100} {incr added} {
+    set open {}
+    foreach register $registers {
+        if {[nearest {*}$register] > $reach} { lappend open $register }
+    }
+    if {![llength $open]} break
+    lassign [lindex $open 0] x0 y0
+    set mx 0.0; set my 0.0; set n 0
+    foreach register $open {
+        lassign $register x y
+        if {abs($x - $x0) + abs($y - $y0) <= $reach} { set mx [expr {$mx + $x}]; set my [expr {$my + $y}]; incr n }
+    }
+    lappend centres [list [expr {$mx / $n}] [expr {$my / $n}]]
+}
+if {$added >= 100} { fail "registers left without an island after 100 islands added" }
+puts "spares: [llength $centres] islands, $added added for the cover"
+
+# ISLAND LAYOUT
+# One island is flow(spare_rows) rows of cells, each row a tie-low cell and
+# then its share of the island's cells, flops first, abutted west to east and
+# stepping over any fixed cell. The island's box is rounded to sites and rows.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set tie [$db findMaster [lindex $kit(tie_low) 0]]
+set tie_pin [lindex $kit(tie_low) 1]
+set cells {}
+foreach {name number} $flow(spare_island) {
+    set master [$db findMaster $name]
+    if {$master eq "NULL"} { fail "spare cell $name is not in the libraries" }
+    for {set i 0} {$i < $number} {incr i} { lappend cells $master }
+}
+set rows $flow(spare_rows)
+set width 0
+foreach master $cells { incr width [$master getWidth] }
+set row_width [expr {int(ceil(double($width) / $rows / $site_width)) * $site_width + [$tie getWidth] + 4 * $site_width}]
+puts [format "spares: island of %d cells in %d rows, %.3f x %.3f um" [llength $cells] $rows [um $row_width] [um [expr {$rows * $row_height}]]]
+
+# Fixed cells, by row, that an island row steps over; islands placed join it.
+set row_list [lsort -integer -index 0 [lmap row [$block getRows] { list [[$row getBBox] yMin] $row }]]
+foreach inst [$block getInsts] {
+    if {![$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend fixed([$box yMin]) [list [$box xMin] [$box xMax]]
+}
+proc blocked {y x0 x1} {
+    if {![info exists ::fixed($y)]} { return "" }
+    foreach span $::fixed($y) {
+        lassign $span a b
+        if {$x0 < $b && $a < $x1} { return $b }
+    }
+    return ""
+}
+
+# The rows of one island: flow(spare_rows) rows in a run, centred on y, each
+# of which spans x0 to x1.
+proc island_rows {x0 x1 y} {
+    set candidates {}
+    foreach item $::row_list {
+        lassign $item ry row
+        set box [$row getBBox]
+        if {[$box xMin] <= $x0 && [$box xMax] >= $x1} { lappend candidates [list $ry $row] }
+    }
+    set best ""
+    set best_d Inf
+    for {set i 0} {$i + $::rows <= [llength $candidates]} {incr i} {
+        set run [lrange $candidates $i [expr {$i + $::rows - 1}]]
+        set first [lindex $run 0 0]
+        set last [lindex $run end 0]
+        if {$last - $first != ($::rows - 1) * $::row_height} continue
+        set d [expr {abs(($first + $last + $::row_height) / 2.0 - $y)}]
+        if {$d < $best_d} { set best_d $d; set best $run }
+    }
+    return $best
+}
+
+set islands {}
+set index 0
+foreach centre $centres {
+    lassign $centre cx cy
+    # Moved out of the keep-outs along x, then y, by whole steps.
+    set half_w [expr {[um $row_width] / 2.0 + 1.0}]
+    set half_h [expr {[um [expr {$rows * $row_height}]] / 2.0}]
+    set placed 0
+    foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 8 -8 10 -10 12 -12 15 -15 20 -20 25 -25 30 -30} {
+        foreach {dx dy} [list $step 0 0 $step] {
+            set x [expr {$cx + $dx}]
+            set y [expr {$cy + $dy}]
+            if {[kept_out [expr {$x - $half_w}] [expr {$y - $half_h}] [expr {$x + $half_w}] [expr {$y + $half_h}]]} continue
+            set x0 [expr {int(round(($x - $half_w + 1.0) * $dbu / $site_width)) * $site_width}]
+            set run [island_rows $x0 [expr {$x0 + $row_width + 12 * $site_width}] [dbu $y]]
+            if {$run eq ""} continue
+            set clash 0
+            foreach item $run {
+                if {[info exists island_span([lindex $item 0])]} {
+                    foreach span $island_span([lindex $item 0]) {
+                        lassign $span a b
+                        if {$x0 - 40 * $site_width < $b && $a < $x0 + $row_width + 40 * $site_width} { set clash 1 }
+                    }
+                }
+            }
+            if {$clash} continue
+            set placed 1
+            break
+        }
+        if {$placed} break
+    }
+    if {!$placed} { fail [format "no room for an island near (%.1f, %.1f)" $cx $cy] }
+
+    # Cells, flops first, dealt to the rows in turn.
+    set per_row {}
+    for {set r 0} {$r < $rows} {incr r} { lappend per_row {} }
+    set k 0
+    foreach master $cells {
+        set r [expr {$k % $rows}]
+        lset per_row $r [concat [lindex $per_row $r] [list $master]]
+        incr k
+    }
+    set members {}
+    set r 0
+    set x_max 0
+    foreach item $run {
+        lassign $item ry row
+        set orient [$row getOrient]
+        set x $x0
+        set tie_inst [odb::dbInst_create $block $tie ${prefix}${index}_tie$r]
+        set tie_net [odb::dbNet_create $block ${prefix}${index}_low$r]
+        [$tie_inst findITerm $tie_pin] connect $tie_net
+        set row_cells [concat [list $tie] [lindex $per_row $r]]
+        set c 0
+        foreach master $row_cells {
+            if {$c == 0} {
+                set inst $tie_inst
+            } else {
+                set inst [odb::dbInst_create $block $master ${prefix}${index}_[format %02d [llength $members]]]
+                lappend members $inst
+            }
+            while {[set past [blocked $ry $x [expr {$x + [$master getWidth]}]]] ne ""} {
+                set x [expr {int(ceil(double($past) / $site_width)) * $site_width}]
+            }
+            $inst setOrient $orient
+            $inst setLocation $x $ry
+            $inst setPlacementStatus FIRM
+            lappend fixed($ry) [list $x [expr {$x + [$master getWidth]}]]
+            set x [expr {$x + [$master getWidth]}]
+            # Inputs of gates and the data input of flops are tied low.
+            if {$c > 0} {
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getSigType] in {POWER GROUND CLOCK}} continue
+                    set pin [[$iterm getMTerm] getName]
+                    if {[$master isSequential] && $pin ne "D"} continue
+                    $iterm connect $tie_net
+                }
+            }
+            incr c
+        }
+        lappend island_span($ry) [list $x0 $x]
+        set x_max [expr {max($x_max, $x)}]
+        incr r
+    }
+    set y0 [lindex $run 0 0]
+    set y1 [expr {[lindex $run end 0] + $row_height}]
+    lappend islands [list $index $x0 $y0 $x_max $y1 $members]
+    incr index
+}
+
+# ACCESS
+# M3 carries the vertical wires down to M2 and M1, where ASAP7's pins are
+# reached. Kept free over each island, it leaves a later change a way down to
+# every spare pin without moving a neighbour's wire; the island's own tie,
+# clock and scan nets leave it on M2 and M1. M2 stays open over the island.
+set tech [$db getTech]
+foreach island $islands {
+    lassign $island index x0 y0 x1 y1
+    foreach name $flow(spare_free_layers) {
+        set layer [$tech findLayer $name]
+        if {$layer eq "NULL"} { fail "no layer $name" }
+        odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1
+    }
+}
+
+# SCAN AND CLOCK
+# Spare flops are clocked from the clock port's net, so the tree builder takes
+# them as sinks, and their scan enable is the chains' own. Each island's flops
+# go, in a run from west to east, into the link ahead of the nearest flop of a
+# chain of that clock, which keeps each chain's inversion, since the number
+# spliced into a chain is even.
+set clock_net [[$block findBTerm $flow(clock_port)] getNet]
+set scan_enable [[$block findBTerm scan_en] getNet]
+set chain_flops {}
+foreach inst [$block getInsts] {
+    if {[string match $prefix* [$inst getName]]} continue
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set si [[$inst findITerm SI] getNet]
+    if {$si eq "NULL"} continue
+    lappend chain_flops $inst
+}
+set spliced 0
+foreach island $islands {
+    lassign $island index x0 y0 x1 y1 members
+    set island_flops {}
+    foreach inst $members {
+        if {[[$inst getMaster] isSequential]} { lappend island_flops [list [[$inst getBBox] xMin] [[$inst getBBox] yMin] $inst] }
+    }
+    if {[llength $island_flops] % 2} { fail "island $index has an odd number of flops" }
+    set island_flops [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $island_flops]] { lindex $item 2 }]
+    set mx [expr {($x0 + $x1) / 2}]
+    set my [expr {($y0 + $y1) / 2}]
+    set best ""
+    set best_d Inf
+    foreach inst $chain_flops {
+        set box [$inst getBBox]
+        set d [expr {abs([$box xMin] - $mx) + abs([$box yMin] - $my)}]
+        if {$d < $best_d} { set best_d $d; set best $inst }
+    }
+    if {$best eq ""} { fail "no chain flop to splice island $index into" }
+    set link [[$best findITerm SI] getNet]
+    set previous $link
+    set n 0
+    foreach inst $island_flops {
+        [$inst findITerm CLK] connect $clock_net
+        [$inst findITerm SE] connect $scan_enable
+        [$inst findITerm SI] connect $previous
+        set previous [odb::dbNet_create $block ${prefix}${index}_link$n]
+        [$inst findITerm QN] connect $previous
+        incr n
+        incr spliced
+    }
+    [$best findITerm SI] disconnect
+    [$best findITerm SI] connect $previous
+    puts [format "island %d: %d cells at (%.2f, %.2f)-(%.2f, %.2f), %d flops ahead of %s" $index [llength $members] \
+        [um $x0] [um $y0] [um $x1] [um $y1] [llength $island_flops] [$best getName]]
+}
+
+# DON'T TOUCH
+# Every spare is kept from repair and resizing. The clock tree stage frees
+# the flops for the tree builder, which stops at a sink under dont_touch, and
+# keeps them again once the tree stands.
+foreach inst [$block getInsts] {
+    if {[string match $prefix* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+foreach net [$block getNets] {
+    if {[string match ${prefix}*_low* [$net getName]]} { $net setDoNotTouch 1 }
+}
+global_connect
+
+# PLAN
+# One line an island: index, box in microns and its cells, for the
+# floorplan check and the hand-off's spare list.
+set out [open $build/4_spares.islands.txt w]
+foreach island $islands {
+    lassign $island index x0 y0 x1 y1 members
+    puts $out [format "%d %.3f %.3f %.3f %.3f %s" $index [um $x0] [um $y0] [um $x1] [um $y1] [join [lmap i $members { $i getName }] ,]]
+}
+close $out
+puts "spares: [llength $islands] islands, [expr {[llength $islands] * [llength $cells]}] spare cells, $spliced flops spliced"
+
+save_stage 4_spares
