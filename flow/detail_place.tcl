@@ -28,7 +28,7 @@ foreach bterm [$block getBTerms] {
     if {![string match scan_in* [$bterm getName]]} continue
     set net [$bterm getNet]
     set loads [$net getITerms]
-    if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} continue
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
     set name [regsub -all {\W} [$bterm getName] _]
     set buffered_net [odb::dbNet_create $block ${name}buffered]
     foreach iterm $loads {

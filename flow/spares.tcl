@@ -322,20 +322,46 @@ foreach island $islands {
 
 # SCAN AND CLOCK
 # Spare flops are clocked from the clock port's net, so the tree builder takes
-# them as sinks, and their scan enable is the chains' own. Each island's flops
-# go, in a run from west to east, into the link ahead of the nearest flop of a
-# chain of that clock, which keeps each chain's inversion, since the number
-# spliced into a chain is even.
+# them as sinks, and their scan enable is the chains' own. They go into the
+# chains of that clock in pairs, each pair into the chain that is shortest at
+# the time, ahead of that chain's flop nearest the island. The chains then
+# stay within two flops of each other, and each keeps its inversion, since
+# every chain takes an even number.
 set clock_net [[$block findBTerm $flow(clock_port)] getNet]
 set scan_enable [[$block findBTerm scan_en] getNet]
-set chain_flops {}
-foreach inst [$block getInsts] {
-    if {[string match $prefix* [$inst getName]]} continue
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    set si [[$inst findITerm SI] getNet]
-    if {$si eq "NULL"} continue
-    lappend chain_flops $inst
+set k 0
+foreach {clock number} $flow(scan_clock_chains) {
+    for {set i 0} {$i < $number} {incr i; incr k} {
+        if {$clock eq $flow(clock_port)} { set chain_flops($k) {} }
+    }
 }
+proc chain_walk {k} {
+    set block [ord::get_db_block]
+    set net [[$block findBTerm "scan_in\[$k\]"] getNet]
+    set flops {}
+    while {$net ne "NULL" && [llength $flops] < 100000} {
+        set next "NULL"
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "SI" && [string match SDFH* [[$inst getMaster] getName]]} {
+                lappend flops $inst
+                set next [[$inst findITerm QN] getNet]
+            } elseif {[[$inst getMaster] isBlock] && $pin eq "scan_in\[$k\]"} {
+                set next [[$inst findITerm "scan_out\[$k\]"] getNet]
+            }
+        }
+        set net $next
+    }
+    return $flops
+}
+foreach k [array names chain_flops] {
+    set chain_flops($k) [chain_walk $k]
+    if {![llength $chain_flops($k)]} { fail "chain $k has no flop of this level" }
+}
+set chains [lsort -integer [array names chain_flops]]
+foreach k $chains { set length($k) [llength $chain_flops($k)] }
 set spliced 0
 foreach island $islands {
     lassign $island index x0 y0 x1 y1 members
@@ -347,31 +373,39 @@ foreach island $islands {
     set island_flops [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $island_flops]] { lindex $item 2 }]
     set mx [expr {($x0 + $x1) / 2}]
     set my [expr {($y0 + $y1) / 2}]
-    set best ""
-    set best_d Inf
-    foreach inst $chain_flops {
-        set box [$inst getBBox]
-        set d [expr {abs([$box xMin] - $mx) + abs([$box yMin] - $my)}]
-        if {$d < $best_d} { set best_d $d; set best $inst }
+    set taken {}
+    foreach {first second} $island_flops {
+        set shortest [tcl::mathfunc::min {*}[lmap k $chains { set length($k) }]]
+        set best ""
+        set best_d Inf
+        foreach k $chains {
+            if {$length($k) != $shortest} continue
+            foreach inst $chain_flops($k) {
+                set box [$inst getBBox]
+                set d [expr {abs([$box xMin] - $mx) + abs([$box yMin] - $my)}]
+                if {$d < $best_d} { set best_d $d; set best [list $k $inst] }
+            }
+        }
+        if {$best eq ""} { fail "no chain flop to splice island $index into" }
+        lassign $best k ahead
+        set previous [[$ahead findITerm SI] getNet]
+        foreach inst [list $first $second] {
+            [$inst findITerm CLK] connect $clock_net
+            [$inst findITerm SE] connect $scan_enable
+            [$inst findITerm SI] connect $previous
+            set previous [odb::dbNet_create $block scan_link_${k}_[regsub -all {\W} [$inst getName] _]]
+            [$inst findITerm QN] connect $previous
+            incr spliced
+        }
+        [$ahead findITerm SI] disconnect
+        [$ahead findITerm SI] connect $previous
+        incr length($k) 2
+        lappend taken $k
     }
-    if {$best eq ""} { fail "no chain flop to splice island $index into" }
-    set link [[$best findITerm SI] getNet]
-    set previous $link
-    set n 0
-    foreach inst $island_flops {
-        [$inst findITerm CLK] connect $clock_net
-        [$inst findITerm SE] connect $scan_enable
-        [$inst findITerm SI] connect $previous
-        set previous [odb::dbNet_create $block ${prefix}${index}_link$n]
-        [$inst findITerm QN] connect $previous
-        incr n
-        incr spliced
-    }
-    [$best findITerm SI] disconnect
-    [$best findITerm SI] connect $previous
-    puts [format "island %d: %d cells at (%.2f, %.2f)-(%.2f, %.2f), %d flops ahead of %s" $index [llength $members] \
-        [um $x0] [um $y0] [um $x1] [um $y1] [llength $island_flops] [$best getName]]
+    puts [format "island %d: %d cells at (%.2f, %.2f)-(%.2f, %.2f), flops in pairs into chains %s" $index [llength $members] \
+        [um $x0] [um $y0] [um $x1] [um $y1] [join $taken {, }]]
 }
+puts "spares: chains of $flow(clock_port) now [join [lmap k $chains { set length($k) }] {, }] flops long at this level"
 
 # DON'T TOUCH
 # Every spare is kept from repair and resizing. The clock tree stage frees
