@@ -21,14 +21,26 @@ foreach port $flow(held_inputs) {
 # the scan inputs, which go straight to the first slice's pins, and without a
 # buffer the shift-mode views put up to 14 fF of wire at the pin as one load,
 # 9.9 ps off flat timing at scan_in[3] on release 1.1's top; release 1.2's
-# ECO added these buffers by hand.
+# ECO added these buffers by hand. Placement's repair had put inverters on
+# those nets 28 to 54 um from the pins, so a load that is not a buffer within
+# 5 um of the pin gets one ahead of it. The buffer and the port's net are
+# kept from repair.
 set block [ord::get_db_block]
 set buffered 0
 foreach bterm [$block getBTerms] {
     if {![string match scan_in* [$bterm getName]]} continue
     set net [$bterm getNet]
     set loads [$net getITerms]
-    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    if {[llength $loads] == 1} {
+        set load [[lindex $loads 0] getInst]
+        lassign [$load getLocation] x y
+        if {[string match BUF* [[$load getMaster] getName]] && abs($x - [$pin xMin]) + abs($y - [$pin yMin]) <= 5 * [$block getDbUnitsPerMicron]} {
+            $load setDoNotTouch 1
+            $net setDoNotTouch 1
+            continue
+        }
+    }
     set name [regsub -all {\W} [$bterm getName] _]
     set buffered_net [odb::dbNet_create $block ${name}buffered]
     foreach iterm $loads {
@@ -38,9 +50,10 @@ foreach bterm [$block getBTerms] {
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $flow(scan_in_buffer)] ${name}buffer]
     [$inst findITerm A] connect $net
     [$inst findITerm Y] connect $buffered_net
-    set pin [[lindex [$bterm getBPins] 0] getBBox]
     $inst setLocation [expr {max([$pin xMin], 0)}] [expr {max([$pin yMin], 0)}]
     $inst setPlacementStatus PLACED
+    $inst setDoNotTouch 1
+    $net setDoNotTouch 1
     incr buffered
 }
 global_connect

@@ -115,5 +115,9 @@ set flow(spare_clearance) 1.0
 set flow(spare_free_layers) {M3}
 
 # LOCKUP LATCHES
-# A latch on each scan link between two leaf nets (flow/scan_latches.tcl).
-set flow(lockup_latch) DLLx1_ASAP7_75t_L
+# None. At the tree stage of the first build of release 1.3, without latches
+# hold repair added 87 buffers. A latch on each of the 686 links between leaf
+# nets (150 um2, 1.9 points of utilization) left 71, and a latch on the 11
+# such links under the hold margin left 97, since the latches' own inputs
+# then needed padding.
+set flow(lockup_latch) {}

@@ -1,12 +1,15 @@
 # LOCKUP LATCHES
-# After the chains are regrouped by leaf, each scan link whose two flops sit
-# on different leaf nets gets a lockup latch: flow(lockup_latch), transparent
-# while its clock is low, clocked from the launching flop's leaf and placed
-# beside it. The capturing flop then sees the bit half a period after the
-# launching edge, so clock skew between the leaves costs no hold buffer; the
-# latch itself closes on the launching leaf's own edge. A latch passes its
-# input unchanged, so a chain's inversion stays that of its flops.
+# After the chains are regrouped by leaf, a scan link whose two flops sit on
+# different leaf nets, and whose hold slack is under the hold margin, gets a
+# lockup latch: flow(lockup_latch), transparent while its clock is low,
+# clocked from the launching flop's leaf and placed beside it. The capturing
+# flop then sees the bit half a period after the launching edge, so the skew
+# between the leaves costs no hold buffer; the latch itself closes on the
+# launching leaf's own edge. Links that meet hold keep no latch, since a
+# latch there would remove no buffer. A latch passes its input unchanged, so
+# a chain's inversion stays that of its flops.
 set block [ord::get_db_block]
+estimate_parasitics -placement
 set latch [[ord::get_db] findMaster $flow(lockup_latch)]
 if {$latch eq "NULL"} { fail "no cell $flow(lockup_latch)" }
 
@@ -21,6 +24,7 @@ proc scan_driver {iterm} {
 
 set latches 0
 set same 0
+set met 0
 set links 0
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
@@ -33,6 +37,7 @@ foreach inst [$block getInsts] {
     set launch [[$source findITerm CLK] getNet]
     set capture [[$inst findITerm CLK] getNet]
     if {$launch eq $capture} { incr same; continue }
+    if {[get_property [get_pins [$inst getName]/SI] slack_min] >= $flow(hold_margin)} { incr met; continue }
     set name lockup_[regsub -all {\W} [$inst getName] _]
     set cell [odb::dbInst_create $block $latch $name]
     set net [odb::dbNet_create $block ${name}_q]
@@ -48,4 +53,4 @@ foreach inst [$block getInsts] {
     incr latches
 }
 global_connect
-puts "lockup latches: $latches on $links links between flops, $same links on one leaf"
+puts "lockup latches: $latches on $links links between flops, $same links on one leaf, $met between leaves that met hold"

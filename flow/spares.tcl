@@ -335,12 +335,16 @@ foreach {clock number} $flow(scan_clock_chains) {
         if {$clock eq $flow(clock_port)} { set chain_flops($k) {} }
     }
 }
+# A chain from its scan input: through the slices' scan pins at the top, and
+# through a buffer or inverter that placement's repair put on a net that
+# carries no scan input itself.
 proc chain_walk {k} {
     set block [ord::get_db_block]
     set net [[$block findBTerm "scan_in\[$k\]"] getNet]
     set flops {}
     while {$net ne "NULL" && [llength $flops] < 100000} {
         set next "NULL"
+        set through {}
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} continue
             set inst [$iterm getInst]
@@ -350,8 +354,11 @@ proc chain_walk {k} {
                 set next [[$inst findITerm QN] getNet]
             } elseif {[[$inst getMaster] isBlock] && $pin eq "scan_in\[$k\]"} {
                 set next [[$inst findITerm "scan_out\[$k\]"] getNet]
+            } elseif {$pin eq "A" && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+                lappend through [[$inst findITerm Y] getNet]
             }
         }
+        if {$next eq "NULL" && [llength $through] == 1} { set next [lindex $through 0] }
         set net $next
     }
     return $flops
