@@ -26,6 +26,7 @@ set target(lock_coordinator,pins) {
 }
 set target(lock_coordinator,sram_pins) centre
 set target(lock_coordinator,channel) 12.0
+set target(lock_coordinator,spare_capacity) {u_ingress.u_context_alloc.* 24}   ;# revision 2's change, in flops
 set target(halo) 0.5
 
 set failures 0
@@ -344,6 +345,9 @@ if {[llength $core_lengths]} {
     set shortest [tcl::mathfunc::min {*}$core_lengths]
     result chain_balance [expr {$longest - $shortest <= 2}] "core chains of $shortest to $longest flops"
 }
+
+# SPARE CELLS
+source scripts/check_spares.tcl
 
 puts [format "FLOORPLAN CHECK %s: %d checks, %d failed, %s %s" [expr {$failures ? "FAIL" : "PASS"}] $checks $failures $level $stage]
 exit [expr {$failures ? 1 : 0}]
