@@ -27,6 +27,7 @@ set target(lock_coordinator,pins) {
 set target(lock_coordinator,sram_pins) centre
 set target(lock_coordinator,channel) 12.0
 set target(lock_coordinator,spare_capacity) {u_ingress.u_context_alloc.* 24}   ;# revision 2's change, in flops
+set target(scan_in_reach) 10.0
 set target(halo) 0.5
 
 set failures 0
@@ -348,6 +349,33 @@ if {[llength $core_lengths]} {
 
 # SPARE CELLS
 source scripts/check_spares.tcl
+
+# SCAN INPUT BUFFERS
+# Each scan input drives one buffer and nothing else, standing near its pin.
+set scan_inputs 0
+set faults {}
+set farthest 0
+set farthest_name ""
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![string match scan_in* $name]} continue
+    incr scan_inputs
+    set net [$bterm getNet]
+    set loads [expr {$net eq "NULL" ? {} : [$net getITerms]}]
+    if {[llength $loads] != 1} { lappend faults "$name has [llength $loads] loads"; continue }
+    set inst [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} { lappend faults "$name drives [[$inst getMaster] getName] [$inst getName]"; continue }
+    set pins [$bterm getBPins]
+    if {![llength $pins]} { lappend faults "$name has no pin shape"; continue }
+    set pin [[lindex $pins 0] getBBox]
+    set cell [$inst getBBox]
+    set distance [um [expr {abs(([$pin xMin] + [$pin xMax] - [$cell xMin] - [$cell xMax]) / 2.0) + abs(([$pin yMin] + [$pin yMax] - [$cell yMin] - [$cell yMax]) / 2.0)}]]
+    if {$distance > $target(scan_in_reach)} { lappend faults [format "%s buffer %s %.2f um from its pin" $name [$inst getName] $distance] }
+    if {$distance > $farthest} { set farthest $distance; set farthest_name $name }
+}
+set text [format "%d scan inputs, each into one buffer, farthest %.2f um from its pin at %s, at most %.0f" $scan_inputs $farthest $farthest_name $target(scan_in_reach)]
+if {[llength $faults]} { set text [join $faults {; }] }
+result scan_in_buffers [expr {$scan_inputs > 0 && ![llength $faults]}] $text
 
 puts [format "FLOORPLAN CHECK %s: %d checks, %d failed, %s %s" [expr {$failures ? "FAIL" : "PASS"}] $checks $failures $level $stage]
 exit [expr {$failures ? 1 : 0}]
