@@ -23,7 +23,7 @@ VIEWS_lock_coordinator := build/lock_slice/lock_slice.lef $(foreach corner,slow 
 LATENCY_lock_slice :=
 LATENCY_lock_coordinator := $(foreach corner,slow typical fast,build/lock_slice/lock_slice_$(corner).latency)
 
-.PHONY: help kit flow check-floorplan check-floorplan-fails ci-flow FORCE
+.PHONY: help kit flow check-floorplan check-floorplan-fails check-spares-fails ci-flow FORCE
 FORCE:
 
 help:
@@ -44,7 +44,8 @@ help:
 	@echo "make feed-points-check            fail where those feed points are stale"
 	@echo "make scan-shift-LEVEL             chain walk and scan shift simulation of the routed level"
 	@echo "make signoff                      both levels to GDS, sign-off and the project's own checks"
-	@echo "make check-floorplan              floorplan and scan targets on both placed levels"
+	@echo "make check-floorplan              floorplan, spare and scan targets on both placed levels"
+	@echo "make check-spares-fails           the spare and scan input checks on a damaged slice, each of which must fail"
 	@echo "make kit-check, kit-check-fails   the kit set-up against the installed platform, and its failing cases"
 	@echo "make instances                    synthesized cells, flops and placed instances of each level and the block"
 	@echo "make handoff                      hand-off views of both levels in build/handoff, manifest in handoff/"
@@ -221,6 +222,15 @@ check-floorplan-fails: build/lock_slice/5_dplace.odb
 	    grep -q "^CHECK $$name.*: FAIL" build/lock_slice/check_faults.log || { echo "fault not found: $$name"; exit 1; }; \
 	done
 	@echo "floorplan check: every fault of tests/cases/floorplan_faults.tcl was found"
+
+# The same on spare islands and scan input buffers damaged, with the faults
+# of tests/cases/spare_faults.tcl.
+check-spares-fails: build/lock_slice/5_dplace.odb
+	! $(call check_floorplan,lock_slice,5_dplace,tests/cases/spare_faults.tcl) > build/lock_slice/check_spare_faults.log 2>&1
+	for name in spare_islands "spare_mix:1" "spare_mix:3" "spare_mix:4" spare_free spare_spacing spare_capacity spare_chains scan_in_buffers; do \
+	    grep -q "^CHECK $$name: FAIL" build/lock_slice/check_spare_faults.log || { echo "fault not found: $$name"; exit 1; }; \
+	done
+	@echo "floorplan check: every fault of tests/cases/spare_faults.tcl was found"
 
 # PLANNED SIZE
 # Synthesized cells and flops, and the placed instances of each level and of
@@ -579,7 +589,7 @@ ci-flow:
 	time $(MAKE) early-lock_slice
 	time $(MAKE) views-lock_slice
 	time $(MAKE) early-lock_coordinator
-	time $(MAKE) check-floorplan-lock_slice check-floorplan-fails
+	time $(MAKE) check-floorplan-lock_slice check-floorplan-fails check-spares-fails
 
 .PHONY: equivalence-lock_slice equivalence-fails early-lock_slice early-lock_coordinator
 

@@ -1,0 +1,55 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc island {index} {
+    lmap inst [[ord::get_db_block] getInsts] { expr {[string match eco_spare_${index}_* [$inst getName]] ? $inst : [continue]} }
+}
+
+# Island 0 removed, with the nets it leaves without pins
+foreach inst [island 0] { odb::dbInst_destroy $inst }
+foreach net [$block getNets] {
+    if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} { odb::dbNet_destroy $net }
+}
+
+# A gate of island 1 with one input off its tie net
+foreach inst [island 1] {
+    if {[[$inst getMaster] isSequential] || [string match *_tie* [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} { $iterm disconnect; break }
+    }
+    break
+}
+
+# The M3 obstruction over island 2 removed
+set box [[lindex [island 2] 0] getBBox]
+foreach obstruction [$block getObstructions] {
+    set b [$obstruction getBBox]
+    if {[$b xMin] <= [$box xMin] && [$b xMax] >= [$box xMax] && [$b yMin] <= [$box yMin] && [$b yMax] >= [$box yMax]} {
+        odb::dbObstruction_destroy $obstruction
+    }
+}
+
+# A cell of island 3 moved 10 um east and left PLACED
+set inst [lindex [island 3] 0]
+lassign [$inst getLocation] x y
+$inst setPlacementStatus PLACED
+$inst setLocation [expr {$x + 10 * $dbu}] $y
+
+# Island 4 moved east to 0.5 um from an SRAM, inside the flow's halo but
+# outside the floorplan target's keep-out
+set x1 0
+foreach inst [island 4] { set x1 [expr {max($x1, [[$inst getBBox] xMax])}] }
+set shift [expr {[[[$block findInst u_row_store.u_row_ram2.u_macro] getBBox] xMin] - $dbu / 2 - $x1}]
+foreach inst [island 4] {
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$x + $shift}] $y
+    $inst setPlacementStatus FIRM
+}
+
+# The top's capacity target on the slice, where no register matches it
+set target(lock_slice,spare_capacity) $target(lock_coordinator,spare_capacity)
+
+# The buffer of scan_in[0] moved 20 um from its pin
+set buffer [[lindex [[[$block findBTerm "scan_in\[0\]"] getNet] getITerms] 0] getInst]
+lassign [$buffer getLocation] x y
+$buffer setLocation [expr {$x + 20 * $dbu}] $y
