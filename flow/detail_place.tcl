@@ -59,6 +59,17 @@ foreach bterm [$block getBTerms] {
 global_connect
 puts "scan input buffers: $buffered added"
 
+# Legalized once at their pins and then fixed, since improve_placement
+# pulled them 33 to 49 um toward the first slice's scan pins.
+if {$buffered} {
+    detailed_placement -max_displacement $flow(max_displacement)
+    foreach bterm [$block getBTerms] {
+        if {![string match scan_in* [$bterm getName]]} continue
+        set inst [$block findInst [regsub -all {\W} [$bterm getName] _]buffer]
+        if {$inst ne "NULL"} { $inst setPlacementStatus FIRM }
+    }
+}
+
 # REPAIR
 estimate_parasitics -placement
 repair_design -slew_margin $flow(slew_margin)

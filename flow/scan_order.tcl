@@ -18,7 +18,7 @@ set block [ord::get_db_block]
 proc scan_source {iterm} {
     set net [$iterm getNet]
     set inverted 0
-    for {set depth 0} {$depth < 16} {incr depth} {
+    for {set depth 0} {$depth < 32} {incr depth} {
         if {$net eq "NULL"} { return [list "" NULL] }
         set driver ""
         foreach other [$net getITerms] {
@@ -38,7 +38,7 @@ proc scan_source {iterm} {
         }
         set net [[$inst findITerm A] getNet]
     }
-    fail "scan input [[$iterm getInst] getName]/SI: more than 16 buffers ahead of it"
+    fail "scan input [[$iterm getInst] getName]/SI: more than 32 buffers ahead of it"
 }
 
 proc location {inst} {

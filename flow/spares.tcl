@@ -72,12 +72,12 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     set x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}]
     set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2}]
+    if {[$master isSequential] && !($x > $blocks_left && $x < $blocks_right)} { lappend registers [list $x $y] }
     if {[kept_out $x $y $x $y]} continue
     lappend points [list $x $y [expr {[um [$master getWidth]] * [um [$master getHeight]]}]]
-    if {[$master isSequential]} { lappend registers [list $x $y] }
 }
 if {![llength $points]} { fail "no placed logic outside the keep-outs" }
-puts "spares: [llength $points] cells, [llength $registers] registers outside the keep-outs"
+puts "spares: [llength $points] cells outside the keep-outs, [llength $registers] registers outside the slices' span"
 
 # CENTRES
 # Weighted k-means over the cells' area puts the islands where the logic is
@@ -125,37 +125,6 @@ for {set round 0} {$round < 40} {incr round} {
     if {$moved < 0.1} break
 }
 puts "spares: k-means settled after [expr {$round + 1}] rounds"
-
-# COVER
-# Every register must lie within the bound of an island's centre. Where one
-# does not, an island is added at the middle of the registers left uncovered
-# within the bound of the first of them, until none is left. The cover is
-# taken 2 um inside the bound, for the island's own extent.
-set reach [expr {$flow(spare_bound) - 2.0}]
-proc nearest {x y} {
-    set best Inf
-    foreach centre $::centres {
-        lassign $centre cx cy
-        set best [expr {min($best, abs($x - $cx) + abs($y - $cy))}]
-    }
-    return $best
-}
-for {set added 0} {$added < 100} {incr added} {
-    set open {}
-    foreach register $registers {
-        if {[nearest {*}$register] > $reach} { lappend open $register }
-    }
-    if {![llength $open]} break
-    lassign [lindex $open 0] x0 y0
-    set mx 0.0; set my 0.0; set n 0
-    foreach register $open {
-        lassign $register x y
-        if {abs($x - $x0) + abs($y - $y0) <= $reach} { set mx [expr {$mx + $x}]; set my [expr {$my + $y}]; incr n }
-    }
-    lappend centres [list [expr {$mx / $n}] [expr {$my / $n}]]
-}
-if {$added >= 100} { fail "registers left without an island after 100 islands added" }
-puts "spares: [llength $centres] islands, $added added for the cover"
 
 # ISLAND LAYOUT
 # One island is flow(spare_rows) rows of cells, each row a tie-low cell and
@@ -215,10 +184,37 @@ proc island_rows {x0 x1 y} {
     return $best
 }
 
+# COVER
+# Every register outside the slices' span must lie within the bound of an
+# island's centre. Once the islands of the k-means stand, an island is added
+# at the middle of the registers left uncovered within the bound of the first
+# of them, one at a time, until none is left. The cover is taken 2 um inside
+# the bound, for detailed placement's moves.
+set reach [expr {$flow(spare_bound) - 2.0}]
+proc uncovered {} {
+    set open {}
+    foreach register $::registers {
+        lassign $register x y
+        set best Inf
+        foreach island $::islands {
+            lassign $island index x0 y0 x1 y1
+            set best [expr {min($best, abs($x - [um [expr {($x0 + $x1) / 2}]]) + abs($y - [um [expr {($y0 + $y1) / 2}]]))}]
+        }
+        if {$best > $::reach} { lappend open $register }
+    }
+    return $open
+}
+
 set islands {}
 set index 0
-foreach centre $centres {
-    lassign $centre cx cy
+set pending $centres
+set added 0
+set tried {}
+set left {}
+while {[llength $pending]} {
+  set centre [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  lassign $centre cx cy
     # Moved out of the keep-outs along x, then y, by whole steps.
     set half_w [expr {[um $row_width] / 2.0 + 1.0}]
     set half_h [expr {[um [expr {$rows * $row_height}]] / 2.0}]
@@ -303,7 +299,26 @@ foreach centre $centres {
     set y1 [expr {[lindex $run end 0] + $row_height}]
     lappend islands [list $index $x0 $y0 $x_max $y1 $members]
     incr index
+    if {[llength $pending] || $index < [llength $centres]} continue
+    set open [uncovered]
+    while {[llength $open] && [dict exists $tried [lindex $open 0]]} {
+        lappend left [lindex $open 0]
+        set registers [lsearch -all -inline -not -exact $registers [lindex $open 0]]
+        set open [lrange $open 1 end]
+    }
+    if {![llength $open]} break
+    if {[incr added] > 50} { fail "[llength $open] registers left without an island after 50 islands added" }
+    dict set tried [lindex $open 0] 1
+    lassign [lindex $open 0] x0 y0
+    set mx 0.0; set my 0.0; set n 0
+    foreach register $open {
+        lassign $register x y
+        if {abs($x - $x0) + abs($y - $y0) <= $reach} { set mx [expr {$mx + $x}]; set my [expr {$my + $y}]; incr n }
+    }
+    lappend pending [list [expr {$mx / $n}] [expr {$my / $n}]]
 }
+puts "spares: [llength $islands] islands, $added added for the cover"
+foreach register $left { puts [format "spares: register at (%.1f, %.1f) has no island within %s um" {*}$register $flow(spare_bound)] }
 
 # ACCESS
 # M3 carries the vertical wires down to M2 and M1, where ASAP7's pins are

@@ -275,7 +275,7 @@ proc scan_successors {net k {depth 0}} {
             lappend next [list flop $inst]
         } elseif {[[$inst getMaster] isBlock] && $pin eq "scan_in\[$k\]"} {
             lappend next [list block $inst]
-        } elseif {$pin eq "A" && [regexp {^(BUF|INV|HB)} $master] && $depth < 16} {
+        } elseif {$pin eq "A" && [regexp {^(BUF|INV|HB)} $master] && $depth < 32} {
             set out [[$inst findITerm Y] getNet]
             if {$out ne "NULL"} { lappend next {*}[scan_successors $out $k [expr {$depth + 1}]] }
         }

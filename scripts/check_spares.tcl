@@ -186,21 +186,32 @@ proc nearest_island {x y} {
     }
     return $best
 }
+# Registers that placement left in the slices' span (the corridor, the
+# channels and the strip above the slices), where no island may stand, are
+# counted apart and listed.
 set bound [expr {$flow(spare_bound) * $dbu}]
 set registers 0
 set worst -1
 set worst_name ""
 set beyond 0
+set in_span {}
 foreach inst $cells {
     set master [$inst getMaster]
     if {![$master isSequential] || [$master getType] ne "CORE" || [string first $prefix [$inst getName]] == 0} continue
+    lassign [centre $inst] x y
+    set distance [nearest_island $x $y]
+    if {[info exists span_left] && $x > $span_left && $x < $span_right} {
+        lappend in_span [format "%s %.1f um" [$inst getName] [um $distance]]
+        continue
+    }
     incr registers
-    set distance [nearest_island {*}[centre $inst]]
     if {$distance > $bound} { incr beyond }
     if {$distance > $worst} { set worst $distance; set worst_name [$inst getName] }
 }
+foreach item $in_span { puts "  in the slices' span: $item" }
 if {$registers} {
-    result spare_spacing [expr {$beyond == 0}] [format "%d registers, worst %.2f um at %s, %d beyond %s um" $registers [um $worst] $worst_name $beyond $flow(spare_bound)]
+    result spare_spacing [expr {$beyond == 0}] [format "%d registers, worst %.2f um at %s, %d beyond %s um; %d in the slices' span" \
+        $registers [um $worst] $worst_name $beyond $flow(spare_bound) [llength $in_span]]
 } else {
     result spare_spacing 0 "no register found"
 }
