@@ -389,7 +389,7 @@ HANDOFF_SHIFT_BLOCKS_lock_coordinator := $(foreach corner,$(HANDOFF_CORNERS),$(H
 HANDOFF_EXTRA_lock_coordinator := _feed_points.csv
 handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .def .lef .v _supply.v .spef \
     $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _shift_$(corner).lib) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) \
-    _scan.txt _power.txt $(HANDOFF_EXTRA_$(1)))
+    _scan.txt _spares.txt _power.txt $(HANDOFF_EXTRA_$(1)))
 HANDOFF_INPUTS := handoff/assemble.py tools/handoff.mk
 handoff_session = $(HANDOFF_INPUTS) flow/setup.tcl flow/$(1).tcl build/kit/kit.tcl \
     $(wildcard constraints/$(1)/*.sdc) $(HANDOFF_SOURCE_$(1))/10_final.odb $(HANDOFF)/$(1)/$(1).spef
@@ -450,6 +450,16 @@ $(addprefix $(HANDOFF)/$(1)/$(1),.gds .def _scan.txt _power.txt) &: $(STAMPS)/$(
 	    $(HANDOFF)/$(1)/$(1)_power.txt --layout $(HANDOFF_SOURCE_$(1))/10_final.def $(HANDOFF_SOURCE_$(1))/$(1).gds
 endef
 $(foreach name,$(LEVELS),$(eval $(call handoff_level,$(name))))
+
+# SPARE LISTS
+define handoff_spares
+$(call content,$(1).handoff_spares,$(HANDOFF_INPUTS) flow/$(1).tcl $(HANDOFF_SOURCE_$(1))/10_final.def $(HANDOFF_SOURCE_$(1))/4_spares.islands.txt)
+$(HANDOFF)/$(1)/$(1)_spares.txt: $(STAMPS)/$(1).handoff_spares.sum
+	mkdir -p $(HANDOFF)/$(1)
+	$(PYTHON) handoff/assemble.py spares $(HANDOFF_SOURCE_$(1))/10_final.def $(HANDOFF_SOURCE_$(1))/4_spares.islands.txt $(1) \
+	    "$$$$(sed -n 's/^set flow(spare_prefix) \(.*\)/\1/p' flow/$(1).tcl)" $$@
+endef
+$(foreach name,$(LEVELS),$(eval $(call handoff_spares,$(name))))
 
 # The feed points that sign-off analyses the top's drop with, which must be
 # those that the feed point script finds on the final grid.

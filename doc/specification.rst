@@ -208,7 +208,7 @@ The minimum lengths of the interface cover the two synchronizer stages, the slic
 Test
 ----
 
-Every flip-flop but the synchronizers is a scan flip-flop (SDFH, QN only, so chains invert). Each slice has 8 chains, which the top threads into its 8 core chains, and the timestamp domain has a chain of its own. Clock gates are ICG cells behind ``lock_clock_gate``, with their test enable on ``scan_en``. Chains are stitched by location after the first placement, and once the clock tree stands the flops of each chain are regrouped by leaf clock net, so that most links join flops of one leaf and need no hold buffer. The scan ports are declared in the RTL at both levels, so the slice's abstract and its RTL agree.
+Every flip-flop but the synchronizers is a scan flip-flop (SDFH, QN only, so chains invert). Each slice has 8 chains, which the top threads into its 8 core chains, and the timestamp domain has a chain of its own. Clock gates are ICG cells behind ``lock_clock_gate``, with their test enable on ``scan_en``. Chains are stitched by location after the first placement, and once the clock tree stands the flops of each chain are regrouped by leaf clock net, so that most links join flops of one leaf and need no hold buffer. The scan ports are declared in the RTL at both levels, so the slice's abstract and its RTL agree. Each scan input meets a buffer within 5 um of its pin, so that the wire to the first cell is inside the views' timing model. Spare flip-flops are scan flip-flops on the chains (see Spare cells).
 
 Clocking
 --------
@@ -231,7 +231,7 @@ The corridor was planned at about 10 um. While the slices' pins were on their so
 Pins of the views
 -----------------
 
-The abstracts of both levels carry their signal pins on the die edge, on M4 along the west and east edges and on M3 along the north and south edges, and their supply pins on the top layer of each level's grid. Spans are measured from the die's lower left corner.
+From release 1.3 on, each level's pins are placed from a pin plan written from release 1.2's final layout (``constraints/LEVEL/pins.tcl``), so that ports, pin shapes, pin order and outline stay those of release 1.2 whatever order synthesis gives the bus bits. The abstracts of both levels carry their signal pins on the die edge, on M4 along the west and east edges and on M3 along the north and south edges, and their supply pins on the top layer of each level's grid. Spans are measured from the die's lower left corner.
 
 .. list-table::
    :header-rows: 1
@@ -319,7 +319,7 @@ With the slice 5.4 um lower the top is 156.06 um high. At the old width its zone
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen as of commit 2cc050a, the last change to rtl/. After freeze an RTL change needs a reason from a report, a review finding or a failing test, named in its commit. The outlines declared with the freeze left the routed slice at 50.8%, 2.2 points under its 53%, so both were set once more on the frozen netlist (see Slice outline and Top outline). The outlines below hold from commit 647a777 on (the top's width from 857b66d); the limits hold them to their die-area goals of 7,990 to 8,290 um2 and at most 62,200 um2.
+Revision 2 (see Context reserve) entered rtl/ at commit f976d0e, as release 1.2's patch applied unchanged, and the RTL is frozen again as of that commit. Before it, the RTL was frozen as of commit 2cc050a, the RTL of releases 1.0 to 1.2. After freeze an RTL change needs a reason from a report, a review finding or a failing test, named in its commit. The outlines declared with the freeze left the routed slice at 50.8%, 2.2 points under its 53%, so both were set once more on the frozen netlist (see Slice outline and Top outline). The outlines below hold from commit 647a777 on (the top's width from 857b66d); the limits hold them to their die-area goals of 7,990 to 8,290 um2 and at most 62,200 um2.
 
 .. list-table::
    :header-rows: 1
@@ -468,6 +468,78 @@ Grant queue depth
      - 3,630
 
 We set the depth to 24, the nearest to the estimate. The slice is still less than half of the estimate of 24,000 cells with every function of this specification in place. The estimate assumed more logic per row operation than the pipeline needs, and we neither pad the slice nor cut function to reach it. The outline is sized on the placed area instead (see Slice outline).
+
+Spare cells
+~~~~~~~~~~~
+
+From release 1.3 on, both levels carry spare cells, so that the next fix can be made in metal alone. A metal-only change uses a spare for every cell that it adds, its repair and hold buffers included, so the spares are sized from the final size of a change, not from its first trial. Revision 2, made as an ECO on release 1.1's top, was such a change. Its first update brought 154 cells, its final patch 212 with 24 flip-flops, and with its 144 repair buffers it added 431 cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - cells of revision 2's change
+     - share
+     - spares of one island
+     - share
+   * - buffers (repair and hold)
+     - 161
+     - 37%
+     - 10 (7 BUFx2, 3 BUFx4)
+     - 31%
+   * - inverters
+     - 95
+     - 22%
+     - 6 (4 INVx1, 2 INVx2)
+     - 19%
+   * - flip-flops
+     - 24
+     - 6%
+     - 8 (SDFHx1)
+     - 25%
+   * - complex gates (AO, OA, AOI, OAI)
+     - 87
+     - 20%
+     - 3 (AOI22x1, OAI22x1, AO21x1)
+     - 9%
+   * - AND, OR, NAND, NOR, majority
+     - 55
+     - 13%
+     - 4 (2 NAND2x1, 2 NOR2x1)
+     - 13%
+   * - XOR, XNOR
+     - 6
+     - 1%
+     - 1 (XOR2x1)
+     - 3%
+   * - tie cells
+     - 3
+     - 1%
+     - 4 TIELOx1, one a row, not counted as spares
+     -
+
+All spares are LVT cells of the ASAP7 library, which has no mux cell: a mux is an AOI22 and an inverter, and a wide AND or OR is built from NAND, NOR and inverters, which the NAND2, NOR2 and inverters cover. Flip-flops take a quarter of an island, far above their share of one change, because a register of a change's width must find its flip-flops close together (see the spacing below). One island is 32 spares and four tie cells in four rows, 4.97 um by 1.08 um and 5.1 um2 of cells.
+
+- The top needs at least 431 spares, so at least 14 islands (448 spares, 112 flip-flops).
+- The slice has no change of its own to size from. Its share of the block's instances (14,717 of 49,800 on release 1.2) of a change like revision 2 is 127 cells, so it has at least 4 islands (128 spares, 32 flip-flops).
+
+The flow adds islands where the placed logic leaves a register too far from one (see below), so a build can have more. The spares take about 0.15% of the top's core and 0.3% of the slice's, a quarter of a point of the slice's 53% utilization.
+
+The spacing comes from the delay that a spare's longest added wire may cost at SS. An x1 spare (INVx1 or NAND2x1, LVT) at SS adds 5.1 ps per fF of load, and a wire on M2 and M3 has 0.16 to 0.22 fF/um (the flow's layer values), about 1 ps/um with the wire's own RC. We allow such a wire 40 ps, the setup margin that the flow keeps at its clock tree stage, which gives 37 um. The bound is 36 um, measured in x plus y from a register's centre to an island's centre. Every register outside the slices' span must have an island within it. At the top, the corridor, the channels and the strip above the slices (the slices' span) hold no island, and the few registers that placement leaves there (13 on the first build of release 1.3) are listed by the floorplan check. With 8 flip-flops an island, a change of revision 2's width (24 flip-flops on one clock leaf at the allocator) needs three islands within the bound of its registers. The floorplan check counts the spare flip-flops within the bound of the context allocator's registers and asks for at least 24.
+
+Islands are placed by script after global placement, in a stage of their own:
+
+- The centres are a k-means of the placed cells weighted by their area, so islands are denser where the logic is (the slice's row pipeline and wait queue, the top's ingress, allocator and merge zone). Islands are then added, one at a time, at registers left beyond the bound, until none is left.
+- An island keeps 1 um clear of every macro halo and of the core's edge, and at the top of the slices' span.
+- Each row of an island starts with its own tie-low cell, which ties every gate input and the data input of every flip-flop in that row. Gates and ties are under dont_touch and placed FIRM.
+- ASAP7's pins are reached from M2, which the island's own tie, clock and scan nets need, so M2 stays open. M3 is kept free over each island by an obstruction, so no other net crosses it on M3. A later change removes the obstruction and reaches every spare pin by a via from a free M3 track to a short M2 stub, without moving a neighbour's wire.
+- Spare flip-flops are scan flip-flops on the chains and sinks of the base clock tree. Their clock pin is on the clock port's net before the tree is built, their scan enable on ``scan_en`` and their data input tied. They go into the chains in pairs, each pair into the chain that is shortest at the time, ahead of its flip-flop nearest the island, so every chain takes an even number and keeps its inversion, and the core chains stay within two flip-flops of each other. Once the tree stands, the chains are regrouped by leaf with their spares. A metal-only change then uses a spare flip-flop by its D and Q alone, with no new tree cell and no scan rewiring.
+- Instance names are ``eco_spare_ISLAND_NN`` and ``eco_spare_ISLAND_tieROW``. No RTL name starts with ``eco_spare_`` (the commit table has signals named ``spare``).
+
+Lockup latches
+~~~~~~~~~~~~~~
+
+A lockup latch (ASAP7's DLLx1, transparent while its clock is low) on a scan link between two leaf nets, clocked from the launching flip-flop's leaf, moves the capture half a period after the launch. Skew between the leaves then costs no hold buffer, while the latch's own input is timed on the launching leaf. The flow can put one on each such link whose hold slack is under the hold margin once the chains are regrouped by leaf (``flow(lockup_latch)``). We keep latches at a level only where they remove hold buffers. The trials and their figures are in the run records of release 1.3.
 
 Verification
 ------------

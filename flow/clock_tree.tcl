@@ -24,19 +24,6 @@ foreach inst [$block getInsts] {
     lappend macro_clocks [list $inst $pins]
 }
 
-# SPARE FLOPS
-# The tree builder stops at a sink under dont_touch, so the spare flops are
-# freed for it and kept again once the chains are ordered.
-set spare_flops {}
-if {[info exists flow(spare_prefix)]} {
-    foreach inst [$block getInsts] {
-        if {[string match $flow(spare_prefix)* [$inst getName]] && [[$inst getMaster] isSequential]} {
-            $inst setDoNotTouch 0
-            lappend spare_flops $inst
-        }
-    }
-}
-
 # TREE
 clock_tree_synthesis -root_buf $kit(clock_root) -buf_list $kit(clock_buffers) \
     -max_skew $flow(clock_max_skew) -max_slew $flow(clock_max_slew) -apply_ndr root_only
@@ -444,7 +431,6 @@ if {[info exists flow(port_groups)]} { report_port_clocks $build/6_cts.port_cloc
 # their order.
 source flow/scan_order.tcl
 if {[info exists flow(lockup_latch)] && $flow(lockup_latch) ne ""} { source flow/scan_latches.tcl }
-foreach inst $spare_flops { $inst setDoNotTouch 1 }
 estimate_parasitics -placement
 repair_design -slew_margin $flow(slew_margin)
 repair_timing -setup -setup_margin $flow(cts_setup_margin)

@@ -430,11 +430,13 @@ foreach island $islands {
 puts "spares: chains of $flow(clock_port) now [join [lmap k $chains { set length($k) }] {, }] flops long at this level"
 
 # DON'T TOUCH
-# Every spare is kept from repair and resizing. The clock tree stage frees
-# the flops for the tree builder, which stops at a sink under dont_touch, and
-# keeps them again once the tree stands.
+# Gates and ties are kept from repair. Flops stay free: the tree builder
+# stops at a sink under dont_touch, and repair could buffer no net into one,
+# so a spare at the head of a chain took no scan input buffer. Their data
+# input is tied and their output drives one scan input, so repair has no
+# reason to size them; the floorplan check holds their mix.
 foreach inst [$block getInsts] {
-    if {[string match $prefix* [$inst getName]]} { $inst setDoNotTouch 1 }
+    if {[string match $prefix* [$inst getName]] && ![[$inst getMaster] isSequential]} { $inst setDoNotTouch 1 }
 }
 foreach net [$block getNets] {
     if {[string match ${prefix}*_low* [$net getName]]} { $net setDoNotTouch 1 }

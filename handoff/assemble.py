@@ -161,6 +161,58 @@ def write_scan(arguments):
                 out.write("%s %d %s\n" % (index, place, flop.replace("\\", "")))
 
 
+# SPARE CELLS
+# Every spare of the final layout, by island, with its cell, place and
+# orientation, for a later metal-only change. The prefix and the island plan
+# come from the flow's settings and its islands file; a spare missing from the
+# layout, or one that the plan does not name, fails.
+def write_spares(arguments):
+    with open(arguments.def_file) as text:
+        layout = text.read()
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", layout, re.M)
+    start = layout.find("\nCOMPONENTS ")
+    end = layout.find("\nEND COMPONENTS", start)
+    if not units or start < 0 or end < 0:
+        fail("%s: no units or no COMPONENTS section" % arguments.def_file)
+    scale = float(units.group(1))
+    placed = {}
+    for match in re.finditer(r"^\s*- (\S+) (\S+)(.*?);", layout[start:end], re.M | re.S):
+        name, cell, rest = match.groups()
+        if not name.startswith(arguments.prefix):
+            continue
+        where = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", rest)
+        if not where:
+            fail("%s: spare %s is not placed" % (arguments.def_file, name))
+        placed[name] = (cell, int(where.group(2)) / scale, int(where.group(3)) / scale, where.group(4))
+    islands = []
+    with open(arguments.islands) as text:
+        for line in text:
+            if line.strip():
+                index, x0, y0, x1, y1, members = line.split()
+                islands.append((int(index), [float(v) for v in (x0, y0, x1, y1)], members.split(",")))
+    planned = set()
+    with open(arguments.out, "w") as out:
+        out.write("# Spare cells of %s, by island. Gate inputs and flop data inputs are tied low
+" % arguments.level)
+        out.write("# to the island's tie cells (%s<island>_tie<row>), each flop is clocked by the
+" % arguments.prefix)
+        out.write("# base tree and sits on a scan chain, and M3 is obstructed over each island box.
+")
+        out.write("# island x0 y0 x1 y1 (um)\n# instance cell level x y orientation\n")
+        for index, box, members in islands:
+            out.write("island %d %.3f %.3f %.3f %.3f\n" % (index, *box))
+            ties = sorted(name for name in placed if name.startswith("%s%d_tie" % (arguments.prefix, index)))
+            for name in members + ties:
+                if name not in placed:
+                    fail("spare %s of island %d is not in %s" % (name, index, arguments.def_file))
+                planned.add(name)
+                cell, x, y, orientation = placed[name]
+                out.write("%s %s %s %.3f %.3f %s\n" % (name, cell, arguments.level, x, y, orientation))
+    unplanned = sorted(set(placed) - planned)
+    if unplanned or not planned:
+        fail("%s: %d spares, %d outside the plan (%s)" % (arguments.def_file, len(placed), len(unplanned), ", ".join(unplanned[:3])))
+
+
 # FEED POINTS
 # The [power] sources of the sign-off configuration, which must be what the
 # feed point script writes for the final grid.
@@ -274,6 +326,12 @@ def main():
     command.add_argument("instances")
     command.add_argument("out")
     command.add_argument("--layout", nargs="+", required=True)
+    command = commands.add_parser("spares")
+    command.add_argument("def_file")
+    command.add_argument("islands")
+    command.add_argument("level")
+    command.add_argument("prefix")
+    command.add_argument("out")
     command = commands.add_parser("manifest")
     command.add_argument("out")
     command.add_argument("folder")
@@ -292,6 +350,8 @@ def main():
         write_feed(arguments)
     elif arguments.command == "power":
         write_power(arguments)
+    elif arguments.command == "spares":
+        write_spares(arguments)
     elif arguments.command == "manifest":
         write_manifest(arguments)
 
