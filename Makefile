@@ -214,6 +214,11 @@ check-floorplan: check-floorplan-lock_slice check-floorplan-lock_coordinator
 check-floorplan-%: build/%/5_dplace.odb
 	$(call check_floorplan,$*,5_dplace) 2>&1 | tee build/$*/check_floorplan.log
 
+# The top's floorplan alone, on its grid stage, for CI: its chains, spares
+# and scan input buffers need detailed placement, which make signoff checks.
+check-floorplan-early-%: build/%/3_pdn.odb
+	$(call check_floorplan,$*,3_pdn) 2>&1 | tee build/$*/check_floorplan_early.log
+
 # The same check on a placed slice with the faults of tests/cases applied:
 # each fault must show as a failed check.
 check-floorplan-fails: build/lock_slice/5_dplace.odb
@@ -231,6 +236,29 @@ check-spares-fails: build/lock_slice/5_dplace.odb
 	    grep -q "^CHECK $$name: FAIL" build/lock_slice/check_spare_faults.log || { echo "fault not found: $$name"; exit 1; }; \
 	done
 	@echo "floorplan check: every fault of tests/cases/spare_faults.tcl was found"
+
+# PIN PLAN
+# constraints/LEVEL/pins.tcl is written by scripts/pin_plan.py from release
+# 1.2's final DEF of the level (make pin-plan-LEVEL PINS_FROM=that DEF), and
+# pins-compare-LEVEL compares the final layout's ports, pin shapes, pin order
+# and outline with a DEF of release 1.2 built from its own commit
+# (PINS_FROM). pins-compare-fails moves one pin by one track on a copy of
+# the slice's final DEF, which must fail.
+pin-plan-%:
+	test -f "$(PINS_FROM)"
+	$(PYTHON) scripts/pin_plan.py write $(PINS_FROM) $* constraints/$*/pins.tcl
+
+pins-compare-%: build/%/10_final.odb
+	test -f "$(PINS_FROM)"
+	$(PYTHON) scripts/pin_plan.py compare $(PINS_FROM) build/$*/10_final.def 2>&1 | tee build/$*/pins_compare.log
+
+pins-compare-fails: build/lock_slice/10_final.odb
+	sed '/^    - req_valid /,/;$$/s/+ PLACED ( \([0-9]*\) \([0-9]*\) ) N ;/+ PLACED ( \1 99999 ) N ;/' \
+	    build/lock_slice/10_final.def > build/lock_slice/pins_moved.def
+	! $(PYTHON) scripts/pin_plan.py compare build/lock_slice/10_final.def build/lock_slice/pins_moved.def > build/lock_slice/pins_fails.log 2>&1
+	grep -q '^PINS shapes: FAIL' build/lock_slice/pins_fails.log
+	@echo "pin comparison: the slice with req_valid moved failed, as it must"
+.PHONY: pins-compare-fails
 
 # PLANNED SIZE
 # Synthesized cells and flops, and the placed instances of each level and of
@@ -584,7 +612,7 @@ signoff:
 	$(MAKE) final-lock_coordinator routed_picture-lock_coordinator feed-points-check || status=1; \
 	$(SIGNOFF) signoff/lock_coordinator.toml || status=1; \
 	for level in $(LEVELS); do $(MAKE) -k flat-$$level targets-$$level scan-shift-$$level hold-buffers-$$level || status=1; done; \
-	$(MAKE) -k port-arrivals ir-spread kit-check || status=1; \
+	$(MAKE) -k port-arrivals ir-spread kit-check check-floorplan || status=1; \
 	$(MAKE) -k flat-fails targets-fails correlation-fails correlation-rc-fails scan-shift-fails ir-spread-fails feed-points-check-fails kit-check-fails || status=1; \
 	$(MAKE) -k correlation-rc $(foreach level,$(LEVELS),correlation-slack-$(level)) || status=1; \
 	$(MAKE) instances || status=1; \
@@ -600,6 +628,7 @@ ci-flow:
 	time $(MAKE) views-lock_slice
 	time $(MAKE) early-lock_coordinator
 	time $(MAKE) check-floorplan-lock_slice check-floorplan-fails check-spares-fails
+	time $(MAKE) check-floorplan-early-lock_coordinator
 
 .PHONY: equivalence-lock_slice equivalence-fails early-lock_slice early-lock_coordinator
 

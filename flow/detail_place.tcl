@@ -27,6 +27,7 @@ foreach port $flow(held_inputs) {
 # kept from repair.
 set block [ord::get_db_block]
 set buffered 0
+set pinned {}
 foreach bterm [$block getBTerms] {
     if {![string match scan_in* [$bterm getName]]} continue
     set net [$bterm getNet]
@@ -38,6 +39,7 @@ foreach bterm [$block getBTerms] {
         if {[string match BUF* [[$load getMaster] getName]] && abs($x - [$pin xMin]) + abs($y - [$pin yMin]) <= 5 * [$block getDbUnitsPerMicron]} {
             $load setDoNotTouch 1
             $net setDoNotTouch 1
+            lappend pinned $load
             continue
         }
     }
@@ -54,20 +56,18 @@ foreach bterm [$block getBTerms] {
     $inst setPlacementStatus PLACED
     $inst setDoNotTouch 1
     $net setDoNotTouch 1
+    lappend pinned $inst
     incr buffered
 }
 global_connect
 puts "scan input buffers: $buffered added"
 
 # Legalized once at their pins and then fixed, since improve_placement
-# pulled them 33 to 49 um toward the first slice's scan pins.
-if {$buffered} {
+# pulled them 33 to 49 um toward the first slice's scan pins at the top, and
+# 12 to 24 um away in the slice.
+if {[llength $pinned]} {
     detailed_placement -max_displacement $flow(max_displacement)
-    foreach bterm [$block getBTerms] {
-        if {![string match scan_in* [$bterm getName]]} continue
-        set inst [$block findInst [regsub -all {\W} [$bterm getName] _]buffer]
-        if {$inst ne "NULL"} { $inst setPlacementStatus FIRM }
-    }
+    foreach inst $pinned { $inst setPlacementStatus FIRM }
 }
 
 # REPAIR

@@ -205,7 +205,7 @@ set flow(spare_islands) 14
 set flow(spare_rows) 4
 set flow(spare_bound) 36
 set flow(spare_clearance) 1.0
-set flow(spare_free_layers) {M3}
+set flow(spare_free_layers) {M4}
 
 # LOCKUP LATCHES
 # A latch on each scan link between two leaf nets (flow/scan_latches.tcl).

@@ -101,7 +101,7 @@ set flow(hold_margin) 5
 # The specification's Spare cells section derives these: islands of 32
 # cells in four rows, each row with its own tie-low cell, at least four
 # islands in the slice and every register within 36 um of an island's
-# centre; M3 is kept free over each island.
+# centre; M4 is kept free over each island's gate rows.
 set flow(spare_prefix) eco_spare_
 set flow(spare_island) {
     SDFHx1_ASAP7_75t_L 8 BUFx2_ASAP7_75t_L 7 BUFx4_ASAP7_75t_L 3 INVx1_ASAP7_75t_L 4 INVx2_ASAP7_75t_L 2
@@ -112,7 +112,7 @@ set flow(spare_islands) 4
 set flow(spare_rows) 4
 set flow(spare_bound) 36
 set flow(spare_clearance) 1.0
-set flow(spare_free_layers) {M3}
+set flow(spare_free_layers) {M4}
 
 # LOCKUP LATCHES
 # None. At the tree stage of the first build of release 1.3, without latches

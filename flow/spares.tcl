@@ -140,10 +140,17 @@ foreach {name number} $flow(spare_island) {
     if {$master eq "NULL"} { fail "spare cell $name is not in the libraries" }
     for {set i 0} {$i < $number} {incr i} { lappend cells $master }
 }
+# Flops fill the lower half of the rows and gates the upper half, so that M3
+# can be kept free over the gates alone (see ACCESS).
 set rows $flow(spare_rows)
-set width 0
-foreach master $cells { incr width [$master getWidth] }
-set row_width [expr {int(ceil(double($width) / $rows / $site_width)) * $site_width + [$tie getWidth] + 4 * $site_width}]
+set half [expr {$rows / 2}]
+set flop_width 0
+set gate_width 0
+foreach master $cells {
+    if {[$master isSequential]} { incr flop_width [$master getWidth] } else { incr gate_width [$master getWidth] }
+}
+set widest [expr {max(double($flop_width) / $half, double($gate_width) / ($rows - $half))}]
+set row_width [expr {int(ceil($widest / $site_width)) * $site_width + [$tie getWidth] + 4 * $site_width}]
 puts [format "spares: island of %d cells in %d rows, %.3f x %.3f um" [llength $cells] $rows [um $row_width] [um [expr {$rows * $row_height}]]]
 
 # Fixed cells, by row, that an island row steps over; islands placed join it.
@@ -227,8 +234,11 @@ while {[llength $pending]} {
             set x0 [expr {int(round(($x - $half_w + 1.0) * $dbu / $site_width)) * $site_width}]
             set run [island_rows $x0 [expr {$x0 + $row_width + 12 * $site_width}] [dbu $y]]
             if {$run eq ""} continue
+            # No tap inside the island's rows, whose gap beside it would
+            # take another cell.
             set clash 0
             foreach item $run {
+                if {[blocked [lindex $item 0] $x0 [expr {$x0 + $row_width}]] ne ""} { set clash 1 }
                 if {[info exists island_span([lindex $item 0])]} {
                     foreach span $island_span([lindex $item 0]) {
                         lassign $span a b
@@ -244,14 +254,20 @@ while {[llength $pending]} {
     }
     if {!$placed} { fail [format "no room for an island near (%.1f, %.1f)" $cx $cy] }
 
-    # Cells, flops first, dealt to the rows in turn.
+    # Flops dealt to the lower rows in turn, gates to the upper ones.
     set per_row {}
     for {set r 0} {$r < $rows} {incr r} { lappend per_row {} }
-    set k 0
+    set flop_k 0
+    set gate_k 0
     foreach master $cells {
-        set r [expr {$k % $rows}]
+        if {[$master isSequential]} {
+            set r [expr {$flop_k % $half}]
+            incr flop_k
+        } else {
+            set r [expr {$half + $gate_k % ($rows - $half)}]
+            incr gate_k
+        }
         lset per_row $r [concat [lindex $per_row $r] [list $master]]
-        incr k
     }
     set members {}
     set r 0
@@ -297,7 +313,8 @@ while {[llength $pending]} {
     }
     set y0 [lindex $run 0 0]
     set y1 [expr {[lindex $run end 0] + $row_height}]
-    lappend islands [list $index $x0 $y0 $x_max $y1 $members]
+    set gates_y0 [lindex $run $half 0]
+    lappend islands [list $index $x0 $y0 $x_max $y1 $members $gates_y0]
     incr index
     if {[llength $pending] || $index < [llength $centres]} continue
     set open [uncovered]
@@ -321,19 +338,54 @@ puts "spares: [llength $islands] islands, $added added for the cover"
 foreach register $left { puts [format "spares: register at (%.1f, %.1f) has no island within %s um" {*}$register $flow(spare_bound)] }
 
 # ACCESS
-# M3 carries the vertical wires down to M2 and M1, where ASAP7's pins are
-# reached. Kept free over each island, it leaves a later change a way down to
-# every spare pin without moving a neighbour's wire; the island's own tie,
-# clock and scan nets leave it on M2 and M1. M2 stays open over the island.
+# ASAP7's pins are reached from M2 through M3, and the island's own clock,
+# scan enable and scan links join pins in several rows over M3, so M2 and M3
+# stay open. With M3 closed over whole islands, or over their gate rows
+# alone, the slice's first routes left 249 and 166 markers there, and the ECO
+# rounds did not clear them. M4 is kept free over the gate rows instead, so
+# that a later change can come down onto them with few wires in its way.
 set tech [$db getTech]
+# The supply's via stacks from the rails up to the straps cross M3 and M4,
+# so each obstruction stops 0.2 um short of every strap over the island.
+set straps {}
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia]} continue
+            set layer [$wire getTechLayer]
+            if {[$layer getDirection] ne "VERTICAL" || [$layer getRoutingLevel] <= 2} continue
+            lappend straps [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+        }
+    }
+}
+set strap_gap [dbu 0.2]
+set obstructions 0
 foreach island $islands {
-    lassign $island index x0 y0 x1 y1
+    lassign $island index x0 y0 x1 y1 members gates_y0
+    set pieces [list [list $x0 $x1]]
+    foreach strap $straps {
+        lassign $strap sx0 sy0 sx1 sy1
+        if {$sy1 <= $gates_y0 || $sy0 >= $y1} continue
+        set cut {}
+        foreach piece $pieces {
+            lassign $piece a b
+            if {$sx1 + $strap_gap <= $a || $sx0 - $strap_gap >= $b} { lappend cut $piece; continue }
+            if {$sx0 - $strap_gap > $a} { lappend cut [list $a [expr {$sx0 - $strap_gap}]] }
+            if {$sx1 + $strap_gap < $b} { lappend cut [list [expr {$sx1 + $strap_gap}] $b] }
+        }
+        set pieces $cut
+    }
     foreach name $flow(spare_free_layers) {
         set layer [$tech findLayer $name]
         if {$layer eq "NULL"} { fail "no layer $name" }
-        odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1
+        foreach piece $pieces {
+            lassign $piece a b
+            odb::dbObstruction_create $block $layer $a $gates_y0 $b $y1
+            incr obstructions
+        }
     }
 }
+puts "spares: $obstructions obstructions on [join $flow(spare_free_layers) {, }] over the gate rows, clear of [llength $straps] straps"
 
 # SCAN AND CLOCK
 # Spare flops are clocked from the clock port's net, so the tree builder takes

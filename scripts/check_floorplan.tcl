@@ -129,6 +129,7 @@ foreach inst $macros {
     }
 }
 foreach inst $cells {
+    if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
     set c [$inst getBBox]
     foreach inst_macro $macros {
         set box [$inst_macro getBBox]
@@ -257,6 +258,16 @@ set straps [lsort -unique $straps]
 set highest [lindex [lsort -integer [lmap name $straps { [$tech findLayer $name] getRoutingLevel }]] end]
 set supply_top [lindex $kit(supply_layers,$level) 1]
 result supply_layers [expr {$highest ne "" && $highest <= [[$tech findLayer $supply_top] getRoutingLevel]}] "grid on [join $straps {, }], at most $supply_top"
+
+# FLOORPLAN STAGE
+# Before placement the chains, spares and scan input buffers do not exist
+# yet. Run on the floorplan or grid stage, the check holds the floorplan
+# alone and names what it leaves to the placed stage.
+if {$stage in {2_floorplan 3_pdn}} {
+    puts "  left to the placed stage: chains, chains_cover, plain_flops, chain_balance, spare_*, scan_in_buffers"
+    puts [format "FLOORPLAN CHECK %s: %d checks, %d failed, %s %s (floorplan only)" [expr {$failures ? "FAIL" : "PASS"}] $checks $failures $level $stage]
+    exit [expr {$failures ? 1 : 0}]
+}
 
 # SCAN CHAINS
 # The scan loads of a net, looking through the buffers and inverters that

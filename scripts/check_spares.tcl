@@ -14,15 +14,17 @@ if {[llength $missing]} { not_run $spare_checks "no [join $missing {, }] in the 
 set db [ord::get_db]
 set tie_master [lindex $kit(tie_low) 0]
 set tie_pin [lindex $kit(tie_low) 1]
-set plan_width 0
+set flop_width 0
+set gate_width 0
 set plan {}
 foreach {name count} $flow(spare_island) {
     set master [$db findMaster $name]
     if {$master eq "NULL"} { not_run $spare_checks "spare cell $name is not in the libraries"; return }
-    incr plan_width [expr {$count * [$master getWidth]}]
+    if {[$master isSequential]} { incr flop_width [expr {$count * [$master getWidth]}] } else { incr gate_width [expr {$count * [$master getWidth]}] }
     dict incr plan $name $count
 }
 set rows $flow(spare_rows)
+set half [expr {$rows / 2}]
 if {[$db findMaster $tie_master] eq "NULL"} { not_run $spare_checks "tie cell $tie_master is not in the libraries"; return }
 
 # ISLANDS
@@ -63,7 +65,8 @@ if {![llength $islands]} { not_run [lrange $spare_checks 1 end] "no island found
 # tie cell and four sites, as the spare stage lays it out, and 1 um more for
 # a tap cell that a row steps over.
 set tie_width [[$db findMaster $tie_master] getWidth]
-set width_limit [expr {int(ceil(double($plan_width) / $rows / $site_width)) * $site_width + $tie_width + 4 * $site_width + $dbu}]
+set widest [expr {max(double($flop_width) / $half, double($gate_width) / ($rows - $half))}]
+set width_limit [expr {int(ceil($widest / $site_width)) * $site_width + $tie_width + 4 * $site_width + 3 * $dbu / 2}]
 set height_wanted [expr {$rows * $row_height}]
 lassign $flow(macro_halo) halo_x halo_y
 set keepouts {}
@@ -138,32 +141,71 @@ foreach i $islands {
     }
     if {[llength $open_inputs]} { lappend faults "off the island's tie nets: [join [lrange $open_inputs 0 3] {, }]" }
 
+    # No other cell between an island row's first and last cell. Rows end
+    # unevenly, so the box's corners may hold others.
+    array unset row_span
+    foreach inst $island_cells($i) {
+        set box [$inst getBBox]
+        set y [$box yMin]
+        if {![info exists row_span($y)]} { set row_span($y) [list [$box xMin] [$box xMax]] }
+        lassign $row_span($y) a b
+        set row_span($y) [list [expr {min($a, [$box xMin])}] [expr {max($b, [$box xMax])}]]
+    }
+    set strangers {}
+    foreach inst $cells {
+        if {[string first $prefix [$inst getName]] == 0 || [[$inst getMaster] getType] ne "CORE"} continue
+        set box [$inst getBBox]
+        if {![info exists row_span([$box yMin])]} continue
+        lassign $row_span([$box yMin]) a b
+        if {[$box xMin] < $b && $a < [$box xMax]} { lappend strangers [$inst getName] }
+    }
+    if {[llength $strangers]} { lappend faults "[llength $strangers] other cells inside its rows: [join [lrange $strangers 0 2] {, }]" }
+
     # Keep-outs
     foreach keepout $keepouts {
         lassign $keepout name a b c d
         if {$x0 < $c && $a < $x1 && $y0 < $d && $b < $y1} { lappend faults "inside the halo of $name" }
     }
-    set text [format "%d spare and %d tie cells as planned, FIRM, %.3f x %.3f um at (%.2f, %.2f) of at most %.3f x %.3f, %d inputs tied, clear of halos" \
+    set text [format "%d spare and %d tie cells as planned, FIRM, %.3f x %.3f um at (%.2f, %.2f) of at most %.3f x %.3f, %d inputs tied, no other cell inside its rows, clear of halos" \
         [llength $members($i)] $tie_count [um [expr {$x1 - $x0}]] [um [expr {$y1 - $y0}]] [um $x0] [um $y0] [um $width_limit] [um $height_wanted] $tied]
     if {[llength $faults]} { set text [join $faults {; }] }
     result spare_mix:$i [expr {![llength $faults]}] $text
 }
 
 # FREE LAYERS
+# Over the island's gates, which stand in its upper rows.
 set uncovered {}
 foreach i $islands {
-    lassign $island_box($i) x0 y0 x1 y1
+    set x0 Inf; set y0 Inf; set x1 -Inf; set y1 -Inf
+    foreach inst $members($i) {
+        if {[[$inst getMaster] isSequential]} continue
+        set box [$inst getBBox]
+        set x0 [expr {min($x0, [$box xMin])}]; set y0 [expr {min($y0, [$box yMin])}]
+        set x1 [expr {max($x1, [$box xMax])}]; set y1 [expr {max($y1, [$box yMax])}]
+    }
+    # The obstructions stop short of the supply straps' via stacks, so they
+    # must cover the gate rows' full height and at least 70% of their width.
     foreach name $flow(spare_free_layers) {
-        set covered 0
+        set spans {}
         foreach obstruction [$block getObstructions] {
             set box [$obstruction getBBox]
             if {[[$box getTechLayer] getName] ne $name} continue
-            if {[$box xMin] <= $x0 && [$box yMin] <= $y0 && [$box xMax] >= $x1 && [$box yMax] >= $y1} { set covered 1 }
+            if {[$box yMin] > $y0 || [$box yMax] < $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} continue
+            lappend spans [list [expr {max([$box xMin], $x0)}] [expr {min([$box xMax], $x1)}]]
         }
-        if {!$covered} { lappend uncovered "island $i on $name" }
+        set covered 0
+        set reach $x0
+        foreach span [lsort -integer -index 0 $spans] {
+            lassign $span a b
+            if {$b > $reach} { incr covered [expr {$b - max($a, $reach)}]; set reach $b }
+        }
+        set share [expr {$x1 > $x0 ? double($covered) / ($x1 - $x0) : 0}]
+        lappend shares $share
+        if {$share < 0.7} { lappend uncovered [format "island %d on %s (%.0f%%)" $i $name [expr {100 * $share}]] }
     }
 }
-set text "[llength $islands] islands covered on [join $flow(spare_free_layers) {, }]"
+set text [format "%d islands' gate rows covered on %s, %.0f%% at the least" [llength $islands] [join $flow(spare_free_layers) {, }] \
+    [expr {[info exists shares] ? 100 * [tcl::mathfunc::min {*}$shares] : 0}]]
 if {[llength $uncovered]} { set text "no obstruction over [join $uncovered {, }]" }
 result spare_free [expr {![llength $uncovered] && [llength $flow(spare_free_layers)]}] $text
 

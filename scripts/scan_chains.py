@@ -16,6 +16,7 @@ FLOP = re.compile(r"^(SDF|DFF|ASYNC_DFF)")
 SCAN_FLOP = re.compile(r"^SDF")
 BUFFER = re.compile(r"^(BUF|HB|CKBUF)")
 INVERTER = re.compile(r"^(INV|CKINV)")
+LATCH = re.compile(r"^DLLx")
 CLOCK_GATE = re.compile(r"^ICG")
 VT = re.compile(r"_ASAP7_75t_[A-Z]+$")
 LIMIT = 1000000
@@ -220,6 +221,7 @@ class Walk:
         self.modules = modules
         self.chains = {}
         self.clocks = {}
+        self.latches = {}
 
     def flops(self, module_name, prefix=""):
         """Every flop below a module, as (path, master)."""
@@ -305,6 +307,13 @@ class Walk:
             elif BUFFER.match(base) or INVERTER.match(base):
                 inversions += bool(INVERTER.match(base))
                 net = pins["A"]
+            elif LATCH.match(base) and pin == "Q":
+                # A lockup latch passes its input in the low phase and adds
+                # no stage to the shift.
+                self.latches[key] = self.latches.get(key, 0) + 1
+                if "D" not in pins:
+                    raise NetlistError("%s: latch %s has an open D" % (module_name, name))
+                net = pins["D"]
             else:
                 raise NetlistError("%s: %s leads back to %s %s pin %s" % (module_name, port, master, name, pin))
         raise NetlistError("%s: %s is longer than %d cells" % (module_name, port, LIMIT))
@@ -378,7 +387,9 @@ def main():
         errors.append("%d plain flops outside a synchronizer: %s" % (len(stray), " ".join(stray[:5])))
 
     for index, clock, flops, inversions in chains:
-        print("CHAINS %s chain %d: %s, %d flops, %s" % (arguments.top, index, clock, len(flops), "inverting" if inversions % 2 else "in phase"))
+        latches = walk.latches.get((arguments.top, "scan_out[%d]" % index), 0)
+        print("CHAINS %s chain %d: %s, %d flops, %d lockup latches, %s" % (
+            arguments.top, index, clock, len(flops), latches, "inverting" if inversions % 2 else "in phase"))
     print("CHAINS %s: %d flops, %d scan flops of which %d on chains, %d synchronizer flops" % (
         arguments.top, len(every), len(scan), len(seen), len(plain) - len(stray)))
     if errors:
