@@ -363,3 +363,68 @@ Revision 2 (release 1.2, the CONTEXT_RESERVE register) changes the architecture,
      - minor
      - The table says that CONTEXT_RESERVE reads 16 after a core reset.
      - the reset run's ``reserve_after_reset``
+
+Review of the spare cells and lockup latches
+--------------------------------------------
+
+The plan of release 1.3's spare cells and lockup latches was reviewed by one reviewer who had no part in it, from the requirements, the plan and the specification, with the flow's spare stage, latch script and check read to test the plan's claims. The review recomputed the plan's numbers and worked cases through it. It ran no flow. The cases I1 to I10 came out of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - I1
+     - The top's spares are sized for the whole level, 431 spares somewhere on it, but a change can use only islands within the bound of its logic. On a 0.5 um grid over the ingress zone of a trial build, 60% of the points had two islands (64 spares) within 36 um, so a change of revision 2's size cannot be built within the bound anywhere.
+     - serious
+     - Open. The specification now states the spares that each zone carries and that a change of revision 2's size needs spares from beyond the bound. Sizing by place needs a reference change per zone, which we do not have.
+     - open; the proposed test (revision 2's patch mapped onto the spares of release 1.3 within the bound, unmapped cells by class) was not run
+   * - I2
+     - The class mix falls short of revision 2's change at the minimum of 14 islands: 140 buffers against 161, 84 inverters against 95 and 42 complex gates against 87. An AOI21, OA211 or majority gate costs two or three spares.
+     - serious
+     - Partly. The built top has more islands than the minimum (see the release record), which covers the buffers and inverters. Complex gates stay short of revision 2's 87 and are built from NAND, NOR and AOI22 spares at two or three each. The shortfall is stated in the specification.
+     - the floorplan check's spare_mix and spare_islands on both levels; the counts against the change's classes in the specification
+   * - I3
+     - A 24-bit register that loads under an enable needs a hold mux per bit (an AOI22 and an inverter) besides its flip-flop. Three islands within reach hold 24 flip-flops but only 6 AOI22 or OAI22 and 18 inverters, and the capacity check counts flip-flops only.
+     - moderate
+     - Open. The specification states that the capacity counts flip-flops only.
+     - open
+   * - I4
+     - The bound's arithmetic is loose. At 0.22 fF/um an x1 spare costs 1.12 ps/um before the wire's own RC, and 36 um of M2 costs 43.6 ps, over the 40 ps allowed; the bound counts one wire, and the 40 ps is the tree stage's allowance, which routing uses up by sign-off.
+     - moderate
+     - The specification gives the cost per layer (33 um of M2 or 43 um of M3 for 40 ps), takes the bound as the mean of the two for one wire, and states that a path through a spare pays both its wires out of the slack of the routed design.
+     - the specification, Spare cells
+   * - I5
+     - M3 closed over an island gives no access: every connection between the island's rows needs M3, so the island's own clock, scan enable and scan links must leave on crowded M2, and M2 stays open to other nets.
+     - serious
+     - Confirmed by the first routes of the slice: M3 closed over whole islands left 249 router markers at the islands, and over their gate rows alone 166, which the ECO rounds did not clear. The flow now keeps M4 free over the gate rows instead, clear of the supply's via stacks, and leaves M2 and M3 open. Access is argued, not measured.
+     - the slice's route with 0 markers; the floorplan check's spare_free; the proposed access test (every spare pin joined from 20 um away with every other wire held) was not run
+   * - I6
+     - No placement blockage keeps other cells out of an island's box, and rows that step over a tap leave a gap inside it.
+     - minor
+     - No island stands over a tap any more, and the floorplan check fails on any other cell inside an island row. A placement blockage over the islands failed the placement check, since the spares and taps under it are fixed. Cells may still stand in the corners that uneven rows leave.
+     - the floorplan check's spare_mix on both levels
+   * - I7
+     - Spare pairs go into the shortest chain with no bound on the distance, so a pair can join a chain whose flops stand in the other zone, up to about 350 um away at the top.
+     - moderate
+     - Confirmed on the first top build: a pair from the ingress zone joined chain 2 at the merge zone, and repair buffered the 330 um link until the chain walk lost it. Each pair now goes into the shortest of the chains that have a flip-flop within the bound of its island, so the core chains may part by up to 1% of the longest.
+     - the floorplan check's chains, chains_cover, chain_balance and spare_chains on both levels
+   * - I8
+     - At the top, the latch rule that lost in the slice's trial was kept without figures, and links through the slices' pins, the header branch and buffers get no latch.
+     - moderate
+     - The top's trial was run at the tree stage: without latches 1,409 hold buffers, with 113 latches on the links under the hold margin 1,186. The latches are kept at the top and not in the slice. Links through slice pins and buffers are left as they are.
+     - the release record's latch trial; the top's hold buffers by class
+   * - I9
+     - Revision 2's figures do not add up: 212 patch cells and 144 repair buffers are 356, not 431.
+     - serious
+     - The ECO's log gives the rest: 64 buffers of its slew and load repair on the changed nets, 2 hold buffers, 4 buffers of a last setup repair and 9 scan input buffers, 435 in all, of which sign-off's frozen check counted 431 as added. The specification gives the classes by origin.
+     - the specification, Spare cells
+   * - I10
+     - The slice's count rests on its share of the top's instances (14,717 of 49,800), but a change inside the slice is made once and applies to all four instances, and the area shares given are those of the minimum counts.
+     - minor
+     - The specification sizes the slice by that share as an assumption, since the slice has had no change, and gives the built counts and the slice's utilization with spares.
+     - the floorplan check's utilization on the slice

@@ -472,7 +472,7 @@ We set the depth to 24, the nearest to the estimate. The slice is still less tha
 Spare cells
 ~~~~~~~~~~~
 
-From release 1.3 on, both levels carry spare cells, so that the next fix can be made in metal alone. A metal-only change uses a spare for every cell that it adds, its repair and hold buffers included, so the spares are sized from the final size of a change, not from its first trial. Revision 2, made as an ECO on release 1.1's top, was such a change. Its first update brought 154 cells, its final patch 212 with 24 flip-flops, and with its 144 repair buffers it added 431 cells:
+From release 1.3 on, both levels carry spare cells, so that the next fix can be made in metal alone. A metal-only change uses a spare for every cell that it adds, its repair and hold buffers included, so the spares are sized from the final size of a change, not from its first trial. Revision 2, made as an ECO on release 1.1's top, was such a change. Its first update brought 154 cells. Its final patch brought 212 with 24 flip-flops, and its steps then added 64 buffers of slew and load repair on the changed nets, 148 buffers of setup repair, 2 hold buffers and 9 scan input buffers, 435 in all, of which sign-off counted 431 as added. By class:
 
 .. list-table::
    :header-rows: 1
@@ -518,22 +518,22 @@ From release 1.3 on, both levels carry spare cells, so that the next fix can be 
      - 4 TIELOx1, one a row, not counted as spares
      -
 
-All spares are LVT cells of the ASAP7 library, which has no mux cell: a mux is an AOI22 and an inverter, and a wide AND or OR is built from NAND, NOR and inverters, which the NAND2, NOR2 and inverters cover. Flip-flops take a quarter of an island, far above their share of one change, because a register of a change's width must find its flip-flops close together (see the spacing below). One island is 32 spares and four tie cells in four rows, 4.97 um by 1.08 um and 5.1 um2 of cells.
+All spares are LVT cells of the ASAP7 library, which has no mux cell: a mux is an AOI22 and an inverter, and a wide AND or OR is built from NAND, NOR and inverters. A complex gate of the change that no spare matches costs two or three spares, so at the counts below the complex gates fall short of a change like revision 2 and are made up from the simple gates. Flip-flops take a quarter of an island, far above their share of one change, because a register of a change's width must find its flip-flops close together (see the spacing below). One island is 32 spares and four tie cells in four rows, 5.78 um by 1.08 um, with 5.1 um2 of cells: the flip-flops fill the two lower rows and the gates the two upper ones.
 
 - The top needs at least 431 spares, so at least 14 islands (448 spares, 112 flip-flops).
-- The slice has no change of its own to size from. Its share of the block's instances (14,717 of 49,800 on release 1.2) of a change like revision 2 is 127 cells, so it has at least 4 islands (128 spares, 32 flip-flops).
+- The slice has had no change of its own to size from. We assume that a change inside it is the slice's share of a change like revision 2 by its instances (14,717 of 49,800 at the top of release 1.2), 127 cells, so it has at least 4 islands (128 spares, 32 flip-flops). A change inside the slice is made once and applies to all four instances.
 
-The flow adds islands where the placed logic leaves a register too far from one (see below), so a build can have more. The spares take about 0.15% of the top's core and 0.3% of the slice's, a quarter of a point of the slice's 53% utilization.
+The flow adds islands where the placed logic leaves a register too far from one (see below), so a build has more than these counts. On the first build of release 1.3 the slice has 6 islands (192 spares) and the top 21 (672 spares, 6 in the ingress zone and 15 in the merge zone). Spares are counted per level, not per place. Within the bound of any one register there are two to four islands, 64 to 128 spares, so a change of revision 2's full size would take part of its cells from beyond the bound, with longer wires.
 
-The spacing comes from the delay that a spare's longest added wire may cost at SS. An x1 spare (INVx1 or NAND2x1, LVT) at SS adds 5.1 ps per fF of load, and a wire on M2 and M3 has 0.16 to 0.22 fF/um (the flow's layer values), about 1 ps/um with the wire's own RC. We allow such a wire 40 ps, the setup margin that the flow keeps at its clock tree stage, which gives 37 um. The bound is 36 um, measured in x plus y from a register's centre to an island's centre. Every register outside the slices' span must have an island within it. At the top, the corridor, the channels and the strip above the slices (the slices' span) hold no island, and the few registers that placement leaves there (13 on the first build of release 1.3) are listed by the floorplan check. With 8 flip-flops an island, a change of revision 2's width (24 flip-flops on one clock leaf at the allocator) needs three islands within the bound of its registers. The floorplan check counts the spare flip-flops within the bound of the context allocator's registers and asks for at least 24.
+The spacing comes from the delay that a spare's longest added wire may cost at SS. An x1 spare (INVx1 or NAND2x1, LVT) at SS adds 5.1 ps per fF of load. With the flow's layer values, a wire costs 1.1 ps/um on M2 (0.215 fF/um, 30 ohm/um) and 0.85 ps/um on M3, with the wire's own RC, so 40 ps, the setup margin that the flow keeps at its clock tree stage, buys 33 um of M2 or 43 um of M3. The bound is 36 um, measured in x plus y from a register's centre to an island's centre, for one wire that runs on both layers. A path through a spare pays the wire into it and out of it, from the slack of the routed design rather than from that margin. Every register outside the slices' span must have an island within the bound. At the top, the corridor, the channels and the strip above the slices (the slices' span) hold no island, and the few registers that placement leaves there are listed by the floorplan check. With 8 flip-flops an island, a register of revision 2's width (24 flip-flops on one clock leaf at the allocator) needs three islands within the bound. The floorplan check counts the spare flip-flops within the bound of the context allocator's registers and asks for at least 24. It counts flip-flops only: a register that loads under an enable also needs an AOI22 and an inverter a bit, which three islands do not hold.
 
 Islands are placed by script after global placement, in a stage of their own:
 
 - The centres are a k-means of the placed cells weighted by their area, so islands are denser where the logic is (the slice's row pipeline and wait queue, the top's ingress, allocator and merge zone). Islands are then added, one at a time, at registers left beyond the bound, until none is left.
-- An island keeps 1 um clear of every macro halo and of the core's edge, and at the top of the slices' span.
-- Each row of an island starts with its own tie-low cell, which ties every gate input and the data input of every flip-flop in that row. Gates and ties are under dont_touch and placed FIRM.
-- ASAP7's pins are reached from M2, which the island's own tie, clock and scan nets need, so M2 stays open. M3 is kept free over each island by an obstruction, so no other net crosses it on M3. A later change removes the obstruction and reaches every spare pin by a via from a free M3 track to a short M2 stub, without moving a neighbour's wire.
-- Spare flip-flops are scan flip-flops on the chains and sinks of the base clock tree. Their clock pin is on the clock port's net before the tree is built, their scan enable on ``scan_en`` and their data input tied. They go into the chains in pairs, each pair into the chain that is shortest at the time, ahead of its flip-flop nearest the island, so every chain takes an even number and keeps its inversion, and the core chains stay within two flip-flops of each other. Once the tree stands, the chains are regrouped by leaf with their spares. A metal-only change then uses a spare flip-flop by its D and Q alone, with no new tree cell and no scan rewiring.
+- An island keeps 1 um clear of every macro halo and of the core's edge, at the top clear of the slices' span, and stands over no tap, so that no other cell can stand inside its rows.
+- Each row of an island starts with its own tie-low cell, which ties every gate input and the data input of every flip-flop in that row. Gates and ties are under dont_touch, and every spare is placed FIRM.
+- ASAP7's pins are reached from M2 through M3, and the island's own clock, scan enable and scan links join pins in several rows over M3, so M2 and M3 stay open. M4 is kept free over the gate rows by obstructions, which stop 0.2 um short of the supply straps' via stacks. A later change removes them and comes down onto the gates' pins from M4 through a short M3 and M2, where no other net runs on M4. With M3 closed over whole islands, or over their gate rows, the first routes of the slice left 249 and 166 markers at the islands.
+- Spare flip-flops are scan flip-flops on the chains and sinks of the base clock tree. Their clock pin is on the clock port's net before the tree is built, their scan enable on ``scan_en`` and their data input tied. They go into the chains in pairs, each pair into the shortest of the chains that have a flip-flop within the bound of the island, ahead of that flip-flop, so every chain takes an even number and keeps its inversion. The core chains then part by a few flip-flops (at most 1% of the longest), where the stitch alone gave chains within one flip-flop. Taking the shortest chain of all put pairs from the ingress zone into chains of the merge zone, 330 um away. Once the tree stands, the chains are regrouped by leaf with their spares. A metal-only change then uses a spare flip-flop by its D and Q alone, with no new tree cell and no scan rewiring.
 - Instance names are ``eco_spare_ISLAND_NN`` and ``eco_spare_ISLAND_tieROW``. No RTL name starts with ``eco_spare_`` (the commit table has signals named ``spare``).
 
 Lockup latches

@@ -345,19 +345,25 @@ foreach register $left { puts [format "spares: register at (%.1f, %.1f) has no i
 # rounds did not clear them. M4 is kept free over the gate rows instead, so
 # that a later change can come down onto them with few wires in its way.
 set tech [$db getTech]
-# The supply's via stacks from the rails up to the straps cross M3 and M4,
-# so each obstruction stops 0.2 um short of every strap over the island.
-set straps {}
+# The supply's via stacks from the rails up to the first straps above the
+# kept layers cross those layers, so each obstruction stops 0.2 um short of
+# every such strap over the island.
+set kept_level 0
+foreach name $flow(spare_free_layers) { set kept_level [expr {max($kept_level, [[$tech findLayer $name] getRoutingLevel])}] }
+set strap_level Inf
+set wires {}
 foreach net {VDD VSS} {
     foreach swire [[$block findNet $net] getSWires] {
         foreach wire [$swire getWires] {
             if {[$wire isVia]} continue
-            set layer [$wire getTechLayer]
-            if {[$layer getDirection] ne "VERTICAL" || [$layer getRoutingLevel] <= 2} continue
-            lappend straps [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+            set level [[$wire getTechLayer] getRoutingLevel]
+            if {$level <= $kept_level} continue
+            set strap_level [expr {min($strap_level, $level)}]
+            lappend wires [list $level [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
         }
     }
 }
+set straps [lmap wire $wires { expr {[lindex $wire 0] == $strap_level ? [lrange $wire 1 end] : [continue]} }]
 set strap_gap [dbu 0.2]
 set obstructions 0
 foreach island $islands {
@@ -389,13 +395,16 @@ puts "spares: $obstructions obstructions on [join $flow(spare_free_layers) {, }]
 
 # SCAN AND CLOCK
 # Spare flops are clocked from the clock port's net, so the tree builder takes
-# them as sinks, and their scan enable is the chains' own. They go into the
-# chains of that clock in pairs, each pair into the chain that is shortest at
-# the time, ahead of that chain's flop nearest the island. The chains then
-# stay within two flops of each other, and each keeps its inversion, since
-# every chain takes an even number.
+# them as sinks. Their scan enable is that of the flop that they go ahead of,
+# a leaf of the scan enable's buffer tree near the island: on the port's own
+# net, 48 of them across the slice gave 0.36 ns of slew at SS, which repair
+# did not see under the flow's case analysis. They go into the
+# chains of that clock in pairs, each pair into the shortest of the chains
+# that have a flop within the bound of the island, ahead of that flop. Every
+# chain takes an even number and keeps its inversion. Taking the shortest
+# chain of all put pairs from the ingress zone into chains of the merge zone,
+# 330 um away, which repair then buffered beyond the chain walk.
 set clock_net [[$block findBTerm $flow(clock_port)] getNet]
-set scan_enable [[$block findBTerm scan_en] getNet]
 set k 0
 foreach {clock number} $flow(scan_clock_chains) {
     for {set i 0} {$i < $number} {incr i; incr k} {
@@ -448,16 +457,29 @@ foreach island $islands {
     set mx [expr {($x0 + $x1) / 2}]
     set my [expr {($y0 + $y1) / 2}]
     set taken {}
+    # Chains with a flop within the bound of the island, each with that
+    # flop; or the chain with the nearest flop where none has.
+    set local {}
+    set nearest_chain ""
+    set nearest_d Inf
+    foreach k $chains {
+        set chain_best ""
+        set chain_d Inf
+        foreach inst $chain_flops($k) {
+            set box [$inst getBBox]
+            set d [expr {abs([$box xMin] - $mx) + abs([$box yMin] - $my)}]
+            if {$d < $chain_d} { set chain_d $d; set chain_best $inst }
+        }
+        if {$chain_d <= [dbu $flow(spare_bound)]} { lappend local [list $k $chain_best $chain_d] }
+        if {$chain_d < $nearest_d} { set nearest_d $chain_d; set nearest_chain [list $k $chain_best $chain_d] }
+    }
+    if {![llength $local]} { set local [list $nearest_chain] }
     foreach {first second} $island_flops {
-        set shortest [tcl::mathfunc::min {*}[lmap k $chains { set length($k) }]]
         set best ""
-        set best_d Inf
-        foreach k $chains {
-            if {$length($k) != $shortest} continue
-            foreach inst $chain_flops($k) {
-                set box [$inst getBBox]
-                set d [expr {abs([$box xMin] - $mx) + abs([$box yMin] - $my)}]
-                if {$d < $best_d} { set best_d $d; set best [list $k $inst] }
+        foreach item $local {
+            lassign $item k inst d
+            if {$best eq "" || $length($k) < $length([lindex $best 0]) || ($length($k) == $length([lindex $best 0]) && $d < [lindex $best 2])} {
+                set best $item
             }
         }
         if {$best eq ""} { fail "no chain flop to splice island $index into" }
@@ -465,7 +487,7 @@ foreach island $islands {
         set previous [[$ahead findITerm SI] getNet]
         foreach inst [list $first $second] {
             [$inst findITerm CLK] connect $clock_net
-            [$inst findITerm SE] connect $scan_enable
+            [$inst findITerm SE] connect [[$ahead findITerm SE] getNet]
             [$inst findITerm SI] connect $previous
             set previous [odb::dbNet_create $block scan_link_${k}_[regsub -all {\W} [$inst getName] _]]
             [$inst findITerm QN] connect $previous

@@ -41,15 +41,15 @@ lock_coordinator_eco,timed_endpoints,47904
 lock_coordinator_eco,wire_length_um,671611
 lock_slice,bench_cycles,9264
 lock_slice,bench_same_row_ops_per_kcycle,1000
-lock_slice,cell_area_um2,2448.26
+lock_slice,cell_area_um2,2475.64
 lock_slice,core_area_um2,7937.69
 lock_slice,die_area_um2,8143.91
 lock_slice,excepted_endpoints,0
 lock_slice,exceptions,4
-lock_slice,hold_slack_ns,0.009698
+lock_slice,hold_slack_ns,0.006268
 lock_slice,period_ns,1.176
-lock_slice,power_mw,56.1894
-lock_slice,setup_slack_ns,0.045212
+lock_slice,power_mw,56.2707
+lock_slice,setup_slack_ns,0.065975
 lock_slice,synth_cells,11813
-lock_slice,timed_endpoints,17704
-lock_slice,wire_length_um,123282
+lock_slice,timed_endpoints,17800
+lock_slice,wire_length_um,122838

@@ -355,7 +355,10 @@ set core_lengths [lrange $lengths 0 [expr {$clock_chains - 1}]]
 if {[llength $core_lengths]} {
     set longest [tcl::mathfunc::max {*}$core_lengths]
     set shortest [tcl::mathfunc::min {*}$core_lengths]
-    result chain_balance [expr {$longest - $shortest <= 2}] "core chains of $shortest to $longest flops"
+    # The spare flops go into chains near their islands, not into the
+    # shortest, so the core chains may part by 1% of the longest.
+    set spread [expr {max(2, int(0.01 * $longest))}]
+    result chain_balance [expr {$longest - $shortest <= $spread}] "core chains of $shortest to $longest flops, at most $spread apart"
 }
 
 # SPARE CELLS

@@ -247,10 +247,19 @@ foreach inst $cells {
         continue
     }
     incr registers
+    set near 0
+    foreach i $::islands {
+        lassign $island_centre($i) cx cy
+        if {abs($x - $cx) + abs($y - $cy) <= $bound} { incr near }
+    }
+    dict incr reach_count $near
     if {$distance > $bound} { incr beyond }
     if {$distance > $worst} { set worst $distance; set worst_name [$inst getName] }
 }
 foreach item $in_span { puts "  in the slices' span: $item" }
+if {[info exists reach_count]} {
+    puts "  islands within the bound of a register: [join [lmap n [lsort -integer [dict keys $reach_count]] { format "%d islands for %d" $n [dict get $reach_count $n] }] {, }]"
+}
 if {$registers} {
     result spare_spacing [expr {$beyond == 0}] [format "%d registers, worst %.2f um at %s, %d beyond %s um; %d in the slices' span" \
         $registers [um $worst] $worst_name $beyond $flow(spare_bound) [llength $in_span]]

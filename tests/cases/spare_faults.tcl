@@ -19,13 +19,16 @@ foreach inst [island 1] {
     break
 }
 
-# The M3 obstruction over island 2 removed
-set box [[lindex [island 2] 0] getBBox]
+# The obstructions over island 2 removed
+set x0 Inf; set y0 Inf; set x1 -Inf; set y1 -Inf
+foreach inst [island 2] {
+    set b [$inst getBBox]
+    set x0 [expr {min($x0, [$b xMin])}]; set y0 [expr {min($y0, [$b yMin])}]
+    set x1 [expr {max($x1, [$b xMax])}]; set y1 [expr {max($y1, [$b yMax])}]
+}
 foreach obstruction [$block getObstructions] {
     set b [$obstruction getBBox]
-    if {[$b xMin] <= [$box xMin] && [$b xMax] >= [$box xMax] && [$b yMin] <= [$box yMin] && [$b yMax] >= [$box yMax]} {
-        odb::dbObstruction_destroy $obstruction
-    }
+    if {[$b xMin] < $x1 && $x0 < [$b xMax] && [$b yMin] < $y1 && $y0 < [$b yMax]} { odb::dbObstruction_destroy $obstruction }
 }
 
 # A cell of island 3 moved 10 um east and left PLACED
@@ -52,4 +55,5 @@ set target(lock_slice,spare_capacity) $target(lock_coordinator,spare_capacity)
 # The buffer of scan_in[0] moved 20 um from its pin
 set buffer [[lindex [[[$block findBTerm "scan_in\[0\]"] getNet] getITerms] 0] getInst]
 lassign [$buffer getLocation] x y
+$buffer setPlacementStatus PLACED
 $buffer setLocation [expr {$x + 20 * $dbu}] $y
