@@ -195,9 +195,10 @@ proc island_rows {x0 x1 y} {
 # Every register outside the slices' span must lie within the bound of an
 # island's centre. Once the islands of the k-means stand, an island is added
 # at the middle of the registers left uncovered within the bound of the first
-# of them, one at a time, until none is left. The cover is taken 2 um inside
-# the bound, for detailed placement's moves.
-set reach [expr {$flow(spare_bound) - 2.0}]
+# of them, one at a time, until none is left. The cover is taken 8 um inside
+# the bound, for detailed placement's moves: at 2 um, a register of the
+# top's allocator ended 47.8 um from its nearest island.
+set reach [expr {$flow(spare_bound) - 8.0}]
 proc uncovered {} {
     set open {}
     foreach register $::registers {
