@@ -27,7 +27,7 @@ def read(path):
     for entry in text[start:end].split('\n    - ')[1:]:
         name = entry.split()[0]
         if '+ USE POWER' in entry or '+ USE GROUND' in entry:
-            pins.append((name, 'supply', None))
+            pins.append((name, 'supply', tuple(sorted(re.findall(r'\+ (?:LAYER|FIXED|PLACED) [^+;]*', entry)))))
             continue
         direction = re.search(r'\+ DIRECTION (\w+)', entry)
         layers = re.findall(r'\+ LAYER (\w+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)', entry)
@@ -53,7 +53,7 @@ def write(path, level, out):
         f.write(f'pin_outline {die[0]} {die[1]} {die[2]} {die[3]}\n')
         count = 0
         for name, direction, shape in pins:
-            if shape is None:
+            if direction == 'supply':
                 continue
             layer, box, status = shape
             f.write(f'pin_shape {{{name}}} {layer} {box[0]} {box[1]} {box[2]} {box[3]} {status}\n')
@@ -77,9 +77,19 @@ def compare(first, second):
     result('ports', sorted(names1) == sorted(names2) and all(p1[1] == dict((p[0], p[1]) for p in pins2).get(p1[0]) for p1 in pins1),
            f'{len(names1)} against {len(names2)} ports, names and directions'
            + ('' if set(names1) == set(names2) else f'; only in the first: {sorted(set(names1) - set(names2))[:5]}, only in the second: {sorted(set(names2) - set(names1))[:5]}'))
-    shapes2 = {p[0]: p[2] for p in pins2}
-    differing = [p[0] for p in pins1 if p[2] is not None and p[0] in shapes2 and (p[2][0], p[2][1]) != (shapes2[p[0]][0], shapes2[p[0]][1])]
-    result('shapes', not differing, f'{sum(p[2] is not None for p in pins1)} signal pins, layer and rectangle'
+    shapes2 = {p[0]: p for p in pins2}
+    differing = []
+    for name, direction, shape in pins1:
+        if name not in shapes2:
+            continue
+        other = shapes2[name][2]
+        if direction == 'supply':
+            if shape != other:
+                differing.append(name)
+        elif other is None or len(other) != 3 or (shape[0], shape[1]) != (other[0], other[1]):
+            differing.append(name)
+    supplies = sum(p[1] == 'supply' for p in pins1)
+    result('shapes', not differing, f'{len(pins1) - supplies} signal pins, layer and rectangle, and {supplies} supply pins, every shape'
            + (f'; {len(differing)} differ, first {differing[:5]}' if differing else ''))
 
     # Order along each edge: the signal pins sorted by position on the edge
@@ -87,7 +97,7 @@ def compare(first, second):
     def order(die, pins):
         edges = {}
         for name, direction, shape in pins:
-            if shape is None:
+            if direction == 'supply':
                 continue
             layer, (x1, y1, x2, y2), status = shape
             if x1 <= die[0]:
