@@ -32,7 +32,7 @@ Stages
      - ``floorplan.tcl``, ``scan_swap.tcl``
      - ``1_synth.v``
      - ``2_floorplan``
-     - die, rows and tracks, slices and SRAMs placed on the track grid, plain channels, taps, pins, scan swap
+     - die, rows and tracks, slices and SRAMs placed on the track grid, plain channels, taps, pins from the level's pin plan (``constraints/LEVEL/pins.tcl``), scan swap
    * - ``pdn-LEVEL``
      - ``pdn.tcl``
      - ``2_floorplan``
@@ -43,16 +43,21 @@ Stages
      - ``3_pdn``
      - ``4_gplace``
      - corridor blockage, regions, timing-driven global placement, scan chains stitched, unconstrained endpoints checked
+   * - ``spares-LEVEL``
+     - ``spares.tcl``
+     - ``4_gplace``
+     - ``4_spares``, ``4_spares.islands.txt``
+     - spare islands placed where the logic is dense and every register within the bound of one, inputs tied, M4 kept free over the gate rows, spare flops spliced into the chains in pairs
    * - ``detail_place-LEVEL``
      - ``detail_place.tcl``
-     - ``4_gplace``
+     - ``4_spares``
      - ``5_dplace``
-     - port buffers, design and setup repair, legal placement
+     - port buffers, a buffer fixed at each scan input pin, design and setup repair, legal placement
    * - ``clock_tree-LEVEL``
-     - ``clock_tree.tcl``, ``scan_order.tcl``
+     - ``clock_tree.tcl``, ``scan_order.tcl``, ``scan_latches.tcl``
      - ``5_dplace``
      - ``6_cts``, ``6_cts.endpoints.txt``
-     - clock tree with a buffer for each SRAM, chains regrouped by leaf, setup and hold repair at both corners
+     - clock tree with a buffer for each SRAM, chains regrouped by leaf, lockup latches where the level sets them, setup and hold repair at both corners
    * - ``global_route-LEVEL``
      - ``global_route.tcl``
      - ``6_cts``
@@ -306,17 +311,14 @@ Fill and GDS
 
 The final stage places the fill and decap cells of all three threshold flavours, since each flavour's implant needs fill of its own beside its cells, checks the placement and streams the GDS with the kit's cell layouts and, at the top, the slice's GDS. The SRAM has no layout in the kit, so its cell stays empty in the stream. The stage then writes the SPEF from the extracted layout. The slice's views are written from its final layout, one corner a session, with the SDC without its input drivers, which the timing model would count into every arc.
 
-Functional ECO of release 1.2
------------------------------
+Spare cells and lockup latches
+------------------------------
 
-Release 1.2 changes the top after release 1.1 as an ECO on release 1.1's final top database, in ``build/eco``, and leaves the slice as it is. ``eco/rtl.patch`` and ``eco/tb.patch`` are applied to a copy of ``rtl/`` and ``tb/`` in ``build/eco/src`` (``make eco-sources``), and the patched RTL is synthesized as release 1.1's was (``make eco-synth``). Its netlist is sign-off's synthesized netlist for the ECO. The steps that follow are scripts of ``eco/``, each with a content stamp, and ``make eco`` runs them:
+The spare stage runs between global and detailed placement, as the specification plans it (Spare cells). It takes the k-means centres of the placed cells weighted by area, adds an island at the registers that are left beyond the bound, 8 um inside it for detailed placement's moves, and lays each island out in four rows with a tie-low cell at the head of each row, the flip-flops in the lower two and the gates in the upper two, over no tap. Obstructions on M4 cover the gate rows and stop 0.2 um short of the straps of the first supply layer above, whose via stacks cross M4. Gates and ties are under dont_touch and every spare is FIRM. Spare flip-flops are clocked from the clock port's net and take the scan enable of the flop that they go ahead of. They go into the chains in pairs, into the shortest chain that has a flop within the bound of the island.
 
-- ``scan_links.tcl`` writes the scan source of every scan flop and scan output of the start database, traced back through the hold and repair buffers on the links.
-- ``target.tcl`` gives the patched netlist that scan: every flop that was a scan flop gets the same master, ``scan_en`` and the same scan source, each scan output the same last flop, and the flops that the patch adds become scan flops with no scan source yet.
-- ``eco.tcl`` loads the start database and has it take on the target netlist. The router keeps every cell and wire that still serves and brings the rest (about 210 cells and 480 nets with other pins). The new flops are placed at the allocator's take flop, where revision 1's compare stood, on its clock leaf and scan enable, and the new gates on their nets at the mean place of those nets' cells. The new flops are spliced into the one link that ends at the flop nearest them on that leaf. Each scan input gets a buffer at its pin. Release 1.1's cells are then locked while only the new cells are legalised, and only the nets whose pins changed are routed again, globally and in detail. Fillers go where a new cell needs room. Repair then works on the ends under 40 ps of setup or 6 ps of hold, which at release 1.1 had 128 ps and 6.2 ps at worst, so it touches only ends that the change made fail. A second repair follows that may change only the ECO's own cells and the nets that reach them: release 1.1's cells are locked and under dont_touch, and so are the nets that join only them. It aims at 170 ps of setup, the slack that release 1.1's tree stage gave its 500 worst ends less the tree margin, as the router reads it here, at high effort and with area priced at 20 times the default, since the new cells' area counts for little. Without it, 217 of those ends, all behind the new gates, lost 61 to 153 ps from the tree stage (runs/2026-12-27-eco-1.2.rst).
-- ``final.tcl`` fills the gaps again, streams the GDS and writes the SPEF.
+Before the final layout the stage went through eight builds (runs/2026-12-27-base-1.3.rst): M3 closed over whole islands or their gate rows left 166 to 249 router markers, obstructions over the via stacks shorted, a placement blockage over the islands failed the placement check, and the shortest chain of all sent pairs 330 um across the slices.
 
-The sign-off configuration ``signoff/lock_coordinator_eco.toml`` includes the top's locked limits, reads the patched RTL and bench (``eco/design.json``), and holds ports, pin shapes, pin order and outline against release 1.1's final DEF (``[frozen]``), with the ECO's own bounds on cells added, removed, resized and moved and on nets routed again as goals. ``make eco-checks`` runs the project's own checks of release 1.1 on the ECO's layout, and ``make eco-splice`` the spliced links' hold in shift mode at the fast corner from sign-off's timing, with its failing case (``make eco-splice-fails``). ``make eco-bench-fails`` runs the patched bench's new checks on release 1.1's RTL, each of which must fail with its own message.
+At the clock tree stage, after the chains are ordered by leaf, ``scan_latches.tcl`` puts a DLLx1 on each link between two leaf nets whose hold slack is under the hold margin, clocked from the launching flop's leaf (``flow(lockup_latch)``). The top sets it and the slice does not. The kit's don't-use list holds DLL* for repair, and the flow places the latches itself.
 
 Hand-off views
 --------------
@@ -469,23 +471,23 @@ Sign-off judges timing, DRC, LVS, electrical rules, drop, equivalence, simulatio
      - no control output of the top unknown after reset
      - ``ci``
      - ``xcheck-fails``: the run without reset
-   * - ECO's layout (``eco-checks``)
-     - the checks above with the ECO's folder, ``eco/splice_slack.py``
-     - flat timing, chain walk and shift, hold buffers, port clocks, targets and the slack kept from release 1.1's tree stage on the ECO's top; the spliced links' shift hold at FF
-     - ``signoff``
-     - ``eco-splice-fails``: a spliced link under 0 and one with no figure; the others share the failing cases above
-   * - patched bench on release 1.1 (``eco-bench-fails``)
-     - ``eco/eco.mk``, ``eco/bench_fails.tsv``
-     - each check that revision 2's bench adds fails on release 1.1's RTL with its own message, and the checks where the revisions agree hold
+   * - revision 2 on release 1.1 (``revision2-fails``)
+     - ``eco/eco.mk``, ``eco/bench_fails.tsv``, ``eco/release-1.1-rtl.sha256``
+     - release 1.1's RTL made again by reversing ``eco/rtl.patch`` and held to 2cc050a's checksums; each check that revision 2's bench adds fails there with its own message, and the checks where the revisions agree hold
      - ``ci``
      - the target itself is the failing case; it also fails when given the patched RTL
+   * - pin comparison (``pins-compare-LEVEL``)
+     - ``scripts/pin_plan.py``
+     - ports, pin shapes (signal and supply), pin order along each edge and outline of the final DEF against a DEF of release 1.2
+     - neither (release 1.2's DEF is built from its own commit)
+     - ``pins-compare-fails``: the slice's final DEF with ``req_valid`` moved
    * - hand-off views (``handoff-check``)
      - ``handoff/check_views.tcl``, ``handoff/flat_ports.tcl``, ``handoff/shell_ports.tcl``, ``handoff/check.py``
      - abstract and Liberty of each mode load and agree, pins on the specification's plan, each mode's Liberty port slacks within 5 ps of flat timing of the delivered netlists and SPEF at three corners
      - neither
      - ``handoff-check-fails``: 40 ps at two ports of the slow functional and of the fast shift Liberty of the top, two pins off their edge or layer, an abstract without ``rsp_ready``
 
-``make signoff`` runs each level to GDS and its sign-off, then every check above that it lists, with every failing case, and continues past a failure but fails at the end. ``make ci`` runs the kit check, the benches, coverage and mutants, the slice's flow through its views with the equivalence proof of the placed slice, early sign-off of both levels, the slice's floorplan check and the four-state check. The top's floorplan check runs in neither, only as ``make check-floorplan``, and the hand-off check only as ``make handoff-check``. The random-start reset run (``make random-start``) runs in neither target.
+``make signoff`` runs each level to GDS and its sign-off, then every check above that it lists, with every failing case, and continues past a failure but fails at the end. ``make ci`` runs the kit check, the benches, coverage and mutants, the slice's flow through its views with the equivalence proof of the placed slice, early sign-off of both levels, the slice's floorplan check and the four-state check. The top's floorplan check runs in CI on its grid stage (``make check-floorplan-early-lock_coordinator``: macros, keep-outs, channels, pin sides, layers and supply pins), since its detailed placement would add more than ten minutes there, and in full on the placed top in ``make signoff``. The hand-off check runs only as ``make handoff-check``. The random-start reset run (``make random-start``) runs in neither target.
 
 The equivalence proof of the placed slice (``make equivalence-lock_slice``) passes only on a completed proof. Its failing case, ``make equivalence-fails``, runs the same proof on a copy of the placed netlist in which ``tests/cases/gate_swap.awk`` turns the AND at the D pin of ``u_grant_queue.output_valid`` into an OR, and must see it end in a difference. An undecided proof, a refused input or a missing report fails the target, and so does a swap that no longer finds its gate, whose name synthesis gave it. CI runs the case right after the proof. At the commit of this note, with four threads, the proof took 9 s and its failing case 38 s, in which the checker found the difference at ``gnt_valid``. The same target run once on an unchanged copy failed, as it should.
 

@@ -81,7 +81,16 @@ buffers counted from the stage's repair:
    * - top (the same)
      - 113, the links between leaves under the hold margin
      - 1,186
+   * - top (the final build's placement)
+     - none
+     - 155
+   * - top (the final build)
+     - 62, the links between leaves under the hold margin (13.6 um2)
+     - 62
 
 The slice keeps no latch: a latch there removed no buffer, since the
 latches' own inputs then needed padding. The top keeps them on the links
-under the hold margin.
+under the hold margin: on the final build's placement its 62 latches take
+the place of 93 hold buffers at the tree stage: 155 buffers (12.5 um2)
+without latches against 62 latches (13.6 um2) and 62 buffers (5.0 um2)
+with them, 31 cells fewer for 6.1 um2 more.

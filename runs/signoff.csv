@@ -17,39 +17,17 @@ lock_coordinator,setup_slack_ns,0.134783
 lock_coordinator,synth_cells,36312
 lock_coordinator,timed_endpoints,47808
 lock_coordinator,wire_length_um,654151
-lock_coordinator_eco,bench_cycles,23542
-lock_coordinator_eco,bench_ops_per_kcycle,1000
-lock_coordinator_eco,bench_peak_ops_per_kcycle,1000
-lock_coordinator_eco,bench_reserve_rate_1,333
-lock_coordinator_eco,bench_reserve_rate_2,666
-lock_coordinator_eco,bench_reserve_rate_3,1000
-lock_coordinator_eco,bench_reserve_rate_4,1000
-lock_coordinator_eco,bench_workload_from_ns,3788
-lock_coordinator_eco,bench_workload_to_ns,27309
-lock_coordinator_eco,cell_area_um2,7768.12
-lock_coordinator_eco,core_area_um2,61586.9
-lock_coordinator_eco,die_area_um2,62184.6
-lock_coordinator_eco,excepted_endpoints,276
-lock_coordinator_eco,exceptions,12
-lock_coordinator_eco,hold_slack_ns,0.005017
-lock_coordinator_eco,max_delays_ns,1.176
-lock_coordinator_eco,period_ns,1.176
-lock_coordinator_eco,power_mw,273.611
-lock_coordinator_eco,setup_slack_ns,0.137296
-lock_coordinator_eco,synth_cells,36441
-lock_coordinator_eco,timed_endpoints,47904
-lock_coordinator_eco,wire_length_um,671611
 lock_slice,bench_cycles,9264
 lock_slice,bench_same_row_ops_per_kcycle,1000
-lock_slice,cell_area_um2,2475.64
+lock_slice,cell_area_um2,2499.43
 lock_slice,core_area_um2,7937.69
 lock_slice,die_area_um2,8143.91
 lock_slice,excepted_endpoints,0
 lock_slice,exceptions,4
-lock_slice,hold_slack_ns,0.006268
+lock_slice,hold_slack_ns,0.009828
 lock_slice,period_ns,1.176
-lock_slice,power_mw,56.2707
-lock_slice,setup_slack_ns,0.065975
+lock_slice,power_mw,56.3008
+lock_slice,setup_slack_ns,0.038682
 lock_slice,synth_cells,11813
-lock_slice,timed_endpoints,17800
-lock_slice,wire_length_um,122838
+lock_slice,timed_endpoints,17848
+lock_slice,wire_length_um,124294
