@@ -664,8 +664,9 @@ include eco/eco.mk
 # new bench checks failing on release 1.1's RTL, the slice's flow through
 # global placement with its equivalence and early sign-off, and the
 # four-state check.
-# The two function runs are independent and run side by side, each with its
-# own log.
+# The two function runs are independent of each other and of the flow, so
+# they run side by side with it, each with its own log, and the target fails
+# at the end if any part failed.
 CI_FUNCTION := lock_slice lock_coordinator
 ci:
 	mkdir -p build/ci
@@ -676,9 +677,9 @@ ci:
 	    $(SIGNOFF) signoff/$$name.toml --only lock,design,bench,coverage,mutants --out build/ci/$$name > build/ci/$$name.log 2>&1 & \
 	    pids="$$pids $$!"; \
 	done; \
+	$(MAKE) ci-flow > build/ci/flow.log 2>&1 || status=1; \
+	$(MAKE) xcheck xcheck-fails > build/ci/xcheck.log 2>&1 || status=1; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
-	for name in $(CI_FUNCTION); do cat build/ci/$$name.log; done; \
+	for name in $(CI_FUNCTION) flow xcheck; do cat build/ci/$$name.log; done; \
 	exit $$status
-	$(MAKE) ci-flow
-	$(MAKE) xcheck xcheck-fails
 .PHONY: ci

@@ -4,8 +4,11 @@ proc island {index} {
     lmap inst [[ord::get_db_block] getInsts] { expr {[string match eco_spare_${index}_* [$inst getName]] ? $inst : [continue]} }
 }
 
-# Island 0 removed, with the nets it leaves without pins
-foreach inst [island 0] { odb::dbInst_destroy $inst }
+# Island 0 removed, and every island from 5 on, with the nets they leave
+# without pins
+foreach index {0 5 6 7 8 9 10 11} {
+    foreach inst [island $index] { odb::dbInst_destroy $inst }
+}
 foreach net [$block getNets] {
     if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} { odb::dbNet_destroy $net }
 }
