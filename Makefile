@@ -489,6 +489,15 @@ $(HANDOFF)/$(1)/$(1)_spares.txt: $(STAMPS)/$(1).handoff_spares.sum
 endef
 $(foreach name,$(LEVELS),$(eval $(call handoff_spares,$(name))))
 
+# An islands file that names a spare missing from the layout must fail.
+handoff-spares-fails: build/lock_slice/10_final.odb
+	sed '1s/eco_spare_0_00,/eco_spare_0_99,/' build/lock_slice/4_spares.islands.txt > build/lock_slice/islands_fault.txt
+	! $(PYTHON) handoff/assemble.py spares build/lock_slice/10_final.def build/lock_slice/islands_fault.txt lock_slice eco_spare_ \
+	    build/lock_slice/spares_fault.txt > build/lock_slice/spares_fault.log 2>&1
+	grep -q 'spare eco_spare_0_99 of island 0 is not in' build/lock_slice/spares_fault.log
+	@echo "spare list: an island naming a missing spare failed, as it must"
+.PHONY: handoff-spares-fails
+
 # The feed points that sign-off analyses the top's drop with, which must be
 # those that the feed point script finds on the final grid.
 $(eval $(call content,lock_coordinator.handoff_feed,$(HANDOFF_INPUTS) scripts/feed_points.tcl flow/lock_coordinator.tcl \
@@ -568,8 +577,8 @@ handoff-check-%: handoff/manifest.sha256
 # 40 ps more clock to output at scan_out[5], a LEF with hdr_valid on the north
 # edge and rsp_data[3] on M5, and a LEF without rsp_ready. The top's own check
 # is run for its flat slacks and shell files, and its verdict is left to
-# handoff-check, since its shift views miss at scan_in[3] on the layout of
-# 23380e1. The shift fault is therefore judged by the port that each line names.
+# handoff-check, so that a fault is judged by the port that each line names
+# whatever the rest of the comparison gives.
 handoff-check-fails: handoff/manifest.sha256
 	mkdir -p $(HANDOFF)/faults
 	$(MAKE) handoff-check-lock_coordinator > $(HANDOFF)/faults/check.log 2>&1 \
@@ -613,7 +622,8 @@ signoff:
 	$(SIGNOFF) signoff/lock_coordinator.toml || status=1; \
 	for level in $(LEVELS); do $(MAKE) -k flat-$$level targets-$$level scan-shift-$$level hold-buffers-$$level || status=1; done; \
 	$(MAKE) -k port-arrivals ir-spread kit-check check-floorplan || status=1; \
-	$(MAKE) -k flat-fails targets-fails correlation-fails correlation-rc-fails scan-shift-fails ir-spread-fails feed-points-check-fails kit-check-fails || status=1; \
+	$(MAKE) -k flat-fails targets-fails correlation-fails correlation-rc-fails scan-shift-fails ir-spread-fails feed-points-check-fails kit-check-fails \
+	    pins-compare-fails handoff-spares-fails || status=1; \
 	$(MAKE) -k correlation-rc $(foreach level,$(LEVELS),correlation-slack-$(level)) || status=1; \
 	$(MAKE) instances || status=1; \
 	exit $$status

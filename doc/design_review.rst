@@ -386,7 +386,7 @@ The plan of release 1.3's spare cells and lockup latches was reviewed by one rev
    * - I2
      - The class mix falls short of revision 2's change at the minimum of 14 islands: 140 buffers against 161, 84 inverters against 95 and 42 complex gates against 87. An AOI21, OA211 or majority gate costs two or three spares.
      - serious
-     - Partly. The built top has more islands than the minimum (see the release record), which covers the buffers and inverters. Complex gates stay short of revision 2's 87 and are built from NAND, NOR and AOI22 spares at two or three each. The shortfall is stated in the specification.
+     - Partly. The plan's count stays at 14 islands, but the cover gives the built top 32 (320 buffers, 192 inverters and 96 complex gates against 161, 95 and 87), so the level as a whole carries revision 2's mix. Within the bound of one place it does not (I1). A complex gate that no spare matches is built from NAND, NOR and AOI22 spares at two or three each, as the specification states.
      - the floorplan check's spare_mix and spare_islands on both levels; the counts against the change's classes in the specification
    * - I3
      - A 24-bit register that loads under an enable needs a hold mux per bit (an AOI22 and an inverter) besides its flip-flop. Three islands within reach hold 24 flip-flops but only 6 AOI22 or OAI22 and 18 inverters, and the capacity check counts flip-flops only.

@@ -192,12 +192,9 @@ def write_spares(arguments):
                 islands.append((int(index), [float(v) for v in (x0, y0, x1, y1)], members.split(",")))
     planned = set()
     with open(arguments.out, "w") as out:
-        out.write("# Spare cells of %s, by island. Gate inputs and flop data inputs are tied low
-" % arguments.level)
-        out.write("# to the island's tie cells (%s<island>_tie<row>), each flop is clocked by the
-" % arguments.prefix)
-        out.write("# base tree and sits on a scan chain, and M3 is obstructed over each island box.
-")
+        out.write("# Spare cells of %s, by island. Gate inputs and flop data inputs are tied low\n" % arguments.level)
+        out.write("# to the island's tie cells (%s<island>_tie<row>), each flop is clocked by the\n" % arguments.prefix)
+        out.write("# base tree and sits on a scan chain, and M4 is obstructed over the gate rows.\n")
         out.write("# island x0 y0 x1 y1 (um)\n# instance cell level x y orientation\n")
         for index, box, members in islands:
             out.write("island %d %.3f %.3f %.3f %.3f\n" % (index, *box))
