@@ -145,9 +145,12 @@ set flow(block_clock_buffer) BUFx12f_ASAP7_75t_L
 # 12 ps of hold padding at FF (about 19 ps of derate on the two clock paths,
 # which share no credit, 8 ps of uncertainty and 7 ps of hold time against
 # a 27 ps input path), so the branch aims before the mean, by the tree
-# stage's estimate, at FF and SS. Routing put the branch about 6 ps (FF)
-# and 13 ps (SS) further ahead, 23 and 28 ps before the mean in flat timing,
-# within the 30 ps skew target.
+# stage's estimate, at FF and SS. On release 1.1's top, aimed at 17 and
+# 14 ps, routing put the branch 6 ps (FF) and 13 ps (SS) further ahead, 23
+# and 28 ps before the mean in flat timing. On the first layout of release
+# 1.3 it put it 7 ps (FF) and 10 ps (SS) behind, 10 and 3 ps before the mean,
+# and the header inputs took 456 hold buffers, so the aims now allow for that
+# move and aim at 32 and 34 ps.
 set flow(port_groups) {
     hdr_in    {hdr_valid hdr_data[*]}
     hdr_ready {hdr_ready}
@@ -155,7 +158,7 @@ set flow(port_groups) {
     rsp_ready {rsp_ready}
 }
 set flow(port_branches) {
-    hdr_in {hdr_valid hdr_data[*]} {-17 -14}
+    hdr_in {hdr_valid hdr_data[*]} {-32 -34}
 }
 set flow(branch_buffer) BUFx12f_ASAP7_75t_L
 set flow(delay_buffers) {BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L}
