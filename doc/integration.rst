@@ -3,12 +3,24 @@ Integration notes
 
 The lock coordinator is delivered as one hard block, ``lock_coordinator``. It contains four placements of the hard partition ``lock_slice`` (``u_slice0`` to ``u_slice3``) and four context SRAMs, runs on ``clk`` at 850 MHz and takes the time of day on ``ts_clk``. These notes give what the chip needs to place, clock, reset, power, time and test it. Formats and behaviour at the ports are in the Lock coordinator interface, and the inside of the block is in the Lock coordinator specification.
 
-Unless a figure names an older run, it comes from release 1.2: the top of its ECO on release 1.1's top of 23380e1 (``make eco``), and the slice of release 1.1, that of 26d35d7 (the same flow rebuilds it byte for byte). Each figure names the run that gave it. These are the final DEF and LEF, the flat timing of that layout (``make eco-flat``), the ECO's sign-off record and release runs, and the slice's release run. Release 1.2 is revision 2 of the block, which adds the CONTEXT_RESERVE register (interface, Revisions). The ECO kept every port, pin shape, pin order and the outline of release 1.1 (sign-off's frozen check), so the pin tables below hold for both releases. Figures that rest on the slice's abstract (its LEF and Liberty views) or on the SRAM's typical-only timing view are estimates, and are marked so.
+Unless a figure names an older run, it comes from release 1.3. Both levels of that release were built again by the flow of commit 6c35ee2 from sources that carry revision 2 of the block, which adds the CONTEXT_RESERVE register (interface, Revisions). Each figure names the run or file that gave it. These are the final DEF and LEF, flat timing of the layout (``make flat-LEVEL``), the record and release runs of sign-off on both levels, and the hand-off check. Each level's record and release runs read the same layout and give the same figures, apart from the mutant count that binds only at a release. At both levels the ports, pin shapes, pin order and outline equal those of release 1.2 (``make pins-compare-LEVEL`` on the final DEFs), and release 1.2's ECO had kept those of release 1.1, so the pin tables below hold for all three releases. Figures that rest on the slice's abstract (its LEF and Liberty views) or on the SRAM's typical-only timing view are estimates, and are marked so.
+
+What changed from release 1.2
+-----------------------------
+
+Release 1.2's top was an ECO on release 1.1's top, and its slice was that of release 1.1. Release 1.3 builds both levels again. For the chip this means:
+
+- The pins, the outline and the supply pin shapes stay. The chip's floorplan and its routes to the block need no change.
+- Both levels carry spare cells for metal-only changes, 9 islands in the slice and 32 at the top, and the hand-off lists them (see Spare cells and metal-only changes).
+- The top has 62 lockup latches on scan links between leaf nets. The chains were stitched anew. Every chain length differs from release 1.2's, and chains 2, 5 and 7 now give their data out inverted where release 1.2 inverted chains 0, 1, 3, 4 and 6 (see Test).
+- The header port's clock branch stands closer to the mean clock arrival than in release 1.2, and the header inputs now carry most of the top's hold buffers (see Clocks).
+- The top's release run ends SIGNOFF PASS. Release 1.2's ECO had missed its own goal on nets routed again, which does not apply to a rebuilt top.
+- The timing, clock, power and drop figures below were measured again on release 1.3's layouts.
 
 Outline and pins
 ----------------
 
-The die is 398.466 x 156.060 um (62,185 um2, 2.55:1) and the core 397.386 x 154.980 um, as the placement check of the top's record run on the layout of 26d35d7 measured them. The block routes signals on M1 to M7. M8 and M9 carry its power mesh, and the chip's grid joins it on M9. Signal pins sit on the die edge, on M4 along the west and east edges and on M3 along the north and south edges. Positions are pin centres in the final DEF of 23380e1, the same as in that of 26d35d7, measured from the die's lower left corner, and each row lists its pins in order along the edge, from south to north or from west to east. Every signal pin lies within its span of the specification's pin plan (Pins of the views).
+The die is 398.466 x 156.060 um (62,185 um2, 2.55:1) and the core 397.386 x 154.980 um, as the placement check of the top's release run of release 1.3 measured them, with 7,861.7 um2 of standard cells at the top. The block routes signals on M2 to M7. M8 and M9 carry its power mesh, and the chip's grid joins it on M9. Signal pins sit on the die edge, on M4 along the west and east edges and on M3 along the north and south edges. Positions are pin centres in the final DEF of release 1.3, the same as in those of releases 1.1 and 1.2, measured from the die's lower left corner, and each row lists its pins in order along the edge, from south to north or from west to east. Every signal pin lies within its span of the specification's pin plan (Pins of the views).
 
 .. list-table::
    :header-rows: 1
@@ -70,17 +82,17 @@ Clocks
    * - ``clk``
      - 1176 ps (850 MHz)
      - 10 ns
-     - 401.8 / 310.6 / 258.6 ps (shift 401.3 / 310.3 / 258.3 ps), limit 595 ps
-     - 321.5 / 239.2 / 193.3 ps
+     - 421.5 / 326.6 / 272.1 ps (shift 421.0 / 326.4 / 271.9 ps), limit 595 ps
+     - 355.6 / 264.9 / 214.5 ps
    * - ``ts_clk``
      - 6400 ps (156.25 MHz), asynchronous to ``clk``
      - 10 ns
-     - 73.8 / 52.8 / 41.1 ps in both modes, no limit
-     - 64.0 / 46.5 / 36.8 ps
+     - 70.4 / 50.0 / 38.9 ps in both modes, no limit
+     - 60.3 / 43.9 / 34.9 ps
 
-The insertion column is the latest arrival of each clock at any flip-flop or SRAM clock pin, timed flat across the hierarchy with the routed netlists and parasitics of the top and the slices, in each mode (flat timing of release 1.2's layout). The latest sink of ``clk`` is a lane-queue flop of the ingress zone at every corner, 193 ps inside the limit at the slow corner. Shift mode opens every clock gate and gives the same figures within 0.5 ps. The mean arrivals at the top's registers are the clock arrival figures of the clocks check in the top's release run on the same layout, the same in both modes. Both clocks take 35 ps of setup and 8 ps of hold uncertainty, and every cell and net takes a 5% derate early and late.
+The insertion column is the latest arrival of each clock at any flip-flop, latch or SRAM clock pin, timed flat across the hierarchy with the routed netlists and parasitics of the top and the slices, in each mode (flat timing of release 1.3's layout, ``make flat-lock_coordinator``). The latest sink of ``clk`` is a flop of the commit table in the merge zone (``u_merge.u_commit_table.g_entry[8].word[148]``) at the slow and typical corners, and at the fast corner the lockup latch ahead of ``g_entry[7].word[43]`` of the same table. Shift mode opens every clock gate and gives the same figures within 0.5 ps. The mean arrivals at the top's registers are the clock arrival figures of the clocks check in the top's release run of release 1.3, the same in both modes. Both clocks take 35 ps of setup and 8 ps of hold uncertainty, and every cell and net takes a 5% derate early and late.
 
-Sign-off's slack check in the ECO's release run passes at every corner of both modes, with 137.3 ps of setup slack at the slow corner (the top registers' error counter) and 5.0 ps of hold slack at the fast one (the write enable of a context SRAM from the allocator). Release 1.1 had 134.8 ps and 5.0 ps; the first layout of release 1.2 (attempt 10) had 73.0 ps and 4.9 ps. It times the slices by their Liberty views, so these are estimates on the abstract. Flat timing of the same layout gives 36.6 ps, on a path inside the wait queue of ``u_slice0``, and 6.2 ps, on a scan link between two flops of a lane queue.
+Sign-off's slack check in the top's release run of release 1.3 passes at every corner of both modes, with 121.2 ps of setup slack at the slow corner (between two bits of the context allocator's free map) and 5.6 ps of hold slack at the fast one (a scan link from the commit table into lane 1's FIFO in the merge). Release 1.2's ECO had 137.3 ps and 5.0 ps. Sign-off times the slices by their Liberty views, so these are estimates on the abstract. Flat timing of the same layout gives 31.0 ps of setup slack, on a path inside the wait queue of ``u_slice1``, and 6.2 ps of hold slack, on a scan link between two flops of a lane queue in ingress and equally at ``ts_value[12]``.
 
 .. list-table::
    :header-rows: 1
@@ -90,25 +102,27 @@ Sign-off's slack check in the ECO's release run passes at every corner of both m
      - typical
      - fast
    * - setup, functional, flat
-     - 36.6 ps
-     - 313.7 ps
-     - 375.9 ps
+     - 31.0 ps
+     - 270.9 ps
+     - 342.3 ps
    * - hold, functional, flat
-     - 13.9 ps
-     - 12.2 ps
+     - 10.5 ps
+     - 9.2 ps
      - 6.2 ps
    * - setup, functional, sign-off
-     - 137.3 ps
-     - 305.9 ps
-     - 365.7 ps
+     - 121.2 ps
+     - 274.7 ps
+     - 344.7 ps
    * - hold, functional, sign-off
-     - 14.0 ps
-     - 10.4 ps
-     - 5.0 ps
+     - 11.7 ps
+     - 10.2 ps
+     - 5.6 ps
 
 The port budgets (530 ps of input delay on ``hdr_valid``, ``hdr_data`` and ``rsp_ready``, 470 ps of output delay on ``hdr_ready``, ``rsp_valid`` and ``rsp_data``, driver BUFx4 and load 5 fF) count from the mean arrival of ``clk`` at the block's registers, because the specification plans the parser and deparser with the block's own insertion, at most 595 ps (Port budgets). The chip's tree must therefore bring ``clk`` to the parser's and deparser's registers at the mean arrival above, at every corner. Any difference counts against the budgets outside the block. The reference pin in the hand-off SDC names the register that stands for that arrival.
 
-The minimum delays at the stream ports are 0 ps from the same arrival. The header port's registers are clocked by a branch of their own 23.5 ps (FF) and 28.1 ps (SS) before the mean (``make eco-port-arrivals``), so that their inputs need almost no hold padding: on release 1.2's layout, 44 of the top's 711 hold buffers sit on functional ports (``make eco-hold-buffers``), against 1,839 of 2,456 in release 1.0, and flat timing leaves 10.6 ps at the header inputs at the fast corner. The parser must still not change ``hdr_valid`` or ``hdr_data`` before the mean arrival of ``clk``, and a parser clock that arrives earlier than that mean costs hold slack inside the block. The response port's registers stand within 4 ps (FF) and 10 ps (SS) of the mean.
+The minimum delays at the stream ports are 0 ps from the same arrival. The header port's registers are clocked by a branch of their own, which is meant to stand well before the mean so that their inputs need little hold padding. On release 1.3's layout that branch stands only 10.0 ps before the mean at FF and 3.4 ps at SS (``make port-arrivals``), against 23.5 ps and 28.1 ps on release 1.2, and this is why the header inputs took the hold buffers. Of the top's 560 hold buffers, 456 sit at the ``hdr_data`` inputs (``make hold-buffers-lock_coordinator``), where release 1.2 had 44 of 711 on all its functional ports. Flat timing leaves 7.2 ps of hold slack at the header inputs at the fast corner and 10.5 ps at the slow one. The parser must still not change ``hdr_valid`` or ``hdr_data`` before the mean arrival of ``clk``, and a parser clock that arrives earlier than that mean costs hold slack inside the block. The response port's registers stand within 0.9 ps (FF) and 5.1 ps (SS) of the mean.
+
+The other hold buffers of the top are 21 on scan links between leaf groups (197 in release 1.2, before the lockup latches), 78 on internal functional paths (459 in release 1.2), two at ``ts_value``, two at SRAM inputs and one at the response port's output register.
 
 Timestamp crossing
 ~~~~~~~~~~~~~~~~~~
@@ -150,48 +164,46 @@ The host lock server must keep to the interface's host rule, so that a key is he
 - Install a key only when it has no holder and no waiter at the host, and stop granting it before the INSTALL is sent. Forwards of that key that arrive afterwards go back to the block as new acquires once the INSTALL is answered OK. If the INSTALL is refused, the host serves them itself.
 - Until a REMOVE is answered OK, take no forward of the key as the host's own. After it, the host owns the key.
 - Serve at the host every ACQUIRE answered FORWARD, and release at the host every key that a COMMIT_FWD lists.
-- CONTEXT_RESERVE (revision 2) holds how many contexts ACQUIRE may not take, 16 after a core reset. Writing 512 refuses every ACQUIRE while commits go on, which drains the block's holders before maintenance; a core reset ends the drain. Below 3 the header port takes fewer than one header per cycle while acquires are refused (interface, Contexts and Timing).
+- CONTEXT_RESERVE (revision 2) holds how many contexts ACQUIRE may not take, 16 after a core reset. Writing 512 refuses every ACQUIRE while commits go on, which drains the block's holders before maintenance, and a core reset ends the drain. Below 3 the header port takes fewer than one header per cycle while acquires are refused (interface, Contexts and Timing).
 
 Power
 -----
 
-The block's power at the workload is that of the ECO's release run on release 1.2's layout, at the typical corner and the kit's 0.7 V. The same current enters on VDD and leaves on VSS.
+The block's power at the workload is that of the top's release run of release 1.3, at the typical corner and the kit's 0.7 V. The current on each rail is that power divided by 0.7 V, entering on VDD and leaving on VSS.
 
 .. list-table::
    :header-rows: 1
 
    * - load
      - power (mW)
-     - current at 0.7 V (mA)
      - source
    * - whole block, in on VDD and out on VSS
-     - 273.6
-     - 390.8
-     - the ECO's release run, release 1.2's layout, on the workload run from 3788 to 27309 ns
-   * - four slices
-     - 224.8 (56.19 each)
-     - 321.1 (80.3 each)
-     - slice's release run, layout of release 1.1 (that of 26d35d7), on seeded random traffic
+     - 274.3
+     - the top's release run of release 1.3, on the workload run from 3788 to 27309 ns
+   * - four slices and four context SRAMs
+     - 260.1
+     - the same run, macro power
+   * - each slice
+     - 56.30
+     - the slice's release run of release 1.3, on seeded random traffic
    * - four context SRAMs
-     - 34.9 (18.9 from Liberty, 16.0 assumed)
-     - 49.8
-     - the ECO's release run, instance table
+     - 18.9 from Liberty, and 4 assumed for each
+     - the top's release run, instance table
    * - top's own cells
-     - 14.0
-     - 19.9
-     - the ECO's release run, instance table (13.8 in release 1.1)
+     - 2.9 clock, 7.1 sequential and 4.2 combinational
+     - the top's release run, power groups
 
-Sign-off counts each slice with the power of the slice's own release run, and gives each of the 28 SRAMs 4 mW on top of its Liberty power (the figure of the specification's IR drop section, set in both levels' sign-off limits). The SRAM figures are therefore assumptions, and every power and drop figure rests on them and on the SRAM's typical-only view.
+Release 1.2 read 273.6 mW for the whole block (the ECO's release run) and 56.19 mW for each slice (the slice's release run on release 1.1's layout). Sign-off counts each slice with the power of the slice's own sign-off run, and gives each of the 28 SRAMs 4 mW on top of its Liberty power (the figure of the specification's IR drop section, set in both levels' sign-off limits). The SRAM figures are therefore assumptions, and every power and drop figure rests on them and on the SRAM's typical-only view.
 
 Feed points
 ~~~~~~~~~~~
 
-The drop was analysed with bumps on a square grid of 28.28 um centred on the die, VDD and VSS alternating in both directions, so that each net has one bump per 1600 um2. Every site whose centre lies on the die counts, which on this die gives 15 columns by 6 rows, 45 sites for each net, with VSS on the two south corner sites and VDD on the two north ones. Each bump is a 16 um pad that feeds every M9 strap of its net under it, at three points 6 um apart along the strap. ``make feed-points`` writes these points into the ``[power]`` sources of the top's sign-off configuration from the grid (``scripts/feed_points.tcl``), 360 for VDD and 387 for VSS, and ``make feed-points-check`` fails where they are stale. The script finds the same points on the grid of the layout of 23380e1 as the configuration holds. The chip's bumps must feed the M9 straps at least that densely.
+The drop was analysed with bumps on a square grid of 28.28 um centred on the die, VDD and VSS alternating in both directions, so that each net has one bump per 1600 um2. Every site whose centre lies on the die counts, which on this die gives 15 columns by 6 rows, 45 sites for each net, with VSS on the two south corner sites and VDD on the two north ones. Each bump is a 16 um pad that feeds every M9 strap of its net under it, at three points 6 um apart along the strap. ``make feed-points`` writes these points into the ``[power]`` sources of the top's sign-off configuration from the grid (``scripts/feed_points.tcl``), 360 for VDD and 387 for VSS, and ``make feed-points-check`` fails where they are stale. The script finds the same points on the grid of release 1.3's layout as the configuration holds. The chip's bumps must feed the M9 straps at least that densely.
 
 Slice supply pins
 ~~~~~~~~~~~~~~~~~
 
-Each slice's M5 supply straps (twelve per net, 0.216 um wide, in the slice's LEF of the layout of 26d35d7) are cut into pieces of two M8 pitches (10.8 um, drawn 10.7 um), 144 for VDD and 138 for VSS, and the top's M8 straps of each net are placed to land at the middle of every piece. Sign-off takes a hardened block's current in at the middle of each pin shape, and with whole pins that model put the top's drop at the slices over its budget (see the static drop below).
+Each slice's M5 supply straps (twelve per net, 0.216 um wide, in the slice's LEF of release 1.3, whose supply pin shapes equal release 1.2's) are cut into pieces of two M8 pitches (10.8 um, drawn 10.7 um), 144 for VDD and 138 for VSS, and the top's M8 straps of each net are placed to land at the middle of every piece. Sign-off takes a hardened block's current in at the middle of each pin shape, and with whole pins that model put the top's drop at the slices over its budget (see the static drop below).
 
 Static drop
 ~~~~~~~~~~~
@@ -207,19 +219,19 @@ The 2% per rail is shared as 0.5% inside a slice and 1.5% at the top (specificat
      - VSS
      - limit
    * - top, sign-off's drop check, slice current at each pin piece's middle
+     - the top's release run of release 1.3
+     - 0.940% (6.6 mV), at ``u_context_store.u_ctx_ram3`` (x 393.7, y 101.2)
+     - 1.004% (7.0 mV), at ``u_context_store.u_ctx_ram2`` (x 393.7, y 137.5)
+     - 1.5%
+   * - top, ``make ir-spread``, slice current along the pins in 5.4 um segments
+     - release 1.3's layout, on the power report of the top's record run
+     - 0.940% (6.6 mV), at ``u_context_store.u_ctx_ram3``
+     - 1.004% (7.0 mV), at ``u_context_store.u_ctx_ram2``
+     - 1.5%
+   * - top, sign-off's drop check, slice current at each pin piece's middle
      - the ECO's release run, release 1.2's layout
      - 0.942% (6.6 mV)
      - 1.000% (7.0 mV)
-     - 1.5%
-   * - top, sign-off's drop check, as above
-     - release run of the top, layout of 23380e1 (release 1.1)
-     - 0.942% (6.6 mV), at ``u_context_store.u_ctx_ram3`` (x 393.7, y 101.2)
-     - 1.000% (7.0 mV), at ``u_context_store.u_ctx_ram2`` (x 393.7, y 137.5)
-     - 1.5%
-   * - top, ``make ir-spread``, slice current along the pins in 5.4 um segments
-     - layout of 23380e1 (release 1.1), on the release run's power report
-     - 0.943% (6.6 mV), at ``u_context_store.u_ctx_ram3``
-     - 1.000% (7.0 mV), at ``u_context_store.u_ctx_ram2``
      - 1.5%
    * - top, sign-off's drop check with whole slice pins
      - sign-off run of the layout of 838a33c, bump plan of 5e85d21 (superseded)
@@ -227,47 +239,77 @@ The 2% per rail is shared as 0.5% inside a slice and 1.5% at the top (specificat
      - 1.996%
      - 1.5%
    * - slice grid
-     - release run of the slice, layout of release 1.1 (that of 26d35d7)
-     - 0.433% (3.0 mV)
-     - 0.407% (2.9 mV)
+     - the slice's release run of release 1.3
+     - 0.449% (3.1 mV)
+     - 0.380% (2.7 mV)
      - 0.5%
 
 Test
 ----
 
-The block has nine scan chains. In scan shift ``scan_en`` and ``test_mode`` are 1 and both clocks run at 100 MHz (10 ns), and in functional mode both are 0. Chains 0 to 7 run on ``clk`` from ``scan_in[N]`` to ``scan_out[N]`` and thread each slice's eight chains (521 or 522 flops each) through the top's core flops. Chain 8 holds the timestamp domain, on ``ts_clk``. The scan inputs and outputs take the stream budgets of their own clock (530 ps in, 470 ps out), as do ``scan_en`` and ``test_mode`` on ``clk``. Scan flip-flops have only an inverted output, so a chain with an odd number of cells gives its data out inverted.
+The block has nine scan chains. In scan shift ``scan_en`` and ``test_mode`` are 1 and both clocks run at 100 MHz (10 ns), and in functional mode both are 0. Chains 0 to 7 run on ``clk`` from ``scan_in[N]`` to ``scan_out[N]`` and thread each slice's eight chains (529 to 531 flops each) through the top's core flops. Chain 8 holds the timestamp domain, on ``ts_clk``. The scan inputs and outputs take the stream budgets of their own clock (530 ps in, 470 ps out), as do ``scan_en`` and ``test_mode`` on ``clk``. Scan flip-flops have only an inverted output, so a chain with an odd number of flops gives its data out inverted. The top's lockup latches (DLLx1) pass their input unchanged and add no shift cycle, so they change neither a chain's length nor its inversion.
 
 .. list-table::
    :header-rows: 1
 
-   * - chains
+   * - chain
      - clock
-     - flops each
+     - flops
+     - lockup latches
      - data out
-   * - 0, 1, 4, 6
+   * - 0
      - ``clk``
-     - 3,515
+     - 3,590
+     - 4
+     - in phase
+   * - 1
+     - ``clk``
+     - 3,592
+     - 14
+     - in phase
+   * - 2
+     - ``clk``
+     - 3,587
+     - 6
      - inverted
    * - 3
      - ``clk``
-     - 3,539
-     - inverted
-   * - 2, 5, 7
-     - ``clk``
-     - 3,520
+     - 3,588
+     - 7
      - in phase
+   * - 4
+     - ``clk``
+     - 3,590
+     - 13
+     - in phase
+   * - 5
+     - ``clk``
+     - 3,587
+     - 4
+     - inverted
+   * - 6
+     - ``clk``
+     - 3,582
+     - 7
+     - in phase
+   * - 7
+     - ``clk``
+     - 3,587
+     - 7
+     - inverted
    * - 8
      - ``ts_clk``
      - 66
+     - 0
      - in phase
 
-Every one of the 28,225 scan flops is on a chain. The ten flops of the reset and crossing synchronizers are plain flops and on no chain. These lengths come from the chain walk (``scripts/scan_chains.py``) on the routed netlists of release 1.2 (``make eco-scan-shift``). Release 1.2's ECO spliced its 24 new flops into chain 3, ahead of ``u_ingress.u_context_alloc.taken``, so chain 3 grew from 3,515 to 3,539 flops and still gives its data out inverted. Release 1.1's other chains are unchanged. Flat timing of the shift mode on release 1.2's layout leaves at least 759.7 ps of setup slack, on the ``rst_n`` bound, and 6.2 ps of hold slack, on the same scan link as in the functional mode.
+Every one of the 28,769 scan flops is on a chain, the spare flip-flops of both levels among them. The ten flops of the reset and crossing synchronizers are plain flops and on no chain. These lengths come from the chain walk (``scripts/scan_chains.py``) on the routed netlists of release 1.3 (``make scan-shift-lock_coordinator``). Release 1.3 stitched the chains anew, and no chain keeps its release 1.2 length. Pattern generation must take the chains and their inversion from release 1.3's scan description file. Flat timing of the shift mode on release 1.3's layout leaves at least 725.7 ps of setup slack, on the ``rst_n`` bound, and 6.2 ps of hold slack, on the same scan link as in the functional mode.
 
-``make scan-shift-LEVEL`` checks the chains of a routed level in two steps. The chain walk follows each chain from ``scan_out`` back to ``scan_in``, through the slices at the top, and fails unless every scan flop is on exactly one chain and plain flops sit only in synchronizers. A simulation of the routed netlist in shift mode then shifts every chain and compares its length with the walk. ``make scan-shift-fails`` must fail on a slice with two scan inputs swapped. On the layouts of release 1.2 both steps pass at both levels. The shift simulation of the top checked 28,963 bits on its 9 chains with no error, and that of the slice 4,696 bits on its 8 chains (521 or 522 flops each).
+``make scan-shift-LEVEL`` checks the chains of a routed level in two steps. The chain walk follows each chain from ``scan_out`` back to ``scan_in``, through the slices at the top and through lockup latches and repair buffers on the links, and fails unless every scan flop is on exactly one chain and plain flops sit only in synchronizers. A simulation of the routed netlist in shift mode then shifts every chain and compares its length with the walk. ``make scan-shift-fails`` must fail on a slice with two scan inputs swapped, and on release 1.3 it does. On the layouts of release 1.3 both steps pass at both levels. The shift simulation of the top checked 29,387 bits on its 9 chains with no error, and that of the slice 4,768 bits on its 8 chains.
 
-The hand-off's scan description file (``lock_coordinator_scan.txt``) lists each chain with its clock, length, scan ports and inversion, and then every flop in order from ``scan_in``.
+The hand-off's scan description file (``lock_coordinator_scan.txt``) lists each chain with its clock, length, scan ports and inversion, and then every flop in order from ``scan_in``. It does not list the lockup latches.
 
-Scan shift has timing views of its own, ``lock_coordinator_shift_CORNER.lib``, written from the shift SDC (Hand-off views below). On release 1.2 they agree with flat timing within 1.0 ps at every port that the shift SDC times, the scan inputs included, since each scan input now has a buffer at its pin.
+Scan shift has timing views of its own, ``lock_coordinator_shift_CORNER.lib``, written from the shift SDC (Hand-off views below). Their agreement with flat timing on release 1.3 is given under Hand-off views.
 
 SRAM timing view
 ----------------
@@ -277,7 +319,7 @@ The SRAM, ``fakeregfile_128x64``, has one timing view, at the typical corner. Th
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels into ``build/handoff/LEVEL/`` from the final databases and sign-off's reports, and their SHA-256 manifest into ``handoff/manifest.sha256``. Tool banners and dates are taken out, so that the same layout gives the same files. A level's layout and power views are written only from a sign-off report that read the same GDS, so the top's views of the layout of 23380e1, and the manifest with them, are made from the top's release run.
+``make handoff`` writes the views of both levels into ``build/handoff/LEVEL/`` from the final databases and sign-off's reports, and their SHA-256 manifest into ``handoff/manifest.sha256``. Tool banners and dates are taken out, so that the same layout gives the same files. A level's layout and power views are written only from a sign-off report that read the same GDS, and release 1.3's views are made from the record runs of both levels, whose figures the release runs repeat.
 
 .. list-table::
    :header-rows: 1
@@ -285,7 +327,7 @@ Hand-off views
    * - file
      - contents
    * - ``LEVEL.gds``, ``LEVEL.def``
-     - the layout, the GDS library named after the level
+     - the layout, the GDS library named after the level. The DEF carries the M4 obstructions over the spare islands' gate rows
    * - ``LEVEL.lef``
      - the abstract
    * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
@@ -300,6 +342,8 @@ Hand-off views
      - the constraints of each mode, with the port budgets tied to the reference pin of the layout's mean clock arrival
    * - ``LEVEL_scan.txt``
      - the scan chains, as above
+   * - ``LEVEL_spares.txt``
+     - the spare cells by island, with instance, cell, level and place (see Spare cells and metal-only changes)
    * - ``LEVEL_power.txt``
      - sign-off's power figures and the power of each unit, written only where sign-off's power check passed on this same layout
    * - ``lock_coordinator_feed_points.csv``
@@ -307,9 +351,9 @@ Hand-off views
 
 ``make handoff-check`` takes each level as a chip integrator would. It loads the abstract and the Liberty of every corner into OpenROAD and checks that their pins agree, and that every signal pin lies on its edge, within its span and on its layer as the specification's pin plan gives them (Pins of the views). It then places the level as a macro in a shell design, times through it at every corner, and compares the Liberty's port slacks in OpenSTA with flat timing of the delivered netlist and SPEF, within 5 ps for each port group (``hdr_*`` and ``rsp_*`` at the top, ``req_*`` and ``gnt_*`` at the slice). Budgets count from the clock port's edge in both, since the shell has no register to take a mean arrival from.
 
-The shift views are checked the same way with the shift SDC, within the same 5 ps, on every port group that the shift SDC times. These are ``scan_in*``, ``scan_out*``, ``scan_en`` and ``test_mode`` at both levels, with ``rst_n``, ``req_*`` and ``gnt_*`` at the slice and ``ts_value*``, ``hdr_*`` and ``rsp_*`` at the top. Shift holds ``scan_en`` and ``test_mode`` at 1 by case analysis, so neither side may show a path through them. The top's ``rst_n`` and ``ts_rst_n`` are left out of the comparison. Their bound ignores clock latency, which the model has folded into its setup arcs, so with the Liberty they read 273 ps and 51 ps better than flat timing at the slow corner. The chip must time these two wires flat or against the bound alone.
+The shift views are checked the same way with the shift SDC, within the same 5 ps, on every port group that the shift SDC times. These are ``scan_in*``, ``scan_out*``, ``scan_en`` and ``test_mode`` at both levels, with ``rst_n``, ``req_*`` and ``gnt_*`` at the slice and ``ts_value*``, ``hdr_*`` and ``rsp_*`` at the top. Shift holds ``scan_en`` and ``test_mode`` at 1 by case analysis, so neither side may show a path through them. The top's ``rst_n`` and ``ts_rst_n`` are left out of the comparison. Their bound ignores clock latency, which the model has folded into its setup arcs, so with the Liberty they read better than flat timing. On release 1.2 the gap at the slow corner was 273 ps and 51 ps, and release 1.3's check did not measure it. The chip must time these two wires flat or against the bound alone.
 
-The check of the shift views on the layouts of release 1.2 (the hand-off of this release) gave the following largest differences between the Liberty and flat timing, over every compared port. Negative means the Liberty gives less slack.
+The check of release 1.3's hand-off (``make handoff-check``) passes at both levels. Its check of the shift views gave the following largest differences between the Liberty and flat timing, over every compared port. Negative means the Liberty gives less slack.
 
 .. list-table::
    :header-rows: 1
@@ -319,41 +363,59 @@ The check of the shift views on the layouts of release 1.2 (the hand-off of this
      - hold
      - result
    * - ``lock_slice``, slow
-     - -0.5 ps (``req_credit``)
+     - -0.6 ps (``gnt_data[86]``)
      - -0.2 ps (``scan_in[4]``)
      - pass
    * - ``lock_slice``, typical
-     - -0.4 ps (``scan_out[0]``)
-     - -0.1 ps (``scan_in[5]``)
+     - -0.3 ps (``scan_out[0]``)
+     - -0.1 ps (``scan_in[7]``)
      - pass
    * - ``lock_slice``, fast
-     - -0.3 ps (``scan_out[0]``)
-     - -0.1 ps (``scan_in[0]``)
+     - -0.3 ps (``gnt_data[31]``)
+     - -0.1 ps (``scan_in[4]``)
      - pass
    * - ``lock_coordinator``, slow
-     - -1.0 ps (``scan_out[7]``)
-     - -0.3 ps (``scan_in[2]``)
+     - -1.6 ps (``hdr_ready``)
+     - -0.8 ps (``scan_in[5]``)
      - pass
    * - ``lock_coordinator``, typical
-     - -0.8 ps (``rsp_valid``)
-     - -0.3 ps (``scan_in[0]``)
+     - -1.4 ps (``scan_out[6]``)
+     - -0.7 ps (``scan_in[5]``)
      - pass
    * - ``lock_coordinator``, fast
-     - -0.6 ps (``rsp_data[159]``)
-     - -0.3 ps (``scan_in[5]``)
+     - -1.0 ps (``scan_out[6]``)
+     - -0.7 ps (``hdr_data[21]``)
      - pass
 
-On release 1.1's top the same check missed at the scan inputs by up to 9.9 ps (``scan_in[3]``), because the model takes each input's wire as a lumped load, and ``scan_in[0]`` to ``scan_in[7]`` had long wires to their first cell (6.0 to 14.3 fF at the pin). Release 1.2's ECO puts a buffer at each scan input's pin, so that wire now lies inside the model. The functional views stay within 1.0 ps of flat timing at ``hdr_*`` and ``rsp_*``.
+On the other side the Liberty gives at most 0.6 ps more setup slack than flat timing, at ``scan_in[5]`` at every corner, and 0.5 ps more hold slack at the scan outputs. The functional views stay within 1.6 ps of flat timing at ``hdr_*`` and ``rsp_*`` (``hdr_ready``, setup at the slow corner) and within 0.6 ps at the slice's ``req_*`` and ``gnt_*``. Release 1.2's hand-off had kept both kinds of view within 1.0 ps.
 
-``make handoff-check-fails`` must fail on the slow functional Liberty with 40 ps added at two ports, on the fast shift Liberty with 40 ps more hold at ``scan_in[8]`` and 40 ps more clock to output at ``scan_out[5]``, on an abstract with two pins moved off their edge or layer, and on an abstract without ``rsp_ready``. The damaged shift view is judged by the port that each failing line names.
+The flow puts a buffer at each scan input's pin, so that the input's wire lies inside the model. On release 1.1's top, which had no such buffers, the same check missed at the scan inputs by up to 9.9 ps (``scan_in[3]``), because the model takes each input's wire as a lumped load. On release 1.3 the floorplan check finds each scan input's buffer within 1.27 um of its pin at the top and 1.53 um in the slice.
+
+``make handoff-check-fails`` must fail on the slow functional Liberty with 40 ps added at two ports, on the fast shift Liberty with 40 ps more hold at ``scan_in[8]`` and 40 ps more clock to output at ``scan_out[5]``, on an abstract with two pins moved off their edge or layer, and on an abstract without ``rsp_ready``. The damaged shift view is judged by the port that each failing line names. On release 1.3's hand-off each of these cases fails, as it must.
+
+Spare cells and metal-only changes
+----------------------------------
+
+Both levels carry spare cells, so that a later fix can be made in metal alone (specification, Spare cells). They stand in islands of 32 spares and four tie-low cells in four rows, 9 islands in the slice and 32 at the top (the floorplan check of each level on release 1.3). The two lower rows of an island hold its eight scan flip-flops (SDFHx1) and the two upper rows its 24 gates (7 BUFx2, 3 BUFx4, 4 INVx1, 2 INVx2, 2 NAND2x1, 2 NOR2x1, AOI22x1, OAI22x1, AO21x1 and XOR2x1). A change inside the slice is made once in the slice and applies to all four instances.
+
+A metal-only change finds and uses the spares as follows:
+
+- The hand-off file ``LEVEL_spares.txt`` lists the spares of a level by island. Each island has a line with its number and its box, and each cell a line with its instance, cell, level and place (x, y and orientation).
+- Spares are named ``eco_spare_ISLAND_NN`` (NN from 00 to 31), and each row's tie-low cell ``eco_spare_ISLAND_tieROW`` (ROW from 0 to 3).
+- The gates' inputs and the flip-flops' D inputs are tied to the tie-low cell of their row. An input that the change uses must be cut from that tie net before it is connected.
+- Spare flip-flops are sinks of the clock tree, with their scan enable connected, and sit on the scan chains in pairs. A change uses one by its D input and its output (QN) alone. It needs no new clock cell and no scan rewiring, and the chains keep their lengths and inversion.
+- M4 is obstructed over each island's gate rows, and the obstructions stand in the final DEF. The change removes the obstruction over the island that it uses and comes down onto the gates' pins from M4 through a short M3 and M2. M2 and M3 over an island stay open, since they carry its clock, scan enable and scan links.
+- Every register has an island within 36 um of it, counted in x plus y from the register's centre to the island's centre, and the farthest stands 26.4 um from one in the slice and 28.5 um at the top. The bound comes from the delay of an x1 spare's wire at the slow corner (specification, Spare cells), and a path through a spare pays for its wires in and out from the routed design's slack. At the top, the six registers that placement left in the slices' span are outside this rule, and the floorplan check lists them (the farthest, ``u_ingress.u_context_alloc.next_valid``, is 94.1 um from an island).
+
+The floorplan check of release 1.3 counts 1 to 6 islands within the bound of a register in the slice and 1 to 10 at the top, and 48 spare flip-flops within the bound of the context allocator's 589 registers. The spares are counted per level, not per place. A change of revision 2's full size would take part of its cells from beyond the bound, with longer wires (specification, Spare cells).
 
 Open items
 ----------
 
-The list is as of the layouts of release 1.2, from the runs named above, signoff/pending (the ECO's goal on nets routed again, and the surviving mutants under the project's own keys) and the README's Status. The slice's release run ends SIGNOFF PASS with 29 checks. The ECO's release run passes 30 checks, its electrical, drop, clocks, frozen and equivalence checks among them, and fails on the ECO's own goal alone. Release 1.1's top still ends SIGNOFF PASS with 30 checks. The mutant checks pass at both levels. Of the mutants that survive the top's own bench, 27 is equivalent and 4, 13 and 14 are caught only by the RTL-only bench, which does not count at a release (test plan, Surviving mutants). At the slice, survivor 108 is equivalent.
+The list is as of the layouts of release 1.3, from the runs named above, signoff/pending (the surviving mutants under the project's own keys) and the README's Status. The slice's release run ends SIGNOFF PASS with 29 checks passed and five not applicable. The top's release run ends SIGNOFF PASS with 30 checks passed, its electrical, drop, clocks, equivalence and record checks among them, and four not applicable (frozen, antenna, rebuilt and faults). The mutant checks pass at both levels. Of the mutants that survive the top's own bench, 27 is equivalent and 4, 13 and 14 are caught only by the RTL-only bench, which does not count at a release (test plan, Surviving mutants). The top's release run therefore reads 26 of 30 (86.7%, against a bar of 85%). At the slice, survivor 108 is equivalent.
 
-- The ECO's own goal on nets routed again is missed (1,764 against at most 800), so release 1.2's top is not signed off at a release; every other check of its release run passes (runs/2026-12-27-eco-1.2.rst).
+- The design review of the spare and latch plan leaves four findings open. These are the sizing of the spares by place (I1), complex gates short of revision 2's mix (I2), the kit for a register loaded under an enable (I3), and the test of access to the spares' pins, which was not run (I5).
 - The Liberty views can't carry the bound on ``rst_n`` and ``ts_rst_n``, which ignores clock latency, and are not compared there.
 - The top's sign-off in shift mode reads the slice's functional views, so the slice's scan pins are timed at the top by flat timing alone.
-- Both levels are off their cell estimates; the specification's Planned size gives the counts of release 1.1's layouts (108,289 placed instances in the block, without fill); release 1.2 has 108,668.
+- Both levels are off their cell estimates. The specification's Planned size gives the counts of release 1.1's layouts (108,289 placed instances in the block, without fill), and ``make instances`` counts 110,567 on release 1.3's.
 - Every SRAM figure rests on the typical-only timing view and the assumed 4 mW, and is an estimate.
