@@ -433,7 +433,7 @@ Sign-off judges timing, DRC, LVS, electrical rules, drop, equivalence, simulatio
      - ``kit-check-fails``: added cell, loosened layers and don't-use list, unread line, missing file
    * - floorplan and scan (``check-floorplan-LEVEL``)
      - ``scripts/check_floorplan.tcl``, ``scripts/check_spares.tcl``
-     - on the placed level: utilization with the area to come, macros on the grid, keep-outs, SRAM orientation, channels, pin edges, clock pin, layers, supply pins, chain walk and balance, plain flops only in synchronizers; the spare islands by name, at least the level's number, each with the planned cells and one tie-low cell a row, FIRM in a box of the planned size, inputs tied low and clear of the halos, M3 kept free over it; every register within 36 um of an island, at the top 24 spare flops within 36 um of the context allocator, every spare flop on a chain and an even number on each; one buffer within 10 um of each scan input pin
+     - on the placed level: utilization with the area to come, macros on the grid, keep-outs, SRAM orientation, channels, pin edges, clock pin, layers, supply pins, chain walk and balance, plain flops only in synchronizers; the spare islands by name, at least the level's number, each with the planned cells and one tie-low cell a row, FIRM in a box of the planned size, inputs tied low, no other cell inside its rows and clear of the halos, M4 obstructed over at least 70% of its gate rows; every register outside the slices' span within 36 um of an island, with the registers inside it listed, at the top 24 spare flops within 36 um of the context allocator, every spare flop on a chain and an even number on each; one buffer within 10 um of each scan input pin
      - ``ci`` (slice only)
      - ``check-floorplan-fails``: SRAM turned, request pin on the north edge, chain cut, cell in a keep-out; ``check-spares-fails``: an island removed, a spare input untied, an obstruction removed, a spare moved out of its island, an island in an SRAM's halo, the top's capacity target with no register to match, a scan input buffer 20 um from its pin
    * - flat timing (``flat-LEVEL``)

@@ -518,7 +518,7 @@ From release 1.3 on, both levels carry spare cells, so that the next fix can be 
      - 4 TIELOx1, one a row, not counted as spares
      -
 
-All spares are LVT cells of the ASAP7 library, which has no mux cell: a mux is an AOI22 and an inverter, and a wide AND or OR is built from NAND, NOR and inverters. A complex gate of the change that no spare matches costs two or three spares, so at the counts below the complex gates fall short of a change like revision 2 and are made up from the simple gates. Flip-flops take a quarter of an island, far above their share of one change, because a register of a change's width must find its flip-flops close together (see the spacing below). One island is 32 spares and four tie cells in four rows, 5.78 um by 1.08 um, with 5.1 um2 of cells: the flip-flops fill the two lower rows and the gates the two upper ones.
+All spares are LVT cells of the ASAP7 library, which has no mux cell: a mux is an AOI22 and an inverter, and a wide AND or OR is built from NAND, NOR and inverters. A complex gate of the change that no spare matches costs two or three spares, so at the counts below the complex gates fall short of a change like revision 2 and are made up from the simple gates. Flip-flops take a quarter of an island, far above their share of one change, because a register of a change's width must find its flip-flops close together (see the spacing below). One island is 32 spares and four tie cells in four rows, about 5.6 um by 1.08 um (at most 5.78 um wide), with 5.1 um2 of cells: the flip-flops fill the two lower rows and the gates the two upper ones.
 
 - The top needs at least 431 spares, so at least 14 islands (448 spares, 112 flip-flops).
 - The slice has had no change of its own to size from. We assume that a change inside it is the slice's share of a change like revision 2 by its instances (14,717 of 49,800 at the top of release 1.2), 127 cells, so it has at least 4 islands (128 spares, 32 flip-flops). A change inside the slice is made once and applies to all four instances.

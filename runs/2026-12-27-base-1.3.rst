@@ -43,7 +43,10 @@ Each row is a build of both levels up to the stage where it was stopped.
      - slice sign-off (record run) failed on slew: 24 spare flops' SE pins at 0.361 ns against 0.32 ns at SS, on the port's own scan enable net, which the flow's case analysis hid from repair; fixed in this build, slice SIGNOFF PASS (record run)
    * - 8
      - cover 8 um inside the bound
-     - the top's floorplan check had found one register of the allocator 47.8 um from its nearest island after detailed placement (the cover was 2 um inside the bound)
+     - the top's floorplan check had found one register of the allocator 47.8 um from its nearest island after detailed placement (the cover was 2 um inside the bound); both levels then passed every check, and both said SIGNOFF PASS in record and release runs, but the top's header inputs took 456 hold buffers (below)
+   * - 9
+     - the top's header branch aimed at 32 ps (FF) and 34 ps (SS) before the mean, from 17 and 14
+     - the final layout of the top; the slice of build 8 stays
 
 Other fixes on the way: the scan input buffers were moved 33 to 49 um
 from their pins by improve_placement at the top and 12 to 24 um in the
@@ -94,3 +97,117 @@ under the hold margin: on the final build's placement its 62 latches take
 the place of 93 hold buffers at the tree stage: 155 buffers (12.5 um2)
 without latches against 62 latches (13.6 um2) and 62 buffers (5.0 um2)
 with them, 31 cells fewer for 6.1 um2 more.
+
+Final build
+-----------
+
+Both levels of the flow of 6c35ee2 in one build folder, eight threads.
+The slice took about five minutes from synthesis to its views, and the top
+about eight from synthesis to GDS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lock_slice
+     - lock_coordinator
+   * - spare islands (plan's least), spares, spare flops
+     - 9 (4), 288, 72
+     - 32 (14), 1,024, 256
+   * - lockup latches
+     - none
+     - 62
+   * - setup at SS after the ECO stage (flow)
+     - +31.1 ps
+     - +109.4 ps
+   * - hold at FF after the ECO stage (flow)
+     - +10.9 ps
+     - +6.2 ps
+   * - global route overflow, router markers
+     - 1 track, 0
+     - 3 tracks, 0
+   * - floorplan and scan check on the placed level
+     - 48 checks passed
+     - 73 checks passed
+   * - chain walk and shift (``make scan-shift-LEVEL``)
+     - 8 chains of 529 to 531 flops, 4,243 scan flops; 596 bits a chain, 0 wrong
+     - 8 chains of 3,582 to 3,592 flops with 4 to 14 latches each, and the timestamp chain of 66; 28,769 scan flops and 10 synchronizer flops; 0 wrong
+   * - pins against release 1.2's final DEF (``make pins-compare-LEVEL``)
+     - ports, 180 signal and 2 supply pin shapes, order and outline equal
+     - ports, 604 signal and 2 supply pin shapes, order and outline equal
+
+Sign-off
+--------
+
+Record runs first (runs/signoff.csv renewed), then release runs, each on
+the same build::
+
+    SIGNOFF PASS lock_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS lock_coordinator: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The slice's first record run on build 7 had failed on slew at the spare
+flops' scan enables (see above)::
+
+    FAIL  electrical   11 of 13 items passed, 102 s
+            fail slew/func/SS: 24 pins over; worst eco_spare_0_00/SE 0.3608 ns (at most 0.32), eco_spare_0_04/SE 0.3607 ns (at most 0.32)
+
+Excerpts of the top's record run::
+
+    PASS  structure    7 of 7 items passed, 110 s
+            note: latches that are listed: 62
+    PASS  slack        36 of 36 items passed, 850 s
+    PASS  ir           2 of 2 items passed, 1630 s
+    PASS  mutants      2 of 2 items passed, 2315 s
+    PASS  drc          3 of 3 items passed, 2691 s
+    figures: ... synth_cells=36383 cell_area_um2=7861.7 power_mw=274.31 setup_slack_ns=0.12118 hold_slack_ns=0.005585 ...
+
+Own checks on the same build
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - lock_slice
+     - lock_coordinator
+   * - flat timing (``make flat-LEVEL``), setup at SS, hold at FF, both modes
+     - +31.0 ps, +10.9 ps
+     - +31.0 ps (inside a slice), +6.2 ps
+   * - insertion, flat, SS / TT / FF, both modes
+     - 220.0 / 161.7 / 130.5 ps
+     - 421.5 / 326.6 / 272.1 ps; ``ts_clk`` 70.4 / 50.0 / 38.9 ps
+   * - hold buffers by class (``make hold-buffers-LEVEL``)
+     - 294: 52 scan links between leaf groups, 25 at scan_in or scan_out, 134 functional ports, 83 SRAM inputs
+     - 560: 21 scan links between leaf groups, 457 functional ports (456 at the header inputs), 78 internal, 2 SRAM, 2 ts_value
+   * - slack kept from the tree to sign-off, 500 worst ends, 40 ps margin
+     - 98.0% (median -4.1 ps, worst +52.4 ps)
+     - 100% (median -16.5 ps, worst +8.1 ps)
+   * - layer R and C against OpenRCX (``make correlation-rc``)
+     - C within 1.8%, R within 0.1% on M2 to M5
+     -
+   * - static drop cross-check (``make ir-spread``)
+     -
+     - 0.940% VDD, 1.004% VSS
+   * - targets (``make targets-LEVEL``)
+     - SLVT 2.0%, utilization 53.2%
+     - SLVT 2.2%, channels 10.10 um, aspect 2.55:1
+   * - placed instances without fill (``make instances``)
+     - 15,092
+     - 50,199; 110,567 for the block
+   * - hand-off check (``make handoff-check``)
+     - passes
+     - passes; shift views within 0.8 ps of flat timing at the scan inputs (release 1.1's top, built by the flow, was 9.9 ps off at ``scan_in[3]``)
+
+Every failing case passed: flat-fails, targets-fails, correlation-fails,
+correlation-rc-fails, scan-shift-fails, ir-spread-fails,
+feed-points-check-fails, kit-check-fails, check-spares-fails,
+check-floorplan-fails, pins-compare-fails, handoff-spares-fails and
+handoff-check-fails.
+
+Against release 1.2's top, the scan links between leaf groups took 21 hold
+buffers instead of 197, with the 62 latches. The header inputs took 456,
+where release 1.2 had 44 at all functional ports: the header port's branch
+stood 10.0 ps before the mean at FF after routing (``make port-arrivals``),
+against 23.5 ps on release 1.2, although the tree stage aimed it at 17.1 ps
+before as before. Internal paths from the header port to the merge zone took
+78 instead of 459, and the top has 560 hold buffers against 711.
