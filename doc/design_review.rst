@@ -416,7 +416,7 @@ The plan of release 1.3's spare cells and lockup latches was reviewed by one rev
    * - I8
      - At the top, the latch rule that lost in the slice's trial was kept without figures, and links through the slices' pins, the header branch and buffers get no latch.
      - moderate
-     - The top's trial was run at the tree stage: without latches 1,409 hold buffers, with 113 latches on the links under the hold margin 1,186. The latches are kept at the top and not in the slice. Links through slice pins and buffers are left as they are.
+     - The top's trials were run at the tree stage. On a trial build, 113 latches on the links under the hold margin left 1,186 hold buffers against 1,409 without. On the final placement, 62 latches (13.6 um2) left 62 buffers (5.0 um2) against 155 (12.5 um2) without, 31 cells fewer for 6.1 um2 more. The latches are kept at the top and not in the slice, and the top's scan links between leaf groups took 31 hold buffers on the final layout against 197 on release 1.2. Links through slice pins and buffers are left as they are, and the kit's don't-use list keeps DLL* from repair while the flow places the latches itself.
      - the release record's latch trial; the top's hold buffers by class
    * - I9
      - Revision 2's figures do not add up: 212 patch cells and 144 repair buffers are 356, not 431.

@@ -105,3 +105,142 @@ Sources
      - ``7698029fd1bd3d6e8504bc0d21905031b801a71f1c7a5edb075149d90cb746df``
    * - ``tb/xcheck.sv``
      - ``f2377ce8581eb55758fdee91cd1101140c784403c6f9187cdf615087ef7c2cce``
+
+Verdicts
+--------
+
+Both levels were run with ``--record`` first, which renewed
+runs/signoff.csv, and then with ``--release`` on the same build
+(runs/2026-12-27-base-1.3.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - ``signoff run --release``
+   * - lock_slice
+     - SIGNOFF PASS, 29 checks passed (record 16 of 16); not applicable: frozen, antenna, rebuilt, levels, faults
+   * - lock_coordinator
+     - SIGNOFF PASS, 30 checks passed (record 24 of 24); not applicable: frozen, antenna, rebuilt, faults
+
+Figures against release 1.2
+---------------------------
+
+Release 1.2's slice is release 1.1's, and its top is the ECO of release
+1.2 (attempt 15). Sign-off figures are those of the record and release
+runs, flat figures those of ``make flat-LEVEL`` on the same layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 1.3
+   * - setup at SS, slice, sign-off
+     - +45.2 ps
+     - +38.7 ps (flat +31.0 ps)
+   * - setup at SS, top, sign-off
+     - +137.3 ps
+     - +120.7 ps
+   * - setup at SS, flat across the hierarchy
+     - +36.6 ps
+     - +31.0 ps (inside a slice)
+   * - hold at FF, slice, sign-off
+     - +9.7 ps
+     - +9.8 ps
+   * - hold at FF, top, sign-off, func and shift
+     - +5.0 ps
+     - +4.8 ps
+   * - hold at FF, flat, func and shift
+     - +6.2 ps
+     - +6.1 ps
+   * - insertion of clk, flat, SS / TT / FF, func and shift
+     - 401.9 / 310.7 / 258.6 ps
+     - 428.7 / 334.0 / 279.3 ps
+   * - insertion of ts_clk, flat, SS / TT / FF
+     - 74 / 53 / 41 ps
+     - 70.1 / 49.9 / 38.7 ps
+   * - insertion inside the slice, SS / TT / FF
+     - 221 / 165 / 134 ps
+     - 220.0 / 161.7 / 130.5 ps
+   * - SLVT share, slice / top
+     - 2.7% / 3.9%
+     - 2.0% / 2.0%
+   * - static drop, slice VDD / VSS
+     - 0.433%
+     - 0.449% / 0.380%
+   * - static drop, top VDD / VSS
+     - 0.942% / 1.000%
+     - 0.940% / 1.004%
+   * - slice utilization
+     - 52.5%
+     - 53.2% (with 46 um2 of spares)
+   * - die area, slice / top
+     - 8,143.9 / 62,184.6 um2
+     - 8,143.9 / 62,184.6 um2
+   * - channels between slices
+     - 10.10 um
+     - 10.10 um
+   * - router markers, deck markers
+     - 0, 0
+     - 0, 0
+   * - power, slice / top (typical, sign-off)
+     - 56.27 / 273.61 mW
+     - 56.30 / 274.23 mW
+   * - cell area, slice / top (sign-off)
+     - 2,475.6 / 7,768.1 um2
+     - 2,499.4 / 7,831.1 um2
+   * - cells at synthesis, slice / top
+     - 11,813 / 36,441
+     - 11,813 / 36,383
+   * - placed instances without fill, slice / top / block
+     - 14,717 / 49,800 / 108,668
+     - 15,092 / 49,837 / 110,205
+   * - spare islands, slice / top
+     - none
+     - 9 / 32 (288 / 1,024 spares)
+   * - lockup latches, top
+     - none
+     - 62
+   * - hold buffers, top, all / scan links between leaf groups / functional ports / internal
+     - 711 / 197 / 44 / 459
+     - 256 / 31 / 87 / 134
+   * - hold buffers, slice
+     - not given in release 1.2's note
+     - 294 (52 between leaf groups, 25 at scan ports, 134 functional ports, 83 SRAM inputs)
+   * - slack kept from the tree to sign-off, slice / top
+     - 100% / 100%
+     - 98.0% / 100%
+   * - top shift views against flat timing at the scan inputs
+     - within 1.0 ps (with the ECO's buffers)
+     - within 0.8 ps at every corner
+
+Reproduction and hand-off
+-------------------------
+
+``make signoff`` from a clean clone of f0abc59 with an empty HOME and
+eight threads ended with exit 0 in 89 min 52 s. It rebuilt both GDS files
+byte for byte, both sign-offs said SIGNOFF PASS, and every own check and
+failing case passed with the figures above. The commits after f0abc59
+change checks, documents and CI, but no stage of the flow.
+
+``make handoff`` wrote both levels' views in both modes, the spare lists
+(``LEVEL_spares.txt``) and the scan descriptions, listed with their SHA-256
+in handoff/manifest.sha256, and ``make handoff-check`` and
+``make handoff-check-fails`` pass on them. The integration notes give what
+changed for chip integration (Integration notes, What changed from release
+1.2).
+
+What is open
+------------
+
+- The review of the spare plan leaves open the sizing by place (I1), the
+  complex gates by place (I2), the enabled-register kit (I3), the longest
+  spare scan link (I7) and the access test, which was not run (I5).
+- Why routing moved the top's header branch behind the tree stage's
+  estimate on this release was not traced; the aim allows for it.
+- Mutants: slice 108 and top 27 survive as equivalent, and top mutants 4,
+  13 and 14 are caught only by the RTL-only bench, so the top reads 26 of
+  30 at a release (review row G2).
+- The top's sign-off in shift mode reads the slice's functional views.
+- SRAM figures are estimates (typical-only timing view, 4 mW a macro).

@@ -101,9 +101,10 @@ with them, 31 cells fewer for 6.1 um2 more.
 Final build
 -----------
 
-Both levels of the flow of 6c35ee2 in one build folder, eight threads.
-The slice took about five minutes from synthesis to its views, and the top
-about eight from synthesis to GDS.
+The slice of build 8 and the top of build 9, eight threads each, in one
+build folder: the flows of 6c35ee2 and f0abc59, which differ only in the
+top's header branch. The slice took about five minutes from synthesis to
+its views, and the top about eight from synthesis to GDS.
 
 .. list-table::
    :header-rows: 1
@@ -119,13 +120,10 @@ about eight from synthesis to GDS.
      - 62
    * - setup at SS after the ECO stage (flow)
      - +31.1 ps
-     - +109.4 ps
+     - +103.2 ps
    * - hold at FF after the ECO stage (flow)
      - +10.9 ps
-     - +6.2 ps
-   * - global route overflow, router markers
-     - 1 track, 0
-     - 3 tracks, 0
+     - +6.0 ps
    * - floorplan and scan check on the placed level
      - 48 checks passed
      - 73 checks passed
@@ -143,7 +141,9 @@ Record runs first (runs/signoff.csv renewed), then release runs, each on
 the same build::
 
     SIGNOFF PASS lock_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS lock_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS lock_coordinator: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS lock_coordinator: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 The slice's first record run on build 7 had failed on slew at the spare
 flops' scan enables (see above)::
@@ -153,13 +153,10 @@ flops' scan enables (see above)::
 
 Excerpts of the top's record run::
 
-    PASS  structure    7 of 7 items passed, 110 s
+    PASS  structure    7 of 7 items passed
             note: latches that are listed: 62
-    PASS  slack        36 of 36 items passed, 850 s
-    PASS  ir           2 of 2 items passed, 1630 s
-    PASS  mutants      2 of 2 items passed, 2315 s
-    PASS  drc          3 of 3 items passed, 2691 s
-    figures: ... synth_cells=36383 cell_area_um2=7861.7 power_mw=274.31 setup_slack_ns=0.12118 hold_slack_ns=0.005585 ...
+    PASS  slack        36 of 36 items passed
+    figures: ... synth_cells=36383 cell_area_um2=7831.1 power_mw=274.23 setup_slack_ns=0.12073 hold_slack_ns=0.004839 ...
 
 Own checks on the same build
 ----------------------------
@@ -172,16 +169,19 @@ Own checks on the same build
      - lock_coordinator
    * - flat timing (``make flat-LEVEL``), setup at SS, hold at FF, both modes
      - +31.0 ps, +10.9 ps
-     - +31.0 ps (inside a slice), +6.2 ps
+     - +31.0 ps (inside a slice), +6.1 ps
    * - insertion, flat, SS / TT / FF, both modes
      - 220.0 / 161.7 / 130.5 ps
-     - 421.5 / 326.6 / 272.1 ps; ``ts_clk`` 70.4 / 50.0 / 38.9 ps
+     - 428.7 / 334.0 / 279.3 ps; ``ts_clk`` 70.1 / 49.9 / 38.7 ps
+   * - header port's registers before the mean, FF / SS (``make port-arrivals``)
+     -
+     - 21.6 / 21.1 ps
    * - hold buffers by class (``make hold-buffers-LEVEL``)
      - 294: 52 scan links between leaf groups, 25 at scan_in or scan_out, 134 functional ports, 83 SRAM inputs
-     - 560: 21 scan links between leaf groups, 457 functional ports (456 at the header inputs), 78 internal, 2 SRAM, 2 ts_value
+     - 256: 31 scan links between leaf groups, 87 functional ports, 134 internal, 2 SRAM, 2 ts_value
    * - slack kept from the tree to sign-off, 500 worst ends, 40 ps margin
      - 98.0% (median -4.1 ps, worst +52.4 ps)
-     - 100% (median -16.5 ps, worst +8.1 ps)
+     - 100% (median -15.9 ps, worst +6.7 ps)
    * - layer R and C against OpenRCX (``make correlation-rc``)
      - C within 1.8%, R within 0.1% on M2 to M5
      -
@@ -190,24 +190,76 @@ Own checks on the same build
      - 0.940% VDD, 1.004% VSS
    * - targets (``make targets-LEVEL``)
      - SLVT 2.0%, utilization 53.2%
-     - SLVT 2.2%, channels 10.10 um, aspect 2.55:1
+     - SLVT 2.0%, channels 10.10 um, aspect 2.55:1
    * - placed instances without fill (``make instances``)
      - 15,092
-     - 50,199; 110,567 for the block
+     - 49,837; 110,205 for the block
    * - hand-off check (``make handoff-check``)
      - passes
      - passes; shift views within 0.8 ps of flat timing at the scan inputs (release 1.1's top, built by the flow, was 9.9 ps off at ``scan_in[3]``)
 
-Every failing case passed: flat-fails, targets-fails, correlation-fails,
-correlation-rc-fails, scan-shift-fails, ir-spread-fails,
-feed-points-check-fails, kit-check-fails, check-spares-fails,
-check-floorplan-fails, pins-compare-fails, handoff-spares-fails and
-handoff-check-fails.
+Every failing case passed on build 8: flat-fails, targets-fails,
+correlation-fails, correlation-rc-fails, scan-shift-fails,
+ir-spread-fails, feed-points-check-fails, kit-check-fails,
+check-spares-fails, check-floorplan-fails, pins-compare-fails,
+handoff-spares-fails and handoff-check-fails. Build 9 changes only the
+top's tree; the clean-clone ``make signoff`` below runs them again on it.
 
-Against release 1.2's top, the scan links between leaf groups took 21 hold
-buffers instead of 197, with the 62 latches. The header inputs took 456,
-where release 1.2 had 44 at all functional ports: the header port's branch
-stood 10.0 ps before the mean at FF after routing (``make port-arrivals``),
-against 23.5 ps on release 1.2, although the tree stage aimed it at 17.1 ps
-before as before. Internal paths from the header port to the merge zone took
-78 instead of 459, and the top has 560 hold buffers against 711.
+Build 8's top and the header branch
+-----------------------------------
+
+Build 8's top passed its record and release runs (setup +121.2 ps, hold
++5.6 ps, 274.31 mW), but its header inputs took 456 hold buffers, where
+release 1.2 had 44 at all functional ports. The header port's branch stood
+10.0 ps (FF) and 3.4 ps (SS) before the mean after routing
+(``make port-arrivals``), against the specification's 20 to 30 ps, although
+the tree stage had put it 17.1 and 12.9 ps before, as aimed. On release
+1.1 routing had moved the branch 6 and 13 ps further ahead; here it moved
+it 7 and 10 ps behind. Why was not traced. Build 9 aims the branch at 32 and
+34 ps before the mean by the tree stage's estimate, which routing brought
+to 21.6 and 21.1 ps. The top's hold buffers then fell from 560 to 256, 87
+of them at functional ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - hold buffers by class, top
+     - release 1.2
+     - build 8
+     - build 9 (final)
+   * - scan links between leaf groups
+     - 197
+     - 21
+     - 31
+   * - functional ports
+     - 44
+     - 457
+     - 87
+   * - internal paths
+     - 459
+     - 78
+     - 134
+   * - SRAM, timestamp and slice pins
+     - 11
+     - 4
+     - 4
+   * - all
+     - 711
+     - 560
+     - 256
+
+Clean clone
+-----------
+
+``make signoff`` ran from a clean clone of f0abc59 with an empty HOME and
+eight threads, beside the top's release run on the main build, and ended
+with::
+
+    MAKE SIGNOFF EXIT 0 TIME 5392 s
+
+It rebuilt both GDS files byte for byte with the main build, and its runs
+gave the same figures: slice and top SIGNOFF PASS (28 and 29 checks), the
+floorplan checks (48 and 73 checks), flat timing, the chain walks and
+shifts, the drop (0.940% and 1.004%), the slack kept from the tree (98.0%
+and 100%), the layer values, the targets, 110,205 placed instances, and
+every failing case.

@@ -632,3 +632,47 @@ overwritten by the next run.
      - 0 router, 0 drc
      - 2,448 / 7,726 / 7,768 cells
      - 2026-12-27-release-1.2
+   * - release 1.3 base, build 8: both levels rebuilt from the sources with revision 2, spares, latches and the pin plan (builds 1 to 7 stopped on the way)
+     - 6c35ee2
+     - both
+     - final; router markers 0
+     - +31.1 / +109.4 (flow, ECO stage)
+     - 0
+     - +10.9 / +6.2
+     - 1 / 3 tracks
+     - 0 router
+     - not kept
+     - 2026-12-27-base-1.3
+   * - release 1.3, build 8: record and release runs of ``lock_slice`` and ``lock_coordinator``
+     - 6c35ee2
+     - both
+     - sign-off --record and --release: slice SIGNOFF PASS (28, 29 checks), top SIGNOFF PASS (29, 30 checks); the top's header inputs took 456 hold buffers
+     - +38.7 / +121.2
+     - 0
+     - +9.8 / +5.6
+     - 1 / 3 tracks
+     - 0 router, 0 drc
+     - 2,499 / 7,862 cells
+     - 2026-12-27-base-1.3
+   * - release 1.3, build 9: the top with its header branch aimed at 32 and 34 ps before the mean; record and release runs
+     - f0abc59
+     - top
+     - final; sign-off --record SIGNOFF PASS (29 checks); --release SIGNOFF PASS (30 checks, record 24 of 24)
+     - +120.7
+     - 0
+     - +4.8
+     - not kept
+     - 0 router, 0 drc
+     - 7,831 cells
+     - 2026-12-27-base-1.3
+   * - make signoff from a clean clone of f0abc59, empty HOME
+     - f0abc59
+     - both
+     - exit 0 in 89 min 52 s; both GDS byte for byte; slice and top SIGNOFF PASS (28, 29 checks); every own check and failing case passed
+     - +38.7 / +120.7
+     - 0
+     - +9.8 / +4.8
+     - not kept
+     - 0 router, 0 drc
+     - 2,499 / 7,831 cells
+     - 2026-12-27-base-1.3
