@@ -25,6 +25,9 @@ What changed
   free over their gate rows, every register within 36 um of an island, and
   the spare flip-flops on the scan chains and the clock tree. The hand-off
   lists every spare (``LEVEL_spares.txt``).
+- Sign-off's structure check passes the tied spares at both levels with no
+  allow entry; the top's configuration lists its lockup latches with their
+  reason.
 - Lockup latches (DLLx1) at the top on the 62 scan links between leaf nets
   whose hold slack was under the margin after the chain order. The slice
   keeps none, since its trials saved no hold buffer.

@@ -534,6 +534,7 @@ Islands are placed by script after global placement, in a stage of their own:
 - Each row of an island starts with its own tie-low cell, which ties every gate input and the data input of every flip-flop in that row. Gates and ties are under dont_touch, and every spare is placed FIRM.
 - ASAP7's pins are reached from M2 through M3, and the island's own clock, scan enable and scan links join pins in several rows over M3, so M2 and M3 stay open. M4 is kept free over the gate rows by obstructions, which stop 0.2 um short of the supply straps' via stacks. A later change removes them and comes down onto the gates' pins from M4 through a short M3 and M2, where no other net runs on M4. With M3 closed over whole islands, or over their gate rows, the first routes of the slice left 249 and 166 markers at the islands.
 - Spare flip-flops are scan flip-flops on the chains and sinks of the base clock tree. Their clock pin is on the clock port's net before the tree is built, their scan enable on ``scan_en`` and their data input tied. They go into the chains in pairs, each pair into the shortest of the chains that have a flip-flop within the bound of the island, ahead of that flip-flop, so every chain takes an even number and keeps its inversion. The core chains then part by a few flip-flops (at most 1% of the longest), where the stitch alone gave chains within one flip-flop. Taking the shortest chain of all put pairs from the ingress zone into chains of the merge zone, 330 um away. Once the tree stands, the chains are regrouped by leaf with their spares. A metal-only change then uses a spare flip-flop by its D and Q alone, with no new tree cell and no scan rewiring.
+- Sign-off's structure check lists constant outputs, and the tied spares pass it at both levels with no allow entry, so none is given. The top's lockup latches have an allow entry with their reason.
 - Instance names are ``eco_spare_ISLAND_NN`` and ``eco_spare_ISLAND_tieROW``. No RTL name starts with ``eco_spare_`` (the commit table has signals named ``spare``).
 
 Lockup latches
