@@ -3,7 +3,7 @@ Lock coordinator interface
 
 The lock coordinator takes lock headers from the parser on a 256-bit valid/ready stream and returns exactly one 256-bit response per header to the deparser. This note gives everything that is seen at the ports and registers, so that a testbench can be written from it. The inside of the block is described in the specification. It describes revision 2 of the block (release 1.2, ID ``0x4C4F434B_00000002``). Revision 1 (release 1.1) differs only as listed under Revisions.
 
-Bits are numbered from 0. A field written ``[a:b]`` holds its most significant bit at ``a``. Every reserved or unused bit of a response is 0. Reserved header bits are ignored.
+Bits are numbered from 0. A field written ``[a:b]`` holds its most significant bit at ``a``. Every reserved or unused bit of a response is 0. Reserved header bits, and fields that the opcode does not use, are ignored.
 
 Ports
 -----
@@ -105,7 +105,7 @@ Header format
      - meaning
    * - ``[2:0]``
      - opcode
-     - 0 ACQUIRE, 1 COMMIT, 2 CFG_READ, 3 CFG_WRITE, 4 to 7 reserved
+     - 0 ACQUIRE, 1 COMMIT, 2 CFG_READ, 3 CFG_WRITE, 4 to 7 reserved, answered ERROR
    * - ``[6:3]``
      - count
      - COMMIT: number of keys, 1 to 8
@@ -170,7 +170,7 @@ Response format
 
 BUSY status: 1 no free context, 2 no free waiter entry.
 
-CFG_DATA status: 0 OK, 1 ROW_TAKEN (install on a row that holds another key), 2 ALREADY_INSTALLED (install of a key that the row already holds), 3 NOT_INSTALLED (remove of a key that the row does not hold), 4 ROW_BUSY (remove of a row that has a holder or a waiter), 5 BAD_ADDRESS, 6 BAD_VALUE (a write of CONTEXT_RESERVE outside its range).
+CFG_DATA status: 0 OK, 1 ROW_TAKEN (install on a row that holds another key), 2 ALREADY_INSTALLED (install of a key that the row already holds), 3 NOT_INSTALLED (remove of a key that the row does not hold), 4 ROW_BUSY (remove of the row's own key while the row has a holder or a waiter), 5 BAD_ADDRESS, 6 BAD_VALUE (a write of CONTEXT_RESERVE outside its range).
 
 Operations
 ----------
@@ -238,13 +238,13 @@ Configuration requests use the address field. Row operations go through the key'
      - RESPONSES, responses sent since reset, 32 bits, wraps
    * - ``0x0004``
      - read
-     - BUSY_CONTEXT, acquires answered BUSY with status 1, 32 bits, wraps
+     - BUSY_CONTEXT, acquires answered BUSY with status 1, counted in the cycle in which the header is taken, 32 bits, wraps
    * - ``0x0005``
      - read
-     - CONTEXTS_FREE, free contexts when the header was taken, 10 bits
+     - CONTEXTS_FREE, free contexts by the holding rule (Contexts) in the cycle in which the header is taken, 10 bits
    * - ``0x0006``
      - read
-     - ERRORS, headers answered ERROR, 32 bits, wraps
+     - ERRORS, headers answered ERROR, counted in the cycle in which the header is taken, 32 bits, wraps
    * - ``0x0007``
      - read, write
      - CONTEXT_RESERVE, contexts kept from ACQUIRE, 10 bits, 16 after reset, 1 to 512
@@ -261,7 +261,7 @@ Configuration requests use the address field. Row operations go through the key'
      - read
      - statistic i of slice s (s from 0 to 3, i from 0 to 9), 32 bits, wraps
 
-Any other combination of address and opcode, a write to a read-only address and a statistic index above 9 included, is answered CFG_DATA with status BAD_ADDRESS and data 0, by ingress in header order. A successful write is answered CFG_DATA with status 0 and data 0. A top counter is read in the cycle after its header is taken. HEADERS then counts that header, and RESPONSES counts the responses transferred up to the cycle before.
+Any other combination of address and opcode, a write to a read-only address and a statistic index above 9 included, is answered CFG_DATA with status BAD_ADDRESS and data 0, by ingress in header order. A successful write is answered CFG_DATA with status 0 and data 0. A top counter is read in the cycle in which its header is taken. HEADERS then counts that header, and RESPONSES the responses transferred up to the edge that begins that cycle.
 
 A write of CONTEXT_RESERVE takes all 64 data bits. A value from 1 to 512 is written. Any other value, 0 and values of 513 and above included, is refused with status BAD_VALUE and data 0, and the register keeps its value. It is never clamped or cut to 10 bits. The new value holds for every header after the write in header order, the one taken in the next cycle included, and changes nothing for headers taken before it. A read returns the value in bits ``[9:0]`` of the data, with 0 above.
 
@@ -331,7 +331,7 @@ Contexts
 
 A header is taken when ingress takes it from the block's two-entry header port: in the cycle after its transfer, or later while a header ahead of it waits on one of the conditions under Timing. The reserve test, the context and the reads of CONTEXTS_FREE and HEADERS all belong to that cycle, not to the transfer.
 
-The block holds 512 contexts. An ACQUIRE, a COMMIT and a row or statistic operation each hold one from the cycle after their header is taken until the cycle after their response's transfer. The free count seen by ingress lags that by one more cycle. An ACQUIRE that finds CONTEXT_RESERVE or fewer contexts free (16 after reset) is answered BUSY with status 1. A COMMIT or a slice operation may use the last CONTEXT_RESERVE contexts, and when none is free the block lowers ``hdr_ready`` until one is freed. Responses BUSY, ERROR and those of top registers hold no context. Because every commit finishes, the block cannot run out of contexts for good.
+The block holds 512 contexts. An ACQUIRE, a COMMIT and a row or statistic operation each hold one from the cycle after their header is taken up to their response's transfer, and it is free again from the cycle after the transfer. The free count seen by ingress lags that by one more cycle; the lag applies to ingress's own decisions only. An ACQUIRE that finds CONTEXT_RESERVE or fewer contexts free (16 after reset) is answered BUSY with status 1. A COMMIT or a slice operation may use the last CONTEXT_RESERVE contexts, and when none is free the block lowers ``hdr_ready`` until one is freed. Responses BUSY, ERROR and those of top registers hold no context. Because every commit finishes, the block cannot run out of contexts for good.
 
 A reserve of 512 refuses every ACQUIRE while commits and slice operations go on, which drains the block's holders before host maintenance. A small reserve lowers the header rate while acquires are refused (see Timing).
 
@@ -370,10 +370,10 @@ Order
 -----
 
 - Requests to one slice are applied in the order of their headers. In particular, requests to one row, row operations included, take effect in header order, and each sees the effect of every request ahead of it.
-- A release that frees a row with waiters hands the row to the dequeue engine, which grants the head waiter a few cycles later. Until then the row reads as free with its waiters still queued: an ACQUIRE is queued behind them (counted as queued), a RELEASE finds no holder, and READ_ROW shows a count of 0. For clients that release only what they hold, the grants that follow are those of applying the requests one by one in header order, with each freeing release granting its waiters at once. Only their timing and the statistics differ: a shared acquire that arrives in that window is granted by the dequeue run that grants the shared waiters ahead of it.
+- A release that frees a row with waiters hands the row to the dequeue engine, which grants the head waiter 3 cycles after the release's result when no other freed row waits, and otherwise after the runs of the rows freed before it. Until then the row reads as free with its waiters still queued: an ACQUIRE is queued behind them (counted as queued), a RELEASE finds no holder, and READ_ROW shows a count of 0. For clients that release only what they hold, the grants that follow are those of applying the requests one by one in header order, with each freeing release granting its waiters at once. Only their timing and the statistics differ: a shared acquire that arrives in that window is granted by the dequeue run that grants the shared waiters ahead of it.
 - Responses of different headers may leave in any order. Responses from one slice leave in the order in which the slice decided them. BUSY for want of a context, ERROR and top-register responses leave in header order.
-- Whether an acquire that meets a dequeue in the same bank finds a free waiter entry depends on timing, so the outcome is then either BUSY with status 2 or a later GRANT.
-- A statistic read counts every request ahead of it on that slice. Dequeue grants are counted when they happen, so they are exact only once the slice is idle.
+- Whether an acquire that meets a dequeue in the same bank finds a free waiter entry depends on timing, so the outcome is then either BUSY with status 2 or a later GRANT. An acquire meets a dequeue when it follows the release that freed the row and the dequeue's GRANT has not yet left the slice.
+- A statistic read counts every decision of that slice ahead of it, dequeue grants included.
 - A CFG_WRITE to SCRATCH is seen by every later CFG_READ of it.
 
 Timestamp
@@ -394,7 +394,7 @@ Each reset is sampled by two flip-flops of its own clock, for assertion and rele
      - effect
    * - ``rst_n`` alone
      - 8 ``clk`` cycles, with ``clk`` running
-     - every core register, FIFO, queue, context and commit-table entry is cleared, and headers in flight get no response. ``hdr_ready`` stays 0 until the slices have cleared their 512 rows, at most 140 cycles after ``rst_n`` rises. Statistics, counters and SCRATCH read 0, and CONTEXT_RESERVE reads 16, so a drain set up before the reset ends with it. The timestamp copy reads 0 until the next sample arrives. The timestamp domain is unaffected.
+     - every core register, FIFO, queue, context and commit-table entry is cleared, and headers in flight get no response. ``hdr_ready`` stays 0 until the slices have cleared their 512 rows, at most 140 cycles after ``rst_n`` rises. Statistics, counters and SCRATCH read 0, and CONTEXT_RESERVE reads 16, so a drain set up before the reset ends with it. The timestamp copy reads 0 until the next sample arrives, which can be one that the timestamp domain took before the reset. The timestamp domain is unaffected.
    * - ``ts_rst_n`` alone
      - 4 ``ts_clk`` cycles, with ``ts_clk`` running
      - the timestamp domain stops sampling. The core runs on and grants carry the last timestamp taken before the reset. Sampling resumes after the reset ends.
@@ -491,6 +491,8 @@ Request (``req_data``):
      - entry
      - RELEASE: the commit-table entry
 
+Fields that an op does not use are ignored. READ_STAT reads its index from ``[7:4]`` alone.
+
 Result (``gnt_data``):
 
 .. list-table::
@@ -507,7 +509,7 @@ Result (``gnt_data``):
      - GRANT, FORWARD, BUSY: the acquire's mode
    * - ``[27:4]``
      - key
-     - the request's key (for a dequeue grant, the row's tag)
+     - the request's key, in every kind (for a dequeue grant, the row's tag)
    * - ``[36:28]``
      - context
      - the request's context (for a dequeue grant, the waiter's)
@@ -524,6 +526,6 @@ Result (``gnt_data``):
      - data
      - CONFIG: the row word or the statistic, 0 otherwise
 
-A reserved op and a READ_STAT with an index above 9 give CONFIG with status BAD_ADDRESS. Fields that a kind does not use are 0.
+A reserved op and a READ_STAT with an index above 9 give CONFIG with status BAD_ADDRESS. Other fields that a kind does not use are 0.
 
 Without contention, a request taken by the slice at edge T gives its result on ``gnt_valid`` from edge T+4, so the merge takes it at edge T+5. Results leave in decision order. Dequeue grants are results of their own, with no request.
