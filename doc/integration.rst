@@ -136,7 +136,7 @@ Timestamp crossing
 Resets
 ------
 
-Both resets are asynchronous and active low. Each enters a two-flop synchronizer of its own clock, for assertion and release, and acts one or two cycles after it is first sampled low. The constraints bound the wire from each reset pin to its synchronizer to 1176 ps and check no hold on it.
+Both resets are asynchronous and active low. Each enters a two-flop synchronizer of its own clock, for assertion and release, and acts one or two cycles after it is first sampled low. ``ts_rst_n`` also enters a two-flop synchronizer on ``clk``, which holds off the core's timestamp handshake while the reset is low. The constraints bound the wire from each reset pin to its synchronizers to 1176 ps and check no hold on it.
 
 .. list-table::
    :header-rows: 1
@@ -149,10 +149,10 @@ Both resets are asynchronous and active low. Each enters a two-flop synchronizer
      - clears the core and drops headers in flight. ``hdr_ready`` rises at most 140 cycles after release, once the slices have cleared their rows
    * - ``ts_rst_n``
      - 4 ``ts_clk`` cycles, with ``ts_clk`` running
-     - stops sampling. The core runs on, and grants carry the last timestamp taken
+     - stops sampling. The core runs on, and grants keep the copy held before the reset
    * - both
      - each its own
-     - grants carry 0 until the first sample after both
+     - grants carry 0 until a sample taken after ``ts_rst_n`` rises reaches the core
 
 A release may come at any time relative to the other clock (interface, Resets).
 

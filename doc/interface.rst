@@ -384,7 +384,7 @@ Timestamp
 Resets
 ------
 
-Each reset is sampled by two flip-flops of its own clock, for assertion and release, and acts one or two cycles after the edge at which it is first sampled low. ``hdr_ready`` and ``rsp_valid`` are 0 from the edge at which the core logic enters reset, so no transfer completes on the edge that resets the logic behind the port.
+Each reset is sampled by two flip-flops of its own clock, for assertion and release, and acts one or two cycles after the edge at which it is first sampled low. ``ts_rst_n`` is also sampled by two flip-flops of ``clk``, and while the core sees it low, the core takes no timestamp sample. ``hdr_ready`` and ``rsp_valid`` are 0 from the edge at which the core logic enters reset, so no transfer completes on the edge that resets the logic behind the port.
 
 .. list-table::
    :header-rows: 1
@@ -397,10 +397,10 @@ Each reset is sampled by two flip-flops of its own clock, for assertion and rele
      - every core register, FIFO, queue, context and commit-table entry is cleared, and headers in flight get no response. ``hdr_ready`` stays 0 until the slices have cleared their 512 rows, at most 140 cycles after ``rst_n`` rises. Statistics, counters and SCRATCH read 0, and CONTEXT_RESERVE reads 16, so a drain set up before the reset ends with it. The timestamp copy reads 0 until the next sample arrives, which can be one that the timestamp domain took before the reset. The timestamp domain is unaffected.
    * - ``ts_rst_n`` alone
      - 4 ``ts_clk`` cycles, with ``ts_clk`` running
-     - the timestamp domain stops sampling. The core runs on and grants carry the last timestamp taken before the reset. Sampling resumes after the reset ends.
+     - the timestamp domain stops sampling. The core runs on, and grants keep the copy held before the reset (Timestamp). Sampling resumes after the reset ends.
    * - both
      - each its own minimum
-     - both effects. Grants carry 0 until the first sample after both resets.
+     - both effects. Grants carry 0 until a sample that the timestamp domain takes after ``ts_rst_n`` rises reaches the core.
 
 After a reset has been held for its minimum length, its release may come at any time relative to the other clock. A header offered in the first cycle in which ``hdr_ready`` is 1 after a reset is taken and answered normally.
 

@@ -195,13 +195,14 @@ The timestamp domain samples ``ts_value`` into a held register with a valid bit,
 - The core synchronizes the request toggle. When it changes, the core captures the held data and the valid bit into a staging register.
 - The captured valid bit goes through a synchronizer before it enables the load of the visible copy, so the 64 load enables see one settled value. The held data cannot change until the core acknowledges.
 - After the load decision, the core flips its acknowledge toggle.
+- The core also synchronizes ``ts_rst_n`` on ``clk``. While that copy is low, the core starts no capture and loads nothing into the visible copy. The timestamp domain clears its valid bit and toggle two or three ``ts_clk`` edges after its reset falls, about 19 ns at most, while a core reset of its minimum length ends after about 12 ns, so without this a core reset that overlaps a timestamp reset could end first and load the word held from before the timestamp reset.
 
 A timestamp reset in any cycle of a transfer therefore leaves either the old copy or the new sample, never a mixture, and never zero. The round trip is about 3 ``ts_clk`` cycles and 7 ``clk`` cycles (about 28 ns), so the copy is at most two round trips old, within the 64 ns of the interface.
 
 Resets
 ------
 
-Each domain has a reset synchronizer of two plain flip-flops, which synchronizes both assertion and release. Its output drives the port gating of ``hdr_ready`` and ``rsp_valid`` and the synchronous resets of that domain. Every other flip-flop has a synchronous reset or none, since ASAP7's scan flip-flops have no reset pin. The core reset reaches each slice as a registered ``rst_n``.
+Each domain has a reset synchronizer of two plain flip-flops, which synchronizes both assertion and release. The timestamp reset has a second one on ``clk``, which holds off the core's side of the timestamp handshake (see Timestamp unit). Its output drives the port gating of ``hdr_ready`` and ``rsp_valid`` and the synchronous resets of that domain. Every other flip-flop has a synchronous reset or none, since ASAP7's scan flip-flops have no reset pin. The core reset reaches each slice as a registered ``rst_n``.
 
 The minimum lengths of the interface cover the two synchronizer stages, the slice's registered reset and one clearing edge, with margin. A reset of one domain alone leaves the other running. A core reset alone discards headers and responses in flight. The slices' clearing then takes 128 cycles, so ``hdr_ready`` rises about 135 cycles after ``rst_n``.
 

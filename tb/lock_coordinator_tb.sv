@@ -2087,10 +2087,12 @@ module lock_coordinator_tb;
     end_test();
   endtask
 
+  bit ts_held;
+
   task automatic test_reset_both();
     realtime core_offset;
     realtime ts_offset;
-    cycle_limit = 30000;
+    cycle_limit = 80000;
     build_pool(16, 16, 0);
     for (int i = 0; i < 8; i++)
       stream_keys.push_back(pool_keys[i]);
@@ -2125,6 +2127,42 @@ module lock_coordinator_tb;
       stream_holds.delete();
       after_core_reset(stream_keys[0]);
     end
+
+    // both asserted at one instant, rst_n at its minimum and ts_rst_n held past the slice clearing:
+    // grants taken while ts_rst_n is low carry 0
+    for (int round = 0; round < 16; round++) begin
+      generator = GEN_STREAM;
+      tick(200 + rng.below(200));
+      ts_held = 1;
+      @(posedge ts_clk);
+      #(ts_period_ns * round / 16.0 + ts_period_ns * rng.below(1000) / 16000.0);
+      fork
+        begin
+          ts_rst_n = 1'b0;
+          stamps.note_ts_reset(1, $realtime);
+          #(4 * ts_period_ns + 2000.0);
+          ts_rst_n = 1'b1;
+          stamps.note_ts_reset(0, $realtime);
+          ts_held = 0;
+        end
+      join_none
+      rst_n = 1'b0;
+      #(8 * period_ns);
+      rst_n = 1'b1;
+      stamps.note_core_reset($realtime);
+      stop_traffic();
+      tick();
+      stream_holds.delete();
+      after_core_reset(stream_keys[0]);
+      generator = GEN_STREAM;
+      tick(200);
+      if (!ts_held)
+        fail("bench error: ts_rst_n rose before the grants after both resets were sent");
+      while (ts_held)
+        tick();
+      tick(100);
+    end
+    $display("grant timestamps checked after both resets: %0d", stamps.checked_both);
     generator = GEN_STREAM;
     tick(300);
     generator = GEN_NONE;

@@ -903,6 +903,9 @@ package lock_model_pkg;
     realtime margin;
     int checked;
     int checked_window;
+    bit both;
+    realtime both_release;
+    int checked_both;
 
     function new(bit [63:0] base, bit [63:0] step);
       this.base = base;
@@ -917,6 +920,9 @@ package lock_model_pkg;
       margin = 3 * 6.4 + 4 * 1.2;
       checked = 0;
       checked_window = 0;
+      both = 0;
+      both_release = 0;
+      checked_both = 0;
     endfunction
 
     // Sample n of ts_value is held from this time on.
@@ -929,18 +935,24 @@ package lock_model_pkg;
       if (asserted) begin
         ts_in_reset = 1;
         ts_fall = at;
+        both = 0;
         if (at < zero_until)
           zero_until = 1.0e12;
       end else begin
         ts_in_reset = 0;
         ts_release = at;
+        if (both)
+          both_release = at;
         if (zero_until >= 1.0e12)
           zero_until = at + 64.0 + margin;
       end
     endfunction
 
+    // A core reset that ends while ts_rst_n is low is one of both resets: grants carry 0
+    // until a sample taken after the timestamp reset ends.
     function void note_core_reset(realtime released);
       have_last = 0;
+      both = ts_in_reset;
       if (ts_in_reset)
         zero_until = 1.0e12;
       else
@@ -966,6 +978,14 @@ package lock_model_pkg;
         return $sformatf("timestamp %016h was never held by ts_value (a mixture of two samples?)", value);
       held_from = starts[count];
       held_to = count + 1 < starts.size() ? starts[count + 1] : 1.0e12;
+      if (both) begin
+        checked_both++;
+        if (ts_in_reset)
+          return $sformatf("timestamp %016h after both resets, with ts_rst_n still low (0 expected)", value);
+        if (held_to < both_release - 0.001)
+          return $sformatf("timestamp %016h after both resets was held until %0.3f ns, before ts_rst_n rose at %0.3f ns",
+                           value, held_to, both_release);
+      end
       if (held_from > transfer + 0.001)
         return $sformatf("timestamp %016h was held only from %0.3f ns, after the transfer", value, held_from);
       low = -1.0e12;

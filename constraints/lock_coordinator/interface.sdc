@@ -42,10 +42,11 @@ set_input_delay {*}$stamp 0 [get_ports ts_rst_n]
 set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_n]
 # rst_n is asynchronous: no hold check on the synchronizer's first stage.
 set_false_path -hold -from [get_ports rst_n]
-# ts_rst_n is asynchronous and enters the timestamp domain's two-flop
-# synchronizer; one core period bounds its wire, and hold does not apply.
+# ts_rst_n is asynchronous and enters two two-flop synchronizers, the
+# timestamp domain's on ts_clk and the core's on clk, whose first stages may
+# go metastable; one core period bounds its wires, and hold does not apply.
 set_max_delay 1176 -ignore_clock_latency -from [get_ports ts_rst_n]
-# ts_rst_n is asynchronous: no hold check on the synchronizer's first stage.
+# ts_rst_n is asynchronous: no hold check on either synchronizer's first stage.
 set_false_path -hold -from [get_ports ts_rst_n]
 
 # CLOCK CROSSING
