@@ -46,9 +46,11 @@ set flow(tap_distance) 25
 
 # POWER GRID
 # Rails on M1 and M2, straps on M5, which also carries the supply pins. The
-# pins are cut into pieces of the top's M8 pitch, VDD pieces centred 2.7 um
-# above the slice's origin and every 5.4 um from there, VSS pieces halfway
-# between, so that the top lands on each piece at its middle.
+# pins are cut into pieces of two of the top's M8 pitches (10.8 um), each
+# centred where the top's M8 strap of its net crosses: VDD pieces at 2.7 um
+# above the slice's origin and every 5.4 um from there, with neighbouring
+# straps of a net taking alternate centres, and VSS pieces halfway between,
+# so that the top lands on each piece at its middle.
 set flow(pdn_pin_layers) {M5}
 set flow(pdn_straps) {
     M5 {-width 0.216 -spacing 0.192 -pitch 5.4 -offset 1.35}
