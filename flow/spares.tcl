@@ -213,6 +213,15 @@ proc uncovered {} {
     return $open
 }
 
+# Offsets in um from a centre to the island's middle, nearest first by the
+# cover's Manhattan distance, then the smaller move in y, then west and south
+# first.
+set steps {0 1 2 3 4 5 6 8 10 12 15 20 25 30}
+set steps [lsort -integer -unique [concat $steps [lmap step $steps { expr {-$step} }]]]
+set offsets {}
+foreach dx $steps { foreach dy $steps { lappend offsets [list $dx $dy [expr {abs($dx) + abs($dy)}] [expr {abs($dy)}]] } }
+set offsets [lsort -integer -index 2 [lsort -integer -index 3 [lsort -integer -index 1 [lsort -integer -index 0 $offsets]]]]
+
 set islands {}
 set index 0
 set pending $centres
@@ -223,35 +232,35 @@ while {[llength $pending]} {
   set centre [lindex $pending 0]
   set pending [lrange $pending 1 end]
   lassign $centre cx cy
-    # Moved out of the keep-outs along x, then y, by whole steps.
+    # Moved out of the keep-outs to the nearest offset with room, in any
+    # direction: a narrow pocket, such as the 5.9 um between the last slice
+    # and the west SRAM stack, may have room only diagonally from its centre.
     set half_w [expr {[um $row_width] / 2.0 + 1.0}]
     set half_h [expr {[um [expr {$rows * $row_height}]] / 2.0}]
     set placed 0
-    foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 8 -8 10 -10 12 -12 15 -15 20 -20 25 -25 30 -30} {
-        foreach {dx dy} [list $step 0 0 $step] {
-            set x [expr {$cx + $dx}]
-            set y [expr {$cy + $dy}]
-            if {[kept_out [expr {$x - $half_w}] [expr {$y - $half_h}] [expr {$x + $half_w}] [expr {$y + $half_h}]]} continue
-            set x0 [expr {int(round(($x - $half_w + 1.0) * $dbu / $site_width)) * $site_width}]
-            set run [island_rows $x0 [expr {$x0 + $row_width + 12 * $site_width}] [dbu $y]]
-            if {$run eq ""} continue
-            # No tap inside the island's rows, whose gap beside it would
-            # take another cell.
-            set clash 0
-            foreach item $run {
-                if {[blocked [lindex $item 0] $x0 [expr {$x0 + $row_width}]] ne ""} { set clash 1 }
-                if {[info exists island_span([lindex $item 0])]} {
-                    foreach span $island_span([lindex $item 0]) {
-                        lassign $span a b
-                        if {$x0 - 40 * $site_width < $b && $a < $x0 + $row_width + 40 * $site_width} { set clash 1 }
-                    }
+    foreach offset $offsets {
+        lassign $offset dx dy
+        set x [expr {$cx + $dx}]
+        set y [expr {$cy + $dy}]
+        if {[kept_out [expr {$x - $half_w}] [expr {$y - $half_h}] [expr {$x + $half_w}] [expr {$y + $half_h}]]} continue
+        set x0 [expr {int(round(($x - $half_w + 1.0) * $dbu / $site_width)) * $site_width}]
+        set run [island_rows $x0 [expr {$x0 + $row_width + 12 * $site_width}] [dbu $y]]
+        if {$run eq ""} continue
+        # No tap inside the island's rows, whose gap beside it would
+        # take another cell.
+        set clash 0
+        foreach item $run {
+            if {[blocked [lindex $item 0] $x0 [expr {$x0 + $row_width}]] ne ""} { set clash 1 }
+            if {[info exists island_span([lindex $item 0])]} {
+                foreach span $island_span([lindex $item 0]) {
+                    lassign $span a b
+                    if {$x0 - 40 * $site_width < $b && $a < $x0 + $row_width + 40 * $site_width} { set clash 1 }
                 }
             }
-            if {$clash} continue
-            set placed 1
-            break
         }
-        if {$placed} break
+        if {$clash} continue
+        set placed 1
+        break
     }
     if {!$placed} { fail [format "no room for an island near (%.1f, %.1f)" $cx $cy] }
 
