@@ -134,12 +134,12 @@ build/$(1)/5_dplace.odb: $(STAMPS)/$(1).detail_place.sum
 	$(call pnr,$(1),detail_place) 2>&1 | tee build/$(1)/5_dplace.log
 detail_place-$(1): build/$(1)/5_dplace.odb
 
-$(call content,$(1).clock_tree,$(FLOW_COMMON) flow/$(1).tcl flow/clock_tree.tcl flow/scan_order.tcl flow/scan_latches.tcl tools/sta_hooks.tcl $(wildcard constraints/$(1)/*.sdc) build/$(1)/5_dplace.odb $(LATENCY_$(1)))
+$(call content,$(1).clock_tree,$(FLOW_COMMON) flow/$(1).tcl flow/clock_tree.tcl flow/clock_procs.tcl flow/scan_order.tcl flow/scan_latches.tcl tools/sta_hooks.tcl $(wildcard constraints/$(1)/*.sdc) build/$(1)/5_dplace.odb $(LATENCY_$(1)))
 build/$(1)/6_cts.odb: $(STAMPS)/$(1).clock_tree.sum
 	$(call pnr,$(1),clock_tree) 2>&1 | tee build/$(1)/6_cts.log
 clock_tree-$(1): build/$(1)/6_cts.odb
 
-$(call content,$(1).global_route,$(FLOW_COMMON) flow/$(1).tcl flow/global_route.tcl $(wildcard constraints/$(1)/*.sdc) build/$(1)/6_cts.odb)
+$(call content,$(1).global_route,$(FLOW_COMMON) flow/$(1).tcl flow/global_route.tcl flow/clock_procs.tcl tools/sta_hooks.tcl $(wildcard constraints/$(1)/*.sdc) build/$(1)/6_cts.odb)
 build/$(1)/7_groute.odb: $(STAMPS)/$(1).global_route.sum
 	$(call pnr,$(1),global_route) 2>&1 | tee build/$(1)/7_groute.log
 global_route-$(1): build/$(1)/7_groute.odb

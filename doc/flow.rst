@@ -54,15 +54,15 @@ Stages
      - ``5_dplace``
      - port buffers, a buffer fixed at each scan input pin, design and setup repair, legal placement
    * - ``clock_tree-LEVEL``
-     - ``clock_tree.tcl``, ``scan_order.tcl``, ``scan_latches.tcl``
+     - ``clock_tree.tcl``, ``clock_procs.tcl``, ``scan_order.tcl``, ``scan_latches.tcl``
      - ``5_dplace``
      - ``6_cts``, ``6_cts.endpoints.txt``
      - clock tree with a buffer for each SRAM, chains regrouped by leaf, lockup latches where the level sets them, setup and hold repair at both corners
    * - ``global_route-LEVEL``
-     - ``global_route.tcl``
+     - ``global_route.tcl``, ``clock_procs.tcl``
      - ``6_cts``
      - ``7_groute``
-     - global route, repair on global routes, incremental route
+     - global route, port branches aimed again on global routes, repair on global routes, incremental route
    * - ``detail_route-LEVEL``
      - ``detail_route.tcl``
      - ``7_groute``
@@ -214,13 +214,13 @@ Settings of each level
      - not set
      - BUFx12f
      - one buffer ahead of each slice's clock pin. The tree builder balances a slice by the longest clock path of its view, which left the slices' registers 7 ps (FF) and 9 ps (SS) before the top's on average once the header port had its branch, and pulled the mean that the port budgets count from below the top's own registers.
-   * - ``port_branches``, ``port_groups``
+   * - ``port_branches``, ``routed_branch_leads``, ``port_groups``
      - not set
-     - ``hdr_in``, aimed 17 ps (FF) and 14 ps (SS) before the mean
-     - the header port's registers on a branch of their own from the root buffer (see Clock tree). ``port_groups`` names the groups whose arrivals the tree stage reports.
+     - ``hdr_in``, aimed 25 ps before the mean at FF and SS by the tree stage, and 22.5 ps (FF) and 19.5 ps (SS) on global routes
+     - the header port's registers on a branch of their own from the root buffer (see Clock tree). ``port_groups`` names the groups whose arrivals the tree and global route stages report.
    * - ``branch_buffer``, ``delay_buffers``, ``delay_limit``, ``aim_tolerance``
      - not set
-     - BUFx12f; BUFx8, BUFx4, BUFx2; 5; 1 ps
+     - BUFx12f; BUFx8, BUFx4, BUFx2; 7; 1 ps
      - the branch's cells. BUFx8 gives the small steps, and BUFx2, whose delay grows most from FF to SS, moves the slow corner's arrival alone.
    * - ``eco_hold_missed_only``
      - not set
@@ -269,9 +269,9 @@ Once the tree stands, the constraints are read again with propagated clocks, sin
 At the top two changes follow, both against the mean that sign-off's port budgets count from, which takes in the slices' registers. The flow sees the slices as macros, so it estimates their registers' mean as the arrival at each slice's clock pin plus the slice's mean register latency, which the slice's views stage writes for each corner (``lock_slice_CORNER.latency``).
 
 - Each slice's clock pin gets one BUFx12f ahead of it (``block_clock_buffer``), which brings the slices' registers to within about 1 ps of the top's own.
-- The registers behind the header inputs (found by query as the ends of paths from ``hdr_valid`` and ``hdr_data``, 515 of them) get a branch of their own. Their leaves are driven from one BUFx12f at the leaves' centre, and the group's registers on other leaves move to the nearest of those. The branch takes the clock from the root buffer's net through a chain of delay buffers spread along an L from the root to the branch buffer. Every chain of up to five cells, with some BUFx8 first, BUFx4 in the middle and some BUFx2 last, is tried on placement parasitics, and the chain whose arrivals come nearest the aims at FF and SS is kept. Idle clock buffers are removed, and the constraints are read again, since the budgets' reference follows the tree.
+- The registers behind the header inputs (found by query as the ends of paths from ``hdr_valid`` and ``hdr_data``, 515 of them) get a branch of their own. Their leaves are driven from one BUFx12f at the leaves' centre, and the group's registers on other leaves move to the nearest of those. The branch takes the clock from the root buffer's net through a chain of delay buffers spread along an L from the root to the branch buffer. Every chain of up to seven cells (``delay_limit``), with some BUFx8 first, BUFx4 in the middle and some BUFx2 last, is tried on placement parasitics, and the chain whose arrivals come nearest the aims at FF and SS is kept. Idle clock buffers are removed, and the constraints are read again, since the budgets' reference follows the tree.
 
-The port budgets have a minimum delay of 0 from the reference register, and the reference's early clock path and a port register's late one share no common-path credit. At the reference, each ``hdr_data`` bit therefore still needed about 12 ps of hold padding at FF (19 ps of derate, 8 ps of uncertainty and 7 ps of hold time against a 27 ps input path), 257 buffers at least. The branch is aimed 17 ps (FF) and 14 ps (SS) before the mean by the tree stage's estimate, and routing put it about another 6 ps and 13 ps ahead. Flat timing then reads the header registers 23 ps (FF) and 28 ps (SS) before the mean, within the tree's 30 ps skew bound and well inside sign-off's port-skew limit of 5% of the period. The tree stage writes each port group's arrival against the mean to ``6_cts.port_clocks.txt``, and ``make port-arrivals`` measures it in flat timing.
+The port budgets have a minimum delay of 0 from the reference register, and the reference's early clock path and a port register's late one share no common-path credit. At the reference, each ``hdr_data`` bit therefore still needed about 12 ps of hold padding at FF (19 ps of derate, 8 ps of uncertainty and 7 ps of hold time against a 27 ps input path), 257 buffers at least. The branch aims at the middle of the specification's 20 to 30 ps before the mean. The tree stage aims it 25 ps before the mean at FF and SS by its estimate on placement parasitics, which takes every clock wire on M5. The branch's 190 um of clock wire along the corridor then lands 10 to 18 ps either way after routing, by the layers that the router gives it, so the global route stage aims it again, ahead of its repairs. It measures the branch on global-route and on placement parasitics, builds the chain again by the tree stage's search on placement parasitics at aims moved by the difference, and legalizes and routes the new cells. On global routes the branch read 2.5 ps (FF) and 5.6 ps (SS) later than in extraction, so that aim is 22.5 ps (FF) and 19.5 ps (SS) before the mean. Five cells along the 190 um come within a few picoseconds of each other at FF whatever their mix, so the chain may take up to seven. The tree and global route stages write each port group's arrival against the mean to ``6_cts.port_clocks.txt`` and ``7_groute.port_clocks.txt``, and ``make port-arrivals`` measures it in flat timing, where it must stay within the tree's 30 ps skew bound and inside sign-off's port-skew limit of 5% of the period.
 
 Then the scan chains are regrouped by leaf (see Scan). The flat timing check holds the insertion to 350 ps inside a slice and 595 ps from ``clk`` to any sink, in both modes, and reports that of ``ts_clk``.
 
@@ -294,7 +294,7 @@ Repair runs at four stages, with the measured layer values of ``flow/layer_rc.tc
 
 - detailed placement: port buffers, design repair (slew, load, fan-out) and setup repair on placement parasitics;
 - clock tree: design repair, setup repair keeping 40 ps and hold repair keeping 5 ps (6 at the top) at the fast corner, which pads only the ends under that margin;
-- global route: the same on global-route parasitics, keeping 10 ps of setup, then an incremental global route. At the top the setup repair here changes a few cells at a time (``groute_few_cells``), rather than sizing every cell for slack and area;
+- global route: the port branches aimed again (see Clock tree), then the same repairs on global-route parasitics, keeping 10 ps of setup, then an incremental global route. At the top the setup repair here changes a few cells at a time (``groute_few_cells``), rather than sizing every cell for slack and area;
 - ECO: rounds on extracted wires (below).
 
 Every design repair keeps 5% of each slew limit in hand (``slew_margin``), since sign-off's extraction reads about twice the flow's via resistance. The routed stages extract with ``-for_timing``, without which the router's extraction reaches the timer only through a SPEF written and read back, and the slice's timing views were once written without wires.

@@ -11,6 +11,28 @@ foreach {layers adjustment} $flow(route_adjustments) {
 }
 global_route -verbose -congestion_report_file $build/7_groute.congestion.rpt
 
+# PORT BRANCHES ON GLOBAL ROUTES
+# The layers that the router gives a long clock branch move its arrival
+# against the tree stage's estimate on placement, which takes every clock
+# wire on M5. The global routes' layers come within a few picoseconds of
+# extraction, so each branch of flow(routed_branch_leads) is aimed again
+# here, ahead of the repairs, and its new delay buffers are legalized and
+# routed.
+if {[info exists flow(routed_branch_leads)]} {
+    source flow/clock_procs.tcl
+    global_route -start_incremental
+    foreach {group ports lead} $flow(port_branches) {
+        if {![dict exists $flow(routed_branch_leads) $group]} continue
+        reaim_branch $group $ports [dict get $flow(routed_branch_leads) $group]
+    }
+    detailed_placement -max_displacement $flow(max_displacement)
+    global_route -end_incremental -congestion_report_file $build/7_groute.congestion.rpt
+    # The budgets' reference follows the branch.
+    read_sdc constraints/$level/func.sdc
+    estimate_parasitics -global_routing
+    report_port_clocks $build/7_groute.port_clocks.txt
+}
+
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
 repair_design -slew_margin $flow(slew_margin)

@@ -144,13 +144,13 @@ set flow(block_clock_buffer) BUFx12f_ASAP7_75t_L
 # buffer. At the budgets' reference each hdr_data bit still needed about
 # 12 ps of hold padding at FF (about 19 ps of derate on the two clock paths,
 # which share no credit, 8 ps of uncertainty and 7 ps of hold time against
-# a 27 ps input path), so the branch aims before the mean, by the tree
-# stage's estimate, at FF and SS. On release 1.1's top, aimed at 17 and
-# 14 ps, routing put the branch 6 ps (FF) and 13 ps (SS) further ahead, 23
-# and 28 ps before the mean in flat timing. On the first layout of release
-# 1.3 it put it 7 ps (FF) and 10 ps (SS) behind, 10 and 3 ps before the mean,
-# and the header inputs took 456 hold buffers, so the aims now allow for that
-# move and aim at 32 and 34 ps.
+# a 27 ps input path), so the branch aims before the mean, at the middle of
+# the specification's 20 to 30 ps, by the tree stage's estimate. Its 190 um
+# of clock wire along the corridor then lands 10 to 18 ps either way after
+# routing, by the layers that the router takes, so the global route stage
+# aims the branch again on the global routes, ahead of its repairs. There
+# the branch read 2.5 ps (FF) and 5.6 ps (SS) later than in extraction, so
+# that aim lies that much inside the middle.
 set flow(port_groups) {
     hdr_in    {hdr_valid hdr_data[*]}
     hdr_ready {hdr_ready}
@@ -158,11 +158,18 @@ set flow(port_groups) {
     rsp_ready {rsp_ready}
 }
 set flow(port_branches) {
-    hdr_in {hdr_valid hdr_data[*]} {-32 -34}
+    hdr_in {hdr_valid hdr_data[*]} {-25 -25}
+}
+set flow(routed_branch_leads) {
+    hdr_in {-22.5 -19.5}
 }
 set flow(branch_buffer) BUFx12f_ASAP7_75t_L
 set flow(delay_buffers) {BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L}
-set flow(delay_limit) 5
+# Five cells along the 190 um from the root to the branch buffer come within
+# a few picoseconds of each other at FF whatever their mix; on global routes
+# the branch needed 8 ps (FF) and 15 ps (SS) more than the longest five-cell
+# chain gives, so the chain may take up to seven.
+set flow(delay_limit) 7
 set flow(aim_tolerance) 1
 
 # REPAIR
