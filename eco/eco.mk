@@ -1,28 +1,36 @@
 # REVISION 2 AGAINST RELEASE 1.1
 # Revision 2 (interface, Revisions) is in rtl/ and tb/ since release 1.3.
 # eco/rtl.patch and eco/tb.patch are the patches that release 1.2 applied to
-# release 1.1's RTL and to release 1.0's bench. Release 1.1's RTL, as frozen
-# at 2cc050a, is made again from rtl/ by reversing eco/rtl.patch, and checked
-# against eco/release-1.1-rtl.sha256, which `make release-1.1-sums` writes
-# from the repository's history at 2cc050a.
+# release 1.1's RTL and to release 1.0's bench. eco/timestamp.patch is the
+# timestamp unit's change after release 1.3 (specification, RTL freeze),
+# which `make timestamp-patch` writes from the repository's history. Release
+# 1.1's RTL, as frozen at 2cc050a, is made again from rtl/ by reversing
+# eco/timestamp.patch and then eco/rtl.patch, and checked against
+# eco/release-1.1-rtl.sha256, which `make release-1.1-sums` writes from the
+# repository's history at 2cc050a.
 R11 := build/r11
 R11_RTL := $(addprefix $(R11)/,$(call rtl_of,lock_coordinator))
 
-$(eval $(call content,r11.sources,eco/rtl.patch eco/release-1.1-rtl.sha256 $(call rtl_of,lock_coordinator)))
+$(eval $(call content,r11.sources,eco/timestamp.patch eco/rtl.patch eco/release-1.1-rtl.sha256 $(call rtl_of,lock_coordinator)))
 $(R11)/reversed: $(STAMPS)/r11.sources.sum
 	rm -rf $(R11)
 	mkdir -p $(R11)
 	cp -r rtl $(R11)/
+	patch -d $(R11) -R -p1 --quiet --no-backup-if-mismatch < eco/timestamp.patch
 	patch -d $(R11) -R -p1 --quiet --no-backup-if-mismatch < eco/rtl.patch
 	cd $(R11) && sha256sum --quiet -c $(CURDIR)/eco/release-1.1-rtl.sha256
 	touch $@
 release-1.1-rtl: $(R11)/reversed
 
+timestamp-patch:
+	{ echo 'Written by make timestamp-patch: git diff f024704 e0f97e2 -- rtl/lock_timestamp.v'; \
+	  git diff f024704 e0f97e2 -- rtl/lock_timestamp.v; } > eco/timestamp.patch
+
 release-1.1-sums:
 	for file in $(call rtl_of,lock_coordinator); do \
 	    printf '%s  %s\n' "$$(git show 2cc050a:$$file | sha256sum | cut -d ' ' -f 1)" $$file; \
 	done > eco/release-1.1-rtl.sha256
-.PHONY: release-1.1-rtl release-1.1-sums
+.PHONY: release-1.1-rtl release-1.1-sums timestamp-patch
 
 # REVISION 2'S CHECKS ON RELEASE 1.1
 # The checks that revision 2 added to the bench are run on release 1.1's
