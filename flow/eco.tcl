@@ -55,7 +55,10 @@ if {[dict size $nets]} {
 read_constraints_propagated -extracted
 # Each round repairs, routes the touched nets again and extracts, and a
 # round that loses is taken back.
-repair_routed $flow(eco_rounds) $flow(setup_margin) $flow(hold_margin) $flow(slew_margin) $kit(rcx_rules) \
+# The level may keep more hold in hand here than the placed stages do
+# (flow(eco_hold_margin)), where sign-off's extraction reads it lower.
+set hold_margin [expr {[info exists flow(eco_hold_margin)] ? $flow(eco_hold_margin) : $flow(hold_margin)}]
+repair_routed $flow(eco_rounds) $flow(setup_margin) $hold_margin $flow(slew_margin) $kit(rcx_rules) \
     [list -output_drc $build/9_eco.drc.rpt -droute_time_limit $flow(route_time_limit)] \
     [expr {[info exists flow(eco_hold_missed_only)] && $flow(eco_hold_missed_only)}]
 

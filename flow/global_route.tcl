@@ -36,6 +36,7 @@ if {[info exists flow(routed_branch_leads)]} {
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
 repair_design -slew_margin $flow(slew_margin)
+repair_held_inputs
 repair_setup $flow(setup_margin) [expr {[info exists flow(groute_few_cells)] && $flow(groute_few_cells)}]
 repair_hold $flow(hold_margin)
 detailed_placement -max_displacement $flow(max_displacement)

@@ -98,6 +98,10 @@ set flow(density) 0.65
 set flow(overflow) 0.05
 set flow(port_buffer) BUFx4_ASAP7_75t_L
 set flow(held_inputs) {scan_en test_mode}
+# A leaf of the scan enable tree took two flops 80 um away on an INVx1,
+# which repair under the case analysis did not see (setup.tcl, held inputs),
+# and sign-off read 363 ps of slew on their SE pins at SS.
+set flow(repair_held_inputs) 1
 set flow(scan_in_buffer) BUFx2_ASAP7_75t_L
 set flow(max_displacement) 120
 
@@ -198,6 +202,11 @@ set flow(eco_rounds) 3
 # The ECO's hold repair pads only ends under the margin. By default it also
 # padded ends that met it, 536 buffers for 8 failing ends on one build.
 set flow(eco_hold_missed_only) 1
+# On extracted wires the ECO keeps 10 ps of hold in hand. Sign-off's own
+# extraction put the capture clock of one path into a gated commit-table
+# entry 5.8 ps later and its data 2.5 ps earlier than the flow's, 8.4 ps in
+# all, so that an end the flow had at +7.9 ps missed by 0.5 ps.
+set flow(eco_hold_margin) 10
 
 # GDS
 set flow(block_gds) {build/lock_slice/lock_slice.gds}

@@ -58,6 +58,22 @@ proc extract_routed {args} {
     extract_parasitics -ext_model_file $kit(rcx_rules) -for_timing {*}$args
 }
 
+# Design repair of the nets that case analysis holds constant, the scan
+# enable and test mode trees. Under the functional constraints the timer
+# takes their slew as ideal at the constant, and on one top it read a leaf of
+# the scan enable tree at 86 ps where its extraction without the constant
+# read 407 ps (sign-off, which limits these nets in every mode: 363 ps
+# against 320 ps at SS). Where the level sets flow(repair_held_inputs),
+# design repair runs once more with their case analysis lifted, and the
+# constraints are then read again.
+proc repair_held_inputs {} {
+    global flow level
+    if {![info exists flow(repair_held_inputs)] || !$flow(repair_held_inputs)} return
+    foreach port $flow(held_inputs) { unset_case_analysis [get_ports $port] }
+    repair_design -slew_margin $flow(slew_margin)
+    read_sdc constraints/$level/func.sdc
+}
+
 # Buffers against switching neighbours on nets into and over blocks, where
 # the level sets flow(block_noise_repair).
 proc block_noise_repair {} {
