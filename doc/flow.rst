@@ -186,6 +186,10 @@ Settings of each level
      - BUFx4 (LVT); ``scan_en``, ``test_mode``
      - the same
      - every port that switches meets a buffer. Case analysis hides the held inputs from the port buffering, so they get theirs by name. The first slice sign-off found five ports meeting logic.
+   * - ``repair_held_inputs``
+     - not set
+     - 1
+     - the global route stage runs design repair once more with the held inputs' case analysis lifted. Under it the timer takes the scan enable and test mode trees' slew as ideal at the constant: at one leaf of the top's scan enable tree it read 86 ps where the same extraction without the constant read 407 ps, and sign-off 363 ps against 320 ps at SS.
    * - ``scan_clock_chains``
      - ``clk`` 8
      - ``clk`` 8, ``ts_clk`` 1
@@ -226,6 +230,10 @@ Settings of each level
      - not set
      - 1
      - the ECO's hold repair pads only ends under the margin. By default it padded ends that met it too, 536 buffers for 8 failing ends on one build of the top.
+   * - ``eco_hold_margin``
+     - not set (``hold_margin``)
+     - 10 ps
+     - the hold that the ECO stage keeps on extracted wires. Sign-off's extraction put the capture clock of one top path into a gated commit-table entry 5.8 ps later and its data 2.5 ps earlier than the flow's, so that an end the flow had at +7.9 ps missed by 0.5 ps.
    * - ``groute_few_cells``
      - not set
      - 1
@@ -304,7 +312,7 @@ The detailed placement, clock tree, global route and ECO stages check the SLVT s
 ECO
 ---
 
-The ECO stage works on the routed layout. It first mends the markers that the detailed route left. Where a marker lies at an SRAM pin, the router had dropped a via onto the pin at the macro's edge and left an M4 patch 24 nm from the SRAM's supply strip, and chose it again in every round, so that net is routed again with M5 blocked over its pin and enters on M4. The top keeps M5 off every SRAM pin during its detailed route for the same reason. Then up to three rounds of setup, hold and limit repair run on extracted parasitics, each routed and extracted again, and a round that loses is taken back. At the top the hold repair of these rounds pads only the ends under the margin (``eco_hold_missed_only``). The stage ends by mending markers once more and checking the wiring, and fails on any marker left.
+The ECO stage works on the routed layout. It first mends the markers that the detailed route left. Where a marker lies at an SRAM pin, the router had dropped a via onto the pin at the macro's edge and left an M4 patch 24 nm from the SRAM's supply strip, and chose it again in every round, so that net is routed again with M5 blocked over its pin and enters on M4. The top keeps M5 off every SRAM pin during its detailed route for the same reason. Then up to three rounds of setup, hold and limit repair run on extracted parasitics, each routed and extracted again, and a round that loses is taken back. At the top the hold repair of these rounds pads only the ends under its margin of 10 ps (``eco_hold_missed_only``, ``eco_hold_margin``). The stage ends by mending markers once more and checking the wiring, and fails on any marker left.
 
 Fill and GDS
 ------------
