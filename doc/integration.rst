@@ -3,24 +3,22 @@ Integration notes
 
 The lock coordinator is delivered as one hard block, ``lock_coordinator``. It contains four placements of the hard partition ``lock_slice`` (``u_slice0`` to ``u_slice3``) and four context SRAMs, runs on ``clk`` at 850 MHz and takes the time of day on ``ts_clk``. These notes give what the chip needs to place, clock, reset, power, time and test it. Formats and behaviour at the ports are in the Lock coordinator interface, and the inside of the block is in the Lock coordinator specification.
 
-Unless a figure names an older run, it comes from the final layouts of release 1.3. Both levels of that release were built again by the flow of commit 6c35ee2 from sources that carry revision 2 of the block, which adds the CONTEXT_RESERVE register (interface, Revisions). The top was then built once more with one change, its header port's clock branch aimed further before the mean clock arrival (commit f0abc59, see Clocks). That build is the top's final layout, and the slice's layout is that of the first build. Each figure names the run or file that gave it. These are the final DEF and LEF, flat timing of the layout (``make flat-LEVEL``), the record and release runs of sign-off on both levels, and the hand-off check. Each level's record and release runs read the same layout and give the same figures, apart from the mutant count that binds only at a release. At both levels the ports, pin shapes, pin order and outline equal those of release 1.2 (``make pins-compare-LEVEL`` on the final DEFs), and release 1.2's ECO had kept those of release 1.1, so the pin tables below hold for all three releases. Figures that rest on the slice's abstract (its LEF and Liberty views) or on the SRAM's typical-only timing view are estimates, and are marked so.
+Unless a figure names an older run, it comes from the final layouts of release 1.4. Its slice is release 1.3's, built again by the flow byte for byte, and its top was built again by the flow of commit 02b0372 from sources that carry revision 2 of the block (the CONTEXT_RESERVE register, interface, Revisions) and the timestamp unit's reset change of release 1.4. Each figure names the run or file that gave it. These are the final DEF and LEF, flat timing of the layout (``make flat-LEVEL``), the record and release runs of sign-off on both levels, and the hand-off check. Each level's record and release runs read the same layout and give the same figures, apart from the mutant count that binds only at a release. At both levels the ports, pin shapes, pin order and outline equal those of releases 1.3 and 1.2 (``make pins-compare-LEVEL`` on the final DEFs), and release 1.2's ECO had kept those of release 1.1, so the pin tables below hold for all four releases. Figures that rest on the slice's abstract (its LEF and Liberty views) or on the SRAM's typical-only timing view are estimates, and are marked so.
 
-What changed from release 1.2
+What changed from release 1.3
 -----------------------------
 
-Release 1.2's top was an ECO on release 1.1's top, and its slice was that of release 1.1. Release 1.3 builds both levels again. For the chip this means:
+Release 1.4 changes the top's RTL in its timestamp unit and builds the top again; the slice is unchanged. For the chip this means:
 
 - The pins, the outline and the supply pin shapes stay. The chip's floorplan and its routes to the block need no change.
-- Both levels carry spare cells for metal-only changes, 9 islands in the slice and 32 at the top, and the hand-off lists them (see Spare cells and metal-only changes).
-- The top has 62 lockup latches on scan links between leaf nets. The chains were stitched anew. Every chain length differs from release 1.2's, and chains 2, 5 and 7 now give their data out inverted where release 1.2 inverted chains 0, 1, 3, 4 and 6 (see Test).
-- The header port's clock branch is aimed further before the mean clock arrival than in release 1.2, and on the final layout it stands where the specification places it. The top has fewer than half of release 1.2's hold buffers (see Clocks).
-- The top's release run on its final layout ends SIGNOFF PASS. Release 1.2's ECO had missed its own goal on nets routed again, which does not apply to a rebuilt top.
-- The timing, clock, power and drop figures below were measured again on the final layouts of release 1.3.
+- ``ts_rst_n`` now also enters a two-flop synchronizer on ``clk``, under the same bound as before (see Resets). While the core sees it low, grants keep the timestamp copy, and after both resets they carry 0 until a sample taken after ``ts_rst_n`` rises reaches the core (interface, Resets).
+- The top was placed and stitched anew: it has 31 spare islands and 84 lockup latches, and every chain length of the top differs from release 1.3's (see Test and Spare cells and metal-only changes). Pattern generation must take the chains from release 1.4's scan description file.
+- The timing, clock, power and drop figures below were measured again on the final layout of release 1.4. The top takes 427 hold buffers, against 256 on release 1.3 (see Clocks).
 
 Outline and pins
 ----------------
 
-The die is 398.466 x 156.060 um (62,185 um2, 2.55:1) and the core 397.386 x 154.980 um, as the placement check of the top's record run on its final layout measured them, with 7,831.1 um2 of standard cells at the top. The block routes signals on M2 to M7. M8 and M9 carry its power mesh, and the chip's grid joins it on M9. Signal pins sit on the die edge, on M4 along the west and east edges and on M3 along the north and south edges. Positions are pin centres in the final DEF of release 1.3, the same as in those of releases 1.1 and 1.2, measured from the die's lower left corner, and each row lists its pins in order along the edge, from south to north or from west to east. Every signal pin lies within its span of the specification's pin plan (Pins of the views).
+The die is 398.466 x 156.060 um (62,185 um2, 2.55:1) and the core 397.386 x 154.980 um, as the placement check of the top's record run on its final layout measured them, with 7,855.5 um2 of standard cells at the top. The block routes signals on M2 to M7. M8 and M9 carry its power mesh, and the chip's grid joins it on M9. Signal pins sit on the die edge, on M4 along the west and east edges and on M3 along the north and south edges. Positions are pin centres in the final DEF of release 1.4, the same as in those of releases 1.1 to 1.3, measured from the die's lower left corner, and each row lists its pins in order along the edge, from south to north or from west to east. Every signal pin lies within its span of the specification's pin plan (Pins of the views).
 
 .. list-table::
    :header-rows: 1
@@ -82,17 +80,17 @@ Clocks
    * - ``clk``
      - 1176 ps (850 MHz)
      - 10 ns
-     - 428.7 / 334.0 / 279.3 ps (shift 428.3 / 333.8 / 279.1 ps), limit 595 ps
-     - 349.1 / 259.7 / 210.0 ps
+     - 431.1 / 331.3 / 274.5 ps (shift 430.7 / 331.1 / 274.3 ps), limit 595 ps
+     - 369.4 / 273.5 / 219.8 ps
    * - ``ts_clk``
      - 6400 ps (156.25 MHz), asynchronous to ``clk``
      - 10 ns
-     - 70.1 / 49.9 / 38.7 ps in both modes, no limit
-     - 59.9 / 43.6 / 34.7 ps
+     - 70.7 / 50.2 / 38.8 ps in both modes, no limit
+     - 60.3 / 43.9 / 34.9 ps
 
-The insertion column is the latest arrival of each clock at any flip-flop, latch or SRAM clock pin, timed flat across the hierarchy with the routed netlists and parasitics of the top and the slices, in each mode (flat timing of the final layout, ``make flat-lock_coordinator``). The latest sink of ``clk`` is a flop of the commit table in the merge zone (``u_merge.u_commit_table.g_entry[8].word[148]``) at the slow and typical corners, and at the fast corner the lockup latch ahead of ``g_entry[7].word[43]`` of the same table. Shift mode opens every clock gate and gives the same figures within 0.5 ps. The mean arrivals at the top's registers are the clock arrival figures of the clocks check in the top's record run on the final layout, the same in both modes. Both clocks take 35 ps of setup and 8 ps of hold uncertainty, and every cell and net takes a 5% derate early and late.
+The insertion column is the latest arrival of each clock at any flip-flop, latch or SRAM clock pin, timed flat across the hierarchy with the routed netlists and parasitics of the top and the slices, in each mode (flat timing of the final layout, ``make flat-lock_coordinator``). The latest sink of ``clk`` is a flop of the commit table in the merge zone, ``u_merge.u_commit_table.g_entry[0].word[60]`` at the slow corner and ``g_entry[10].word[14]`` at the typical and fast corners. Shift mode opens every clock gate and gives the same figures within 0.5 ps. The mean arrivals at the top's registers are the clock arrival figures of the clocks check in the top's record run on the final layout, the same in both modes. Both clocks take 35 ps of setup and 8 ps of hold uncertainty, and every cell and net takes a 5% derate early and late.
 
-Sign-off's slack check in the top's record run on the final layout passes at every corner of both modes, with 120.7 ps of setup slack at the slow corner (between two bits of the context allocator's free map) and 4.8 ps of hold slack at the fast one (a scan link from the commit table into lane 1's FIFO in the merge). Release 1.2's ECO had 137.3 ps and 5.0 ps. Sign-off times the slices by their Liberty views, so these are estimates on the abstract. Flat timing of the same layout gives 31.0 ps of setup slack, on a path inside the wait queue of ``u_slice3``, and 6.1 ps of hold slack, at ``ts_value[38]``. The worst hold path of ``clk`` has 6.2 ps, on a scan link between two flops of a lane queue in ingress.
+Sign-off's slack check in the top's record run on the final layout passes at every corner of both modes, with 113.3 ps of setup slack at the slow corner (on the ERRORS counter in the top registers) and 7.7 ps of hold slack at the fast one (from the commit table's prepared keys into the merge's staging register). Release 1.3 had 120.7 ps and 4.8 ps. Sign-off times the slices by their Liberty views, so these are estimates on the abstract. Flat timing of the same layout gives 31.0 ps of setup slack, on a path inside the wait queue of ``u_slice0``, and 4.8 ps of hold slack, at the slow corner on ``hdr_data[96]`` into the header port (8.0 ps at the fast corner, on ``hdr_data[7]``).
 
 .. list-table::
    :header-rows: 1
@@ -103,26 +101,24 @@ Sign-off's slack check in the top's record run on the final layout passes at eve
      - fast
    * - setup, functional, flat
      - 31.0 ps
-     - 275.9 ps
-     - 346.2 ps
+     - 305.0 ps
+     - 368.9 ps
    * - hold, functional, flat
-     - 12.2 ps
-     - 12.1 ps
-     - 6.1 ps
-   * - setup, functional, sign-off
-     - 120.7 ps
-     - 278.7 ps
-     - 348.5 ps
-   * - hold, functional, sign-off
-     - 18.0 ps
-     - 11.7 ps
      - 4.8 ps
+     - 9.8 ps
+     - 8.0 ps
+   * - setup, functional, sign-off
+     - 113.3 ps
+     - 310.0 ps
+     - 369.8 ps
+   * - hold, functional, sign-off
+     - 14.6 ps
+     - 14.6 ps
+     - 7.7 ps
 
 The port budgets (530 ps of input delay on ``hdr_valid``, ``hdr_data`` and ``rsp_ready``, 470 ps of output delay on ``hdr_ready``, ``rsp_valid`` and ``rsp_data``, driver BUFx4 and load 5 fF) count from the mean arrival of ``clk`` at the block's registers, because the specification plans the parser and deparser with the block's own insertion, at most 595 ps (Port budgets). The chip's tree must therefore bring ``clk`` to the parser's and deparser's registers at the mean arrival above, at every corner. Any difference counts against the budgets outside the block. The reference pin in the hand-off SDC names the register that stands for that arrival.
 
-The minimum delays at the stream ports are 0 ps from the same arrival. The header port's registers are clocked by a branch of their own, which the specification places 20 to 30 ps before the mean so that their inputs need little hold padding (Clocking). On the first layout of release 1.3 routing left that branch only 10.0 ps (FF) and 3.4 ps (SS) before the mean, and 456 of the top's 560 hold buffers went to the ``hdr_data`` inputs. The flow therefore aims the branch further ahead. On the final layout it stands 21.6 ps before the mean at FF and 21.1 ps at SS after routing (``make port-arrivals``), against 23.5 ps and 28.1 ps on release 1.2. Of the top's 256 hold buffers, 87 sit at functional ports and 81 of these at the ``hdr_data`` inputs (``make hold-buffers-lock_coordinator``), where release 1.2 had 44 of 711 on all its functional ports. Flat timing leaves 10.3 ps of hold slack at the header inputs at the fast corner and 12.2 ps at the slow one. The parser must still not change ``hdr_valid`` or ``hdr_data`` before the mean arrival of ``clk``, and a parser clock that arrives earlier than that mean costs hold slack inside the block. The response port's registers stand 5.0 ps (FF) and 0.3 ps (SS) after the mean.
-
-The other hold buffers of the top are 31 on scan links between leaf groups (197 in release 1.2, before the lockup latches), 134 on internal functional paths (459 in release 1.2), five on paths from ``rsp_ready``, one at the response port's output register, two at ``ts_value`` and two at SRAM inputs.
+The minimum delays at the stream ports are 0 ps from the same arrival. The header port's registers are clocked by a branch of their own, which the specification places 20 to 30 ps before the mean so that their inputs need little hold padding (Clocking). Routing moves that branch by 10 to 18 ps either way against the tree stage's estimate, so the flow aims it again on its global routes. On the final layout it stands 22.2 ps before the mean at FF and 21.2 ps at SS after routing (``make port-arrivals``), against 21.6 ps and 21.1 ps on release 1.3. Of the top's 427 hold buffers, 41 sit at the stream ports and 62 at ``ts_value`` (``make hold-buffers-lock_coordinator``). Flat timing leaves 8.0 ps of hold slack at the header inputs at the fast corner and 4.8 ps at the slow one. The parser must still not change ``hdr_valid`` or ``hdr_data`` before the mean arrival of ``clk``, and a parser clock that arrives earlier than that mean costs hold slack inside the block. The response port's registers stand 1.8 ps (FF) and 1.6 ps (SS) after the mean. The other hold buffers of the top are 106 on scan links between leaf groups, 3 on scan links into or out of a slice, 210 on internal functional paths and 5 at SRAM inputs. Release 1.3 had 256 in all (31, 134 and 2 at ``ts_value``). On this placement the commit table's gated leaves stand up to 21 ps after the mean at FF, against 9 ps in the bulk of release 1.3's, so paths into it from the header port need more padding, and the flow's last stage keeps 10 ps of hold where sign-off's extraction read one such path 8.4 ps worse than the flow's; 148 of the buffers come from that margin, many on ends that sign-off would pass.
 
 Timestamp crossing
 ~~~~~~~~~~~~~~~~~~
@@ -178,27 +174,27 @@ The block's power at the workload is that of the top's record run on its final l
      - power (mW)
      - source
    * - whole block, in on VDD and out on VSS
-     - 274.2
+     - 274.3
      - the top's record run on the final layout, on the workload run from 3788 to 27309 ns
    * - four slices and four context SRAMs
      - 260.1
      - the same run, macro power
    * - each slice
      - 56.30
-     - the slice's release run of release 1.3, on seeded random traffic
+     - the slice's release run of release 1.4 (its figures equal release 1.3's), on seeded random traffic
    * - four context SRAMs
      - 18.9 from Liberty, and 4 assumed for each
      - the same run, instance table
    * - top's own cells
-     - 2.9 clock, 7.1 sequential and 4.1 combinational
+     - 3.0 clock, 7.1 sequential and 4.1 combinational
      - the same run, power groups
 
-Release 1.2 read 273.6 mW for the whole block (the ECO's release run) and 56.19 mW for each slice (the slice's release run on release 1.1's layout). Sign-off counts each slice with the power of the slice's own sign-off run, and gives each of the 28 SRAMs 4 mW on top of its Liberty power (the figure of the specification's IR drop section, set in both levels' sign-off limits). The SRAM figures are therefore assumptions, and every power and drop figure rests on them and on the SRAM's typical-only view.
+Release 1.3 read 274.2 mW for the whole block. Sign-off counts each slice with the power of the slice's own sign-off run, and gives each of the 28 SRAMs 4 mW on top of its Liberty power (the figure of the specification's IR drop section, set in both levels' sign-off limits). The SRAM figures are therefore assumptions, and every power and drop figure rests on them and on the SRAM's typical-only view.
 
 Feed points
 ~~~~~~~~~~~
 
-The drop was analysed with bumps on a square grid of 28.28 um centred on the die, VDD and VSS alternating in both directions, so that each net has one bump per 1600 um2. Every site whose centre lies on the die counts, which on this die gives 15 columns by 6 rows, 45 sites for each net, with VSS on the two south corner sites and VDD on the two north ones. Each bump is a 16 um pad that feeds every M9 strap of its net under it, at three points 6 um apart along the strap. ``make feed-points`` writes these points into the ``[power]`` sources of the top's sign-off configuration from the grid (``scripts/feed_points.tcl``), 360 for VDD and 387 for VSS, and ``make feed-points-check`` fails where they are stale. ``make handoff`` also fails unless the script finds the configuration's points on the final grid, and on the final layout of release 1.3 the points agree. The chip's bumps must feed the M9 straps at least that densely.
+The drop was analysed with bumps on a square grid of 28.28 um centred on the die, VDD and VSS alternating in both directions, so that each net has one bump per 1600 um2. Every site whose centre lies on the die counts, which on this die gives 15 columns by 6 rows, 45 sites for each net, with VSS on the two south corner sites and VDD on the two north ones. Each bump is a 16 um pad that feeds every M9 strap of its net under it, at three points 6 um apart along the strap. ``make feed-points`` writes these points into the ``[power]`` sources of the top's sign-off configuration from the grid (``scripts/feed_points.tcl``), 360 for VDD and 387 for VSS, and ``make feed-points-check`` fails where they are stale. ``make handoff`` also fails unless the script finds the configuration's points on the final grid, and on the final layout of release 1.4 the points agree. The chip's bumps must feed the M9 straps at least that densely.
 
 Slice supply pins
 ~~~~~~~~~~~~~~~~~
@@ -220,18 +216,18 @@ The 2% per rail is shared as 0.5% inside a slice and 1.5% at the top (specificat
      - limit
    * - top, sign-off's drop check, slice current at each pin piece's middle
      - the top's record run on the final layout
-     - 0.940% (6.6 mV), at ``u_context_store.u_ctx_ram3`` (x 393.7, y 101.2)
-     - 1.004% (7.0 mV), at ``u_context_store.u_ctx_ram2`` (x 393.7, y 137.5)
+     - 0.939% (6.6 mV), at ``u_context_store.u_ctx_ram3`` (x 393.7, y 101.2)
+     - 1.003% (7.0 mV), at ``u_context_store.u_ctx_ram2`` (x 393.7, y 137.5)
      - 1.5%
    * - top, ``make ir-spread``, slice current along the pins in 5.4 um segments
      - the final layout, on the power report of the top's record run
-     - 0.940% (6.6 mV), at ``u_context_store.u_ctx_ram3``
-     - 1.004% (7.0 mV), at ``u_context_store.u_ctx_ram2``
+     - 0.939% (6.6 mV), at ``u_context_store.u_ctx_ram3``
+     - 1.003% (7.0 mV), at ``u_context_store.u_ctx_ram2``
      - 1.5%
    * - top, sign-off's drop check, slice current at each pin piece's middle
-     - the ECO's release run, release 1.2's layout
-     - 0.942% (6.6 mV)
-     - 1.000% (7.0 mV)
+     - the top's record run of release 1.3
+     - 0.940% (6.6 mV)
+     - 1.004% (7.0 mV)
      - 1.5%
    * - top, sign-off's drop check with whole slice pins
      - sign-off run of the layout of 838a33c, bump plan of 5e85d21 (superseded)
@@ -239,7 +235,7 @@ The 2% per rail is shared as 0.5% inside a slice and 1.5% at the top (specificat
      - 1.996%
      - 1.5%
    * - slice grid
-     - the slice's release run of release 1.3
+     - the slice's release run of release 1.4 (equal to release 1.3's)
      - 0.449% (3.1 mV)
      - 0.380% (2.7 mV)
      - 0.5%
@@ -259,33 +255,33 @@ The block has nine scan chains. In scan shift ``scan_en`` and ``test_mode`` are 
      - data out
    * - 0
      - ``clk``
-     - 3,590
-     - 4
+     - 3,592
+     - 9
      - in phase
    * - 1
      - ``clk``
      - 3,592
-     - 14
+     - 19
      - in phase
    * - 2
      - ``clk``
      - 3,587
-     - 6
+     - 15
      - inverted
    * - 3
      - ``clk``
-     - 3,588
-     - 7
+     - 3,582
+     - 11
      - in phase
    * - 4
      - ``clk``
      - 3,590
-     - 13
+     - 7
      - in phase
    * - 5
      - ``clk``
-     - 3,587
-     - 4
+     - 3,585
+     - 7
      - inverted
    * - 6
      - ``clk``
@@ -294,8 +290,8 @@ The block has nine scan chains. In scan shift ``scan_en`` and ``test_mode`` are 
      - in phase
    * - 7
      - ``clk``
-     - 3,587
-     - 7
+     - 3,585
+     - 9
      - inverted
    * - 8
      - ``ts_clk``
@@ -303,13 +299,13 @@ The block has nine scan chains. In scan shift ``scan_en`` and ``test_mode`` are 
      - 0
      - in phase
 
-Every one of the 28,769 scan flops is on a chain, the spare flip-flops of both levels among them. The ten flops of the reset and crossing synchronizers are plain flops and on no chain. These lengths come from the chain walk (``scripts/scan_chains.py``) on the final routed netlists of release 1.3 (``make scan-shift-lock_coordinator``). The chains and their latches are the same as on the first layout. Release 1.3 stitched the chains anew, and no chain keeps its release 1.2 length. Pattern generation must take the chains and their inversion from release 1.3's scan description file. Flat timing of the shift mode on the final layout leaves at least 728.8 ps of setup slack, on the ``rst_n`` bound, and 6.1 ps of hold slack, on the same paths as in the functional mode.
+Every one of the 28,761 scan flops is on a chain, the spare flip-flops of both levels among them. The twelve flops of the reset and crossing synchronizers are plain flops and on no chain. These lengths come from the chain walk (``scripts/scan_chains.py``) on the final routed netlists of release 1.4 (``make scan-shift-lock_coordinator``). Release 1.4 stitched the top's chains anew, and no chain keeps its release 1.3 length. Pattern generation must take the chains and their inversion from release 1.4's scan description file. Flat timing of the shift mode on the final layout leaves at least 708.8 ps of setup slack, on the ``rst_n`` bound, and 4.8 ps of hold slack, on the same paths as in the functional mode.
 
-``make scan-shift-LEVEL`` checks the chains of a routed level in two steps. The chain walk follows each chain from ``scan_out`` back to ``scan_in``, through the slices at the top and through lockup latches and repair buffers on the links, and fails unless every scan flop is on exactly one chain and plain flops sit only in synchronizers. A simulation of the routed netlist in shift mode then shifts every chain and compares its length with the walk. ``make scan-shift-fails`` must fail on a slice with two scan inputs swapped, and on release 1.3 it does. On the final layouts of release 1.3 both steps pass at both levels. The shift simulation of the top checked 29,387 bits on its 9 chains with no error, and that of the slice 4,768 bits on its 8 chains.
+``make scan-shift-LEVEL`` checks the chains of a routed level in two steps. The chain walk follows each chain from ``scan_out`` back to ``scan_in``, through the slices at the top and through lockup latches and repair buffers on the links, and fails unless every scan flop is on exactly one chain and plain flops sit only in synchronizers. A simulation of the routed netlist in shift mode then shifts every chain and compares its length with the walk. ``make scan-shift-fails`` must fail on a slice with two scan inputs swapped, and on release 1.4 it does. On the final layouts of release 1.4 both steps pass at both levels, and the shift simulation of each finds no error.
 
 The hand-off's scan description file (``lock_coordinator_scan.txt``) lists each chain with its clock, length, scan ports and inversion, and then every flop in order from ``scan_in``. It does not list the lockup latches.
 
-Scan shift has timing views of its own, ``lock_coordinator_shift_CORNER.lib``, written from the shift SDC (Hand-off views below). Their agreement with flat timing on release 1.3 is given under Hand-off views.
+Scan shift has timing views of its own, ``lock_coordinator_shift_CORNER.lib``, written from the shift SDC (Hand-off views below). Their agreement with flat timing on release 1.4 is given under Hand-off views.
 
 SRAM timing view
 ----------------
@@ -319,7 +315,7 @@ The SRAM, ``fakeregfile_128x64``, has one timing view, at the typical corner. Th
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels into ``build/handoff/LEVEL/`` from the final databases and sign-off's reports, and their SHA-256 manifest into ``handoff/manifest.sha256``. Tool banners and dates are taken out, so that the same layout gives the same files. A level's layout and power views are written only from a sign-off report that read the same GDS, and release 1.3's views are made from the record runs of both levels, whose figures the release runs repeat.
+``make handoff`` writes the views of both levels into ``build/handoff/LEVEL/`` from the final databases and sign-off's reports, and their SHA-256 manifest into ``handoff/manifest.sha256``. Tool banners and dates are taken out, so that the same layout gives the same files. A level's layout and power views are written only from a sign-off report that read the same GDS, and release 1.4's views are made from the slice's release run and the top's record run, whose figures the top's release run repeats.
 
 .. list-table::
    :header-rows: 1
@@ -353,7 +349,7 @@ Hand-off views
 
 The shift views are checked the same way with the shift SDC, within the same 5 ps, on every port group that the shift SDC times. These are ``scan_in*``, ``scan_out*``, ``scan_en`` and ``test_mode`` at both levels, with ``rst_n``, ``req_*`` and ``gnt_*`` at the slice and ``ts_value*``, ``hdr_*`` and ``rsp_*`` at the top. Shift holds ``scan_en`` and ``test_mode`` at 1 by case analysis, so neither side may show a path through them. The top's ``rst_n`` and ``ts_rst_n`` are left out of the comparison. Their bound ignores clock latency, which the model has folded into its setup arcs, so with the Liberty they read better than flat timing. On release 1.2 the gap at the slow corner was 273 ps and 51 ps, and release 1.3's check did not measure it. The chip must time these two wires flat or against the bound alone.
 
-The check of the hand-off of release 1.3's final layouts (``make handoff-check``) passes at both levels. Its check of the shift views gave the following largest differences between the Liberty and flat timing, over every compared port. Negative means the Liberty gives less slack.
+The check of the hand-off of release 1.4's final layouts (``make handoff-check``) passes at both levels. Its check of the shift views gave the following largest differences between the Liberty and flat timing, over every compared port. Negative means the Liberty gives less slack.
 
 .. list-table::
    :header-rows: 1
@@ -375,28 +371,28 @@ The check of the hand-off of release 1.3's final layouts (``make handoff-check``
      - -0.1 ps (``scan_in[4]``)
      - pass
    * - ``lock_coordinator``, slow
-     - -1.5 ps (``scan_out[5]``)
-     - -0.8 ps (``scan_in[5]``)
+     - -1.0 ps (``scan_out[2]``)
+     - -0.3 ps (``scan_in[4]``)
      - pass
    * - ``lock_coordinator``, typical
-     - -1.4 ps (``scan_out[6]``)
-     - -0.8 ps (``scan_in[5]``)
+     - -0.7 ps (``scan_out[1]``)
+     - -0.3 ps (``scan_out[4]``)
      - pass
    * - ``lock_coordinator``, fast
-     - -1.1 ps (``rsp_data[219]``)
-     - -0.7 ps (``scan_in[3]``)
+     - -0.5 ps (``scan_out[3]``)
+     - -0.3 ps (``scan_out[0]``)
      - pass
 
-On the other side the Liberty gives at most 0.6 ps more setup slack than flat timing, at ``scan_in[5]`` at every corner, and 0.5 ps more hold slack at the scan outputs. The functional views stay within 1.5 ps of flat timing at ``hdr_*`` and ``rsp_*`` (``rsp_data[246]``, setup at the slow corner) and within 0.6 ps at the slice's ``req_*`` and ``gnt_*``. Release 1.2's hand-off had kept both kinds of view within 1.0 ps.
+On the other side the Liberty gives at most 0.2 ps more setup or hold slack than flat timing at the top, and 0.1 ps in the slice. The functional views stay within 1.0 ps of flat timing at ``hdr_*`` and ``rsp_*`` (``rsp_data[243]``, setup at the slow corner) and within 0.6 ps at the slice's ``req_*`` and ``gnt_*``. Release 1.3's hand-off had kept them within 1.5 ps and 0.6 ps.
 
-The flow puts a buffer at each scan input's pin, so that the input's wire lies inside the model. On release 1.1's top, which had no such buffers, the same check missed at the scan inputs by up to 9.9 ps (``scan_in[3]``), because the model takes each input's wire as a lumped load. On release 1.3 the floorplan check finds each scan input's buffer within 1.27 um of its pin at the top and 1.53 um in the slice.
+The flow puts a buffer at each scan input's pin, so that the input's wire lies inside the model. On release 1.1's top, which had no such buffers, the same check missed at the scan inputs by up to 9.9 ps (``scan_in[3]``), because the model takes each input's wire as a lumped load. On release 1.4 the floorplan check finds each scan input's buffer within 1.27 um of its pin at the top and 1.53 um in the slice.
 
 ``make handoff-check-fails`` must fail on the slow functional Liberty with 40 ps added at two ports, on the fast shift Liberty with 40 ps more hold at ``scan_in[8]`` and 40 ps more clock to output at ``scan_out[5]``, on an abstract with two pins moved off their edge or layer, and on an abstract without ``rsp_ready``. The damaged shift view is judged by the port that each failing line names. On the hand-off of the final layouts each of these cases fails, as it must.
 
 Spare cells and metal-only changes
 ----------------------------------
 
-Both levels carry spare cells, so that a later fix can be made in metal alone (specification, Spare cells). They stand in islands of 32 spares and four tie-low cells in four rows, 9 islands in the slice and 32 at the top (the floorplan check of each level on release 1.3). The two lower rows of an island hold its eight scan flip-flops (SDFHx1) and the two upper rows its 24 gates (7 BUFx2, 3 BUFx4, 4 INVx1, 2 INVx2, 2 NAND2x1, 2 NOR2x1, AOI22x1, OAI22x1, AO21x1 and XOR2x1). A change inside the slice is made once in the slice and applies to all four instances.
+Both levels carry spare cells, so that a later fix can be made in metal alone (specification, Spare cells). They stand in islands of 32 spares and four tie-low cells in four rows, 9 islands in the slice and 31 at the top (the floorplan check of each level on release 1.4). The two lower rows of an island hold its eight scan flip-flops (SDFHx1) and the two upper rows its 24 gates (7 BUFx2, 3 BUFx4, 4 INVx1, 2 INVx2, 2 NAND2x1, 2 NOR2x1, AOI22x1, OAI22x1, AO21x1 and XOR2x1). A change inside the slice is made once in the slice and applies to all four instances.
 
 A metal-only change finds and uses the spares as follows:
 
@@ -405,17 +401,17 @@ A metal-only change finds and uses the spares as follows:
 - The gates' inputs and the flip-flops' D inputs are tied to the tie-low cell of their row. An input that the change uses must be cut from that tie net before it is connected.
 - Spare flip-flops are sinks of the clock tree, with their scan enable connected, and sit on the scan chains in pairs. A change uses one by its D input and its output (QN) alone. It needs no new clock cell and no scan rewiring, and the chains keep their lengths and inversion.
 - M4 is obstructed over each island's gate rows, and the obstructions stand in the final DEF. The change removes the obstruction over the island that it uses and comes down onto the gates' pins from M4 through a short M3 and M2. M2 and M3 over an island stay open, since they carry its clock, scan enable and scan links.
-- Every register has an island within 36 um of it, counted in x plus y from the register's centre to the island's centre, and the farthest stands 26.4 um from one in the slice and 28.5 um at the top. The bound comes from the delay of an x1 spare's wire at the slow corner (specification, Spare cells), and a path through a spare pays for its wires in and out from the routed design's slack. At the top, the six registers that placement left in the slices' span are outside this rule, and the floorplan check lists them (the farthest, ``u_ingress.u_context_alloc.next_valid``, is 94.1 um from an island).
+- Every register has an island within 36 um of it, counted in x plus y from the register's centre to the island's centre, and the farthest stands 26.4 um from one in the slice and 27.9 um at the top. The bound comes from the delay of an x1 spare's wire at the slow corner (specification, Spare cells), and a path through a spare pays for its wires in and out from the routed design's slack. At the top, the 19 registers that placement left in the slices' span, all of the commit table and 18 of them in the corridor under the slices, are outside this rule, and the floorplan check lists them (the farthest, ``u_merge.u_commit_table.prepared_keys[140]``, is 92.8 um from an island).
 
-The floorplan check of release 1.3 counts 1 to 6 islands within the bound of a register in the slice and 1 to 10 at the top, and 48 spare flip-flops within the bound of the context allocator's 589 registers. The spares are counted per level, not per place. A change of revision 2's full size would take part of its cells from beyond the bound, with longer wires (specification, Spare cells).
+The floorplan check of release 1.4 counts 1 to 6 islands within the bound of a register in the slice and 1 to 7 at the top, and 40 spare flip-flops within the bound of the context allocator's 589 registers. The spares are counted per level, not per place. A change of revision 2's full size would take part of its cells from beyond the bound, with longer wires (specification, Spare cells).
 
 Open items
 ----------
 
-The list is as of the final layouts of release 1.3, from the runs named above, signoff/pending (the surviving mutants under the project's own keys) and the README's Status. The slice's release run ends SIGNOFF PASS with 29 checks passed and five not applicable. The top's release run on its final layout ends SIGNOFF PASS with 30 checks passed, its electrical, drop, clocks, equivalence and record checks among them, and four not applicable (frozen, antenna, rebuilt and faults). The mutant checks pass at both levels. Of the mutants that survive the top's own bench, 27 is equivalent and 4, 13 and 14 are caught only by the RTL-only bench, which does not count at a release (test plan, Surviving mutants). The top's release run therefore reads 26 of 30 (86.7%, against a bar of 85%). At the slice, survivor 108 is equivalent.
+The list is as of the final layouts of release 1.4, from the runs named above, signoff/pending (the surviving mutants under the project's own keys) and the README's Status. The slice's release run ends SIGNOFF PASS with 29 checks passed and five not applicable. The top's release run on its final layout ends SIGNOFF PASS with 30 checks passed, its electrical, drop, clocks, equivalence and record checks among them, and four not applicable (frozen, antenna, rebuilt and faults). The mutant checks pass at both levels. Of the mutants that survive the top's own bench, 27 is equivalent and 4, 13 and 14 are caught only by the RTL-only bench, which does not count at a release (test plan, Surviving mutants). The top's release run therefore reads 26 of 30 (86.7%, against a bar of 85%). At the slice, survivor 108 is equivalent.
 
 - The design review of the spare and latch plan leaves four findings open. These are the sizing of the spares by place (I1), complex gates short of revision 2's mix (I2), the kit for a register loaded under an enable (I3), and the test of access to the spares' pins, which was not run (I5).
 - The Liberty views can't carry the bound on ``rst_n`` and ``ts_rst_n``, which ignores clock latency, and are not compared there.
 - The top's sign-off in shift mode reads the slice's functional views, so the slice's scan pins are timed at the top by flat timing alone.
-- Both levels are off their cell estimates. The specification's Planned size gives the counts of release 1.1's layouts (108,289 placed instances in the block, without fill), and ``make instances`` counts 110,205 on the final layouts of release 1.3, 49,837 of them at the top.
+- Both levels are off their cell estimates. The specification's Planned size gives the counts of release 1.1's layouts (108,289 placed instances in the block, without fill), and ``make instances`` counts 110,508 on the final layouts of release 1.4, 50,140 of them at the top.
 - Every SRAM figure rests on the typical-only timing view and the assumed 4 mW, and is an estimate.

@@ -320,7 +320,7 @@ With the slice 5.4 um lower the top is 156.06 um high. At the old width its zone
 RTL freeze
 ~~~~~~~~~~
 
-Revision 2 (see Context reserve) entered rtl/ at commit f976d0e, as release 1.2's patch applied unchanged, and the RTL is frozen again as of that commit. Before it, the RTL was frozen as of commit 2cc050a, the RTL of releases 1.0 to 1.2. After freeze an RTL change needs a reason from a report, a review finding or a failing test, named in its commit. The outlines declared with the freeze left the routed slice at 50.8%, 2.2 points under its 53%, so both were set once more on the frozen netlist (see Slice outline and Top outline). The outlines below hold from commit 647a777 on (the top's width from 857b66d); the limits hold them to their die-area goals of 7,990 to 8,290 um2 and at most 62,200 um2.
+Revision 2 (see Context reserve) entered rtl/ at commit f976d0e, as release 1.2's patch applied unchanged. Before it, the RTL was frozen as of commit 2cc050a, the RTL of releases 1.0 to 1.2. After freeze an RTL change needs a reason from a report, a review finding or a failing test, named in its commit. The timestamp unit changed at commit e0f97e2 for a failing test (both resets at their minimum lengths, see Timestamp unit), and the RTL is frozen as of that commit. The outlines declared with the freeze left the routed slice at 50.8%, 2.2 points under its 53%, so both were set once more on the frozen netlist (see Slice outline and Top outline). The outlines below hold from commit 647a777 on (the top's width from 857b66d); the limits hold them to their die-area goals of 7,990 to 8,290 um2 and at most 62,200 um2.
 
 .. list-table::
    :header-rows: 1
@@ -524,7 +524,7 @@ All spares are LVT cells of the ASAP7 library, which has no mux cell: a mux is a
 - The top needs at least 431 spares, so at least 14 islands (448 spares, 112 flip-flops).
 - The slice has had no change of its own to size from. We assume that a change inside it is the slice's share of a change like revision 2 by its instances (14,717 of 49,800 at the top of release 1.2), 127 cells, so it has at least 4 islands (128 spares, 32 flip-flops). A change inside the slice is made once and applies to all four instances.
 
-The flow adds islands where the placed logic leaves a register too far from one (see below), so a build has more than these counts. On the layouts of release 1.3 the slice has 9 islands (288 spares, 72 flip-flops) and the top 32 (1,024 spares, 256 flip-flops, 12 in the ingress zone and 20 in the merge zone), which covers revision 2's buffers and inverters at the top. The spares are counted per level, not per place: within the bound of a register there are 1 to 6 islands in the slice and 1 to 10 at the top (32 to 320 spares, most registers 2 to 4 islands), so a change of revision 2's full size would take part of its cells from beyond the bound, with longer wires. The spares take 46 um2 (0.6%) of the slice's core and 163 um2 (0.3%) of the top's, and the slice stands at 53.2%.
+The flow adds islands where the placed logic leaves a register too far from one (see below), so a build has more than these counts. On the layouts of release 1.4 the slice has 9 islands (288 spares, 72 flip-flops) and the top 31 (992 spares, 248 flip-flops, 12 in the ingress zone and 19 in the merge zone), which covers revision 2's buffers and inverters at the top. The spares are counted per level, not per place: within the bound of a register there are 1 to 6 islands in the slice and 1 to 7 at the top (32 to 224 spares, most registers 3 or 4 islands), so a change of revision 2's full size would take part of its cells from beyond the bound, with longer wires. The spares take 46 um2 (0.6%) of the slice's core and 158 um2 (0.3%) of the top's, and the slice stands at 53.2%.
 
 The spacing comes from the delay that a spare's longest added wire may cost at SS. An x1 spare (INVx1 or NAND2x1, LVT) at SS adds 5.1 ps per fF of load. With the flow's layer values, a wire costs 1.1 ps/um on M2 (0.215 fF/um, 30 ohm/um) and 0.85 ps/um on M3, with the wire's own RC, so 40 ps, the setup margin that the flow keeps at its clock tree stage, buys 33 um of M2 or 43 um of M3. The bound is 36 um, measured in x plus y from a register's centre to an island's centre, for one wire that runs on both layers. A path through a spare pays the wire into it and out of it, from the slack of the routed design rather than from that margin. Every register outside the slices' span must have an island within the bound. At the top, the corridor, the channels and the strip above the slices (the slices' span) hold no island, and the few registers that placement leaves there are listed by the floorplan check. With 8 flip-flops an island, a register of revision 2's width (24 flip-flops on one clock leaf at the allocator) needs three islands within the bound. The floorplan check counts the spare flip-flops within the bound of the context allocator's registers and asks for at least 24. It counts flip-flops only: a register that loads under an enable also needs an AOI22 and an inverter a bit, which three islands do not hold.
 
@@ -541,7 +541,7 @@ Islands are placed by script after global placement, in a stage of their own:
 Lockup latches
 ~~~~~~~~~~~~~~
 
-A lockup latch (ASAP7's DLLx1, transparent while its clock is low) on a scan link between two leaf nets, clocked from the launching flip-flop's leaf, moves the capture half a period after the launch. Skew between the leaves then costs no hold buffer, while the latch's own input is timed on the launching leaf. The flow can put one on each such link whose hold slack is under the hold margin once the chains are regrouped by leaf (``flow(lockup_latch)``). We keep latches at a level only where they remove hold buffers. In the slice they did not: at the tree stage a latch on each of the 686 links between leaves saved 16 of 87 hold buffers for 150 um2, and a latch on the 11 links under the margin left 97, since the latches' own inputs then needed padding. At the top, on the same placement, the 62 latches on the links under the margin (13.6 um2) took the place of 93 of 155 hold buffers. The top keeps them, and a latch passes its input unchanged, so each chain's inversion stays that of its flip-flops.
+A lockup latch (ASAP7's DLLx1, transparent while its clock is low) on a scan link between two leaf nets, clocked from the launching flip-flop's leaf, moves the capture half a period after the launch. Skew between the leaves then costs no hold buffer, while the latch's own input is timed on the launching leaf. The flow can put one on each such link whose hold slack is under the hold margin once the chains are regrouped by leaf (``flow(lockup_latch)``). We keep latches at a level only where they remove hold buffers. In the slice they did not: at the tree stage a latch on each of the 686 links between leaves saved 16 of 87 hold buffers for 150 um2, and a latch on the 11 links under the margin left 97, since the latches' own inputs then needed padding. At the top, on release 1.3's placement, the 62 latches on the links under the margin (13.6 um2) took the place of 93 of 155 hold buffers. The top keeps them (84 on release 1.4's placement), and a latch passes its input unchanged, so each chain's inversion stays that of its flip-flops.
 
 Verification
 ------------

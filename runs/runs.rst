@@ -676,3 +676,69 @@ overwritten by the next run.
      - 0 router, 0 drc
      - 2,499 / 7,831 cells
      - 2026-12-27-base-1.3
+   * - release 1.4, build 1: the top on the mended timestamp unit
+     - e0f97e2
+     - top
+     - spare stage: "no room for an island near (329.4, 99.4)"
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not kept
+     - 2026-12-27-release-1.4
+   * - release 1.4, build 3: islands placed nearest first
+     - d1a16a2
+     - top
+     - final; header branch 37.6 ps (FF) and 48.6 ps (SS) before the mean in flat timing; 462 hold buffers
+     - +113.0 (flow)
+     - 0
+     - +6.0 (flow)
+     - not kept
+     - 0 router
+     - not kept
+     - 2026-12-27-release-1.4
+   * - release 1.4, build 6: header branch aimed again on global routes
+     - b82b690
+     - top
+     - final; sign-off --record SIGNOFF FAIL (28 checks passed; electrical: 13 SE pins at up to 0.363 ns against 0.32 ns)
+     - +113.3
+     - 0
+     - not kept
+     - not kept
+     - 0 router, 0 drc
+     - not kept
+     - 2026-12-27-release-1.4
+   * - release 1.4, build 7: held inputs repaired with their case analysis lifted
+     - 02b0372 without the ECO margin
+     - top
+     - final; sign-off --only electrical,slack: electrical PASS, slack FAIL (hold -0.47 ps at one end)
+     - +113.3
+     - 0
+     - -0.5
+     - not kept
+     - 0 router
+     - not kept
+     - 2026-12-27-release-1.4
+   * - release 1.4, build 8: the ECO stage keeps 10 ps of hold; record and release runs
+     - 02b0372
+     - top
+     - final; sign-off --record SIGNOFF PASS (29 checks); --release SIGNOFF PASS (30 checks, record 24 of 24)
+     - +113.3
+     - 0
+     - +7.7
+     - not kept
+     - 0 router, 0 drc
+     - 7,856 cells
+     - 2026-12-27-release-1.4
+   * - release 1.4: the slice, the same GDS as release 1.3's build of its flow
+     - e0f97e2
+     - slice
+     - final; sign-off --release SIGNOFF PASS (29 checks, record 16 of 16)
+     - +38.7
+     - 0
+     - +9.8
+     - not kept
+     - 0 router, 0 drc
+     - 2,499 cells
+     - 2026-12-27-release-1.4
