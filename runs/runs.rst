@@ -742,3 +742,14 @@ overwritten by the next run.
      - 0 router, 0 drc
      - 2,499 cells
      - 2026-12-27-release-1.4
+   * - CI (.ci/run) from a clean clone, empty HOME
+     - 1e2a6eb
+     - both
+     - exit 0 in 5 min 19 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 
