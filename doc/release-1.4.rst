@@ -161,7 +161,13 @@ figures are release 1.3's and are not repeated.
 Reproduction and hand-off
 -------------------------
 
-``make signoff`` from a clean clone of this release was not yet run at this commit.
+``make signoff`` from a clean clone of b79c829 with an empty HOME and eight
+threads ended with exit 0 in 27 min 33 s. It rebuilt both GDS files byte
+for byte, both sign-offs said SIGNOFF PASS (28 and 29 checks; the lock
+check has nothing to compare in a clone), and every own check and failing
+case passed with the figures above. CI passed from a clean clone of
+1e2a6eb with an empty HOME in 5 min 19 s. The commits after b79c829 change
+documents only.
 
 ``make handoff`` wrote both levels' views in both modes, the spare lists and the scan descriptions, listed with their SHA-256 in handoff/manifest.sha256, and ``make handoff-check``, ``make handoff-check-fails`` and ``make handoff-spares-fails`` pass on them. The integration notes give what changed for chip integration (Integration notes, What changed from release 1.3).
 

@@ -223,3 +223,17 @@ the top's record run; ``make handoff-check`` passed at both levels in both
 modes (largest difference between the Liberty and flat timing 1.0 ps at the
 top, 0.6 ps in the slice), and ``make handoff-check-fails`` and
 ``make handoff-spares-fails`` failed each damaged case, as they must.
+
+Reproduction
+------------
+
+- CI (``.ci/run``) from a clean clone of 1e2a6eb with an empty HOME: exit
+  0 in 5 min 19 s.
+- ``make signoff`` from a clean clone of b79c829 with an empty HOME and
+  eight threads: exit 0 in 27 min 33 s (1,653 s). Both GDS files equal
+  the build above byte for byte (slice ``4fd7245d...``, top
+  ``53595f97...``); slice SIGNOFF PASS (28 checks) and top SIGNOFF PASS
+  (29 checks), with the lock check not applicable in a clone; every own
+  check and failing case passed, with the figures above (flat timing,
+  floorplan, chains and shift, targets, hold buffers 294 and 427, drop
+  0.939% and 1.003%, slack kept 98.0% and 100%).

@@ -753,3 +753,14 @@ overwritten by the next run.
      - n/a
      - n/a
      - 
+   * - make signoff from a clean clone, empty HOME
+     - b79c829
+     - both
+     - exit 0 in 27 min 33 s; both GDS byte for byte; slice and top SIGNOFF PASS (28, 29 checks); every own check and failing case passed
+     - +38.7 / +113.3
+     - 0
+     - +9.8 / +7.7
+     - not kept
+     - 0 router, 0 drc
+     - 2,499 / 7,856 cells
+     - 2026-12-27-release-1.4
