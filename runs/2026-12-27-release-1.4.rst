@@ -140,6 +140,12 @@ Sign-off on the way
 Final build
 -----------
 
+.. image:: img/lock_coordinator_1.4.png
+   :alt: the routed top of release 1.4
+
+The routed top of build 8, drawn by ``flow/picture.tcl``
+(``make routed_picture-lock_coordinator``).
+
 The slice of e0f97e2's flow (equal to every later one) and the top of
 02b0372's flow. The top took about three and a half minutes from
 synthesis to GDS.
