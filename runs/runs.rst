@@ -764,3 +764,14 @@ overwritten by the next run.
      - 0 router, 0 drc
      - 2,499 / 7,856 cells
      - 2026-12-27-release-1.4
+   * - CI (.ci/run) from a clean clone, empty HOME
+     - 800424a
+     - both
+     - exit 0 in 5 min 36 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 
