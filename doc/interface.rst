@@ -241,7 +241,7 @@ Configuration requests use the address field. Row operations go through the key'
      - BUSY_CONTEXT, acquires answered BUSY with status 1, counted in the cycle in which the header is taken, 32 bits, wraps
    * - ``0x0005``
      - read
-     - CONTEXTS_FREE, free contexts by the holding rule (Contexts) in the cycle in which the header is taken, 10 bits
+     - CONTEXTS_FREE, free contexts as ingress counts them (Contexts) in the cycle in which the header is taken, 10 bits
    * - ``0x0006``
      - read
      - ERRORS, headers answered ERROR, counted in the cycle in which the header is taken, 32 bits, wraps
@@ -331,7 +331,7 @@ Contexts
 
 A header is taken when ingress takes it from the block's two-entry header port: in the cycle after its transfer, or later while a header ahead of it waits on one of the conditions under Timing. The reserve test, the context and the reads of CONTEXTS_FREE and HEADERS all belong to that cycle, not to the transfer.
 
-The block holds 512 contexts. An ACQUIRE, a COMMIT and a row or statistic operation each hold one from the cycle after their header is taken up to their response's transfer, and it is free again from the cycle after the transfer. The free count seen by ingress lags that by one more cycle; the lag applies to ingress's own decisions only. An ACQUIRE that finds CONTEXT_RESERVE or fewer contexts free (16 after reset) is answered BUSY with status 1. A COMMIT or a slice operation may use the last CONTEXT_RESERVE contexts, and when none is free the block lowers ``hdr_ready`` until one is freed. Responses BUSY, ERROR and those of top registers hold no context. Because every commit finishes, the block cannot run out of contexts for good.
+The block holds 512 contexts. An ACQUIRE, a COMMIT and a row or statistic operation each hold one from the cycle after their header is taken up to their response's transfer, and it is free again from the cycle after the transfer. Ingress's reserve test and a read of CONTEXTS_FREE count a take at once and a freed context one cycle later. An ACQUIRE that finds CONTEXT_RESERVE or fewer contexts free (16 after reset) is answered BUSY with status 1. A COMMIT or a slice operation may use the last CONTEXT_RESERVE contexts, and when none is free the block lowers ``hdr_ready`` until one is freed. Responses BUSY, ERROR and those of top registers hold no context. Because every commit finishes, the block cannot run out of contexts for good.
 
 A reserve of 512 refuses every ACQUIRE while commits and slice operations go on, which drains the block's holders before host maintenance. A small reserve lowers the header rate while acquires are refused (see Timing).
 
@@ -340,7 +340,7 @@ Timing
 
 Latency is counted from the header's transfer to its response's transfer, in ``clk`` cycles, with ``rsp_ready`` held at 1. Without contention, every ACQUIRE is answered in exactly 10 cycles. Without contention means that the acquire meets no full queue, no other response ready in the same cycle and no waiter ahead of it. BUSY for want of a context, ERROR and top-register responses take at most 10 cycles without contention. A COMMIT whose releases meet no contention is answered in at most 10 + n cycles, where n is the largest number of its keys on one slice.
 
-The block takes one header per cycle. ``hdr_ready`` falls only during a reset and the slice clearing after it, when a commit finds no context or no free commit-table entry (16 entries), when the free contexts as ingress counts them are no more than the headers waiting in the block's two-entry header port (counting a header transferred in that cycle, whatever the headers need), when a commit's keys do not fit into the lane queues (16 entries each), or when the fifth lane or a slice has no credit left. While refused acquires keep the free count at a reserve of 1 or 2, the header port therefore takes fewer than one header per cycle (the specification, Context reserve, gives the rates). Each slice handles one request per cycle, also back to back on one row. The response port sends one response per cycle.
+The block takes one header per cycle. ``hdr_ready`` falls only during a reset and the slice clearing after it, when a commit finds no context or no free commit-table entry (16 entries), when the free contexts as ingress counts them (Contexts) are no more than the headers waiting in the block's two-entry header port (counting a header transferred in that cycle, whatever the headers need), when a commit's keys do not fit into the lane queues (16 entries each), or when the fifth lane or a slice has no credit left. While refused acquires keep the free count at a reserve of 1 or 2, the header port therefore takes fewer than one header per cycle (the specification, Context reserve, gives the rates). Each slice handles one request per cycle, also back to back on one row. The response port sends one response per cycle.
 
 Revisions
 ---------
@@ -372,7 +372,7 @@ Order
 - Requests to one slice are applied in the order of their headers. In particular, requests to one row, row operations included, take effect in header order, and each sees the effect of every request ahead of it.
 - A release that frees a row with waiters hands the row to the dequeue engine, which grants the head waiter 3 cycles after the release's result when no other freed row waits, and otherwise after the runs of the rows freed before it. Until then the row reads as free with its waiters still queued: an ACQUIRE is queued behind them (counted as queued), a RELEASE finds no holder, and READ_ROW shows a count of 0. For clients that release only what they hold, the grants that follow are those of applying the requests one by one in header order, with each freeing release granting its waiters at once. Only their timing and the statistics differ: a shared acquire that arrives in that window is granted by the dequeue run that grants the shared waiters ahead of it.
 - Responses of different headers may leave in any order. Responses from one slice leave in the order in which the slice decided them. BUSY for want of a context, ERROR and top-register responses leave in header order.
-- Whether an acquire that meets a dequeue in the same bank finds a free waiter entry depends on timing, so the outcome is then either BUSY with status 2 or a later GRANT. An acquire meets a dequeue when it follows the release that freed the row and the dequeue's GRANT has not yet left the slice.
+- Whether an acquire that meets a dequeue in the same bank finds a free waiter entry depends on timing, so the outcome is then either BUSY with status 2 or a later GRANT. An acquire meets a dequeue when it follows the release that freed the row and the dequeue's GRANT has not yet left the slice when the acquire reaches it.
 - A statistic read counts every decision of that slice ahead of it, dequeue grants included.
 - A CFG_WRITE to SCRATCH is seen by every later CFG_READ of it.
 
