@@ -68,6 +68,7 @@ Closed:
 
 - Both resets together at their minimum lengths: grants now carry 0 until a sample taken after `ts_rst_n` rises. The timestamp unit has a second synchronizer of `ts_rst_n`, on `clk`, and takes no word while it reads low (rtl/lock_timestamp.v, e0f97e2; specification, Timestamp unit). The bench's run `reset_both` fails on release 1.3's RTL (6,695 failures) and passes on release 1.4's, as do `ts_reset`, `reset`, `latency`, `make random-start`, `make xcheck` and `make xcheck-fails`. The existing bounds on `ts_rst_n` cover the new crossing, and sign-off's crossing check passes (7 of 7). The RTL is frozen as of e0f97e2.
 - The interface states what a reader of the ports had to guess in thirteen places (doc/interface.rst), and the resets' rows as they now behave.
+- The interface states the one count of free contexts that ingress's reserve test, a CONTEXTS_FREE read and `hdr_ready` use (a take counts at once, a freed context one cycle after the holding rule frees it), and that an acquire meets a dequeue when the dequeue's GRANT has not left the slice as the acquire reaches it (doc/interface.rst, Contexts and Order; c5bb95e, documents only). The count was read from the RTL (rtl/lock_context_alloc.v and rtl/lock_header_port.v); no new simulation was run for it.
 - The top was built again by the flow, with three changes to the top's flow found on the way: the spare stage finds room for an island in any direction, the header port's clock branch is aimed again on global routes (22.2 ps and 21.2 ps before the mean, inside the specification's 20 to 30 ps), and the scan enable and test mode trees are repaired once more with their case analysis lifted. The ECO stage keeps 10 ps of hold at the top. Why routing moves the header branch against the tree stage's estimate, open at release 1.3, is traced in runs/2026-12-27-release-1.4.rst: the branch's corridor hops run faster or slower by the layers that the router gives them, which the estimate takes as M5. The slice builds byte for byte as in release 1.3.
 - Both levels signed off: the slice's release run SIGNOFF PASS with 29 checks (record 16 of 16, its figures equal to release 1.3's); the top's record run SIGNOFF PASS with 29 checks (runs/signoff.csv renewed for the top) and its release run SIGNOFF PASS with 30 checks (record 24 of 24). Every own check of `make signoff` passed on the same build, and `make handoff-check` passes on its hand-off.
 - `make signoff` from a clean clone of b79c829 with an empty HOME and eight threads: exit 0 in 27 min 33 s (1,653 s). It rebuilt both GDS files byte for byte, both sign-offs said SIGNOFF PASS (28 and 29 checks; the lock check has nothing to compare in a clone), and every own check and failing case passed with the figures above. The later commits change documents only.
