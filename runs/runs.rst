@@ -775,3 +775,14 @@ overwritten by the next run.
      - n/a
      - n/a
      - 
+   * - CI (.ci/run) from a clean clone, empty HOME
+     - a04f988
+     - both
+     - exit 0 in 4 min 41 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 

@@ -72,7 +72,7 @@ Closed:
 - The top was built again by the flow, with three changes to the top's flow found on the way: the spare stage finds room for an island in any direction, the header port's clock branch is aimed again on global routes (22.2 ps and 21.2 ps before the mean, inside the specification's 20 to 30 ps), and the scan enable and test mode trees are repaired once more with their case analysis lifted. The ECO stage keeps 10 ps of hold at the top. Why routing moves the header branch against the tree stage's estimate, open at release 1.3, is traced in runs/2026-12-27-release-1.4.rst: the branch's corridor hops run faster or slower by the layers that the router gives them, which the estimate takes as M5. The slice builds byte for byte as in release 1.3.
 - Both levels signed off: the slice's release run SIGNOFF PASS with 29 checks (record 16 of 16, its figures equal to release 1.3's); the top's record run SIGNOFF PASS with 29 checks (runs/signoff.csv renewed for the top) and its release run SIGNOFF PASS with 30 checks (record 24 of 24). Every own check of `make signoff` passed on the same build, and `make handoff-check` passes on its hand-off.
 - `make signoff` from a clean clone of b79c829 with an empty HOME and eight threads: exit 0 in 27 min 33 s (1,653 s). It rebuilt both GDS files byte for byte, both sign-offs said SIGNOFF PASS (28 and 29 checks; the lock check has nothing to compare in a clone), and every own check and failing case passed with the figures above. The later commits change documents only.
-- CI passed from a clean clone of 1e2a6eb with an empty HOME in 5 min 19 s, and again from a clean clone of 800424a in 5 min 36 s (benches, coverage and mutants of both levels, revision 2's failing checks on release 1.1's RTL, the slice's flow with its equivalence proof and failing case, early sign-off of both levels, the floorplan and spare checks and their failing cases, and the four-state check). The later commits change documents only.
+- CI passed from a clean clone of 1e2a6eb with an empty HOME in 5 min 19 s, again from a clean clone of 800424a in 5 min 36 s, and from a clean clone of a04f988 in 4 min 41 s (benches, coverage and mutants of both levels, revision 2's failing checks on release 1.1's RTL, the slice's flow with its equivalence proof and failing case, early sign-off of both levels, the floorplan and spare checks and their failing cases, and the four-state check). The later commits change documents only.
 - Revision 2's new bench checks still fail on release 1.1's RTL, made by reversing eco/timestamp.patch and eco/rtl.patch (`make revision2-fails`, run by CI).
 - Release 1.3's work stands: spare cells at both levels (specification, Spare cells), held to the plan by the floorplan check, which fails on a slice with an island removed (`make check-spares-fails`); lockup latches at the top; the scan input buffers; the pins of release 1.2; the review of the spare and latch plan (doc/design_review.rst, I1 to I10).
 
